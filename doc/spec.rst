@@ -1,0 +1,329 @@
+Lucuma-TXF specification
+========================
+
+Lucuma-TXF is the cubic texture filter of one shader core. It takes a
+footprint request for two mip levels, reads the sixteen texels of each level
+from sixteen single-port banks, filters them with a separable 4x4
+Catmull-Rom or uniform B-spline kernel, blends the two levels and returns
+four 16-bit channels. It is closed in ASAP7 at 1.06 GHz (0.943 ns) and
+sustains one level per cycle, so one pixel every two cycles.
+
+This document is the specification that the RTL, the reference model
+(``model/txf_model.py``) and the testbench are written from. The port-level
+behaviour is in *Lucuma-TXF interface* (doc/interface.rst).
+
+Levels
+------
+
+========== =============== ======================= ===================================================
+level      module          instances               contents
+========== =============== ======================= ===================================================
+top        ``txf_top``     1                       front end, issue, fill intake, register ring, reset synchronisers
+row slice  ``txf_slice``   ``u_slice0`` to ``3``   four banks, tap align, unpack, 16 horizontal products, four row sums
+combine    ``txf_combine`` ``u_combine``           16 vertical products, pass accumulation, level blend, output buffer
+========== =============== ======================= ===================================================
+
+Slice ``u_sliceN`` holds the texel rows with y mod 4 = N. ``CHANNELS`` in
+``txf_pkg`` is the number of channels filtered per pass. It is 4, so every
+level takes one pass unless its footprint conflicts on a bank.
+
+Number formats
+--------------
+
+Texels
+~~~~~~
+
+A bank word holds one texel. Both formats unpack to four 10-bit codes, where
+code 1023 is 1.0.
+
+========= ====================================== ==========================================
+format    layout                                 unpack to 10 bits
+========= ====================================== ==========================================
+RGBA8     R [7:0], G [15:8], B [23:16], A [31:24] ``{c[7:0], c[7:6]}``
+RGB10A2   R [9:0], G [19:10], B [29:20], A [31:30] colour as stored, alpha ``{5{a[1:0]}}``
+========= ====================================== ==========================================
+
+Channel index c is 0 for R, 1 for G, 2 for B and 3 for A everywhere below.
+
+Weights
+~~~~~~~
+
+A weight is a signed 12-bit value with ten fraction bits (1024 is 1.0). For
+a fraction f (0 to 255) let s = f and u = 256 - s, and let
+rnd(N / D) = floor((N + D/2) / D), with D even. Weights w0, w2 and w3 are
+
+=============== ========================================== ==========================================
+weight          Catmull-Rom (D = 2^15)                     uniform B-spline (D = 98,304 = 3 x 2^15)
+=============== ========================================== ==========================================
+w0              rnd(-s u^2 / D)                            rnd(u^3 / D)
+w2              rnd(s (65536 + 1024 s - 3 s^2) / D)        rnd((-3 s^3 + 768 s^2 + 196608 s + 2^24) / D)
+w3              rnd(-s^2 u / D)                            rnd(s^3 / D)
+=============== ========================================== ==========================================
+
+and w1 = 1024 - w0 - w2 - w3, so the four sum to exactly 1.0. For example
+Catmull-Rom at f = 64 gives -72, 888, 232, -24, and B-spline at f = 0 gives
+171, 682, 171, 0. Only 256 fractions exist, so the RTL may compute these in
+any way that gives the same values for all of them.
+
+Row sums
+~~~~~~~~
+
+For one channel, a slice forms P = sum over taps of w_i x c_i (units of
+2^-10 code) and adds the residual r_in. The row sum is floor((P + r_in) / 16),
+an 18-bit signed value with six fraction bits, and the residual out is
+(P + r_in) mod 16. r_in is the residual of the slice's previous pass when
+``cmd_carry`` is set and 0 otherwise. The second horizontal pass of a split
+row always has ``cmd_carry`` set, so a row split over two passes sums to
+exactly floor(P_total / 16), as if it had not been split. The slice keeps its
+residual through fills and idle cycles.
+
+Vertical sum, blend and result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The combine multiplies each slice's row sum by that slice's vertical weight
+(``pass_weight``) and adds the four products of every pass of a level with no
+rounding. The level value V has 16 fraction bits and fits 30 signed bits.
+The blend of the two levels with the 8-bit weight b is
+
+  B = 256 V0 + (V1 - V0) b     (units of 2^-24 code)
+
+and the result for a channel is
+
+  q = clamp(floor((B + 2^17) / 2^18), 0, 65472)
+  result = q + floor(q / 1024)
+
+q is the value with six fraction bits, rounded to nearest, clamped to
+[0, 1023.0]. The last step is the bit replication of a 10-bit code to
+16 bits, so code 1023 returns 65535 and code 0 returns 0.
+
+Addressing
+----------
+
+Taps and wrap
+~~~~~~~~~~~~~
+
+For each level and axis, tap i (0 to 3) is t_i = base + i - 1, and the tap's
+weight is w_i of that axis. With size n = size less one + 1 (1 to 16,384),
+the wrapped coordinate is
+
+=================== ===== ============================================ ========================
+mode                code  wrapped coordinate                           base range
+=================== ===== ============================================ ========================
+repeat              0     t mod n                                      [0, n)
+mirrored repeat     1     m = t mod 2n; m if m < n, else 2n - 1 - m    [0, 2n)
+clamp to edge       2     min(max(t, 0), n - 1)                        [-2, n]
+(reserved)          3     as clamp to edge
+=================== ===== ============================================ ========================
+
+mod is the mathematical remainder (0 to n - 1). A base outside its range
+gives an unspecified pixel, but the block still returns exactly one pixel for
+the request, in order.
+
+Lines, banks and slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+A wrapped coordinate t lies in line t >> 2 and in bank (x) or slice (y)
+t & 3. A texel at (x, y) of the line in slot k lives in slice y & 3, bank
+x & 3, address k.
+
+The request carries nine slots per level, a 3 x 3 grid. Entry e_x of an axis
+is assigned in tap order: tap 0 takes entry 0, and each later tap takes the
+entry of the first earlier tap in the same line, or else the next unused
+entry. A footprint touches at most three lines per axis, so three entries
+suffice. The slot of texel (tap i in x, tap j in y) is grid entry
+3 e_y(j) + e_x(i). Examples:
+
+====================================== ================ ====================
+axis                                   lines by tap     entries by tap
+====================================== ================ ====================
+repeat, size 50, base 47               11, 12, 12, 0    0, 1, 1, 2
+repeat, size 5, base 3                 0, 1, 0, 0       0, 1, 0, 0
+mirrored repeat, size 49, base 47      11, 12, 12, 12   0, 1, 1, 1
+clamp, size 20, base 0                 0, 0, 0, 0       0, 0, 0, 0
+====================================== ================ ====================
+
+Passes
+~~~~~~
+
+A pass reads at most one word from each bank of each slice. Tap i of an axis
+is *deferred* when an earlier tap j < i has the same bank (slice) and a
+different line. Only repeat can defer a tap, because mirrored repeat and clamp
+only repeat texels near an edge. A deferred tap never conflicts with another
+deferred tap, so each axis needs one or two sub-passes: sub-pass 0 serves the
+taps that are not deferred and sub-pass 1 the deferred ones.
+
+A level takes p_x x p_y passes (1, 2 or 4), issued in the order
+(y0, x0), (y0, x1), (y1, x0), (y1, x1). The two horizontal passes of a row
+are consecutive, and the second carries the residual (``cmd_carry``). In a
+pass:
+
+- every slice gets the x taps of the x sub-pass, with the weights of the
+  others set to zero;
+- slice s reads the row of the y taps in the y sub-pass that lie in slice s,
+  and its vertical weight is the sum of those taps' weights (two taps of one
+  row, as at a clamped edge, add), or zero if there are none;
+- bank b of slice s is read at the slot of the x tap served in this pass that
+  lies in bank b, if any.
+
+Conflicts occur only under repeat, at sizes that are not multiples of four,
+for footprints on the seam.
+
+Pipeline
+--------
+
+================================================ ========== ========
+stage                                            level      cycles
+================================================ ========== ========
+request register and field decode                top        1
+weights, tap wrap, bank map, pass count          top        2
+issue (level 1 follows level 0)                  top        1
+flight to slice, slice input register            slice      1
+bank address to SRAM                             slice      1
+bank read and tap align                          slice      1
+unpack and Booth partial products                slice      1
+carry-save trees                                 slice      2
+carry-propagate add and row-sum register         slice      1
+(row sums at the slice ports: ``SLICE_DEPTH``)   slice      7
+flight to combine, vertical products and sum     combine    3
+pass accumulation and level blend, clamp, pack   combine    3
+output register                                  combine    1
+================================================ ========== ========
+
+A pixel whose two levels take one pass each is presented on ``res_`` at
+most 20 cycles after the edge that accepts its request, against the limit of
+22. The combine delays the ``pass_`` fields by ``SLICE_DEPTH`` cycles, so that
+they meet the row sums of the same pass.
+
+Issue
+~~~~~
+
+The issue stage decides in one cycle whether a pass goes out. A pass is
+issued when all of these hold:
+
+- the front end has a decoded request with passes left;
+- no fill beat claims the slot (a beat accepted in the previous cycle does);
+- for the first pass of a pixel, a credit is available.
+
+The top holds ``CREDITS`` = 12 credits after reset, takes one at the first
+pass of each pixel, and gets one back on each ``credit_return`` pulse, which
+the combine gives when a pixel leaves its output buffer. The combine's buffer
+holds 12 pixels, so back-pressure on ``res_ready`` never loses a pixel.
+
+Fills
+~~~~~
+
+A fill beat is row r of one line: its four texels are written into slice r,
+texel i into bank i, at the beat's slot. ``fill_ready`` is a register that is
+low only in reset, so a beat is accepted whenever ``fill_valid`` is high. An
+accepted beat claims the issue slot in the next cycle and rides the command
+pipeline to its slice, so it takes that slice's bank cycle and no pass is
+issued in that cycle. A request sees every beat accepted before its own
+accepting edge. A beat accepted later may or may not be seen by it, and the
+address and tag stage must not refill a slot until the pixel of the last
+request naming it has been returned on ``res_``. The filter does not check
+this.
+
+Clocks, resets and modes
+------------------------
+
+========== ============ ============================
+clock      port         period
+========== ============ ============================
+core       ``clk``      0.943 ns (func), 10 ns (test)
+ring       ``clk_ring`` 5.0 ns (func), 10 ns (test), asynchronous to ``clk``
+========== ============ ============================
+
+============ ============= =========== ==============================
+mode         ``test_mode`` ``scan_en`` note
+============ ============= =========== ==============================
+``func``     0             0           normal operation
+``shift``    1             1           scan shift at 100 MHz
+``capture``  1             0           scan capture at 100 MHz
+============ ============= =========== ==============================
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``rst_ring_n`` (ring) are active low, asserted
+asynchronously and released through a two-stage synchroniser in their own
+domain, in the top. Each reset is also synchronised into the other domain.
+Every other register resets synchronously from its domain's synchronised
+reset, or not at all (datapath). Each partition gets the synchronised core
+reset on its ``rst_n`` port and registers it once. With ``test_mode`` high
+every synchroniser output and the partitions' reset registers are bypassed
+by the reset pins.
+
+``req_ready``, ``fill_ready`` and ``res_valid`` are gated by the
+synchronised core reset, whose assertion is asynchronous, so no transfer
+happens on ``req_``, ``fill_`` or ``res_`` from the first edge at or after
+the fall of ``rst_n``. The ring side ignores ``ring_shift``, ``ring_capture``
+and ``ring_update`` while its synchronised ring reset is asserted.
+
+Each reset must stay low for at least 20 ns in ``func`` (four ``clk_ring``
+periods), and for at least four periods of each running clock in the test
+modes. That covers the synchronisers of both domains, the partitions' reset
+registers and both halves of each ring handshake.
+
+A core reset alone empties the pipeline, the output buffer and the fill
+register, returns the credits to 12, clears the counters and the mode field,
+and clears both halves of each ring handshake. The ring's shift segment keeps
+its contents, and a transfer in flight is abandoned: a capture loads nothing,
+and an update is either applied before the reset (and then cleared with the
+mode field) or not at all. A ring reset alone clears the shift segment and
+both halves of each handshake. The core's pipeline, counters and mode field
+are kept, and a transfer in flight is abandoned as above. Clearing both
+halves of a handshake starts no operation, whatever state either side held,
+so neither reset alone can cause a false transfer.
+
+Register ring
+-------------
+
+The ring is a 99-bit shift segment on ``clk_ring``, from ``ring_in`` to
+``ring_out``. ``ring_out`` is bit 98.
+
+=========== =============================================================
+bits        field
+=========== =============================================================
+0           force every clock gate on
+1           counters enabled
+2           counters held at zero
+26:3        counter 0: cycles in which a fill beat claims the issue slot
+50:27       counter 1: passes issued beyond the first of a level
+74:51       counter 2: cycles in which the first pass of a pixel waits for a credit
+98:75       counter 3: cycles with ``res_valid`` high and ``res_ready`` low
+=========== =============================================================
+
+Counters are 24-bit, saturating, in the core domain. At a ``clk_ring``
+rising edge, with the ring side idle and out of reset:
+
+- ``ring_shift`` shifts the segment by one bit (bit 0 takes ``ring_in``);
+- ``ring_capture`` requests a snapshot of the counters into bits 98:3;
+- ``ring_update`` copies bits 2:0 into a holding register and requests that
+  the core apply them as its mode field.
+
+If more than one is high, capture wins over update, and update over shift.
+Capture and update cross by a toggle handshake with two-stage synchronisers
+in both directions. The ring side is busy from the edge that takes the
+operation until the acknowledge returns, and it ignores all three inputs
+while busy. A capture's snapshot stands in bits 98:3 after at most four
+``clk_ring`` edges after the edge that took it, and an update is applied in
+the core within 4 ``clk`` cycles of being requested and acknowledged within
+four ``clk_ring`` edges. The ring master waits four edges after each capture
+or update.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Each partition has four chains and the top has four chains on
+``clk`` and one on ``clk_ring`` (``scan_in[24]``), so no chain mixes clocks.
+``scan_in[4k+j]`` and ``scan_out[4k+j]`` are chain j of ``u_slicek`` for
+k = 0 to 3, chains 16 to 19 belong to ``u_combine`` and 20 to 24 to the top.
+The reset synchroniser flops are not scanned, and no chain ends on a
+synchroniser's first stage. Chains are inserted by the flow; the RTL ties
+every ``scan_out`` low.
+
+Clock gates are ASAP7 ICG cells behind ``txf_clock_gate``, with ``SE``
+driven by ``scan_en``. Every register group with a valid or enable is gated.
+A gated group that has a reset includes the reset in its gate enable. Mode
+bit 0 forces every gate on; it reaches the partitions as ``cmd_gates_on`` and
+``pass_gates_on``.
