@@ -102,8 +102,8 @@ Addressing
 Taps and wrap
 ~~~~~~~~~~~~~
 
-For each level and axis, tap i (0 to 3) is t_i = base + i - 1, and the tap's
-weight is w_i of that axis. With size n = size less one + 1 (1 to 16,384),
+For each level and axis, tap i (0 to 3) is t_i = base + i, so the base is
+the footprint's first texel, and the tap's weight is w_i of that axis. With size n = size less one + 1 (1 to 16,384),
 the wrapped coordinate is
 
 =================== ===== ============================================ ========================
@@ -131,15 +131,17 @@ is assigned in tap order: tap 0 takes entry 0, and each later tap takes the
 entry of the first earlier tap in the same line, or else the next unused
 entry. A footprint touches at most three lines per axis, so three entries
 suffice. The slot of texel (tap i in x, tap j in y) is grid entry
-3 e_y(j) + e_x(i). Examples:
+g = 3 e_y(j) + e_x(i), which the request carries in ``req_slotsN[8g+7:8g]``.
+Every other per-tap, per-bank or per-slice field is packed the same way, with
+element k in bits [w k + w - 1 : w k]. Examples:
 
 ====================================== ================ ====================
 axis                                   lines by tap     entries by tap
 ====================================== ================ ====================
 repeat, size 50, base 47               11, 12, 12, 0    0, 1, 1, 2
 repeat, size 5, base 3                 0, 1, 0, 0       0, 1, 0, 0
-mirrored repeat, size 49, base 47      11, 12, 12, 12   0, 1, 1, 1
-clamp, size 20, base 0                 0, 0, 0, 0       0, 0, 0, 0
+mirrored repeat, size 49, base 47      11, 12, 12, 11   0, 1, 1, 0
+clamp, size 20, base -2                0, 0, 0, 0       0, 0, 0, 0
 ====================================== ================ ====================
 
 Passes
@@ -327,3 +329,203 @@ driven by ``scan_en``. Every register group with a valid or enable is gated.
 A gated group that has a reset includes the reset in its gate enable. Mode
 bit 0 forces every gate on; it reaches the partitions as ``cmd_gates_on`` and
 ``pass_gates_on``.
+
+Floorplan
+---------
+
+The die is a cross around a central column. The four slices sit in the
+quadrants, wide and 2:1, and their orientations let one LEF serve all four.
+The central column holds the top's front end in its north half, under the
+fill pins, and ``u_combine`` in its south half. Row sums, commands, fill
+beats and weights therefore meet within a few tens of microns of the die
+centre. Every channel between partitions is 10 um wide. The outlines below
+are estimates from the planned cell counts (see Sizes and margins), and the
+cell counts of the first synthesis will replace them.
+
+============= ===================== =========== ============ ======================
+region        place                 orientation outline (um) lower left corner (um)
+============= ===================== =========== ============ ======================
+``u_slice0``  north-west            R0          140 x 70     (0, 80)
+``u_slice1``  north-east            MY          140 x 70     (235, 80)
+``u_slice2``  south-west            MX          140 x 70     (0, 0)
+``u_slice3``  south-east            R180        140 x 70     (235, 0)
+``u_combine`` central column, south R0          75 x 75      (150, 0)
+front end     central column, north             75 x 75      (150, 75)
+die                                             375 x 150    (0, 0)
+============= ===================== =========== ============ ======================
+
+The channels run between the slices and the central column (x from 140 to
+150 and from 225 to 235) and between the north and south slices (y from 70
+to 80). The top's macro halo is narrower than a channel, so the channels
+keep rows for repeaters.
+
+In its own R0 view, which is how ``u_slice0`` stands, a slice has every
+signal pin on its inner short edge (east), clustered at the south end so
+that in every quadrant they are nearest the die's horizontal centre line.
+The four banks (8.36 x 42 um each) stand side by side in one row at the
+outer short edge (west), with their pin edges facing open channels and the
+tap align logic at the mouths of those channels. The datapath runs from the
+banks towards the pin edge. The exact macro placement follows the first
+placement's congestion map.
+
+The ``req_`` pins are spread along the whole west edge on M6 and cross
+``u_slice0`` and ``u_slice2`` on M6 to the front end, and the ``res_`` pins
+stand along the east edge in the same way. The ``fill_`` pins, ``clk`` and
+``rst_n`` are at the middle of the north edge. ``ring_``, ``scan_``,
+``test_mode``, ``clk_ring`` and ``rst_ring_n`` are on the south edge.
+Top-level signals cross the partitions on M6 and M7, with repeaters in the
+channels.
+
+The partitions route on M1 to M5, and their supply pins are M5 straps,
+which cross the SRAMs' M4 supply pins. The top routes on M1 to M7. Its M6
+and M7 mesh joins the partitions' M5 straps through a macro grid, and its
+M7 straps are the block's supply pins. The static drop limit of 2.5% is
+split as 1.0% in each partition and 1.5% at the top, with each SRAM taken
+as at least 2.5 mW at full read rate. At the typical 0.7 V that is 7 mV in a
+partition and 10.5 mV at the top.
+
+The core clock enters at the middle of the north edge. Its tree reaches the
+five partition clock pins, all near the die centre, and the top's own
+registers, balanced against the partitions' insertion delay from their
+timing views. The ring clock has a small tree of its own in the front end.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+The plan counts 4 x 20,000 + 19,000 + 14,000 = 113,000 cells, at 0.15 um2 a
+cell. The slice's count includes about 800 hold buffers on its SRAM inputs.
+These are estimates, and the first synthesis replaces them.
+
+======= ======= =============== ============================ =========== ================= =========================================
+level   cells   cell area (um2) macros (um2)                 utilization area needed (um2) outline (um)
+======= ======= =============== ============================ =========== ================= =========================================
+slice   20,000  3,000           1,404 (4 banks of 8.36 x 42) 48%         9,180             140 x 70
+combine 19,000  2,850                                        54%         5,280             75 x 75
+top     14,000  2,100                                                                      north half of the column and the channels
+block   113,000 16,950          5,618 (16 banks)                                           375 x 150
+======= ======= =============== ============================ =========== ================= =========================================
+
+At 2:1 the slice needs 135.5 x 67.7 um. We round it to 140 x 70, which is
+45% at the estimate and lets the cell area grow by about 10% from scan
+insertion to routing before it reaches 48%. The combine needs 72.6 um
+square and gets 75 x 75, 51% at the estimate, with about 6% of growth to
+54%. The die is then two slice widths, the combine's width and two channels
+wide, 2 x 140 + 75 + 2 x 10 = 375 um, and two slice heights and a channel
+high, 2 x 70 + 10 = 150 um. The top's 2,100 um2 of cells share the
+north half of the column (5,625 um2) with the channel repeaters.
+
+Stage budget
+~~~~~~~~~~~~
+
+Every register-to-register stage gets the same budget at the slow corner
+(SS, 0.63 V, 100 C). The flop figures are those of DFFHQNx1 in RVT, with a
+40 ps clock slew and about 6 fF of load.
+
+============================================================ =========
+item                                                         ps
+============================================================ =========
+clock period                                                 943
+setup uncertainty                                            -30
+register setup                                               -25
+left for clock-to-output, logic and wire, derated            888
+the same before the 5% late derate (888 / 1.05)              846
+clock-to-output                                              -100
+skew between launching and capturing registers, kept in hand -30
+logic and wire in one stage                                  about 715
+============================================================ =========
+
+An LVT flop is about 25 ps faster to its output. The slice's multiply is
+cut to this budget: Booth partial products in one stage, the carry-save
+trees in two, and the 18-bit carry-propagate add in one.
+
+SRAM paths
+~~~~~~~~~~
+
+Every SRAM figure here is an estimate. The bank's Liberty view is
+typical-only, so sign-off derates it by 10%, and the same view serves every
+corner.
+
+========================================================== ======================= ===
+path                                                       figure                  ps
+========================================================== ======================= ===
+read, clock to ``rd_out``                                  218 typical, +10%       240
+read, left for wire, tap align and register setup          913 - 240               673
+read, the same before the 5% derate, less a 25 ps setup    (673 - 25) / 1.05       617
+write and address, setup at the macro                      50, +10%                55
+write and address, left after a register's clock-to-output (913 - 55) / 1.05 - 100 717
+hold at the macro, every corner                            50, +10%                55
+========================================================== ======================= ===
+
+The read path holds a wire from the bank's pin edge and a 4:1 select for
+each tap, well inside 617 ps. The bank's inputs have a stage of their own
+(bank address to SRAM), so their wires and hold buffers share 717 ps. Hold
+sets their size: 55 ps at the macro and 8 ps of hold uncertainty against
+about 45 ps of clock-to-output of an RVT flop at the fast corner, plus any
+skew between the register and the macro's clock pin. We keep room for about
+five buffers on each of the 168 SRAM inputs of a slice (four banks of 8
+address, 32 data, enable and write), which is the 800 hold buffers of the
+estimate. The macros' clock pins hang on the register tree, so that the
+30 ps of skew above holds for them too.
+
+Ports and channels
+~~~~~~~~~~~~~~~~~~
+
+Each top budget leaves the rest of the period, less 30 ps of uncertainty, to
+the path inside the block.
+
+========= =========== ================ ============================================================
+interface budget (ps) left inside (ps) path inside
+========= =========== ================ ============================================================
+``req_``  425         488              west edge to the front end, about 150 um on M6
+``fill_`` 515         398              north edge to the fill register just below it
+``res_``  375         538              combine output register to the east edge, about 150 um on M6
+``ring_`` 2,000       2,970            south edge to the ring, on ``clk_ring``
+others    500         413              resets, scan and test pins, static in ``func``
+========= =========== ================ ============================================================
+
+The M4 pitch of the ASAP7 technology LEF is 48 nm, so a 10 um channel holds
+10 / 0.048 = 208 M4 tracks, and fewer once its repeater rows take their
+share. The request port is 318 pins (316 field bits, ``req_valid`` and
+``req_ready``), more than the channel between ``u_slice0`` and ``u_slice2``
+can carry. ``req_`` therefore crosses those slices on M6, whose pitch is
+64 nm. The 150 um west edge has about 2,340 M6 tracks, and ``req_`` takes
+318 of them. At the platform's M6 estimate of 11.9 ohm and 0.176 fF per um,
+a 150 um wire is 1.8 kohm and 26 fF, about 25 ps of wire delay, well inside
+488 ps. A slice has 318 signal pins on its 70 um inner edge, and at two M4
+tracks a pin they take about 31 um, the half of the edge nearest the centre
+line.
+
+Latency
+~~~~~~~
+
+Counted in edges from the one that accepts a request, with both levels at
+one pass:
+
+=========================================================================== ====
+event                                                                       edge
+=========================================================================== ====
+request register loaded                                                     0
+field decode                                                                1
+weights, tap wrap, bank map, pass count                                     3
+level 0 issued                                                              4
+level 0 row sums registered in the slices (``SLICE_DEPTH`` = 7 after issue) 11
+level 0 in the combine's output register                                    18
+level 1, one cycle behind, completes the pixel                              19
+``res_valid`` seen high with the pixel                                      20
+=========================================================================== ====
+
+The design gives 20 cycles against the limit of 22. The 2 cycles to spare
+can take a register added on a long wire during closure.
+
+Credit loop
+~~~~~~~~~~~
+
+A credit taken at issue edge I comes back as follows. Level 1 issues at
+I + 1, the pixel reaches the output register at I + 15 and is taken at
+I + 16 with ``res_ready`` high. ``credit_return`` reaches the top's count at
+I + 17, and the credit can serve an issue at I + 18. At one pixel every two
+cycles, 18 cycles hold 9 pixels, so 12 credits leave 3 spare. The loop can
+therefore grow by 6 cycles before it slows issue with ``res_ready`` high.
