@@ -8,9 +8,9 @@ Catmull-Rom or uniform B-spline kernel, blends the two levels and returns
 four 16-bit channels. It is closed in ASAP7 at 1.06 GHz (0.943 ns) and
 sustains one level per cycle, so one pixel every two cycles.
 
-This document is the specification that the RTL, the reference model
-(``model/txf_model.py``) and the testbench are written from. The port-level
-behaviour is in *Lucuma-TXF interface* (doc/interface.rst).
+This document is the specification that the RTL, the reference model and
+the testbench are written from. What is seen at the ports and registers is
+given in the *Lucuma-TXF interface*.
 
 Levels
 ------
@@ -36,12 +36,12 @@ Texels
 A bank word holds one texel. Both formats unpack to four 10-bit codes, where
 code 1023 is 1.0.
 
-========= ====================================== ==========================================
-format    layout                                 unpack to 10 bits
-========= ====================================== ==========================================
-RGBA8     R [7:0], G [15:8], B [23:16], A [31:24] ``{c[7:0], c[7:6]}``
-RGB10A2   R [9:0], G [19:10], B [29:20], A [31:30] colour as stored, alpha ``{5{a[1:0]}}``
-========= ====================================== ==========================================
+========= ========================================= ==========================================
+format    layout                                    unpack to 10 bits
+========= ========================================= ==========================================
+RGBA8     R [7:0], G [15:8], B [23:16], A [31:24]   ``{c[7:0], c[7:6]}``
+RGB10A2   R [9:0], G [19:10], B [29:20], A [31:30]  colour as stored, alpha ``{5{a[1:0]}}``
+========= ========================================= ==========================================
 
 Channel index c is 0 for R, 1 for G, 2 for B and 3 for A everywhere below.
 
@@ -132,7 +132,7 @@ entry of the first earlier tap in the same line, or else the next unused
 entry. A footprint touches at most three lines per axis, so three entries
 suffice. The slot of texel (tap i in x, tap j in y) is grid entry
 g = 3 e_y(j) + e_x(i), which the request carries in ``req_slotsN[8g+7:8g]``.
-Every other per-tap, per-bank or per-slice field is packed the same way, with
+Every other per-tap, per-bank, per-slice or per-channel field is packed the same way, with
 element k in bits [w k + w - 1 : w k]. Examples:
 
 ====================================== ================ ====================
@@ -259,7 +259,8 @@ by the reset pins.
 synchronised core reset, whose assertion is asynchronous, so no transfer
 happens on ``req_``, ``fill_`` or ``res_`` from the first edge at or after
 the fall of ``rst_n``. The ring side ignores ``ring_shift``, ``ring_capture``
-and ``ring_update`` while its synchronised ring reset is asserted.
+and ``ring_update`` while either reset, as synchronised into the ring
+domain, is asserted.
 
 Each reset must stay low for at least 20 ns in ``func`` (four ``clk_ring``
 periods), and for at least four periods of each running clock in the test
@@ -307,7 +308,7 @@ If more than one is high, capture wins over update, and update over shift.
 Capture and update cross by a toggle handshake with two-stage synchronisers
 in both directions. The ring side is busy from the edge that takes the
 operation until the acknowledge returns, and it ignores all three inputs
-while busy. A capture's snapshot stands in bits 98:3 after at most four
+while busy. In ``func``, a capture's snapshot stands in bits 98:3 after at most four
 ``clk_ring`` edges after the edge that took it, and an update is applied in
 the core within 4 ``clk`` cycles of being requested and acknowledged within
 four ``clk_ring`` edges. The ring master waits four edges after each capture

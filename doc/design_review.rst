@@ -1,0 +1,163 @@
+Lucuma-TXF design review
+========================
+
+Before design work the plan was worked through with concrete cases, looking
+only for faults that a case can show: area and pin counts against the
+floorplan, budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. R1 to R10 came from that reading and R11 to
+R13 from a second one. Each fix is now in the *Lucuma-TXF specification*,
+the *Lucuma-TXF interface* or the specification's limits.
+A serious fault gives wrong pixels, loses a transfer, misses a limit or
+makes the layout unbuildable, and a minor one costs margin or accuracy
+without breaking the interface.
+
+Runs named ``+test=NAME`` are runs of the top-level testbench, and their
+expected results come from the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Four slots per level can't name the lines of a footprint on a repeat
+       seam. At width 50 the taps at x = 47, 48, 49 and 0 lie in line
+       columns 11, 12 and 0, and rows likewise, so the footprint touches
+       nine lines. Width 9 does the same.
+     - serious
+     - The request carries a 3 x 3 grid of slots per level. A bank still
+       serves at most two lines, so a level takes 1, 2 or 4 passes.
+     - ``+test=conflicts`` (repeat seams at sizes 5, 6, 9, 10, 13 and 50
+       in x, y and both)
+   * - R2
+     - A refill can overtake an accepted request. A request naming slot 5
+       waits at issue under back-pressure, a refill of slot 5 reaches the
+       banks first, and the request filters the new line.
+     - serious
+     - Interface rule: a slot is refilled only after the pixel of the last
+       request naming it has returned, which pixels in order make easy to
+       track. The filter doesn't check it, and the interface description
+       says so.
+     - ``+test=fills`` (refills behind a fence) and ``+test=backpressure``
+   * - R3
+     - At 2 or 3 channels per pass every level takes two passes, and the
+       rate goal of 2,000 cycles per 1,000 pixels fails at 4,000 although
+       the design works as planned.
+     - serious
+     - The goal is per pass, cycles_per_1000_pixels / (2000 x
+       passes_per_level) at most 1.0. The sizing rule chooses between 4
+       and 2 channels.
+     - ``+test=workload`` figures against the rate goal
+   * - R4
+     - A signed 16-bit base can't hold the base of a mirrored-repeat level
+       of width 20,000, which runs to 39,999. A clamped base overflows at
+       width 32,768.
+     - serious
+     - Sizes are capped at 16,384, carried as size less one in 14 bits.
+     - ``+test=modes`` (size 16,384 in each wrap mode)
+   * - R5
+     - With ``req_valid`` held high, requests queue inside the front end
+       and latency grows to 21 cycles or more.
+     - minor
+     - The front end accepts a request only into its empty request
+       register, and each stage loads whenever the next one is empty or
+       moves on. A one-pass stream is then taken every second cycle and
+       never queues. Latency counts from the accepting edge.
+     - ``+test=workload`` with ``req_valid`` held high, latency_cycles at
+       most 22
+   * - R6
+     - ``req_ready`` and ``fill_ready`` stay high for the rest of the cycle
+       in which ``rst_n`` falls, so a request or beat taken at the next edge
+       is lost in the reset.
+     - serious
+     - Both are gated by the synchronised core reset, whose assertion is
+       asynchronous.
+     - ``+test=reset_core`` and ``+test=reset_both``, with ``rst_n``
+       falling mid-cycle in traffic
+   * - R7
+     - A clock-gated register group with a synchronous reset misses the
+       reset while its gate is closed. From a random start the output
+       buffer keeps stale pointers and returns garbage pixels after reset.
+     - serious
+     - A gated group that resets includes the reset in its gate enable.
+     - gate-level simulation from random starts (sign-off's gatesim), and
+       the four-state simulation after reset
+   * - R8
+     - The request pins (about 240 in the first estimate, 318 now) can't
+       enter through the 10 um mouth of the channel between the west
+       slices, which has about 208 M4 tracks and also needs rows for
+       repeaters.
+     - serious
+     - The ``req_`` pins are spread along the west edge on M6 and cross
+       ``u_slice0`` and ``u_slice2`` on M6. The ``res_`` pins do the same
+       on the east edge.
+     - floorplan check script, and the top's global placement and routing
+   * - R9
+     - The specification's cell ceilings (40,000 for a slice, 38,000 for
+       the combine, 28,000 for the top) are twice the estimates, and the
+       size check allows 1.5 times the ceiling, so three times the planned
+       size would pass.
+     - serious as raised
+     - None. The ceiling leaves room for synthesis settings, which can
+       move the count by half on this kit. The planned size is held by the
+       sizing rule, the utilization targets and the outline, which joins
+       the limits at RTL freeze.
+     - cell counts of the first synthesis in the run table, and the
+       floorplan check script (utilization)
+   * - R10
+     - A die 380 um wide with 140 um slices and a 75 um combine leaves two
+       channels of 12.5 um, over the 10 um limit. The platform's 10 um
+       macro halo also leaves no rows for repeaters in a 10 um channel.
+     - minor
+     - The die is two slice widths, the combine and two 10 um channels
+       wide (375 um), and the top's halo is below the channel width.
+     - floorplan check script
+   * - R11
+     - The slot grid is ambiguous when a footprint comes back to a line it
+       has used. Under repeat at width 5 the taps at x = 3, 4, 0 and 1 lie
+       in line columns 0, 1, 0 and 0. Under mirrored repeat at width 49 the
+       taps at 47, 48, 48 and 47 lie in lines 11, 12, 12 and 11. Ordering
+       entries by line column from the base's line leaves open whether the
+       return to a line takes a new entry.
+     - serious
+     - Entry k on each axis is the k-th distinct line in tap order, and a
+       tap that comes back to an earlier line uses that line's entry. This
+       is in the specification's Lines, banks and slots.
+     - ``+test=modes``, ``+test=conflicts`` and the model's tests
+   * - R12
+     - Truncating each pass on its own leaves a seam in a constant
+       repeated texture. White RGB10A2 at width 50 under repeat,
+       Catmull-Rom at fraction 64/256 (weights -72, 888, 232, -24), taps at
+       x = 47, 48, 49 and 0. The first pass sums 67,006.5 and keeps
+       67,006, the second -1,534.5 and keeps -1,535, so the row gives
+       65,471 instead of 65,472 in units of 1/64 code. Rounding each pass
+       would give 65,473.
+     - minor
+     - The two horizontal passes of a row are consecutive in the pass
+       order. The slice keeps the four discarded bits of each channel and
+       adds them in the second pass (``cmd_carry``), so a split row sums
+       exactly as an unsplit one. The rounding change adds its half LSB
+       only in the first pass of a row.
+     - the model's white-seam test, ``+test=modes`` and
+       ``+test=conflicts``
+   * - R13
+     - A reset of one domain while the ring is idle can start a false ring
+       transfer. After an odd number of transfers both toggles rest at 1.
+       A core reset alone clears its half, then sees the request toggle at
+       1 against its stored 0 and carries out an operation that nobody
+       gave.
+     - serious
+     - Each domain's reset is synchronised into the other and clears both
+       halves of each handshake without starting an operation.
+     - ``+test=reset_ring`` and ``+test=reset_core``, with the ring idle
+       after an odd number of transfers
+
+The reading also checked, and found sound, the bank and slice mapping of a
+regular footprint, the weight ranges and their exact sum of 1.0, the 18-bit
+row-sum range with the rounding change, the 12-credit loop, the SRAM read
+path, the top port paths at the slow corner, the pin count on the slice
+edge, the IR drop split, and the locked periods, modes, budgets and layers.
