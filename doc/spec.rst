@@ -181,8 +181,8 @@ weights, tap wrap, bank map, pass count          top        2
 issue (level 1 follows level 0)                  top        1
 flight to slice, slice input register            slice      1
 bank address to SRAM                             slice      1
-bank read and tap align                          slice      1
-unpack and Booth partial products                slice      1
+bank read, tap align and unpack                  slice      1
+Booth partial products and first compression     slice      1
 carry-save trees                                 slice      2
 carry-propagate add and row-sum register         slice      1
 (row sums at the slice ports: ``SLICE_DEPTH``)   slice      7
@@ -308,11 +308,16 @@ If more than one is high, capture wins over update, and update over shift.
 Capture and update cross by a toggle handshake with two-stage synchronisers
 in both directions. The ring side is busy from the edge that takes the
 operation until the acknowledge returns, and it ignores all three inputs
-while busy. In ``func``, a capture's snapshot stands in bits 98:3 after at most four
-``clk_ring`` edges after the edge that took it, and an update is applied in
-the core within 4 ``clk`` cycles of being requested and acknowledged within
-four ``clk_ring`` edges. The ring master waits four edges after each capture
-or update.
+while busy. Both operations share one request and acknowledge pair, with the
+operation bit and the mode bits written beside the request toggle.
+
+In ``func`` a capture's snapshot stands in bits 98:3 at the third
+``clk_ring`` edge after the edge that took it (E3), an update is applied in
+the core at the third or fourth ``clk`` edge after that edge, and the ring
+side takes a new operation from E4. The ring master waits four edges after
+each capture or update. In the test modes both clocks run at 10 ns, each
+direction costs two synchroniser edges and one to act, and the master waits
+seven edges.
 
 Scan and clock gating
 ---------------------

@@ -1,0 +1,121 @@
+// Valid bits of the front end, the request port's ready and the front end's clock-gate mode.
+// An accepted request becomes two levels in a queue of three level registers, and the decode stage
+// always reads the head, so no select sits in front of the decode logic. req_ready is registered and
+// high when two entries are free, which gives one request every two cycles with req_valid held high.
+// A stage loads whenever the next one is empty or loads too.
+// With the clock gates forced on the decode and map registers load on every edge, so the front end then
+// admits a level only into an empty pipeline and moves it on at every edge; the queue and the words
+// registers keep their contents through their own enables. The forced mode starts only once the decode
+// and map stages have drained, and new levels wait for that.
+module txf_front_control (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ring_gates_on,
+  output logic gates_on,
+
+  input  logic req_valid,
+  output logic ready,
+  output logic accept,
+
+  // Queue: head from the second entry or the new level 0, second entry from the third or a new level,
+  // third entry from the new level 1
+  output logic queue_load,
+  output logic head_from_next,
+  output logic head_from_port,
+  output logic second_from_third,
+  output logic second_from_level0,
+  output logic second_from_level1,
+  output logic third_from_level1,
+
+  // Stages
+  output logic load_decode,
+  output logic load_map,
+  output logic load_words,
+  output logic hold_words,
+
+  // Issue
+  output logic words_valid,
+  input  logic take
+);
+
+  logic ready_q;
+  logic head_valid_q;
+  logic second_valid_q;
+  logic third_valid_q;
+  logic decode_valid_q;
+  logic map_valid_q;
+  logic words_valid_q;
+  logic gates_on_q;
+  logic switching;
+
+  assign switching = ring_gates_on && !gates_on_q;
+  assign ready = ready_q;
+  assign accept = req_valid && ready_q && rst_n;
+
+  // Loads while the gates gate
+  logic words_free;
+  logic map_free;
+  logic load_words_gated;
+  logic load_map_gated;
+  logic load_decode_gated;
+
+  assign words_free = !words_valid_q || take;
+  assign load_words_gated = map_valid_q && words_free;
+  assign map_free = !map_valid_q || load_words_gated;
+  assign load_map_gated = decode_valid_q && map_free;
+  assign load_decode_gated = head_valid_q && (!decode_valid_q || load_map_gated) && !switching;
+
+  // Loads while the gates are forced on: one level in flight
+  logic load_decode_forced;
+
+  assign load_decode_forced = head_valid_q && !decode_valid_q && !map_valid_q && !words_valid_q;
+
+  assign load_words = gates_on_q ? map_valid_q : load_words_gated;
+  assign load_map = gates_on_q ? decode_valid_q : load_map_gated;
+  assign load_decode = gates_on_q ? load_decode_forced : load_decode_gated;
+  assign hold_words = gates_on_q && !map_valid_q;
+
+  // Queue moves. accept only comes with at most the head held, so the new level 0 goes to the head
+  // when the head is empty or leaves, and to the second entry otherwise.
+  logic       head_stays;
+  logic [1:0] held;
+  logic [2:0] entries;
+
+  assign head_stays = head_valid_q && !load_decode;
+  assign held = 2'(head_valid_q) + 2'(second_valid_q) + 2'(third_valid_q);
+  assign entries = 3'(held) - 3'(load_decode) + (accept ? 3'd2 : 3'd0);
+
+  assign queue_load = load_decode || accept;
+  assign head_from_port = accept && !head_stays;
+  assign head_from_next = load_decode && !accept;
+  assign second_from_level1 = accept && !head_stays;
+  assign second_from_level0 = accept && head_stays;
+  assign second_from_third = load_decode && !accept;
+  assign third_from_level1 = accept && head_stays;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b1;
+      head_valid_q <= 1'b0;
+      second_valid_q <= 1'b0;
+      third_valid_q <= 1'b0;
+      decode_valid_q <= 1'b0;
+      map_valid_q <= 1'b0;
+      words_valid_q <= 1'b0;
+      gates_on_q <= 1'b0;
+    end else begin
+      ready_q <= (entries <= 3'd1);
+      head_valid_q <= (entries >= 3'd1);
+      second_valid_q <= (entries >= 3'd2);
+      third_valid_q <= (entries >= 3'd3);
+      decode_valid_q <= load_decode || (decode_valid_q && !load_map);
+      map_valid_q <= load_map || (map_valid_q && !load_words);
+      words_valid_q <= load_words || (words_valid_q && !take);
+      gates_on_q <= ring_gates_on && (gates_on_q || (!decode_valid_q && !map_valid_q));
+    end
+  end
+
+  assign words_valid = words_valid_q;
+  assign gates_on = gates_on_q;
+
+endmodule
