@@ -336,6 +336,12 @@ A gated group that has a reset includes the reset in its gate enable. Mode
 bit 0 forces every gate on; it reaches the partitions as ``cmd_gates_on`` and
 ``pass_gates_on``.
 
+Forcing the gates on changes no result. Registers that must hold a value keep
+it by their own enables, with one exception: the top's decode and map stages
+cannot hold a level with their gates forced on, so in that mode the front end
+lets one level through at a time and the rate halves. Switching into the mode
+waits until those stages are empty.
+
 Floorplan
 ---------
 

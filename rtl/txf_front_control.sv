@@ -15,7 +15,6 @@ module txf_front_control (
 
   input  logic req_valid,
   output logic ready,
-  output logic accept,
 
   // Queue: head from the second entry or the new level 0, second entry from the third or a new level,
   // third entry from the new level 1
@@ -39,6 +38,7 @@ module txf_front_control (
 );
 
   logic ready_q;
+  logic accept;
   logic head_valid_q;
   logic second_valid_q;
   logic third_valid_q;
@@ -75,8 +75,10 @@ module txf_front_control (
   assign load_decode = gates_on_q ? load_decode_forced : load_decode_gated;
   assign hold_words = gates_on_q && !map_valid_q;
 
-  // Queue moves. accept only comes with at most the head held, so the new level 0 goes to the head
-  // when the head is empty or leaves, and to the second entry otherwise.
+  // Queue moves. A request only comes while at most the head is held, so its level 0 goes to the head
+  // when the head is empty or leaves, and to the second entry otherwise. The entries take the port on
+  // ready rather than on accept, which keeps req_valid off the wide selects; without a request they
+  // only take it into entries that stay empty.
   logic       head_stays;
   logic [1:0] held;
   logic [2:0] entries;
@@ -86,12 +88,12 @@ module txf_front_control (
   assign entries = 3'(held) - 3'(load_decode) + (accept ? 3'd2 : 3'd0);
 
   assign queue_load = load_decode || accept;
-  assign head_from_port = accept && !head_stays;
-  assign head_from_next = load_decode && !accept;
-  assign second_from_level1 = accept && !head_stays;
-  assign second_from_level0 = accept && head_stays;
-  assign second_from_third = load_decode && !accept;
-  assign third_from_level1 = accept && head_stays;
+  assign head_from_port = ready_q && !head_stays;
+  assign head_from_next = load_decode && !ready_q;
+  assign second_from_level1 = ready_q && !head_stays;
+  assign second_from_level0 = ready_q && head_stays;
+  assign second_from_third = load_decode && !ready_q;
+  assign third_from_level1 = ready_q && head_stays;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -44,7 +44,6 @@ module txf_front_end
 );
 
   // Stage control
-  logic accept;
   logic queue_load;
   logic head_from_next;
   logic head_from_port;
@@ -64,7 +63,6 @@ module txf_front_end
     .gates_on           (gates_on),
     .req_valid          (req_valid),
     .ready              (ready),
-    .accept             (accept),
     .queue_load         (queue_load),
     .head_from_next     (head_from_next),
     .head_from_port     (head_from_port),

@@ -6,6 +6,7 @@ module txf_ring
   input  logic clk_ring,
   input  logic rst_ring_n,
   input  logic test_mode,
+  input  logic scan_en,
 
   // Ring port
   input  logic ring_in,
@@ -55,7 +56,7 @@ module txf_ring
     .clk_ring        (clk_ring),
     .rst_ring_n      (rst_ring_n),
     .core_reset_n    (core_reset_ring_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .ring_shift      (ring_shift),
@@ -73,7 +74,7 @@ module txf_ring
     .clk             (clk),
     .rst_n           (rst_n),
     .ring_reset_n    (ring_reset_core_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .request         (request),
     .request_capture (request_capture),
     .mode_request    (mode_request),

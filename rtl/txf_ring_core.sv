@@ -9,7 +9,7 @@ module txf_ring_core
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             ring_reset_n,
-  input  logic                             test_mode,
+  input  logic                             scan_en,
 
   // To and from the ring domain
   input  logic                             request,
@@ -63,12 +63,10 @@ module txf_ring_core
   // gates_on can never lock the mode field.
   assign mode_enable = !rst_n | apply | mode[GATES_ON];
 
-  // The ring has no scan_en port, so test_mode holds its gates open in both
-  // test modes.
   txf_clock_gate u_mode_gate (
     .clk       (clk),
     .enable    (mode_enable),
-    .scan_en   (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (mode_clk)
   );
 
@@ -92,7 +90,7 @@ module txf_ring_core
   txf_clock_gate u_counter_gate (
     .clk       (clk),
     .enable    (counter_enable),
-    .scan_en   (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (counter_clk)
   );
 
@@ -119,7 +117,7 @@ module txf_ring_core
   txf_clock_gate u_snapshot_gate (
     .clk       (clk),
     .enable    (snapshot_enable),
-    .scan_en   (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
   );
 

@@ -8,7 +8,7 @@ module txf_ring_segment
   input  logic                             clk_ring,
   input  logic                             rst_ring_n,
   input  logic                             core_reset_n,
-  input  logic                             test_mode,
+  input  logic                             scan_en,
 
   // Ring port
   input  logic                             ring_in,
@@ -77,12 +77,10 @@ module txf_ring_segment
 
   assign segment_enable = !rst_ring_n | load | shift | gates_on_sync;
 
-  // The ring has no scan_en port, so test_mode holds its gates open in both
-  // test modes.
   txf_clock_gate u_segment_gate (
     .clk       (clk_ring),
     .enable    (segment_enable),
-    .scan_en   (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (segment_clk)
   );
 
@@ -107,7 +105,7 @@ module txf_ring_segment
   txf_clock_gate u_control_gate (
     .clk       (clk_ring),
     .enable    (control_enable),
-    .scan_en   (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
 

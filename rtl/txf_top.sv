@@ -343,6 +343,7 @@ module txf_top
     .clk_ring           (clk_ring),
     .rst_ring_n         (rst_ring_sync_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .ring_in            (ring_in),
     .ring_out           (ring_out),
     .ring_shift         (ring_shift),
