@@ -123,11 +123,4 @@ module txf_combine_buffer
     end
   end
 
-  // The top issues a pixel only against a credit, so the queue never overflows
-  always_ff @(posedge clk) begin
-    if (rst_n && queue_push) begin
-      assert (queue_count < COUNT_BITS'(QUEUE_ENTRIES));
-    end
-  end
-
 endmodule

@@ -9,3 +9,8 @@ gds = "build/txf_slice/results/asap7/txf_slice/base/6_final.gds"
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+[[extra_bench]]
+top = "txf_slice_tb"
+files = ["tb/txf_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
