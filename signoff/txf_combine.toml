@@ -10,3 +10,48 @@ gds = "build/txf_combine/results/asap7/txf_combine/base/6_final.gds"
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txf_combine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txf_combine.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/txf_combine.sdc"]
+
+# Partition budgets from the top floorplan: a flight across one channel
+# leaves 250 ps to the top side, and a slice-to-combine flight 200 ps.
+[[timing.port]]
+name = "rsum_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

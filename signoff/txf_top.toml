@@ -21,3 +21,15 @@ name = "txf_combine"
 lef = "build/txf_combine/results/asap7/txf_combine/base/txf_combine.lef"
 gds = "build/txf_combine/results/asap7/txf_combine/base/6_final.gds"
 lib = { slow = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_slow.lib", fast = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_fast.lib", typical = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txf_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/txf_top.sdc"]

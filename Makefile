@@ -1,0 +1,87 @@
+# Lucuma-TXF build: the OpenROAD flow for each level, checks and CI
+#
+#   make place LEVEL=txf_slice          synthesis to global placement
+#   make views LEVEL=txf_combine        placed partition's LEF and timing views
+#   make floorplan-check LEVEL=txf_top  floorplan and scan targets on the placed level
+
+LEVEL ?= txf_slice
+PARTITIONS = txf_slice txf_combine
+LEVELS = $(PARTITIONS) txf_top
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+OPENROAD ?= openroad
+
+# DFFHQx4 has no scan twin, so synthesis must not use it; the platform
+# overwrites DONT_USE_CELLS, so it goes on the flow's command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+BUILD_ROOT = $(abspath $(BUILD))
+flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD_ROOT)/$(1) BUILD_ROOT=$(BUILD_ROOT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
+
+.PHONY: synth floorplan place cts route finish views netlist floorplan-check clean
+.PHONY: ci ci-deps
+
+# Stages
+# The top reads each partition through its placed views.
+ifeq ($(LEVEL),txf_top)
+TOP_VIEWS = $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef)
+endif
+
+synth floorplan place cts route finish: $(TOP_VIEWS)
+	$(call flow,$(LEVEL)) $@
+
+# Partition views
+# The views are written from the SDC without port drivers (see the script),
+# and each corner's Liberty in a session of its own: with both loaded, the
+# fast view takes the slow clock-to-output and hides hold at the top.
+ABSTRACT_SOURCE ?= 3_place
+views:
+	$(call flow,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl \
+		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
+	for corner in slow fast typical; do \
+		$(call flow,$(LEVEL)) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=$$corner || exit 1; \
+	done
+
+define partition_views
+$(call results,$(1))/$(1).lef:
+	$$(MAKE) --no-print-directory place views LEVEL=$(1)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
+
+# Checks
+# The check passes only if it prints its PASS line, so a crash fails too.
+setting = $(shell $(call flow,$(LEVEL)) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+CHECK_DB ?= $(call results,$(LEVEL))/3_place.odb
+floorplan-check:
+	CHECK_DB=$(CHECK_DB) CHECK_MAX_LAYER='$(call setting,MAX_ROUTING_LAYER)' \
+		CHECK_HALO='$(call setting,MACRO_ROWS_HALO_X)' \
+		$(OPENROAD) -no_init -exit scripts/floorplan_check.tcl 2>&1 | tee $(BUILD_ROOT)/$(LEVEL)/floorplan_check.log
+	grep -q '^floorplan check: PASS' $(BUILD_ROOT)/$(LEVEL)/floorplan_check.log
+
+# Synthesized netlist alone, for the early constraint check of a level that
+# CI does not place
+netlist:
+	$(call flow,$(LEVEL)) $(call results,$(LEVEL))/1_2_yosys.v
+
+clean:
+	rm -rf $(BUILD_ROOT)/$(LEVEL)
+
+# CI: sign-off's source groups, both partitions through global placement
+# with their floorplan and scan check, and early constraint checks on every
+# level, the top on its netlist against the partitions' views
+ci-deps:
+	command -v $(OPENROAD) yosys signoff
+
+ci:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	$(MAKE) place views floorplan-check LEVEL=txf_slice
+	signoff run signoff/txf_slice.toml --early $(call results,txf_slice)/3_place.odb
+	$(MAKE) place views floorplan-check LEVEL=txf_combine
+	signoff run signoff/txf_combine.toml --early $(call results,txf_combine)/3_place.odb
+	$(MAKE) netlist LEVEL=txf_top
+	signoff run signoff/txf_top.toml --early $(call results,txf_top)/1_2_yosys.v

@@ -1,0 +1,89 @@
+# txf_slice constraints, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Mode: func, shift or capture from sign-off. The flow runs "flow", which is
+# func with scan_en left free, so that the shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+# Clock
+if {$mode in {shift capture}} {
+    create_clock -name clk -period 10000 [get_ports clk]
+} else {
+    create_clock -name clk -period 943 [get_ports clk]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+switch $mode {
+    func {
+        # Functional mode: scan and the reset bypass off
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # Scan shift: reset bypass on, shift path selected
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # Scan capture: reset bypass on, functional path selected
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    flow {
+        # Functional reset path; scan_en stays free for hold repair on shift paths
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    default {
+        error "unknown mode $mode"
+    }
+}
+
+# On-chip variation, and more on the banks, whose only view is typical
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# Port environment: a repeater of the top's on every port, the clock's too
+# The timing views are written without the drivers (TXF_VIEWS), since the
+# model would count the clock port's driver into every arc.
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+if {![info exists ::env(TXF_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 $outputs
+
+# Port budgets
+# Every port but the row sums meets a top register. The top needs its
+# clock-to-output (about 60 ps at SS), the 10 um channel and about 100 um of
+# repeated wire (about 60 ps) and its own fanout to the four slices, so it
+# gets 250 ps and the slice the rest of the cycle. The row sums meet a
+# combine register instead: 200 ps of flight from the slice's pins to the
+# combine's, and the remaining 713 ps after uncertainty shared equally, so
+# each side keeps 358 ps and the far side counts 555 ps.
+set outside [at_mean_arrival clk]
+if {$mode in {shift capture}} {
+    set_input_delay {*}$outside -max 4000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 4000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+} else {
+    set_input_delay {*}$outside -max 250 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set row_sums [get_ports {rsum_valid rsum_data[*]}]
+    set_output_delay {*}$outside -max 555 $row_sums
+    set_output_delay {*}$outside -min 0 $row_sums
+    set scan_outputs [get_ports {scan_out[*]}]
+    set_output_delay {*}$outside -max 250 $scan_outputs
+    set_output_delay {*}$outside -min 0 $scan_outputs
+}

@@ -1,0 +1,137 @@
+# txf_top constraints, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Mode: func, shift or capture from sign-off. The flow runs "flow", which is
+# func with scan_en left free, so that the shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+set test [expr {$mode in {shift capture}}]
+
+# Clocks
+if {$test} {
+    create_clock -name clk -period 10000 [get_ports clk]
+    create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+} else {
+    create_clock -name clk -period 943 [get_ports clk]
+    create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+switch $mode {
+    func {
+        # Functional mode: scan and the reset bypass off
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # Scan shift: reset bypass on, shift path selected
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # Scan capture: reset bypass on, functional path selected
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    flow {
+        # Functional reset path; scan_en stays free for hold repair on shift paths
+        set_case_analysis 0 [get_ports test_mode]
+        # scan_en only changes between test cycles of 10 ns, and the shift and
+        # capture modes time it, so the flow leaves its own fanout untimed at
+        # the functional period rather than buffer it for that.
+        set_false_path -from [get_ports scan_en]
+    }
+    default {
+        error "unknown mode $mode"
+    }
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port groups
+set resets [get_ports {rst_n rst_ring_n}]
+set ring [get_ports {ring_*}]
+set ring_scan [get_ports {scan_in[24] scan_out[24]}]
+set core_ports {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_name $port]
+    if {$name in {rst_n rst_ring_n scan_in[24] scan_out[24]} || [string match ring_* $name]} continue
+    lappend core_ports $port
+}
+
+# Budgets from the mean clock arrival, the same figure each way
+proc port_budget {ports reference late} {
+    set inputs {}
+    set outputs {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max $late $inputs
+        set_input_delay {*}$reference -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $late $outputs
+        set_output_delay {*}$reference -min 0 $outputs
+    }
+}
+
+set core_side [at_mean_arrival clk]
+set ring_side [at_mean_arrival clk_ring]
+if {$test} {
+    port_budget $core_ports $core_side 4000
+    port_budget [concat $ring $ring_scan] $ring_side 4000
+} else {
+    set requests {}
+    set fills {}
+    set results {}
+    set others {}
+    foreach port $core_ports {
+        switch -glob [get_name $port] {
+            req_* { lappend requests $port }
+            fill_* { lappend fills $port }
+            res_* { lappend results $port }
+            default { lappend others $port }
+        }
+    }
+    port_budget $requests $core_side 425
+    port_budget $fills $core_side 515
+    port_budget $results $core_side 375
+    port_budget $others $core_side 500
+    port_budget $ring $ring_side 2000
+    port_budget $ring_scan $ring_side 500
+}
+
+# Clock crossings
+# clk and clk_ring are asynchronous. Every crossing enters a two-stage
+# synchroniser or is held steady by a toggle handshake that one qualifies,
+# so each is bounded to under one core period instead of being cut, and its
+# hold check, which has no meaning between unrelated edges, is dropped.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
+
+# Asynchronous resets
+# Both assert asynchronously and are released through synchronisers in each
+# domain. Each is bounded like a crossing, and its hold check dropped because
+# no clock edge launches it. The zero input delay only gives each port a
+# clock, and it counts from the clock's source, not from the tree.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+set_max_delay 900 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,11 @@
+# After the tree: port budgets against the built tree, then setup and hold repair
+#
+# The SDC measures each clock's mean arrival at the registers once the tree
+# exists, so it is read again here, and the flow's own repair after the tree
+# is skipped in favour of this one.
+
+set ::clock_tree_built 1
+source $::env(TXF_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

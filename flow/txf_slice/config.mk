@@ -1,0 +1,23 @@
+export DESIGN_NAME = txf_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB)
+export ADDITIONAL_TYPICAL_LIBS = $(SRAM_LIB)
+
+# Floorplan
+# The first placement held 3,150 um2 of cells, taps and banks (the banks are
+# 1,376 um2), and the tree and the hold buffers on the bank inputs add about
+# 200 more, so 48% wants about 6,980 um2 of core at 2:1. The core is 216 rows
+# of 0.27 um by 2,180 sites inside a 0.54 um margin, 48.8% when finished.
+# A row count that is a multiple of eight makes the outline's height an odd
+# number of half M4 pitches, so the mirrored copies' pins land on the top's
+# tracks too.
+export DIE_AREA = 0 0 118.8 59.4
+export CORE_AREA = 0.54 0.54 118.26 58.86
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,57 @@
+export DESIGN_NAME = txf_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Partitions, as placed views from their own builds
+BUILD_ROOT ?= $(PROJECT_DIR)/build
+SLICE_VIEWS := $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/base
+COMBINE_VIEWS := $(BUILD_ROOT)/txf_combine/results/asap7/txf_combine/base
+export SYNTH_BLACKBOXES = txf_slice txf_combine
+export ADDITIONAL_LEFS := $(wildcard $(SLICE_VIEWS)/txf_slice.lef $(COMBINE_VIEWS)/txf_combine.lef)
+export ADDITIONAL_SLOW_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_slow.lib $(COMBINE_VIEWS)/txf_combine_slow.lib)
+export ADDITIONAL_FAST_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_fast.lib $(COMBINE_VIEWS)/txf_combine_fast.lib)
+export ADDITIONAL_TYPICAL_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_typical.lib $(COMBINE_VIEWS)/txf_combine_typical.lib)
+
+# With both views present the partitions' ports come from their Liberty and
+# their sources stay out: the black box that the front end makes of a module
+# keeps its generate loop names as parameters, which a view then lacks.
+# Without both, synthesis alone can run, with black boxes of their RTL; the
+# project's Makefile builds the views before any later stage.
+ifeq ($(words $(ADDITIONAL_SLOW_LIBS)),2)
+export VERILOG_FILES = $(filter-out %/txf_slice.sv %/txf_combine.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+else
+export ADDITIONAL_LEFS :=
+export ADDITIONAL_SLOW_LIBS :=
+export ADDITIONAL_FAST_LIBS :=
+export ADDITIONAL_TYPICAL_LIBS :=
+endif
+# The SRAM wrapper is among the sources, so its macro must be known to
+# synthesis, though only the slices instantiate it.
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS) $(SRAM_LIB)
+
+# Floorplan
+# Two slices, the combine and two channels wide, and two slices and a channel
+# high, inside a margin that keeps the top's own straps off the pins. The
+# slices stand flush with the north edge and the combine with the south edge,
+# so that a band of rows can be added under the south slices if the top's own
+# logic outgrows the central column and the channels. At its latest placement
+# it held 2,600 um2 in about 6,100 um2 of rows, so no band is needed. The
+# channels are aimed a little under their 10 um limit, since the copies snap
+# to the tracks, and the core has 0.1 um to spare for that.
+export TXF_CHANNEL = 9.9
+export TXF_BAND = 0
+OUTLINES := $(shell awk '$$1 == "SIZE" { print $$2, $$4; nextfile }' $(ADDITIONAL_LEFS) /dev/null)
+CORE_SIZE := $(shell echo $(OUTLINES) | awk -v channel=$(TXF_CHANNEL) -v band=$(TXF_BAND) \
+	'NF == 4 { printf "%.3f %.3f", 2 * $$1 + $$3 + 2 * channel + 0.1, 2 * $$2 + channel + band + 0.1 }')
+export CORE_AREA := $(shell echo $(CORE_SIZE) | awk -v margin=2.16 \
+	'NF == 2 { printf "%.3f %.3f %.3f %.3f", margin, margin, $$1 + margin, $$2 + margin }')
+export DIE_AREA := $(shell echo $(CORE_SIZE) | awk -v margin=2.16 \
+	'NF == 2 { printf "0 0 %.3f %.3f", $$1 + 2 * margin, $$2 + 2 * margin }')
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
+# A repeater that repair puts on a wire across a slice can lie 60 um from the
+# nearest row, beyond the legalizer's default reach, so its bound (in um) is
+# opened to the whole die.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {360 140}
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,438 @@
+# Floorplan and scan check on a placed level
+#
+#   CHECK_DB=placed.odb CHECK_MAX_LAYER=M5 CHECK_HALO=2 openroad -exit scripts/floorplan_check.tcl
+#
+# Prints each miss and "floorplan check: FAIL" (exit 1), or PASS. The level is
+# the database's top block.
+
+foreach name {CHECK_DB CHECK_MAX_LAYER CHECK_HALO} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "floorplan check: FAIL ($name not set)"
+        exit 1
+    }
+}
+if {[catch { read_db $::env(CHECK_DB) } message]} {
+    puts "floorplan check: FAIL (cannot read $::env(CHECK_DB): $message)"
+    exit 1
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set level [$block getName]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set misses 0
+
+proc miss {text} {
+    global misses
+    incr misses
+    puts "miss: $text"
+}
+
+proc um {value} {
+    return [expr {$value / $::unit}]
+}
+
+# Targets by level: utilization (%, on the core), routing and supply layer
+set targets {
+    txf_slice   {utilization 48 layer M5}
+    txf_combine {utilization 54 layer M5}
+    txf_top     {utilization {} layer M7}
+}
+if {![dict exists $targets $level]} {
+    puts "floorplan check: FAIL (unknown level $level)"
+    exit 1
+}
+set target [dict get $targets $level]
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Utilization: cells and taps (not fill or decap) and macros over the core
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    if {![$inst isPlaced]} { miss "[$inst getName] is not placed" }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} { lappend macros $inst }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+puts [format "utilization %.1f%% of a %.1f x %.1f um core" $utilization [um [$core dx]] [um [$core dy]]]
+set goal [dict get $target utilization]
+# Placement comes before the tree, hold repair and routing repair, which add
+# several points, so a placed level may stand up to 8 points under its goal.
+if {$goal ne ""} {
+    if {$utilization > $goal + 1.0 || $utilization < $goal - 8.0} {
+        miss [format "utilization %.1f%% is not within 8 points under %d%%" $utilization $goal]
+    }
+}
+
+# Routing layers of the flow and the supply pins
+set layer [dict get $target layer]
+if {$::env(CHECK_MAX_LAYER) ne $layer} {
+    miss "MAX_ROUTING_LAYER is $::env(CHECK_MAX_LAYER), not $layer"
+}
+set limit [[$tech findLayer $layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set pin_layer [$box getTechLayer]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {[$pin_layer getName] ne $layer} {
+                    miss "supply pin [$bterm getName] on [$pin_layer getName], not $layer"
+                }
+            } elseif {[$pin_layer getRoutingLevel] > $limit} {
+                miss "pin [$bterm getName] on [$pin_layer getName], above $layer"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        set shape_layer [$shape getTechLayer]
+        if {$shape_layer ne "NULL" && [$shape_layer getRoutingLevel] > $limit} {
+            miss "net [$net getName] routed on [$shape_layer getName]"
+            break
+        }
+    }
+}
+
+# Pin sides: the edge that each port's pin touches
+proc pin_edge {bterm} {
+    global block
+    set die [$block getDieArea]
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} { return none }
+    set box [[lindex $bpins 0] getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+proc pin_layer {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [[$box getTechLayer] getName]
+}
+
+# Rules: port pattern, edge, layer ("" for any), and for the first match only
+set rules {}
+switch $level {
+    txf_slice {
+        set rules {{* east M4}}
+    }
+    txf_combine {
+        set rules {
+            {rsum_valid?0? west M4} {rsum_valid?2? west M4}
+            {rsum_valid?1? east M4} {rsum_valid?3? east M4}
+            {res_* east M4} {pass_* north M5} {credit_* north M5}
+            {clk north M5} {rst_n north M5} {scan_* north M5} {test_mode north M5}
+        }
+        for {set bit 0} {$bit < 288} {incr bit} {
+            set slice [expr {$bit / 72}]
+            lappend rules [list "rsum_data\\\[$bit\\\]" [expr {$slice % 2 ? "east" : "west"}] M4]
+        }
+    }
+    txf_top {
+        set rules {
+            {req_* west M6} {res_* east M6} {fill_* north {}} {clk north {}} {rst_n north {}}
+            {clk_ring south {}} {rst_ring_n south {}} {ring_* south {}} {scan_* south {}}
+            {test_mode south {}}
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set matched 0
+    foreach rule $rules {
+        lassign $rule pattern edge pin_layer_wanted
+        if {![string match $pattern $name]} continue
+        set matched 1
+        set found [pin_edge $bterm]
+        if {$found ne $edge} {
+            miss "pin $name on the $found edge, not $edge"
+        } elseif {$pin_layer_wanted ne "" && [pin_layer $bterm] ne $pin_layer_wanted} {
+            miss "pin $name on [pin_layer $bterm], not $pin_layer_wanted"
+        }
+        break
+    }
+    if {!$matched} { miss "pin $name has no placement rule" }
+}
+
+# Slice pins clustered at the end of the inner edge on the die's centre line
+if {$level eq "txf_slice"} {
+    set highest [$die yMin]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+        set highest [expr {max($highest, [[[lindex [$bterm getBPins] 0] getBBox] yMax])}]
+    }
+    if {[um [expr {$highest - [$die yMin]}]] > 0.6 * [um [$die dy]]} {
+        miss [format "slice pins reach %.1f um up the %.1f um edge, not clustered at its south end" \
+            [um [expr {$highest - [$die yMin]}]] [um [$die dy]]]
+    }
+}
+
+# Request and result pins spread along the top's whole west and east edges
+proc span {pattern} {
+    global block
+    set low {}
+    set high {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || ![llength [$bterm getBPins]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+        set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+    }
+    return [expr {$low eq "" ? 0 : [um [expr {$high - $low}]]}]
+}
+if {$level eq "txf_top"} {
+    foreach pattern {req_* res_*} {
+        if {[span $pattern] < 0.9 * [um [$die dy]]} {
+            miss [format "%s pins span %.1f um of the %.1f um edge" $pattern [span $pattern] [um [$die dy]]]
+        }
+    }
+}
+
+# Macros: orientation and place
+proc box {inst} {
+    set box [$inst getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set halo $::env(CHECK_HALO)
+switch $level {
+    txf_slice {
+        set banks {}
+        foreach inst $macros {
+            if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
+                miss "unexpected macro [$inst getName]"
+                continue
+            }
+            if {[$inst getOrient] ne "MY"} { miss "bank [$inst getName] is [$inst getOrient], not MY" }
+            lappend banks [concat [box $inst] [list [$inst getName]]]
+        }
+        if {[llength $banks] != 4} { miss "[llength $banks] banks, not 4" }
+        set banks [lsort -real -index 0 $banks]
+        if {[llength $banks] && abs([lindex $banks 0 0] - [um [$core xMin]]) > 0.01} {
+            miss "first bank is not at the outer (west) edge of the core"
+        }
+        for {set index 0} {$index < [llength $banks]} {incr index} {
+            lassign [lindex $banks $index] left bottom right top name
+            if {abs($bottom - [lindex $banks 0 1]) > 0.01} { miss "bank $name is out of the row" }
+            # Pins face east in MY: the space east of the bank must be open
+            set next [expr {$index + 1 < [llength $banks] ? [lindex $banks $index+1 0] : [um [$core xMax]]}]
+            if {$next - $right < 2 * $halo} {
+                miss [format "bank %s faces %.2f um of channel, under two halos" $name [expr {$next - $right}]]
+            }
+        }
+    }
+    txf_combine {
+        foreach inst $macros { miss "unexpected macro [$inst getName]" }
+    }
+    txf_top {
+        set parts {}
+        foreach inst $macros { dict set parts [$inst getName] $inst }
+        set wanted {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180 u_combine R0}
+        set boxes {}
+        dict for {name orientation} $wanted {
+            if {![dict exists $parts $name]} {
+                miss "partition $name missing"
+                continue
+            }
+            set inst [dict get $parts $name]
+            if {[$inst getOrient] ne $orientation} { miss "$name is [$inst getOrient], not $orientation" }
+            dict set boxes $name [box $inst]
+        }
+        if {[dict size $boxes] == 5} {
+            lassign [dict get $boxes u_slice0] x0 y0 X0 Y0
+            lassign [dict get $boxes u_slice1] x1 y1 X1 Y1
+            lassign [dict get $boxes u_slice2] x2 y2 X2 Y2
+            lassign [dict get $boxes u_slice3] x3 y3 X3 Y3
+            lassign [dict get $boxes u_combine] xc yc Xc Yc
+            set channels [list \
+                "u_slice0 to the column" [expr {$xc - $X0}] \
+                "the column to u_slice1" [expr {$x1 - $Xc}] \
+                "u_slice2 to the column" [expr {$xc - $X2}] \
+                "the column to u_slice3" [expr {$x3 - $Xc}] \
+                "u_slice2 to u_slice0" [expr {$y0 - $Y2}] \
+                "u_slice3 to u_slice1" [expr {$y1 - $Y3}]]
+            foreach {label width} $channels {
+                if {$width > 10.0 || $width <= 2 * $halo} {
+                    miss [format "channel from %s is %.2f um, not above two halos and at most 10" $label $width]
+                }
+            }
+            if {!($x0 < $xc && $x2 < $xc && $x1 > $Xc && $x3 > $Xc && $y0 > $Y2 && $y1 > $Y3)} {
+                miss "slices are not in the quadrants around the central column"
+            }
+            if {$yc > $y2 + 0.1} { miss "u_combine is not at the south of the central column" }
+        }
+    }
+}
+
+# Keep-outs: no row within the halo of a macro
+foreach inst $macros {
+    lassign [box $inst] left bottom right top
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[um [$row_box xMax]] > $left - $halo + 0.01 && [um [$row_box xMin]] < $right + $halo - 0.01 &&
+            [um [$row_box yMax]] > $bottom - $halo + 0.01 && [um [$row_box yMin]] < $top + $halo - 0.01} {
+            miss "row [$row getName] lies within the halo of [$inst getName]"
+            break
+        }
+    }
+}
+
+# Scan chains
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set through "NULL"
+        foreach pin {CLK A} {
+            set through [[$driver getInst] findITerm $pin]
+            if {$through ne "NULL"} break
+        }
+        if {$through eq "NULL"} { return "" }
+        set net [$through getNet]
+    }
+    return ""
+}
+
+# The scan input, block pin or output port that a net reaches through buffers
+proc scan_sinks {net} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+            lappend found [list block $iterm]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend found {*}[scan_sinks [$output getNet]] }
+            }
+        }
+    }
+    return $found
+}
+
+set plan {
+    txf_slice   {0 clk 1 clk 2 clk 3 clk}
+    txf_combine {0 clk 1 clk 2 clk 3 clk}
+    txf_top     {20 clk 21 clk 22 clk 23 clk 24 clk_ring}
+}
+set visited {}
+set lengths {}
+dict for {chain clock} [dict get $plan $level] {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+        miss "scan_in\[$chain\] missing"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    while 1 {
+        set sinks [scan_sinks $net]
+        set flops [lsearch -all -inline -index 0 $sinks flop]
+        set ports [lsearch -all -inline -index 0 $sinks port]
+        if {[llength $flops] + [llength $ports] != 1} {
+            miss "chain $chain forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        if {[llength $ports]} {
+            set end [lindex $ports 0 1]
+            if {$end ne "scan_out\[$chain\]"} { miss "chain $chain ends on $end" }
+            if {$last ne "" && [string match *sync_first* [$last getName]]} {
+                miss "chain $chain ends on the synchroniser stage [$last getName]"
+            }
+            break
+        }
+        set flop [lindex $flops 0 1]
+        if {[dict exists $visited [$flop getName]]} {
+            miss "[$flop getName] is on two chains or a loop"
+            break
+        }
+        dict set visited [$flop getName] $chain
+        set root [clock_root [$flop findITerm CLK]]
+        if {$root ne $clock} { miss "chain $chain ($clock) holds [$flop getName] on '$root'" }
+        if {$last ne "" && [regexp {^(.*)sync_first} [$last getName] -> prefix] &&
+            ([string first $prefix [$flop getName]] != 0 ||
+             [string first . [string range [$flop getName] [string length $prefix] end]] >= 0)} {
+            miss "[$last getName] feeds [$flop getName] on chain $chain, not its own second stage"
+        }
+        incr length
+        set last $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    dict lappend lengths $clock $length
+    puts "chain $chain on $clock: $length flops"
+}
+dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 2} {
+        miss "chains on $clock are unbalanced: $counts"
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && ![dict exists $visited [$inst getName]]} {
+        miss "scan flop [$inst getName] is on no chain"
+    } elseif {[regexp {^DFF[HL]QN} $master]} {
+        miss "flop [$inst getName] ($master) was not replaced by a scan flop"
+    } elseif {[regexp {^DFFASR} $master] && ![string match *sync* [$inst getName]]} {
+        miss "asynchronous flop [$inst getName] outside the reset synchronisers"
+    }
+}
+
+# Partition chains through the top
+if {$level eq "txf_top"} {
+    foreach inst $macros {
+        set first [expr {[[$inst getMaster] getName] eq "txf_combine" ? 16 : -1}]
+        regexp {u_slice(\d)$} [$inst getName] -> slice
+        if {[info exists slice]} { set first [expr {4 * $slice}]; unset slice }
+        if {$first < 0} continue
+        for {set chain 0} {$chain < 4} {incr chain} {
+            set port [$block findBTerm "scan_in\[[expr {$first + $chain}]\]"]
+            set sinks [scan_sinks [$port getNet]]
+            set pins [lmap sink [lsearch -all -inline -index 0 $sinks block] {
+                set iterm [lindex $sink 1]
+                list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+            }]
+            if {$pins ne [list [list [$inst getName] "scan_in\[$chain\]"]]} {
+                miss "scan_in\[[expr {$first + $chain}]\] reaches $pins, not [$inst getName] scan_in\[$chain\]"
+            }
+            set output [[$inst findITerm "scan_out\[$chain\]"] getNet]
+            set ends [lsearch -all -inline -index 0 [scan_sinks $output] port]
+            if {$ends ne [list [list port "scan_out\[[expr {$first + $chain}]\]"]]} {
+                miss "[$inst getName] scan_out\[$chain\] reaches $ends"
+            }
+        }
+    }
+}
+
+if {$misses} {
+    puts "floorplan check: FAIL ($misses misses)"
+    exit 1
+}
+puts "floorplan check: PASS"
