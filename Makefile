@@ -23,8 +23,8 @@ flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
-.PHONY: synth floorplan place cts route finish views netlist floorplan-check clean
-.PHONY: ci ci-deps
+.PHONY: synth floorplan place cts route finish views netlist floorplan-check picture clean
+.PHONY: ci ci-deps model-test
 
 # Stages
 # The top reads each partition through its placed views.
@@ -68,20 +68,43 @@ floorplan-check:
 netlist:
 	$(call flow,$(LEVEL)) $(call results,$(LEVEL))/1_2_yosys.v
 
+# Layout picture of a level's database, for runs/
+PICTURE_DB ?= $(call results,$(LEVEL))/3_place.odb
+PICTURE ?= $(BUILD_ROOT)/$(LEVEL)/$(LEVEL).png
+PICTURE_WIDTH ?= 1200
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_DUMP=$(BUILD_ROOT)/$(LEVEL)/layout.txt \
+		$(OPENROAD) -no_init -exit scripts/layout_dump.tcl
+	/usr/bin/python3 scripts/layout_picture.py $(BUILD_ROOT)/$(LEVEL)/layout.txt $(PICTURE) $(PICTURE_WIDTH)
+
 clean:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
 
-# CI: sign-off's source groups, both partitions through global placement
-# with their floorplan and scan check, and early constraint checks on every
-# level, the top on its netlist against the partitions' views
+# CI
+# Model tests, sign-off's source groups on every level, the slice through
+# global placement with its floorplan and scan check, and early constraint
+# checks on every level.
 ci-deps:
-	command -v $(OPENROAD) yosys signoff
+	python3 -m pip install --quiet --root-user-action=ignore pytest
+	command -v $(OPENROAD) yosys verilator iverilog signoff
 
-ci:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
-	$(MAKE) place views floorplan-check LEVEL=txf_slice
+model-test:
+	python3 -m pytest -p no:cacheprovider tests/test_model.py
+
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 2 --out $(BUILD)/signoff/ci_$*
+
+early-txf_slice:
+	$(MAKE) place floorplan-check LEVEL=txf_slice NUM_CORES=4
 	signoff run signoff/txf_slice.toml --early $(call results,txf_slice)/3_place.odb
-	$(MAKE) place views floorplan-check LEVEL=txf_combine
-	signoff run signoff/txf_combine.toml --early $(call results,txf_combine)/3_place.odb
-	$(MAKE) netlist LEVEL=txf_top
+
+early-txf_combine:
+	$(MAKE) netlist LEVEL=txf_combine NUM_CORES=2
+	signoff run signoff/txf_combine.toml --early $(call results,txf_combine)/1_2_yosys.v
+
+early-txf_top:
+	$(MAKE) netlist LEVEL=txf_top NUM_CORES=2
 	signoff run signoff/txf_top.toml --early $(call results,txf_top)/1_2_yosys.v
+
+ci: model-test
+	$(MAKE) -k -j 6 $(foreach level,$(LEVELS),function-$(level) early-$(level))

@@ -429,6 +429,33 @@ wide, 2 x 140 + 75 + 2 x 10 = 375 um, and two slice heights and a channel
 high, 2 x 70 + 10 = 150 um. The top's 2,100 um2 of cells share the
 north half of the column (5,625 um2) with the channel repeaters.
 
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis at ``CHANNELS`` = 4 replaced the estimates above. The
+slice came out at half its estimate, because its sixteen products share one
+carry-save tree per channel, and the combine and the top came out above
+theirs. Four channels is already the largest setting, and two would halve the
+rate for no gain in size, so ``CHANNELS`` stays at 4 and the planned size is
+corrected to the synthesised one, about 86,000 cells.
+
+======= ================ ================= ================================
+level   first synthesis  current RTL        outline (um)
+======= ================ ================= ================================
+slice   10,492           10,446             118.8 x 59.4 (2:1)
+combine 25,893           25,804             88.6 x 88.6
+top     30,954           18,245             350.4 x 133.1 die
+block   98,815           85,833
+======= ================ ================= ================================
+
+The top's first front end took both levels of a request through the weight
+and map stages side by side. It now takes one level a cycle from a
+three-entry level queue, which halved its logic. The counts are Yosys cells
+with LVT and RVT mapping, scan flops not yet swapped, and include no taps,
+fill or buffers added by placement. The outlines keep the utilization
+targets (48% for the slice, 54% for the combine) on the final layout, with
+the growth from scan, the tree and repair taken from the first placements.
+
 Stage budget
 ~~~~~~~~~~~~
 
