@@ -81,9 +81,9 @@ clean:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
 
 # CI
-# Model tests, sign-off's source groups on every level, the slice through
-# global placement with its floorplan and scan check, and early constraint
-# checks on every level.
+# Model tests, sign-off's source groups on every level, both partitions
+# through placement with their floorplan and scan checks, and early
+# constraint checks on every level.
 ci-deps:
 	python3 -m pip install --quiet --root-user-action=ignore pytest
 	command -v $(OPENROAD) yosys verilator iverilog signoff
@@ -94,16 +94,15 @@ model-test:
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 2 --out $(BUILD)/signoff/ci_$*
 
-early-txf_slice:
-	$(MAKE) place floorplan-check LEVEL=txf_slice NUM_CORES=4
-	signoff run signoff/txf_slice.toml --early $(call results,txf_slice)/3_place.odb
+# Each partition is placed and gives its views, so that the top is
+# synthesised against them rather than against black boxes of its RTL.
+early-txf_slice early-txf_combine: early-%:
+	$(MAKE) place LEVEL=$* NUM_CORES=4
+	$(MAKE) views floorplan-check LEVEL=$* NUM_CORES=4
+	signoff run signoff/$*.toml --early $(call results,$*)/3_place.odb
 
-early-txf_combine:
-	$(MAKE) netlist LEVEL=txf_combine NUM_CORES=2
-	signoff run signoff/txf_combine.toml --early $(call results,txf_combine)/1_2_yosys.v
-
-early-txf_top:
-	$(MAKE) netlist LEVEL=txf_top NUM_CORES=2
+early-txf_top: early-txf_slice early-txf_combine
+	$(MAKE) netlist LEVEL=txf_top NUM_CORES=4
 	signoff run signoff/txf_top.toml --early $(call results,txf_top)/1_2_yosys.v
 
 ci: model-test
