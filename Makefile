@@ -17,7 +17,9 @@ OPENROAD ?= openroad
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 BUILD_ROOT = $(abspath $(BUILD))
-flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile makes some files as side effects of others, so it
+# runs serially even under make -j.
+flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_ROOT)/$(1) BUILD_ROOT=$(BUILD_ROOT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
