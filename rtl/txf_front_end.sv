@@ -101,22 +101,24 @@ module txf_front_end
   level_t port_level [LEVELS];
 
   always_comb begin
+    level_t entry;
     for (int index = 0; index < LEVELS; index++) begin
-      port_level[index].base_x = base_x[index];
-      port_level[index].base_y = base_y[index];
-      port_level[index].size_x = size_x[index];
-      port_level[index].size_y = size_y[index];
-      port_level[index].small_x = {size_x[index] == SIZE_BITS'(1), size_x[index] == '0};
-      port_level[index].small_y = {size_y[index] == SIZE_BITS'(1), size_y[index] == '0};
-      port_level[index].fraction_x = fraction_x[index];
-      port_level[index].fraction_y = fraction_y[index];
-      port_level[index].slots = slots[index];
-      port_level[index].wrap_x = wrap_x[index];
-      port_level[index].wrap_y = wrap_y[index];
-      port_level[index].kernel = kernel[index];
-      port_level[index].format = format[index];
-      port_level[index].level = 1'(index);
-      port_level[index].blend = blend;
+      entry.base_x = base_x[index];
+      entry.base_y = base_y[index];
+      entry.size_x = size_x[index];
+      entry.size_y = size_y[index];
+      entry.small_x = {size_x[index] == SIZE_BITS'(1), size_x[index] == '0};
+      entry.small_y = {size_y[index] == SIZE_BITS'(1), size_y[index] == '0};
+      entry.fraction_x = fraction_x[index];
+      entry.fraction_y = fraction_y[index];
+      entry.slots = slots[index];
+      entry.wrap_x = wrap_x[index];
+      entry.wrap_y = wrap_y[index];
+      entry.kernel = kernel[index];
+      entry.format = format[index];
+      entry.level = 1'(index);
+      entry.blend = blend;
+      port_level[index] = entry;
     end
   end
 

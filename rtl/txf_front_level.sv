@@ -164,7 +164,8 @@ module txf_front_level
 
   // Vertical weight of each slice. In the first y sub-pass a slice can hold several taps of one row;
   // in the second it holds at most one, because deferred taps never share a bank.
-  logic [WEIGHT_BITS-1:0] slice_weight [2][SLICES];
+  logic [WEIGHT_BITS-1:0] first_pass_weight [SLICES];
+  logic [WEIGHT_BITS-1:0] second_pass_weight [SLICES];
 
   for (genvar k = 0; k < SLICES; k++) begin : g_slice_sum
     txf_front_sum u_sum (
@@ -172,16 +173,16 @@ module txf_front_level
       .weight2 (weight_y[2]),
       .weight3 (weight_y[3]),
       .taps    (taps_y[k*TAPS +: TAPS]),
-      .sum     (slice_weight[0][k])
+      .sum     (first_pass_weight[k])
     );
   end
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      slice_weight[1][k] = '0;
+      second_pass_weight[k] = '0;
       for (int i = 0; i < TAPS; i++) begin
         if (taps_y[(SLICES+k)*TAPS+i]) begin
-          slice_weight[1][k] = slice_weight[1][k] | weight_y[i];
+          second_pass_weight[k] = second_pass_weight[k] | weight_y[i];
         end
       end
     end
@@ -247,10 +248,9 @@ module txf_front_level
       x_entry <= entry_x;
       x_read <= read_x;
       x_two <= two_x;
-      for (int pass = 0; pass < 2; pass++) begin
-        for (int k = 0; k < SLICES; k++) begin
-          y_weight[(pass*SLICES+k)*WEIGHT_BITS +: WEIGHT_BITS] <= slice_weight[pass][k];
-        end
+      for (int k = 0; k < SLICES; k++) begin
+        y_weight[k*WEIGHT_BITS +: WEIGHT_BITS] <= first_pass_weight[k];
+        y_weight[(SLICES+k)*WEIGHT_BITS +: WEIGHT_BITS] <= second_pass_weight[k];
       end
       y_entry <= entry_y;
       y_read <= read_y;

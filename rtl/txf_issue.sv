@@ -156,8 +156,8 @@ module txf_issue
           2'd1: addr_next[k][b*SLOT_BITS +: SLOT_BITS] = row_slots[k][SLOT_BITS +: SLOT_BITS];
           default: addr_next[k][b*SLOT_BITS +: SLOT_BITS] = row_slots[k][2*SLOT_BITS +: SLOT_BITS];
         endcase
-        read_next[k][b] = issue && slice_read[k] && bank_read[b];
       end
+      read_next[k] = bank_read & {BANKS{issue && slice_read[k]}};
     end
   end
 

@@ -29,7 +29,7 @@ module txf_weights
   localparam int MAX_ROWS = 12;
 
   typedef logic [SUM_BITS-1:0] row_t;
-  typedef row_t rows_t [MAX_ROWS];
+  typedef row_t [MAX_ROWS-1:0] rows_t;
 
   // Rows to two by full adders, three rows at a time
   function automatic rows_t reduce(input rows_t rows, input int count);
@@ -40,7 +40,7 @@ module txf_weights
     current = rows;
     remaining = count;
     while (remaining > 2) begin
-      next = '{default: '0};
+      next = '0;
       produced = 0;
       for (int r = 0; r + 2 < remaining; r += 3) begin
         next[produced] = current[r] ^ current[r+1] ^ current[r+2];
@@ -62,22 +62,24 @@ module txf_weights
   rows_t cube_rows;
   rows_t cube_pair;
 
+  // Icarus cannot write one bit of a row picked by a variable, so each term is ORed into the next
+  // free row of its column. Every row and column is written once after the clear.
   always_comb begin
     int height [CUBE_BITS];
-    cube_rows = '{default: '0};
+    cube_rows = '0;
     for (int c = 0; c < CUBE_BITS; c++) begin
       height[c] = 0;
     end
     for (int i = 1; i < FRACTION_BITS; i++) begin
       for (int b = 0; b < i; b++) begin
-        cube_rows[height[i+2*b]][i+2*b] = fraction[i];
+        cube_rows[height[i+2*b]] |= row_t'(fraction[i]) << (i + 2 * b);
         height[i+2*b] += 1;
       end
     end
     for (int i = 0; i < FRACTION_BITS; i++) begin
       for (int j = 0; j < FRACTION_BITS; j++) begin
         if (i != j) begin
-          cube_rows[height[2*i+j]][2*i+j] = fraction[i] & fraction[j];
+          cube_rows[height[2*i+j]] |= row_t'(fraction[i] && fraction[j]) << (2 * i + j);
           height[2*i+j] += 1;
         end
       end
@@ -85,7 +87,7 @@ module txf_weights
     for (int i = 0; i < FRACTION_BITS; i++) begin
       for (int j = i + 1; j < FRACTION_BITS; j++) begin
         for (int k = j + 1; k < FRACTION_BITS; k++) begin
-          cube_rows[height[i+j+k+1]][i+j+k+1] = fraction[i] & fraction[j] & fraction[k];
+          cube_rows[height[i+j+k+1]] |= row_t'(fraction[i] && fraction[j] && fraction[k]) << (i + j + k + 1);
           height[i+j+k+1] += 1;
         end
       end
@@ -100,7 +102,7 @@ module txf_weights
   row_t  square;
 
   always_comb begin
-    square_rows = '{default: '0};
+    square_rows = '0;
     for (int i = 0; i < FRACTION_BITS; i++) begin
       if (fraction[i]) begin
         square_rows[i] = ((row_t'(fraction) >> (i + 1)) << (2 * i + 2)) | (row_t'(1) << (2 * i));
@@ -197,7 +199,7 @@ module txf_weights
 
   // w0: -3T + 512 s^2 - 65537 s + 2^14, or -T + 256 s^2 - 65536 s + 5608704
   always_comb begin
-    rows0 = '{default: '0};
+    rows0 = '0;
     rows0[0] = ~cube_a;
     rows0[1] = ~cube_b;
     rows0[2] = ~(extra_a << 1);
@@ -208,7 +210,7 @@ module txf_weights
 
   // w2: -9T + 1024 s^2 + 65533 s + 2^14, or -3T + 256 s^2 + 65535 s + 5608789
   always_comb begin
-    rows2 = '{default: '0};
+    rows2 = '0;
     rows2[0] = ~cube_a;
     rows2[1] = ~cube_b;
     rows2[2] = ~(fold_a << 1);
@@ -220,7 +222,7 @@ module txf_weights
   // w3: 3T - 256 s^2 + s + 2^14, or T + 2^14; {~s^2, s} stands for ~(256 s^2) + s - 255, and for the
   // B-spline, where both are zero, for -256
   always_comb begin
-    rows3 = '{default: '0};
+    rows3 = '0;
     rows3[0] = cube_a;
     rows3[1] = cube_b;
     rows3[2] = extra_a << 1;

@@ -31,32 +31,15 @@ echo "four-state: $version"
 for file in designs/txf_top.json "$bench" "$bank_model" "$cells" "$closed_gate"; do
   [[ -f $file ]] || fail "missing $file"
 done
-mkdir -p "$out/rtl"
-
-# Icarus 13 cannot parse a few constructs in four RTL files. Each sed script rewrites one of them
-# into build/, and the count of changed lines must match, so that a change in the RTL stops the
-# check instead of leaving a stale rewrite.
-declare -A rewritten=([txf_weights]=10 [txf_front_level]=3 [txf_front_end]=17 [txf_issue]=2)
-
-for name in "${!rewritten[@]}"; do
-  [[ -f rtl/$name.sv && -f tests/four_state/$name.sed ]] || fail "missing rtl/$name.sv or tests/four_state/$name.sed"
-  sed -f "tests/four_state/$name.sed" "rtl/$name.sv" > "$out/rtl/$name.sv"
-  changed=$( (diff "rtl/$name.sv" "$out/rtl/$name.sv" || true) | grep -c '^>' || true)
-  [[ $changed == "${rewritten[$name]}" ]] || fail "the rewrite of rtl/$name.sv changes $changed lines, not ${rewritten[$name]}; the RTL has moved"
-done
+mkdir -p "$out"
 
 # The RTL has no timescale, so every file gets 1ns/1ps unless it sets its own (the cell model does)
 files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/txf_top.json) \
   || fail "cannot read the file list of designs/txf_top.json"
 sources=()
 for file in $files; do
-  name=$(basename "$file" .sv)
-  if [[ -n ${rewritten[$name]:-} ]]; then
-    sources+=("$out/rtl/$name.sv")
-  else
-    [[ -f $file ]] || fail "missing $file"
-    sources+=("$file")
-  fi
+  [[ -f $file ]] || fail "missing $file"
+  sources+=("$file")
 done
 
 # Two builds: the platform's clock gate model, and one that shuts on an unknown enable
