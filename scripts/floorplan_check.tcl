@@ -69,6 +69,21 @@ if {$goal ne ""} {
     }
 }
 
+# SLVT share of the standard cells, at most 25% at every level
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+puts [format "slvt %d of %d cells (%.1f%%)" $slvt $cells $slvt_share]
+if {$slvt_share > 25.0} {
+    miss [format "SLVT share %.1f%% is over 25%%" $slvt_share]
+}
+
 # Routing layers of the flow and the supply pins
 set layer [dict get $target layer]
 if {$::env(CHECK_MAX_LAYER) ne $layer} {
