@@ -1,0 +1,21 @@
+Runs
+====
+
+Every figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+30 ps setup uncertainty, scan flops and clock gates in, and ideal clocks
+until a tree is built. Hold is not judged before the tree. Area is the
+placed standard-cell and macro area with the utilization of the core.
+
+========= ========= ============ =============== ======== ========== ====== ======== ===== ===========================
+run       commit    level        stage reached   WNS (ps) TNS (ps)   hold   overflow DRC   area
+========= ========= ============ =============== ======== ========== ====== ======== ===== ===========================
+place-1   (scratch) txf_top      placement       -258.05  -243,812   n/a    n/a      n/a   33,494 cells
+place-2   4a6f910   txf_slice    placement       +232.05  0          n/a    n/a      n/a   3,151 um2, 45.9%
+place-2   4a6f910   txf_combine  placement       +13.68   0          n/a    n/a      n/a   3,834 um2, 50.1%
+place-2   4a6f910   txf_top      placement       -152.33  -3,630     n/a    n/a      n/a   38,738 um2, 86.9% (partitions included)
+========= ========= ============ =============== ======== ========== ====== ======== ===== ===========================
+
+Records: place-1 (first placement of the top), place-2 (placement of every
+level from this repository). The layout pictures are ``txf_top_placed.png``,
+``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
+``make picture`` from the place-2 databases.

@@ -12,16 +12,18 @@ partition `txf_combine`.
 ![txf_top placed](runs/txf_top_placed.png)
 
 **Status: not signed off.** Specification, reference model, RTL, testbench,
-constraints and the flow through placement are in place at every level, and
-placed timing at the slow corner is within the aim. Clock trees, routing,
-GDS, the whole sign-off runs and both ECOs are not done yet. Figures below
-come from commit `FIGURES_COMMIT` and the runs named in `runs/runs.rst`.
+constraints and the flow through placement are in place at every level. The
+partitions meet setup at placement; the top misses by 152 ps on one
+front-end stage (runs/place-2.rst). Clock trees, routing, GDS, the whole
+sign-off runs and both ECOs are not done yet. Placement figures come from
+commit 4a6f910 (run place-2), bench and mutant figures from the CI run of
+the same RTL.
 
 ## Targets
 
 | target | specification's | measured | run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +232 ps, combine COMBINE_WNS ps, top TOP_WNS ps, placed, ideal clocks | place-2 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +232 ps, combine +14 ps, top -152 ps (miss), placed, ideal clocks | place-2 |
 | hold, also at FF, 8 ps uncertainty | slack >= 0 | not measured: no clock tree yet | none |
 | request to pixel latency | <= 22 cycles | 20 | bench workload (signoff bench) |
 | rate | cycles per 1,000 pixels / (2,000 x passes per level) <= 1.0 | 2,000 / (2,000 x 1) = 1.0 | bench workload |
@@ -30,7 +32,7 @@ come from commit `FIGURES_COMMIT` and the runs named in `runs/runs.rst`.
 | utilization, slice / combine | 48% / 54% on the final layout | 45.9% / 50.1% placed, before tree and repair | place-2 |
 | channels between partitions | <= 10 um | 9.9 um | place-2, floorplan check |
 | routing layers | M1-M5 partitions, M1-M7 top | set, and held by the floorplan check | place-2 |
-| SLVT share | <= 25% at every level | slice 0%, combine SLVT_COMBINE, top SLVT_TOP | place-2 |
+| SLVT share | <= 25% at every level | slice 0.0%, combine 0.0%, top 0.6% | place-2 |
 | static IR drop | 1.0% per partition, 1.5% top | not measured | none |
 | size | planned 113,000 cells | 85,833 at synthesis; plan corrected (doc/spec.rst, First synthesis) | place-2 |
 | coverage | 90% lines and branches | 100% and 100% at every level | signoff coverage |
@@ -38,6 +40,8 @@ come from commit `FIGURES_COMMIT` and the runs named in `runs/runs.rst`.
 
 ## Open items
 
+- The top's decode stage (level queue head to the map registers through the
+  tap wrap) misses setup by 152 ps at placement.
 - Clock tree, routing, GDS, hand-off views and a whole `signoff run` at
   every level, with flat timing, scan-shift simulation and IR drop.
 - `txf_slice` catches 12 of 20 control mutants (bar 14). The survivors are
