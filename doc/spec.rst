@@ -77,6 +77,11 @@ row always has ``cmd_carry`` set, so a row split over two passes sums to
 exactly floor(P_total / 16), as if it had not been split. The slice keeps its
 residual through fills and idle cycles.
 
+The planned rounding change makes the row sum floor((P + r_in + 8) / 16) in
+the first pass of a row (``cmd_carry`` low) and leaves the second pass as it
+is, so that a split row adds its half LSB once and still rounds exactly as
+an unsplit one.
+
 Vertical sum, blend and result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
