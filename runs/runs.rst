@@ -13,9 +13,11 @@ place-1   (scratch) txf_top      placement       -258.05  -243,812   n/a    n/a 
 place-2   4a6f910   txf_slice    placement       +232.05  0          n/a    n/a      n/a   3,151 um2, 45.9%
 place-2   4a6f910   txf_combine  placement       +13.68   0          n/a    n/a      n/a   3,834 um2, 50.1%
 place-2   4a6f910   txf_top      placement       -152.33  -3,630     n/a    n/a      n/a   38,738 um2, 86.9% (partitions included)
+route-1   4a6f910   txf_slice    global route    n/a      n/a        n/a    2,697    n/a   stopped with congestion (GRT-0116)
 ========= ========= ============ =============== ======== ========== ====== ======== ===== ===========================
 
 Records: place-1 (first placement of the top), place-2 (placement of every
-level from this repository). The layout pictures are ``txf_top_placed.png``,
+level from this repository), route-1 (first tree and global route of the
+slice). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 databases.
