@@ -25,7 +25,7 @@ flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
-.PHONY: synth floorplan place cts route finish views netlist floorplan-check picture clean
+.PHONY: synth floorplan place cts route finish views netlist floorplan-check timing-report picture clean
 .PHONY: ci ci-deps model-test
 
 # Stages
@@ -69,6 +69,15 @@ floorplan-check:
 # CI does not place
 netlist:
 	$(call flow,$(LEVEL)) $(call results,$(LEVEL))/1_2_yosys.v
+
+# Setup and hold of a level's placed database, after the flow's post-place
+# repair (the flow's own placement report comes before it)
+STAGE ?= 3_place
+timing-report:
+	TIMING_DB=$(call results,$(LEVEL))/$(STAGE).odb TIMING_SDC=$(call results,$(LEVEL))/$(STAGE).sdc \
+		TIMING_VIEWS='$(if $(filter txf_top,$(LEVEL)),$(foreach p,$(PARTITIONS),$(call results,$(p))/$(p)_slow.lib $(call results,$(p))/$(p)_fast.lib))' \
+		$(OPENROAD) -no_init -exit scripts/placed_timing.tcl > $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
+	grep -E "^(worst slack|tns|cells)" $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
 
 # Layout picture of a level's database, for runs/
 PICTURE_DB ?= $(call results,$(LEVEL))/3_place.odb

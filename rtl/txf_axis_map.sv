@@ -1,8 +1,10 @@
 // Lines, grid entries, deferred taps and lane selection of one axis.
-// A lane is a bank for x and a slice for y. The map stage compares the four taps' lines, gives each tap
-// its grid entry (the k-th distinct line in tap order) and defers a tap that meets an earlier tap's lane
-// on another line, and it sorts the taps into the lanes of each sub-pass. Taps that share a lane in one
-// sub-pass share a line, so in the words cycle their entries can simply be ORed.
+// A lane is a bank for x and a slice for y. The decode registers hold the wrap's candidates and a one-hot
+// pick for each tap, and the map stage first forms the four coordinates from them. It then
+// compares the lines, gives each tap its grid entry (the k-th distinct line in tap order) and defers a
+// tap that meets an earlier tap's lane on another line, and it sorts the taps into the lanes of each
+// sub-pass. Taps that share a lane in one sub-pass share a line, so in the words cycle their entries can
+// simply be ORed.
 module txf_axis_map
   import txf_pkg::*;
 (
@@ -12,8 +14,12 @@ module txf_axis_map
   input  logic                          load_decode,
   input  logic                          load_map,
 
-  // Wrapped taps, decode cycle
-  input  logic [TAPS*SIZE_BITS-1:0]     coord,
+  // Wrapped taps, decode cycle: five line candidates, the low bits of base, r and size, a pick per
+  // tap, and the lanes of taps with none picked
+  input  logic [5*(SIZE_BITS-2)-1:0]    lines,
+  input  logic [3*2-1:0]                lows,
+  input  logic [TAPS*5-1:0]             pick,
+  input  logic [TAPS*2-1:0]             fixed_lane,
 
   // From the map registers, for the words stage
   output logic [TAPS*2-1:0]             tap_lane,
@@ -25,10 +31,14 @@ module txf_axis_map
 );
 
   localparam int LINE_BITS = SIZE_BITS - 2;
+  localparam int CANDIDATES = 5;
 
   // Decode registers
-  logic                         decode_clk;
-  logic [TAPS*SIZE_BITS-1:0]    coord_d;
+  logic                            decode_clk;
+  logic [CANDIDATES*LINE_BITS-1:0] lines_d;
+  logic [TAPS*CANDIDATES-1:0]      pick_d;
+  logic [3*2-1:0]                  lows_d;
+  logic [TAPS*2-1:0]               fixed_d;
 
   txf_clock_gate u_decode_gate (
     .clk       (clk),
@@ -38,7 +48,10 @@ module txf_axis_map
   );
 
   always_ff @(posedge decode_clk) begin
-    coord_d <= coord;
+    lines_d <= lines;
+    pick_d <= pick;
+    lows_d <= lows;
+    fixed_d <= fixed_lane;
   end
 
   // Line and lane comparisons
@@ -49,8 +62,16 @@ module txf_axis_map
 
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
-      line[i] = coord_d[i*SIZE_BITS+2 +: LINE_BITS];
-      lane[i] = coord_d[i*SIZE_BITS +: 2];
+      line[i] = '0;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        line[i] = line[i] | ({LINE_BITS{pick_d[i*CANDIDATES+c]}} & lines_d[c*LINE_BITS +: LINE_BITS]);
+      end
+
+      // Candidates in order: base + i, the same with a carry, r - i, the same with a borrow, n - 1
+      lane[i] = ({2{pick_d[i*CANDIDATES] || pick_d[i*CANDIDATES+1]}} & (lows_d[1:0] + 2'(i))) |
+                ({2{pick_d[i*CANDIDATES+2] || pick_d[i*CANDIDATES+3]}} & (lows_d[3:2] - 2'(i))) |
+                ({2{pick_d[i*CANDIDATES+4]}} & lows_d[5:4]) |
+                ({2{!(|pick_d[i*CANDIDATES +: CANDIDATES])}} & fixed_d[i*2 +: 2]);
     end
     for (int i = 0; i < TAPS; i++) begin
       for (int j = 0; j < TAPS; j++) begin

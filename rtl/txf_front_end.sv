@@ -78,15 +78,13 @@ module txf_front_end
     .take               (take)
   );
 
-  // A level as it waits in the queue. Sizes 1 and 2 are flagged here, on the way in, to keep the
-  // comparisons out of the decode stage.
+  // A level as it waits in the queue. The request inputs arrive late and far from the queue, so they go
+  // in without logic.
   typedef struct packed {
     logic [COORD_BITS-1:0]     base_x;
     logic [COORD_BITS-1:0]     base_y;
     logic [SIZE_BITS-1:0]      size_x;
     logic [SIZE_BITS-1:0]      size_y;
-    logic [1:0]                small_x;
-    logic [1:0]                small_y;
     logic [FRACTION_BITS-1:0]  fraction_x;
     logic [FRACTION_BITS-1:0]  fraction_y;
     logic [GRID*SLOT_BITS-1:0] slots;
@@ -107,8 +105,6 @@ module txf_front_end
       entry.base_y = base_y[index];
       entry.size_x = size_x[index];
       entry.size_y = size_y[index];
-      entry.small_x = {size_x[index] == SIZE_BITS'(1), size_x[index] == '0};
-      entry.small_y = {size_y[index] == SIZE_BITS'(1), size_y[index] == '0};
       entry.fraction_x = fraction_x[index];
       entry.fraction_y = fraction_y[index];
       entry.slots = slots[index];
@@ -165,8 +161,6 @@ module txf_front_end
     .base_y       (head_q.base_y),
     .size_x       (head_q.size_x),
     .size_y       (head_q.size_y),
-    .small_x      (head_q.small_x),
-    .small_y      (head_q.small_y),
     .fraction_x   (head_q.fraction_x),
     .fraction_y   (head_q.fraction_y),
     .slots        (head_q.slots),

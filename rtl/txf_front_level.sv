@@ -1,10 +1,10 @@
 // One level of a request, from the decode stage to the pass words.
-// Both axes are wrapped in the decode cycle and mapped in the map cycle. The words registers hold what
-// the issue stage selects from: the x weights with their sub-pass, the vertical weight of each slice in
-// each y sub-pass, and the grid entry and read enable of every bank and slice. The decode and map
-// registers hold only through their clock gates, because the control never leaves a level in them
-// while the gates are forced on; the words registers can hold a level for many cycles and keep it
-// through their own enable.
+// Both axes are wrapped in the decode cycle and mapped in the map cycle, which first forms the taps'
+// coordinates from the wrap's candidates. The words registers hold what the issue stage selects from:
+// the x weights with their sub-pass, the vertical weight of each slice in each y sub-pass, and the grid
+// entry and read enable of every bank and slice. The decode and map registers hold only through their
+// clock gates, because the control never leaves a level in them while the gates are forced on; the words
+// registers can hold a level for many cycles and keep it through their own enable.
 module txf_front_level
   import txf_pkg::*;
 (
@@ -21,8 +21,6 @@ module txf_front_level
   input  logic [COORD_BITS-1:0]             base_y,
   input  logic [SIZE_BITS-1:0]              size_x,
   input  logic [SIZE_BITS-1:0]              size_y,
-  input  logic [1:0]                        small_x,
-  input  logic [1:0]                        small_y,
   input  logic [FRACTION_BITS-1:0]          fraction_x,
   input  logic [FRACTION_BITS-1:0]          fraction_y,
   input  logic [GRID*SLOT_BITS-1:0]         slots,
@@ -51,25 +49,33 @@ module txf_front_level
 );
 
   // Tap wrap
-  logic [TAPS*SIZE_BITS-1:0] coord_x;
-  logic [TAPS*SIZE_BITS-1:0] coord_y;
+  logic [5*(SIZE_BITS-2)-1:0] lines_x;
+  logic [TAPS*5-1:0]          pick_x;
+  logic [3*2-1:0]             lows_x;
+  logic [TAPS*2-1:0]          fixed_lane_x;
+  logic [5*(SIZE_BITS-2)-1:0] lines_y;
+  logic [TAPS*5-1:0]          pick_y;
+  logic [3*2-1:0]             lows_y;
+  logic [TAPS*2-1:0]          fixed_lane_y;
 
   txf_tap_wrap u_wrap_x (
-    .base     (base_x),
-    .size     (size_x),
-    .size_one (small_x[0]),
-    .size_two (small_x[1]),
-    .wrap     (wrap_x),
-    .coord    (coord_x)
+    .base       (base_x),
+    .size       (size_x),
+    .wrap       (wrap_x),
+    .lines      (lines_x),
+    .pick       (pick_x),
+    .lows       (lows_x),
+    .fixed_lane (fixed_lane_x)
   );
 
   txf_tap_wrap u_wrap_y (
-    .base     (base_y),
-    .size     (size_y),
-    .size_one (small_y[0]),
-    .size_two (small_y[1]),
-    .wrap     (wrap_y),
-    .coord    (coord_y)
+    .base       (base_y),
+    .size       (size_y),
+    .wrap       (wrap_y),
+    .lines      (lines_y),
+    .pick       (pick_y),
+    .lows       (lows_y),
+    .fixed_lane (fixed_lane_y)
   );
 
   // Bank and slice maps
@@ -87,33 +93,39 @@ module txf_front_level
   logic [2*TAPS*2-1:0]    entry_y;
 
   txf_axis_map u_map_x (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .gates_on    (gates_on),
-    .load_decode (load_decode),
-    .load_map    (load_map),
-    .coord       (coord_x),
-    .tap_lane    (lane_x),
-    .deferred    (deferred_x),
-    .two_passes  (two_x),
-    .lane_taps   (taps_x),
-    .lane_read   (read_x),
-    .lane_entry  (entry_x)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .gates_on     (gates_on),
+    .load_decode  (load_decode),
+    .load_map     (load_map),
+    .lines        (lines_x),
+    .pick         (pick_x),
+    .lows         (lows_x),
+    .fixed_lane   (fixed_lane_x),
+    .tap_lane     (lane_x),
+    .deferred     (deferred_x),
+    .two_passes   (two_x),
+    .lane_taps    (taps_x),
+    .lane_read    (read_x),
+    .lane_entry   (entry_x)
   );
 
   txf_axis_map u_map_y (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .gates_on    (gates_on),
-    .load_decode (load_decode),
-    .load_map    (load_map),
-    .coord       (coord_y),
-    .tap_lane    (lane_y),
-    .deferred    (deferred_y),
-    .two_passes  (two_y),
-    .lane_taps   (taps_y),
-    .lane_read   (read_y),
-    .lane_entry  (entry_y)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .gates_on     (gates_on),
+    .load_decode  (load_decode),
+    .load_map     (load_map),
+    .lines        (lines_y),
+    .pick         (pick_y),
+    .lows         (lows_y),
+    .fixed_lane   (fixed_lane_y),
+    .tap_lane     (lane_y),
+    .deferred     (deferred_y),
+    .two_passes   (two_y),
+    .lane_taps    (taps_y),
+    .lane_read    (read_y),
+    .lane_entry   (entry_y)
   );
 
   // Weights

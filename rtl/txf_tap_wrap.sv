@@ -1,24 +1,41 @@
-// Wrapped coordinates of the four taps of one axis.
+// Wrapped coordinates of the four taps of one axis, as candidates and a choice among them for each tap.
 // Taps are base to base + 3. For a mirrored base in [n, 2n) we count down from r = 2n - 1 - base instead,
 // so every tap lies within three texels of [0, n) and each mode only fixes the texels past an edge. One
 // carry chain decides base >= n - 1; every other edge test is an equality of base with n - 1 - k or
-// 2n - 1 - k, done without carries, and the tap values come from short adders in parallel. Sizes 1 and
-// 2, flagged by the caller ahead of time, take their coordinates from the tap's low bits.
+// 2n - 1 - k, done without carries. Sizes 1 and 2 take their coordinates from the tap's low bits.
+// A tap is base + i, r - i or n - 1, or else a small value within line zero. Its line is one of five
+// shared candidates (base >> 2 or one more, r >> 2 or one less, size >> 2), chosen by a one-hot pick.
+// The caller registers all of this and forms the coordinates after the decode register, which keeps the
+// wide selects out of this cycle.
 module txf_tap_wrap
   import txf_pkg::*;
 (
   input  logic [COORD_BITS-1:0]         base,
   input  logic [SIZE_BITS-1:0]          size,
-  input  logic                          size_one,
-  input  logic                          size_two,
   input  logic [1:0]                    wrap,
-  output logic [TAPS*SIZE_BITS-1:0]     coord
+
+  // Five line candidates, the low bits of base, r and size, a pick per tap, and the lanes of taps
+  // with none picked
+  output logic [5*(SIZE_BITS-2)-1:0]    lines,
+  output logic [3*2-1:0]                lows,
+  output logic [TAPS*5-1:0]             pick,
+  output logic [TAPS*2-1:0]             fixed_lane
 );
 
   localparam int WIDE = COORD_BITS + 2;
+  localparam int LINE_BITS = SIZE_BITS - 2;
 
   typedef logic [WIDE-1:0] wide_t;
   typedef logic [SIZE_BITS-1:0] coord_t;
+  typedef logic [LINE_BITS-1:0] line_t;
+
+  // Line candidates, in their order in lines and pick
+  localparam int CANDIDATES = 5;
+  localparam int UP = 0;
+  localparam int UP_NEXT = 1;
+  localparam int DOWN = 2;
+  localparam int DOWN_LESS = 3;
+  localparam int EDGE = 4;
 
   // True when a + b equals k, modulo 2^WIDE, without a carry chain
   function automatic logic sums_to(input wide_t a, input wide_t b, input wide_t k);
@@ -79,121 +96,109 @@ module txf_tap_wrap
   assign below_down[2] = at_top[0] || at_top[1];
   assign below_down[3] = at_top[0] || at_top[1] || at_top[2];
 
-  // Tap values: base + i, and r - i = 2n - 1 - base - i
-  coord_t up [TAPS];
-  coord_t down [TAPS];
-  coord_t last_less_one;
-  coord_t last_less_two;
+  // Line candidates: base + i and r - i differ from base and r by at most one line
+  coord_t twice_last;
+  coord_t down_first;
+  line_t  up_next;
+  line_t  down_less;
 
-  assign last_less_one = size - coord_t'(1);
-  assign last_less_two = size - coord_t'(2);
+  assign twice_last = {size[SIZE_BITS-2:0], 1'b1};
 
-  always_comb begin
-    for (int i = 0; i < TAPS; i++) begin
-      up[i] = base[SIZE_BITS-1:0] + coord_t'(i);
-    end
-  end
+  txf_front_adder #(.WIDTH(LINE_BITS)) u_up_next (
+    .a         (base[SIZE_BITS-1:2]),
+    .b         ('0),
+    .carry_in  (1'b1),
+    .sum       (up_next),
+    .carry_out ()
+  );
 
-  txf_front_adder #(.WIDTH(SIZE_BITS)) u_down0 (
-    .a         ({size[SIZE_BITS-2:0], 1'b1}),
+  // r = 2n - 1 - base
+  txf_front_adder #(.WIDTH(SIZE_BITS)) u_down_first (
+    .a         (twice_last),
     .b         (~base[SIZE_BITS-1:0]),
     .carry_in  (1'b1),
-    .sum       (down[0]),
+    .sum       (down_first),
     .carry_out ()
   );
 
-  txf_front_adder #(.WIDTH(SIZE_BITS)) u_down1 (
-    .a         ({size[SIZE_BITS-2:0], 1'b1}),
-    .b         (~base[SIZE_BITS-1:0]),
+  // r - 4 = (2n - 1) + ~base - 3, by one carry-save step with the constant -3
+  coord_t down_less_sum;
+  coord_t down_less_carry;
+  coord_t down_less_full;
+
+  assign down_less_sum = twice_last ^ ~base[SIZE_BITS-1:0] ^ coord_t'(-3);
+  assign down_less_carry = ((twice_last & ~base[SIZE_BITS-1:0]) | ((twice_last | ~base[SIZE_BITS-1:0]) & coord_t'(-3))) << 1;
+
+  txf_front_adder #(.WIDTH(SIZE_BITS)) u_down_less (
+    .a         (down_less_sum),
+    .b         (down_less_carry),
     .carry_in  (1'b0),
-    .sum       (down[1]),
+    .sum       (down_less_full),
     .carry_out ()
   );
 
-  txf_front_adder #(.WIDTH(SIZE_BITS)) u_down2 (
-    .a         ({size[SIZE_BITS-2:0], 1'b0}),
-    .b         (~base[SIZE_BITS-1:0]),
-    .carry_in  (1'b0),
-    .sum       (down[2]),
-    .carry_out ()
-  );
+  assign down_less = down_less_full[SIZE_BITS-1:2];
+  assign lines[UP*LINE_BITS +: LINE_BITS] = base[SIZE_BITS-1:2];
+  assign lines[UP_NEXT*LINE_BITS +: LINE_BITS] = up_next;
+  assign lines[DOWN*LINE_BITS +: LINE_BITS] = down_first[SIZE_BITS-1:2];
+  assign lines[DOWN_LESS*LINE_BITS +: LINE_BITS] = down_less;
+  assign lines[EDGE*LINE_BITS +: LINE_BITS] = size[SIZE_BITS-1:2];
+  assign lows = {size[1:0], down_first[1:0], base[1:0]};
 
-  // 2n - 4 - base, by one carry-save step with the constant -2
-  coord_t down3_sum;
-  coord_t down3_carry;
+  // Kind of each tap
+  logic size_one;
+  logic size_two;
+  logic size_small;
 
-  assign down3_sum = {size[SIZE_BITS-2:0], 1'b1} ^ ~base[SIZE_BITS-1:0] ^ coord_t'(-2);
-  assign down3_carry = (({size[SIZE_BITS-2:0], 1'b1} & ~base[SIZE_BITS-1:0]) | (({size[SIZE_BITS-2:0], 1'b1} | ~base[SIZE_BITS-1:0]) & coord_t'(-2))) << 1;
+  assign size_one = size == '0;
+  assign size_two = size == SIZE_BITS'(1);
+  assign size_small = size_one || (size_two && (wrap == WRAP_REPEAT || wrap == WRAP_MIRROR));
 
-  txf_front_adder #(.WIDTH(SIZE_BITS)) u_down3 (
-    .a         (down3_sum),
-    .b         (down3_carry),
-    .carry_in  (1'b0),
-    .sum       (down[3]),
-    .carry_out ()
-  );
-
-  // Selection
+  logic [2:0] up_low [TAPS];
+  logic [2:0] down_low [TAPS];
   logic [1:0] past_up [TAPS];
   logic [1:0] past_down [TAPS];
-  coord_t     back [TAPS];
-  coord_t     wrapped [TAPS];
-  logic [1:0] low [TAPS];
+  logic       take_up [TAPS];
+  logic       take_down [TAPS];
+  logic       take_edge [TAPS];
+  logic [1:0] fixed [TAPS];
 
   always_comb begin
     for (int i = 0; i < TAPS; i++) begin
+      // Low bits with the carry or borrow into the line
+      up_low[i] = {1'b0, base[1:0]} + 3'(i);
+      down_low[i] = {1'b0, down_first[1:0]} - 3'(i);
+
       // Texels past the edge: 0 for n or -1, up to 2 for n + 2 or -3
       past_up[i] = base[1:0] + 2'(i) - size[1:0] - 2'd1;
       past_down[i] = base[1:0] + 2'(i) - {size[0], 1'b0} - 2'd2;
-      case (past_up[i])
-        2'd0: back[i] = size;
-        2'd1: back[i] = last_less_one;
-        default: back[i] = last_less_two;
-      endcase
 
-      case (wrap)
-        WRAP_REPEAT: begin
-          if (below_up[i]) begin
-            wrapped[i] = size;
-          end else if (above[i]) begin
-            wrapped[i] = coord_t'(past_up[i]);
-          end else begin
-            wrapped[i] = up[i];
-          end
-        end
-        WRAP_MIRROR: begin
-          if (reflect && below_down[i]) begin
-            wrapped[i] = coord_t'(past_down[i]);
-          end else if (reflect) begin
-            wrapped[i] = down[i];
-          end else if (above[i]) begin
-            wrapped[i] = back[i];
-          end else begin
-            wrapped[i] = up[i];
-          end
-        end
-        default: begin
-          if (below_up[i]) begin
-            wrapped[i] = '0;
-          end else if (above[i]) begin
-            wrapped[i] = size;
-          end else begin
-            wrapped[i] = up[i];
-          end
-        end
-      endcase
+      // Past the top under mirrored repeat without reflection, r - i is the texel mirrored back
+      take_up[i] = !size_small && !above[i] && (wrap == WRAP_MIRROR ? !reflect : !below_up[i]);
+      take_down[i] = !size_small && wrap == WRAP_MIRROR && ((reflect && !below_down[i]) || (!reflect && above[i]));
+      take_edge[i] = !size_small && ((wrap == WRAP_REPEAT && below_up[i]) || (wrap[1] && !below_up[i] && above[i]));
 
-      // Sizes 1 and 2: repeat has period 2 and mirrored repeat period 4
-      low[i] = base[1:0] + 2'(i);
+      // Lanes of the taps with none picked
       if (size_one) begin
-        coord[i*SIZE_BITS +: SIZE_BITS] = '0;
+        fixed[i] = 2'd0;
       end else if (size_two && wrap == WRAP_REPEAT) begin
-        coord[i*SIZE_BITS +: SIZE_BITS] = coord_t'(low[i][0]);
+        fixed[i] = {1'b0, up_low[i][0]};
       end else if (size_two && wrap == WRAP_MIRROR) begin
-        coord[i*SIZE_BITS +: SIZE_BITS] = coord_t'({low[i][0] ^ low[i][1]});
+        fixed[i] = {1'b0, up_low[i][0] ^ up_low[i][1]};
+      end else if (wrap == WRAP_REPEAT) begin
+        fixed[i] = past_up[i];
+      end else if (wrap == WRAP_MIRROR) begin
+        fixed[i] = past_down[i];
       end else begin
-        coord[i*SIZE_BITS +: SIZE_BITS] = wrapped[i];
+        fixed[i] = 2'd0;
       end
+
+      pick[i*CANDIDATES+UP] = take_up[i] && !up_low[i][2];
+      pick[i*CANDIDATES+UP_NEXT] = take_up[i] && up_low[i][2];
+      pick[i*CANDIDATES+DOWN] = take_down[i] && !down_low[i][2];
+      pick[i*CANDIDATES+DOWN_LESS] = take_down[i] && down_low[i][2];
+      pick[i*CANDIDATES+EDGE] = take_edge[i];
+      fixed_lane[i*2 +: 2] = fixed[i];
     end
   end
 
