@@ -442,15 +442,15 @@ slice came out at half its estimate, because its sixteen products share one
 carry-save tree per channel, and the combine and the top came out above
 theirs. Four channels is already the largest setting, and two would halve the
 rate for no gain in size, so ``CHANNELS`` stays at 4 and the planned size is
-corrected to the synthesised one, about 86,000 cells.
+corrected to the synthesised one, about 85,000 cells.
 
 ======= ================ ================= ================================
-level   first synthesis  current RTL        outline (um)
+level   first synthesis  commit c093280     outline (um)
 ======= ================ ================= ================================
 slice   10,492           10,446             118.8 x 59.4 (2:1)
-combine 25,893           25,804             88.6 x 88.6
-top     30,954           18,245             350.4 x 133.1 die
-block   98,815           85,833
+combine 25,893           25,902             88.6 x 88.6
+top     30,954           16,968             350.4 x 133.1 die
+block   98,815           84,654
 ======= ================ ================= ================================
 
 The top's first front end took both levels of a request through the weight

@@ -32,12 +32,12 @@ shift paths. Blockages at 50% over the channels during global placement keep
 the front end in the column.
 
 ========================= ============ ============
-figure                    place-1      place-2
+figure                    place-1      place-3
 ========================= ============ ============
-top WNS (ps)              -258.05      -2.24
-top TNS (ps)              -243,812     -4.69
-top cells                 33,494       19,022
+top WNS (ps)              -258.05      +2.30
+top TNS (ps)              -243,812     0
+top cells                 33,494       17,450
 ========================= ============ ============
 
 The run was made in a scratch build on the RTL of that time and is not
-reproducible from this repository; place-2 is.
+reproducible from this repository; place-2 and place-3 are.
