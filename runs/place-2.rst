@@ -12,13 +12,13 @@ before that hook runs, so it shows the misses that the repair then removes.
 ``make timing-report`` reads the final ``3_place.odb`` with both corners
 and placement parasitics, and is the figure that counts.
 
-========= ========================= ==========================
-level     flow report, before repair after repair (timing-report)
-========= ========================= ==========================
-slice     +232.05 ps                +232.62 ps
-combine   +13.68 ps                 +13.46 ps
-top       -152.33 ps, TNS -3,630    +0.31 ps, TNS 0
-========= ========================= ==========================
+========= =========================== ===============================
+level     flow report, before repair  after repair (timing-report)
+========= =========================== ===============================
+slice     +232.05 ps                  +232.62 ps
+combine   +13.68 ps                   +13.46 ps
+top       -152.33 ps, TNS -3,630      +0.31 ps, TNS 0
+========= =========================== ===============================
 
 ::
 
