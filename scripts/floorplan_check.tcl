@@ -304,28 +304,7 @@ foreach inst $macros {
 }
 
 # Scan chains
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} { return "" }
-        set through "NULL"
-        foreach pin {CLK A} {
-            set through [[$driver getInst] findITerm $pin]
-            if {$through ne "NULL"} break
-        }
-        if {$through eq "NULL"} { return "" }
-        set net [$through getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 # The scan input, block pin or output port that a net reaches through buffers
 proc scan_sinks {net} {
