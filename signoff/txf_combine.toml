@@ -11,6 +11,14 @@ gds = "build/txf_combine/results/asap7/txf_combine/base/6_final.gds"
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# Scan chains are stitched by the flow after global placement; the RTL has
+# the ports, with scan_out tied low, so they are compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains stitched after global placement by the project's scan scripts"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txf_combine.sdc"]

@@ -15,6 +15,14 @@ top = "txf_slice_tb"
 files = ["tb/txf_slice_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Scan chains are stitched by the flow after global placement; the RTL has
+# the ports, with scan_out tied low, so they are compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains stitched after global placement by the project's scan scripts"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txf_slice.sdc"]

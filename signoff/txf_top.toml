@@ -22,6 +22,14 @@ lef = "build/txf_combine/results/asap7/txf_combine/base/txf_combine.lef"
 gds = "build/txf_combine/results/asap7/txf_combine/base/6_final.gds"
 lib = { slow = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_slow.lib", fast = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_fast.lib", typical = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_typical.lib" }
 
+# Scan chains are stitched by the flow after global placement; the RTL has
+# the ports, with scan_out tied low, so they are compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains stitched after global placement by the project's scan scripts"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txf_top.sdc"]
