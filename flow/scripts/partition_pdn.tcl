@@ -12,11 +12,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Banks: M5 straps across each bank, joined to its M4 rails
+# Banks: the core's M5 straps run over them and join their M4 rails
+# A grid of the banks' own straps stood apart from the core's, which it never
+# meets below M6, so the block's supply fell in pieces until the top joined
+# them (PSM-0069 in run route-2).
 if {[llength [get_cells -quiet -filter "ref_name == fakeram7_256x32" *]]} {
     set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
         $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
     define_pdn_grid -name banks -macro -cells fakeram7_256x32 -voltage_domains CORE -halo $halo
-    add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
     add_pdn_connect -grid banks -layers {M4 M5}
 }
