@@ -135,3 +135,18 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay 900 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# Scan feed-throughs
+# Each partition's chains run straight from the top's scan_in ports to its
+# pins and back to scan_out. Outside the test modes they carry no function:
+# the RTL leaves scan_in unread and ties scan_out low, and sign-off's
+# equivalence and RTL checks prove the final netlists equal to it with
+# scan_en low. The partitions' views know nothing of scan_en, so these wires
+# are cut here in the functional and flow modes; shift mode times them at the
+# test period.
+if {!$test} {
+    set_false_path -from [get_ports {scan_in[*]}] \
+        -to [get_pins {u_slice*/scan_in[*] u_combine/scan_in[*]}]
+    set_false_path -from [get_pins {u_slice*/scan_out[*] u_combine/scan_out[*]}] \
+        -to [get_ports {scan_out[*]}]
+}

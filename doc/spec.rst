@@ -341,6 +341,13 @@ A gated group that has a reset includes the reset in its gate enable. Mode
 bit 0 forces every gate on; it reaches the partitions as ``cmd_gates_on`` and
 ``pass_gates_on``.
 
+The front end's level queue is the one group whose gate does not follow its
+loads exactly. Its gate opens whenever the queue can take a request, rather
+than on the accepting edge alone, because ``req_valid`` arrives late at the
+far edge of the die and a gate's clock pin stands about 260 ps ahead of its
+registers in the top's tree. The entries take the port only when they are
+empty, so the extra edges change nothing.
+
 Forcing the gates on changes no result. Registers that must hold a value keep
 it by their own enables, with one exception: the top's decode and map stages
 cannot hold a level with their gates forced on, so in that mode the front end

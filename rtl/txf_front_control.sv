@@ -87,7 +87,10 @@ module txf_front_control (
   assign held = 2'(head_valid_q) + 2'(second_valid_q) + 2'(third_valid_q);
   assign entries = 3'(held) - 3'(load_decode) + (accept ? 3'd2 : 3'd0);
 
-  assign queue_load = load_decode || accept;
+  // The queue's gate opens on ready rather than on accept. req_valid arrives late at the far edge of the
+  // die, and a gate's clock pin stands well ahead of its registers in the tree, so it would miss the gate's
+  // setup; the entries already ignore the port without a request.
+  assign queue_load = load_decode || (ready_q && rst_n);
   assign head_from_port = ready_q && !head_stays;
   assign head_from_next = load_decode && !ready_q;
   assign second_from_level1 = ready_q && !head_stays;

@@ -8,4 +8,4 @@ set ::clock_tree_built 1
 source $::env(TXF_SDC)
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

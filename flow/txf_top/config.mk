@@ -54,4 +54,5 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 # nearest row, beyond the legalizer's default reach, so its bound (in um) is
 # opened to the whole die.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {360 140}
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export MAX_ROUTING_LAYER = M7
