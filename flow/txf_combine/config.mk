@@ -10,3 +10,11 @@ export CORE_AREA = 0.54 0.54 88.02 88.02
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/combine_floorplan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
 export MAX_ROUTING_LAYER = M5
+
+# Design rules
+# Repair aims 15% inside the slew and capacitance limits. Placement and
+# global-route wire estimates ran short of the extracted ones: run route-3
+# left one 52-load net at 337 ps against the 320 ps limit at FF.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
