@@ -59,7 +59,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers (TXF_VIEWS), since
+# the model would count the clock port's driver into every arc.
+if {![info exists ::env(TXF_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port groups
@@ -130,11 +134,18 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 # Both assert asynchronously and are released through synchronisers in each
 # domain. Each is bounded like a crossing, and its hold check dropped because
 # no clock edge launches it. The zero input delay only gives each port a
-# clock, and it counts from the clock's source, not from the tree.
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
-set_max_delay 900 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# clock, and it counts from the clock's source, not from the tree. In the
+# test modes the synchronisers are bypassed and the tester drives both pins
+# like any other input, at the test period.
+if {$test} {
+    port_budget [get_ports rst_n] $core_side 4000
+    port_budget [get_ports rst_ring_n] $ring_side 4000
+} else {
+    set_input_delay 0 -clock clk [get_ports rst_n]
+    set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+    set_max_delay 900 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets
+}
 
 # Scan feed-throughs
 # Each partition's chains run straight from the top's scan_in ports to its

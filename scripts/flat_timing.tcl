@@ -1,0 +1,374 @@
+# Flat timing of txf_top and both partitions from their own netlists, one mode and corner a session
+#
+#   FLAT_MODE=func FLAT_CORNER=slow FLAT_FOLDER=DIR FLAT_{TOP,SLICE,COMBINE}_NETLIST=FILE \
+#   FLAT_{TOP,SLICE,COMBINE}_SPEF=FILE sta -no_init -exit scripts/flat_timing.tcl
+#
+# FLAT_DRY_RUN=1 reads no SPEF and FLAT_CLOCKS=ideal keeps the clocks ideal,
+# for netlists that have no wires or tree yet. Figures go out as lines
+# "flat: KEY VALUE", and "flat: end" marks a session that ran to its end.
+suppress_msg 1212 1140
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set folder [file normalize $::env(FLAT_FOLDER)]
+set dry [expr {[info exists ::env(FLAT_DRY_RUN)] && $::env(FLAT_DRY_RUN) eq "1"}]
+set propagated [expr {![info exists ::env(FLAT_CLOCKS)] || $::env(FLAT_CLOCKS) ne "ideal"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/txf_top.sdc"}]
+set partitions {u_slice0 txf_slice u_slice1 txf_slice u_slice2 txf_slice u_slice3 txf_slice u_combine txf_combine}
+file mkdir $folder
+
+proc figure {key args} {
+    puts "flat: $key [join $args]"
+}
+
+proc ps {seconds} {
+    format %.1f [sta::time_sta_ui $seconds]
+}
+
+figure mode $mode
+figure corner $corner
+figure sdc $sdc
+figure clocks [expr {$propagated ? "propagated" : "ideal"}]
+
+# Libraries of the corner, as the flow lists them
+set process [dict get {slow SS fast FF} $corner]
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set views {}
+foreach vt {L R SL} {
+    lappend views $libraries/asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz
+    lappend views $libraries/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+    lappend views $libraries/asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz
+    lappend views $libraries/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    lappend views $libraries/asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz
+}
+lappend views $libraries/fakeram7_256x32.lib
+
+# An ICG held open by SE or ENA passes no rising edge in OpenSTA, because
+# the condition on its falling-only arc disables the default arc. The
+# condition is dropped from a copy of each library that has it, as sign-off
+# does, so that registers behind gates stay timed in shift mode.
+foreach view $views {
+    if {[string match *.gz $view]} {
+        read_liberty $view
+        continue
+    }
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count} {
+        set view $folder/[file tail $view]
+        set file [open $view w]
+        puts -nonewline $file $text
+        close $file
+    }
+    read_liberty $view
+}
+
+# Netlists
+foreach name {SLICE COMBINE TOP} {
+    set netlist $::env(FLAT_${name}_NETLIST)
+    if {![file readable $netlist]} { error "no netlist $netlist" }
+    figure netlist [string tolower $name] $netlist
+    read_verilog $netlist
+}
+link_design txf_top
+
+# A partition that failed to link would stand as an empty black box and time nothing.
+foreach {instance module} $partitions {
+    set cell [get_cells $instance]
+    if {[get_property $cell ref_name] ne $module || ![get_property $cell is_hierarchical]} {
+        error "$instance is not linked to the netlist of $module"
+    }
+    set children [llength [get_cells $instance/*]]
+    if {!$children} { error "$instance holds no cells" }
+    figure cells $instance $children
+}
+
+# Any other cell without a view would stand as a black box too
+set boxes {}
+foreach instance [get_cells -hierarchical *] {
+    if {[get_property $instance is_hierarchical] || [$instance liberty_cell] ne "NULL"} continue
+    lappend boxes [get_full_name $instance]
+}
+figure black_boxes [llength $boxes]
+if {[llength $boxes]} { error "cells without a Liberty view: [lrange $boxes 0 9]" }
+
+# Parasitics, the top's first and then each copy of a partition under its path
+set spef_warnings 0
+proc read_parasitics {spef {path ""}} {
+    global spef_warnings
+    if {![file readable $spef]} { error "no parasitics $spef" }
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    sta::set_path_divider $divider
+    sta::redirect_string_begin
+    if {$path eq ""} { read_spef $spef } else { read_spef -path $path $spef }
+    set text [sta::redirect_string_end]
+    sta::set_path_divider /
+    set warnings [lsearch -all -inline [split $text \n] *Warning*]
+    incr spef_warnings [llength $warnings]
+    puts [join [lrange $warnings 0 9] \n]
+    figure spef [expr {$path eq "" ? "txf_top" : $path}] $spef [llength $warnings]
+}
+
+if {$dry} {
+    figure dry_run "no parasitics read, wires unestimated"
+} else {
+    read_parasitics $::env(FLAT_TOP_SPEF)
+    foreach {instance module} $partitions {
+        read_parasitics $::env(FLAT_[string toupper [string range $module 4 end]]_SPEF) $instance
+    }
+    figure spef_warnings $spef_warnings
+}
+
+# Constraints of the top, read as sign-off reads them
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::SIGNOFF_MODE $mode
+set ::SIGNOFF_CORNER $corner
+set ::clock_tree_built $propagated
+set here [pwd]
+cd $root
+source $sdc
+cd $here
+if {$propagated} {
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} { set_propagated_clock $clock }
+    }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The banks have a typical view only, so the slice's own constraints derate
+# them by 10% on top of the 5% of every cell. The top's do not, since no bank
+# stands at the top, so the flat run adds it here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# Parasitic annotation
+#
+# The tree builder's dummy loads (clkload*) drive no net, so only drivers
+# with a load somewhere behind them count. A name that cannot be found
+# counts too.
+proc loaded {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { return 1 }
+    set pins [$pin connected_pin_iterator]
+    set loads 0
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {([$other is_leaf] || [$other is_top_level_port]) && [$other is_load]} { incr loads }
+    }
+    $pins finish
+    return [expr {$loads > 0}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {[regexp -all {Found \d+} $text] != 2} { error "cannot read report_parasitic_annotation" }
+set unannotated {}
+set unloaded 0
+if {$dry} {
+    figure unannotated all
+} else {
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        if {[loaded $name]} { lappend unannotated $name } else { incr unloaded }
+    }
+    figure unannotated [llength $unannotated]
+    figure unannotated_unloaded $unloaded
+    if {[llength $unannotated]} {
+        puts "Unannotated drivers with loads, first 50:"
+        puts [join [lrange $unannotated 0 49] \n]
+    }
+}
+
+# Slack
+foreach {side word} {max setup min hold} {
+    figure ${word}_wns [format %.1f [worst_slack -$side]]
+    figure ${word}_tns [format %.1f [total_negative_slack -$side]]
+    figure ${word}_endpoints [sta::endpoint_violation_count $side]
+}
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set text [sta::redirect_string_end]
+set unconstrained 0
+if {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> unconstrained] && [string match *unconstrained* $text]} {
+    error "cannot read check_setup"
+}
+figure unconstrained $unconstrained
+if {$unconstrained} {
+    puts "Unconstrained endpoints, first 40:"
+    puts [join [lrange [split [string trim $text] \n] 0 40] \n]
+}
+
+# Worst paths
+foreach {side word} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+    foreach end [lrange $ends 0 9] {
+        set path [$end path]
+        set start [$path start_path]
+        figure ${word}_path [ps [$end slack]] [get_full_name [$start pin]] [get_full_name [$end pin]]
+    }
+}
+
+# Clock arrival at a pin for each clock: {clock {early late}} in ps
+#
+# An ideal clock's path still carries the delay of the unbuffered network,
+# which the checks do not use, so it counts as its ideal latency of zero.
+proc arrivals {pin} {
+    set found {}
+    foreach vertex [$pin vertices] {
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> clock kind]} continue
+                set time 0.0
+                if {$kind eq "prop"} {
+                    set time [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time rise]]}]
+                }
+                set index [expr {$side eq "min" ? 0 : 1}]
+                if {![dict exists $found $clock]} { dict set found $clock [list $time $time] }
+                set pair [dict get $found $clock]
+                set old [lindex $pair $index]
+                lset pair $index [expr {$side eq "min" ? min($old, $time) : max($old, $time)}]
+                dict set found $clock $pair
+            }
+            $paths finish
+        }
+    }
+    return $found
+}
+
+proc level_of {name} {
+    foreach instance {u_slice0 u_slice1 u_slice2 u_slice3 u_combine} {
+        if {[string match $instance/* $name]} { return $instance }
+    }
+    return top
+}
+
+# Register clock pins by instance, with the banks apart from the registers
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+}
+
+# Span of arrivals over pins: {clock {count early late mid_sum mid_low mid_high}},
+# where mid is the midpoint of a pin's early and late arrival
+proc span {pins} {
+    set spans {}
+    foreach pin $pins {
+        dict for {clock pair} [arrivals $pin] {
+            lassign $pair early late
+            set mid [expr {($early + $late) / 2}]
+            if {![dict exists $spans $clock]} {
+                dict set spans $clock [list 1 $early $late $mid $mid $mid]
+                continue
+            }
+            lassign [dict get $spans $clock] count low high sum mid_low mid_high
+            dict set spans $clock [list [incr count] [expr {min($low, $early)}] [expr {max($high, $late)}] \
+                [expr {$sum + $mid}] [expr {min($mid_low, $mid)}] [expr {max($mid_high, $mid)}]]
+        }
+    }
+    return $spans
+}
+
+# Insertion delay at every register, by level, and at the banks
+set groups {}
+dict for {name pin} $clock_pins {
+    set group [level_of $name]
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} { set group $group/banks }
+    dict lappend groups $group $pin
+}
+set whole {}
+foreach group [lsort [dict keys $groups]] {
+    dict for {clock numbers} [span [dict get $groups $group]] {
+        lassign $numbers count low high sum
+        figure insertion $clock $group $count [format %.1f $low] [format %.1f $high]
+        if {![string match */banks $group]} {
+            if {[dict exists $whole $clock]} {
+                lassign [dict get $whole $clock] count0 low0 high0
+                incr count $count0
+                set low [expr {min($low, $low0)}]
+                set high [expr {max($high, $high0)}]
+            }
+            dict set whole $clock [list $count $low $high]
+        }
+    }
+}
+dict for {clock numbers} $whole {
+    lassign $numbers count low high
+    figure insertion $clock all $count [format %.1f $low] [format %.1f $high]
+}
+
+# Skew at the partition boundaries
+#
+# The clock pin of a partition is a hierarchical pin, which has no arrival of
+# its own, so it is read at the first cells behind it. The registers (banks
+# included) that meet a partition's ports are found from the ports' fan-in
+# and fan-out, and clock gates are left out. Each side's span runs from the
+# earliest early arrival to the latest late one. The spread and the offset
+# between the sides' means use each pin's midpoint, so that the derates do
+# not count as skew.
+foreach {instance module} $partitions {
+    set inside {}
+    foreach pin [get_pins -of_objects [get_nets $instance/clk]] {
+        if {[get_property $pin is_hierarchical]} continue
+        lappend inside $pin
+    }
+    dict for {clock numbers} [span $inside] {
+        lassign $numbers count low high
+        figure clock_pin $clock $instance [format %.1f $low] [format %.1f $high]
+    }
+
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins $instance/*] {
+        if {[$pin port_name] eq "clk"} continue
+        if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
+    }
+    foreach {direction pins} [list in $inputs out $outputs] {
+        set near {}
+        set far {}
+        set starts [get_fanin -to $pins -startpoints_only -flat]
+        set ends [get_fanout -from $pins -endpoints_only -flat]
+        foreach pin [concat $starts $ends] {
+            if {[$pin is_top_level_port]} continue
+            set name [get_full_name [$pin instance]]
+            if {![dict exists $clock_pins $name]} continue
+            set register [dict get $clock_pins $name]
+            set name [get_full_name $register]
+            if {[level_of $name] eq $instance} { dict set near $name $register } else { dict set far $name $register }
+        }
+        set near_span [span [dict values $near]]
+        set far_span [span [dict values $far]]
+        foreach clock [lsort -unique [concat [dict keys $near_span] [dict keys $far_span]]] {
+            if {![dict exists $near_span $clock] || ![dict exists $far_span $clock]} {
+                figure boundary $clock $instance $direction "one side only"
+                continue
+            }
+            lassign [dict get $near_span $clock] near_count near_low near_high near_sum near_mid_low near_mid_high
+            lassign [dict get $far_span $clock] far_count far_low far_high far_sum far_mid_low far_mid_high
+            set spread [expr {max($near_mid_high, $far_mid_high) - min($near_mid_low, $far_mid_low)}]
+            set offset [expr {$near_sum / $near_count - $far_sum / $far_count}]
+            figure boundary $clock $instance $direction \
+                outside $far_count [format %.1f $far_low] [format %.1f $far_high] \
+                inside $near_count [format %.1f $near_low] [format %.1f $near_high] \
+                spread [format %.1f $spread] offset [format %.1f $offset]
+        }
+    }
+}
+
+# Worst paths in full
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+figure end
