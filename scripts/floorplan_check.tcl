@@ -63,8 +63,14 @@ puts [format "utilization %.1f%% of a %.1f x %.1f um core" $utilization [um [$co
 set goal [dict get $target utilization]
 # Placement comes before the tree, hold repair and routing repair, which add
 # several points, so a placed level may stand up to 8 points under its goal.
+# Once the tree is built the goal holds to 2 points either way.
+set routed [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 if {$goal ne ""} {
-    if {$utilization > $goal + 1.0 || $utilization < $goal - 8.0} {
+    if {$routed} {
+        if {abs($utilization - $goal) > 2.0} {
+            miss [format "utilization %.1f%% is not within 2 points of %d%%" $utilization $goal]
+        }
+    } elseif {$utilization > $goal + 1.0 || $utilization < $goal - 8.0} {
         miss [format "utilization %.1f%% is not within 8 points under %d%%" $utilization $goal]
     }
 }
@@ -108,10 +114,12 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set shape_layer [$shape getTechLayer]
-        if {$shape_layer ne "NULL" && [$shape_layer getRoutingLevel] > $limit} {
-            miss "net [$net getName] routed on [$shape_layer getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set wire_layer [$decoder getLayer]
+        if {$wire_layer ne "NULL" && [$wire_layer getRoutingLevel] > $limit} {
+            miss "net [$net getName] routed on [$wire_layer getName]"
             break
         }
     }
@@ -181,16 +189,17 @@ foreach bterm [$block getBTerms] {
     if {!$matched} { miss "pin $name has no placement rule" }
 }
 
-# Slice pins clustered at the end of the inner edge on the die's centre line
+# Slice clock and row sums at the south end of the inner edge, on the die's
+# centre line next to the combine; the rest may spread up the edge
 if {$level eq "txf_slice"} {
-    set highest [$die yMin]
     foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
-        set highest [expr {max($highest, [[[lindex [$bterm getBPins] 0] getBBox] yMax])}]
-    }
-    if {[um [expr {$highest - [$die yMin]}]] > 0.6 * [um [$die dy]]} {
-        miss [format "slice pins reach %.1f um up the %.1f um edge, not clustered at its south end" \
-            [um [expr {$highest - [$die yMin]}]] [um [$die dy]]]
+        set name [$bterm getName]
+        if {![string match rsum_* $name] && $name ne "clk"} continue
+        set reach [um [expr {[[[lindex [$bterm getBPins] 0] getBBox] yMax] - [$die yMin]}]]
+        if {$reach > 0.25 * [um [$die dy]]} {
+            miss [format "slice pin %s stands %.1f um up the %.1f um edge, beyond its south quarter" \
+                $name $reach [um [$die dy]]]
+        }
     }
 }
 
