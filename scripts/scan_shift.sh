@@ -1,0 +1,239 @@
+#!/usr/bin/env bash
+# Scan shift simulation of one level's netlist in Icarus: every chain flushed and compared
+set -euo pipefail
+
+caller=$PWD
+cd "$(dirname "$0")/.."
+
+fail() {
+  echo "scan shift: FAIL $*"
+  exit 1
+}
+
+level=${1:-}
+(( $# )) && shift
+case $level in
+  txf_slice)   define=LEVEL_SLICE;   modules=(txf_slice) ;;
+  txf_combine) define=LEVEL_COMBINE; modules=(txf_combine) ;;
+  txf_top)     define=LEVEL_TOP;     modules=(txf_top txf_slice txf_combine) ;;
+  *) fail "usage: scripts/scan_shift.sh txf_slice|txf_combine|txf_top [NETLIST...]" ;;
+esac
+
+# Netlists, the final ones by default
+netlists=()
+for netlist in "$@"; do
+  [[ $netlist == /* ]] || netlist=$caller/$netlist
+  netlists+=("$netlist")
+done
+if (( ${#netlists[@]} == 0 )); then
+  for module in "${modules[@]}"; do
+    netlists+=("build/$module/results/asap7/$module/base/6_final.v")
+  done
+fi
+for netlist in "${netlists[@]}"; do
+  [[ -f $netlist ]] || fail "missing netlist $netlist"
+done
+
+out=${SCAN_SHIFT_DIR:-build/scan_shift}
+[[ $out == /* || -z ${SCAN_SHIFT_DIR:-} ]] || out=$caller/$out
+out=$out/$level
+bench=tb/scan_shift_tb.sv
+package=rtl/txf_pkg.sv
+bank_model=sim/fakeram7_256x32.sv
+liberty=${FLOW_HOME:-}/platforms/asap7/lib/NLDM
+
+# Tools
+for tool in yosys iverilog vvp timeout awk; do
+  command -v "$tool" > /dev/null || fail "$tool is not on PATH"
+done
+[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set, so the cell Liberty cannot be found"
+for file in "$bench" "$package" "$bank_model"; do
+  [[ -f $file ]] || fail "missing $file"
+done
+mkdir -p "$out"
+rm -f "$out"/*
+
+# Each module from exactly one netlist, with the chain list written beside it
+declare -A source
+for module in "${modules[@]}"; do
+  for netlist in "${netlists[@]}"; do
+    if grep -Eq "^module[[:space:]]+$module[[:space:](]" "$netlist"; then
+      [[ -z ${source[$module]:-} ]] || fail "$module is defined in ${source[$module]} and in $netlist"
+      source[$module]=$netlist
+    fi
+  done
+  [[ -n ${source[$module]:-} ]] || fail "no netlist defines $module"
+  [[ -f $(dirname "${source[$module]}")/scan_chains.txt ]] \
+    || fail "missing $(dirname "${source[$module]}")/scan_chains.txt for $module"
+done
+
+# Chain lists: "chain N clock C length L inverts I" and its flops, or "chain N block INSTANCE scan_in[J]"
+read_chains() {
+  awk '
+    /^chain [0-9]+ clock [^ ]+ length [0-9]+ inverts [01]$/ {
+      if (chain != "") print "own", chain, length_, inverts, flops
+      chain = $2; length_ = $6; inverts = $8; flops = 0; next
+    }
+    /^chain [0-9]+ block [^ ]+ scan_in\[[0-9]+\]$/ {
+      if (chain != "") print "own", chain, length_, inverts, flops
+      chain = ""
+      local = $5; gsub(/[^0-9]/, "", local)
+      print "block", $2, $4, local; next
+    }
+    /^[[:space:]]+[^[:space:]]+$/ && chain != "" { flops++; next }
+    { print "bad", NR; exit }
+    END { if (chain != "") print "own", chain, length_, inverts, flops }
+  ' "$1"
+}
+
+# Scan flops of one module, to hold the chain list to its netlist
+count_scan_flops() {
+  awk -v module="$2" '
+    $1 == "module" { name = $2; sub(/\(.*/, "", name); inside = (name == module) }
+    inside && /^[[:space:]]*SDF[A-Za-z0-9_]+[[:space:]]/ { count++ }
+    /^endmodule/ { inside = 0 }
+    END { print count + 0 }
+  ' "$1"
+}
+
+# Partition chains, also needed by the top
+declare -A partition_length
+for module in txf_slice txf_combine; do
+  [[ -n ${source[$module]:-} ]] || continue
+  list=$(dirname "${source[$module]}")/scan_chains.txt
+  flops=0
+  while read -r kind chain length inverts members; do
+    [[ $kind != bad ]] || fail "$list: line $chain is not a chain entry"
+    [[ $kind == own ]] || fail "$list: chain $chain of $module runs to another block"
+    (( chain < 4 )) || fail "$list: chain $chain of $module out of range"
+    [[ -z ${partition_length[$module.$chain]:-} ]] || fail "$list: chain $chain listed twice"
+    (( members == length && length > 0 )) || fail "$list: chain $chain claims $length flops and lists $members"
+    (( inverts == length % 2 )) || fail "$list: chain $chain of $length flops marked inverts $inverts"
+    partition_length[$module.$chain]=$length
+    (( flops += length ))
+  done < <(read_chains "$list")
+  for chain in 0 1 2 3; do
+    [[ -n ${partition_length[$module.$chain]:-} ]] || fail "$list: chain $chain of $module is missing"
+  done
+  scan_flops=$(count_scan_flops "${source[$module]}" "$module")
+  (( scan_flops == flops )) || fail "$list lists $flops flops, ${source[$module]} has $scan_flops scan flops in $module"
+done
+
+# Chain table for the bench
+table=$out/chains.txt
+declare -A length_of note
+if [[ $level == txf_top ]]; then
+  expected_chains=25
+  list=$(dirname "${source[txf_top]}")/scan_chains.txt
+  flops=0
+  while read -r kind chain a b c; do
+    [[ -z ${length_of[$chain]:-} ]] || fail "$list: chain $chain listed twice"
+    case $kind in
+      own)
+        (( chain >= 20 && chain <= 24 )) || fail "$list: top chain $chain out of range"
+        (( c == a && a > 0 )) || fail "$list: chain $chain claims $a flops and lists $c"
+        (( b == a % 2 )) || fail "$list: chain $chain of $a flops marked inverts $b"
+        length_of[$chain]=$a
+        (( flops += a ))
+        ;;
+      block)
+        if (( chain < 16 )); then
+          wanted="u_slice$((chain / 4)) $((chain % 4))"
+          module=txf_slice
+        else
+          wanted="u_combine $((chain - 16))"
+          module=txf_combine
+        fi
+        [[ "$a $b" == "$wanted" ]] || fail "$list: chain $chain runs to $a scan_in[$b], not $wanted"
+        length_of[$chain]=${partition_length[$module.$b]}
+        note[$chain]=" ($a chain $b)"
+        ;;
+      *) fail "$list: line $chain is not a chain entry" ;;
+    esac
+  done < <(read_chains "$list")
+  scan_flops=$(count_scan_flops "${source[txf_top]}" txf_top)
+  (( scan_flops == flops )) || fail "$list lists $flops flops, ${source[txf_top]} has $scan_flops scan flops in txf_top"
+else
+  expected_chains=4
+  for chain in 0 1 2 3; do
+    length_of[$chain]=${partition_length[$level.$chain]}
+  done
+fi
+(( ${#length_of[@]} == expected_chains )) || fail "$level has ${#length_of[@]} chains in its lists, not $expected_chains"
+for (( chain = 0; chain < expected_chains; chain++ )); do
+  [[ -n ${length_of[$chain]:-} ]] || fail "chain $chain of $level is in no list"
+  echo "$chain ${length_of[$chain]}"
+done > "$table"
+
+# Cell models: the platform's Liberty functions, except the clock gates and the physical-only cells
+# Yosys skips the ICG cells, whose Liberty gives no function, so they get a latch model here.
+libraries=()
+for group in AO INVBUF OA SEQ SIMPLE; do
+  for threshold in RVT LVT SLVT; do
+    found=("$liberty"/asap7sc7p5t_${group}_${threshold}_TT_nldm_*.lib*)
+    [[ -f ${found[0]} ]] || fail "no $group $threshold Liberty in $liberty"
+    libraries+=("${found[0]}")
+  done
+done
+script=""
+for library in "${libraries[@]}"; do
+  script+="read_liberty -ignore_miss_func $library; "
+done
+script+="write_verilog -noattr $out/cells.v"
+status=0
+timeout 600 yosys -q -l "$out/cells.log" -p "$script" > /dev/null 2>&1 || status=$?
+(( status == 0 )) || fail "yosys could not write the cell models (exit $status), see $out/cells.log"
+
+masters=$(cat "${netlists[@]}" | awk '$1 ~ /^[A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+$/ { print $1 }' | sort -u)
+for master in $masters; do
+  case $master in
+    ICG*)
+      cat <<EOF
+module $master (input CLK, input ENA, input SE, output GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE)
+    if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+EOF
+      ;;
+    TAPCELL* | FILLER* | DECAP*)
+      echo "module $master; endmodule"
+      ;;
+  esac
+done > "$out/extra_cells.v"
+
+# Compile
+printf '%s\n' "$package" "$bench" "$out/cells.v" "$out/extra_cells.v" "$bank_model" "${netlists[@]}" > "$out/files.f"
+start=$SECONDS
+status=0
+timeout 1800 iverilog -g2012 -D"$define" -s scan_shift_tb -o "$out/sim.vvp" -c "$out/files.f" > "$out/compile.log" 2>&1 || status=$?
+(( status != 124 )) || fail "iverilog timed out, see $out/compile.log"
+(( status == 0 )) || fail "iverilog exited with $status, see $out/compile.log"
+compile_time=$((SECONDS - start))
+
+# Shift
+start=$SECONDS
+status=0
+timeout 3600 vvp -n "$out/sim.vvp" "+level=$level" "+chains=$table" > "$out/sim.log" 2>&1 || status=$?
+(( status != 124 )) || fail "the simulation timed out, see $out/sim.log"
+(( status == 0 )) || fail "vvp exited with $status, see $out/sim.log"
+simulation_time=$((SECONDS - start))
+
+# Verdict: one PASS line for every chain of the level, in order
+message=$(grep -m 1 '^scan shift: FAIL ' "$out/sim.log" || true)
+[[ -z $message ]] || fail "${message#scan shift: FAIL } (testbench, see $out/sim.log)"
+passed=0
+failed=0
+for (( chain = 0; chain < expected_chains; chain++ )); do
+  line=$(grep -E "^scan shift: $level chain $chain length [0-9]+ (PASS|FAIL)" "$out/sim.log" || true)
+  [[ -n $line ]] || fail "no result for chain $chain, see $out/sim.log"
+  (( $(wc -l <<< "$line") == 1 )) || fail "more than one result for chain $chain, see $out/sim.log"
+  echo "$line${note[$chain]:-}"
+  [[ $line == "scan shift: $level chain $chain length ${length_of[$chain]} PASS" ]] && (( ++passed )) || (( ++failed ))
+done
+grep -q "^scan shift: bench shifted $expected_chains chains for [0-9]* cycles, $failed failed$" "$out/sim.log" \
+  || fail "the bench summary does not match, see $out/sim.log"
+echo "scan shift: $level compiled in $compile_time s and shifted in $simulation_time s"
+(( failed == 0 && passed == expected_chains )) || fail "$failed of $expected_chains chains of $level"
+echo "scan shift: PASS"
