@@ -25,8 +25,8 @@ flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
-.PHONY: synth floorplan place cts route finish views netlist floorplan-check timing-report picture clean
-.PHONY: ci ci-deps model-test
+.PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
+.PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing
 
 # Stages
 # The top reads each partition through its placed views.
@@ -34,8 +34,13 @@ ifeq ($(LEVEL),txf_top)
 TOP_VIEWS = $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef)
 endif
 
-synth floorplan place cts route finish: $(TOP_VIEWS)
+synth floorplan place cts grt route finish: $(TOP_VIEWS)
 	$(call flow,$(LEVEL)) $@
+
+# Routed-database ECO: repair on extracted wires, then the finish stages again.
+# Its first use crashed in detailed routing (run eco-1), so no build uses it yet.
+eco:
+	$(call flow,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 
 # Partition views
 # The views are written from the SDC without port drivers (see the script),
@@ -90,6 +95,56 @@ picture:
 
 clean:
 	rm -rf $(BUILD_ROOT)/$(LEVEL)
+
+# Whole build and sign-off
+# Every level to GDS, the partitions first and side by side. Each partition's
+# views come from its routed database, so the top is built against them, and
+# each partition's whole run must pass before the top's (check levels).
+final-txf_slice final-txf_combine: final-%:
+	$(MAKE) finish LEVEL=$*
+	$(MAKE) views LEVEL=$* ABSTRACT_SOURCE=6_final
+
+final-txf_top: final-txf_slice final-txf_combine
+	$(MAKE) finish LEVEL=txf_top
+	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final
+
+signoff-txf_slice signoff-txf_combine: signoff-%: final-%
+	signoff run signoff/$*.toml
+
+signoff-txf_top: final-txf_top signoff-txf_slice signoff-txf_combine
+	signoff run signoff/txf_top.toml
+
+# The project's own checks on the routed levels: floorplan and scan targets,
+# chain shift, four-state reset and flat timing of the whole hierarchy
+check-txf_slice check-txf_combine check-txf_top: check-%: final-%
+	$(MAKE) floorplan-check LEVEL=$* CHECK_DB=$(call results,$*)/6_final.odb
+	scripts/scan_shift.sh $*
+
+own-checks: $(foreach level,$(LEVELS),check-$(level)) flat-timing
+	scripts/four_state.sh
+
+# Flat timing of the whole hierarchy: every mode at both corners, with the
+# partitions' skew and insertion delay at their boundaries
+flat-timing:
+	scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
+
+signoff: signoff-txf_top own-checks handoff
+
+# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SDC,
+# and SPEF per corner from the level's sign-off extraction
+HANDOFF = $(BUILD_ROOT)/handoff
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+handoff-%: signoff-%
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*
+	cd $(call results,$*) && cp 6_final.gds $(HANDOFF)/$*/$*.gds && cp $*.lef $(HANDOFF)/$*/ \
+		&& for corner in slow fast typical; do cp $*_$$corner.lib $(HANDOFF)/$*/ || exit 1; done \
+		&& cp 6_final.v $(HANDOFF)/$*/$*.v && cp 6_final.sdc $(HANDOFF)/$*/$*.sdc
+	for spef in $(BUILD_ROOT)/signoff/$*/parasitics/*.spef; do \
+		cp $$spef $(HANDOFF)/$*/$*_$$(basename $$spef) || exit 1; \
+	done
+	ls $(HANDOFF)/$*
 
 # CI
 # Model tests, sign-off's source groups on every level, both partitions
