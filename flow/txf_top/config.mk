@@ -10,6 +10,7 @@ export ADDITIONAL_LEFS := $(wildcard $(SLICE_VIEWS)/txf_slice.lef $(COMBINE_VIEW
 export ADDITIONAL_SLOW_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_slow.lib $(COMBINE_VIEWS)/txf_combine_slow.lib)
 export ADDITIONAL_FAST_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_fast.lib $(COMBINE_VIEWS)/txf_combine_fast.lib)
 export ADDITIONAL_TYPICAL_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_typical.lib $(COMBINE_VIEWS)/txf_combine_typical.lib)
+export ADDITIONAL_GDS := $(wildcard $(SLICE_VIEWS)/6_final.gds $(COMBINE_VIEWS)/6_final.gds)
 
 # With both views present the partitions' ports come from their Liberty and
 # their sources stay out: the black box that the front end makes of a module
@@ -56,3 +57,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {360 140}
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export MAX_ROUTING_LAYER = M7
+
+# Timing repair
+# Repair leaves 30 ps of setup wherever it can, and hold repair keeps that
+# much on the paths it buffers. Run route-5 routed at -23.8 ps, on a control
+# path (fill claim to the queue's selects) that hold repair had buffered at
+# the launching register while the estimated wires still showed slack.
+export SETUP_SLACK_MARGIN = 30
+
