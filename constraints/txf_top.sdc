@@ -125,9 +125,12 @@ if {$test} {
 # synchroniser or is held steady by a toggle handshake that one qualifies,
 # so each is bounded to under one core period instead of being cut, and its
 # hold check, which has no meaning between unrelated edges, is dropped.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+# In the test modes both clocks run at the test period, and the bound is just
+# under it, so that a reset driven by the tester may cross through the bypass.
+set crossing [expr {$test ? 9000 : 900}]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 
 # Asynchronous resets
@@ -137,25 +140,39 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 # clock, and it counts from the clock's source, not from the tree. In the
 # test modes the synchronisers are bypassed and the tester drives both pins
 # like any other input, at the test period.
+# The flow keeps the test modes' early arrival, so that hold repair covers
+# the synchronisers' removal checks and the bypass (run route-5 missed
+# removal by 63 ps in shift).
 if {$test} {
     port_budget [get_ports rst_n] $core_side 4000
     port_budget [get_ports rst_ring_n] $ring_side 4000
 } else {
-    set_input_delay 0 -clock clk [get_ports rst_n]
-    set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+    set_input_delay -max 0 -clock clk [get_ports rst_n]
+    set_input_delay -max 0 -clock clk_ring [get_ports rst_ring_n]
     set_max_delay 900 -ignore_clock_latency -from $resets
-    set_false_path -hold -from $resets
+    if {$mode eq "flow"} {
+        set_input_delay -min 0 {*}$core_side [get_ports rst_n]
+        set_input_delay -min 0 {*}$ring_side [get_ports rst_ring_n]
+    } else {
+        set_input_delay -min 0 -clock clk [get_ports rst_n]
+        set_input_delay -min 0 -clock clk_ring [get_ports rst_ring_n]
+        set_false_path -hold -from $resets
+    }
 }
 
-# Scan feed-throughs
-# Each partition's chains run straight from the top's scan_in ports to its
-# pins and back to scan_out. Outside the test modes they carry no function:
-# the RTL leaves scan_in unread and ties scan_out low, and sign-off's
-# equivalence and RTL checks prove the final netlists equal to it with
-# scan_en low. The partitions' views know nothing of scan_en, so these wires
-# are cut here in the functional and flow modes; shift mode times them at the
+# Scan ports outside the test modes
+# They carry no function there: the RTL leaves scan_in unread and ties
+# scan_out low, and sign-off's equivalence and RTL checks prove the final
+# netlists equal to it with scan_en low. A scan flop's SI setup and hold are
+# checked whatever its SE holds, so in the functional mode every path from
+# scan_in and to scan_out is cut. The flow keeps the top's own chains timed
+# for hold repair and cuts only the partitions' feed-throughs, which their
+# views time against the core period; shift mode times all of them at the
 # test period.
-if {!$test} {
+if {$mode eq "func"} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to [get_ports {scan_out[*]}]
+} elseif {$mode eq "flow"} {
     set_false_path -from [get_ports {scan_in[*]}] \
         -to [get_pins {u_slice*/scan_in[*] u_combine/scan_in[*]}]
     set_false_path -from [get_pins {u_slice*/scan_out[*] u_combine/scan_out[*]}] \

@@ -30,6 +30,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains stitched after global placement by the project's scan scripts"
 
+# Clock-domain crossings between clk and clk_ring (specification, Register
+# ring and Resets)
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["capture"]
+reason = "in capture the reset synchronisers are bypassed, and the tester holds both resets steady through the capture pulses"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage reset synchroniser in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.sync_second", "u_ring_reset.sync_second"]
+modes = ["func"]
+reason = "each domain's synchronised reset reaches the other domain only through a two-stage reset synchroniser there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.acknowledge", "u_ring.u_core.mode[0]", "u_ring.u_segment.request"]
+reason = "request and acknowledge toggles of the ring handshake, and the gates-on mode bit, a level that only a ring update changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_segment.request_capture", "u_ring.u_segment.mode_request", "u_ring.u_core.snapshot"]
+reason = "held steady from the request toggle until the acknowledge returns; the receiving registers load only when the synchronised toggle arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "outside the test modes the scan inputs reach only unselected scan flop inputs (scan_en low); the SDC cuts their paths"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txf_top.sdc"]

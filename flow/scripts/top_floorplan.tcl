@@ -42,7 +42,20 @@ set half [expr {[llength $north] / 2}]
 set north [linsert $north $half clk rst_n]
 centred $north north M5 [expr {$width / 2}] 0.384
 
-set south [ports_matching ring_* scan_en test_mode scan_in* scan_out*]
-set half [expr {[llength $south] / 2}]
-set south [linsert $south $half clk_ring rst_ring_n]
-centred $south south M5 [expr {$width / 2}] 0.384
+# The combine stands on the south edge of the central column, so the ring
+# and test pins enter at the mouths of the two channels beside it, where
+# their buffers find rows: the ring's at the west channel, the test port's
+# at the east.
+set slice [[ord::get_db] findMaster txf_slice]
+set west_channel [expr {[$core xMin] / $unit + $::env(TXF_STRIP) + [$slice getWidth] / $unit \
+    + $::env(TXF_CHANNEL) / 2}]
+set east_channel [expr {$west_channel + $::env(TXF_CHANNEL) + [$combine getWidth] / $unit}]
+set ring [ports_matching ring_*]
+set half [expr {[llength $ring] / 2}]
+centred [linsert $ring $half clk_ring rst_ring_n] south M5 $west_channel 0.192
+centred [ports_matching scan_en test_mode scan_in* scan_out*] south M5 $east_channel 0.192
+
+# test_mode is held by case analysis in the flow, where neither port
+# buffering nor repair takes such a net, and unbuffered it reached 656 ps of
+# slew at SS (run route-5).
+insert_buffer -net test_mode -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name test_mode_buffer

@@ -1,7 +1,8 @@
 # Partitions: a cross of slices around a central column
 #
-# The slices fill the four quadrants, mirrored so that each one's pin corner
-# meets the centre of the cross: u_slice0 north-west R0, u_slice1 north-east
+# The slices fill the four quadrants inside the ports' strips of rows at the
+# west and east edges, mirrored so that each one's pin corner meets the
+# centre of the cross: u_slice0 north-west R0, u_slice1 north-east
 # MY, u_slice2 south-west MX and u_slice3 south-east R180, all stacked from
 # the north edge. The combine stands at the south of the central column,
 # between the slices' pin edges, and the front end's rows fill the column
@@ -42,7 +43,7 @@ set slice_width [expr {[$slice_master getWidth] / $unit}]
 set slice_height [expr {[$slice_master getHeight] / $unit}]
 set combine_width [expr {[[$combine getMaster] getWidth] / $unit}]
 
-set west $left
+set west [expr {$left + $::env(TXF_STRIP)}]
 set middle [expr {$west + $slice_width + $channel}]
 set east [expr {$middle + $combine_width + $channel}]
 set north [expr {$top - $slice_height}]

@@ -38,11 +38,18 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS) $(SRAM_LIB)
 # it held 2,600 um2 in about 6,100 um2 of rows, so no band is needed. The
 # channels are aimed a little under their 10 um limit, since the copies snap
 # to the tracks, and the core has 0.1 um to spare for that.
+#
+# A strip of rows along the west and east edges takes the ports' buffers. The
+# request and result pins stand there, and the slices beside them have no
+# rows, so without the strip each port's net crossed a slice from a buffer in
+# the central column, and the specification's BUFx2 driver gave up to 372 ps
+# of slew at SS (run route-5). 4 um leaves 2 um of rows beside the halo.
 export TXF_CHANNEL = 9.9
 export TXF_BAND = 0
+export TXF_STRIP = 4.0
 OUTLINES := $(shell awk '$$1 == "SIZE" { print $$2, $$4; nextfile }' $(ADDITIONAL_LEFS) /dev/null)
-CORE_SIZE := $(shell echo $(OUTLINES) | awk -v channel=$(TXF_CHANNEL) -v band=$(TXF_BAND) \
-	'NF == 4 { printf "%.3f %.3f", 2 * $$1 + $$3 + 2 * channel + 0.1, 2 * $$2 + channel + band + 0.1 }')
+CORE_SIZE := $(shell echo $(OUTLINES) | awk -v channel=$(TXF_CHANNEL) -v band=$(TXF_BAND) -v strip=$(TXF_STRIP) \
+	'NF == 4 { printf "%.3f %.3f", 2 * $$1 + $$3 + 2 * channel + 2 * strip + 0.1, 2 * $$2 + channel + band + 0.1 }')
 export CORE_AREA := $(shell echo $(CORE_SIZE) | awk -v margin=2.16 \
 	'NF == 2 { printf "%.3f %.3f %.3f %.3f", margin, margin, $$1 + margin, $$2 + margin }')
 export DIE_AREA := $(shell echo $(CORE_SIZE) | awk -v margin=2.16 \
@@ -64,4 +71,11 @@ export MAX_ROUTING_LAYER = M7
 # path (fill claim to the queue's selects) that hold repair had buffered at
 # the launching register while the estimated wires still showed slack.
 export SETUP_SLACK_MARGIN = 30
+
+# Design rules
+# Repair aims 20% inside the slew and capacitance limits. The broadcast nets
+# from the front end to all four slices routed well over their estimates, and
+# reached up to 447 ps against 320 at SS (run route-5).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
