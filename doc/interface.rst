@@ -244,7 +244,7 @@ operation.
 ===== ========= ============================================================ =====
 bits  name      meaning                                                      reset
 ===== ========= ============================================================ =====
-0     gates on  force every clock gate on (no effect at the ports)           0
+0     gates on  force every clock gate on (results unchanged, quarter rate)  0
 1     count     counters enabled                                             0
 2     hold zero counters held at zero                                        0
 26:3  counter 0 cycles in which a fill beat takes the issue cycle            0
