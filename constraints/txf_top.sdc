@@ -125,12 +125,9 @@ if {$test} {
 # synchroniser or is held steady by a toggle handshake that one qualifies,
 # so each is bounded to under one core period instead of being cut, and its
 # hold check, which has no meaning between unrelated edges, is dropped.
-# In the test modes both clocks run at the test period, and the bound is just
-# under it, so that a reset driven by the tester may cross through the bypass.
-set crossing [expr {$test ? 9000 : 900}]
-set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ring]
-set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 
 # Asynchronous resets
@@ -146,6 +143,11 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 if {$test} {
     port_budget [get_ports rst_n] $core_side 4000
     port_budget [get_ports rst_ring_n] $ring_side 4000
+    # Each domain synchronises the other's reset, and its first stages take
+    # the raw pin. The tester changes a reset only while both clocks stand
+    # still, so a reset pin is timed in its own domain and cut from the other.
+    set_false_path -from [get_ports rst_n] -to [get_clocks clk_ring]
+    set_false_path -from [get_ports rst_ring_n] -to [get_clocks clk]
 } else {
     set_input_delay -max 0 -clock clk [get_ports rst_n]
     set_input_delay -max 0 -clock clk_ring [get_ports rst_ring_n]

@@ -335,6 +335,11 @@ The reset synchroniser flops are not scanned, and no chain ends on a
 synchroniser's first stage. Chains are inserted by the flow; the RTL ties
 every ``scan_out`` low.
 
+With ``test_mode`` high the reset synchronisers are bypassed and each reset
+pin acts directly. The tester changes ``rst_n`` and ``rst_ring_n`` only while
+both clocks stand still, because each domain's synchroniser of the other's
+reset takes the raw pin on its first stage.
+
 Clock gates are ASAP7 ICG cells behind ``txf_clock_gate``, with ``SE``
 driven by ``scan_en``. Every register group with a valid or enable is gated.
 A gated group that has a reset includes the reset in its gate enable. Mode
@@ -351,8 +356,9 @@ empty, so the extra edges change nothing.
 Forcing the gates on changes no result. Registers that must hold a value keep
 it by their own enables, with one exception: the top's decode and map stages
 cannot hold a level with their gates forced on, so in that mode the front end
-lets one level through at a time and the rate halves. Switching into the mode
-waits until those stages are empty.
+lets one level through at a time. A level then takes four cycles, so a
+request of two one-pass levels takes eight, a quarter of the normal rate.
+Switching into the mode waits until those stages are empty.
 
 Floorplan
 ---------
@@ -580,3 +586,29 @@ I + 16 with ``res_ready`` high. ``credit_return`` reaches the top's count at
 I + 17, and the credit can serve an issue at I + 18. At one pixel every two
 cycles, 18 cycles hold 9 pixels, so 12 credits leave 3 spare. The loop can
 therefore grow by 6 cycles before it slows issue with ``res_ready`` high.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3b9aff1, the last change that the first full
+pass through routing and sign-off called for: the level queue's clock gate
+opens on ``ready`` (run route-4). Every later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, given in its
+commit. The functional changes planned after the freeze (the rounding change
+of the slice and the fill arbitration of the top) come with their own
+specification changes.
+
+The outlines below are those of the first full pass. They are given here
+so that they can join the specification's limits.
+
+======= ================= ==============
+level   outline (um)      die area (um2)
+======= ================= ==============
+slice   118.80 x 59.40    7,056.7
+combine 88.56 x 88.56     7,842.9
+top     358.38 x 133.12   47,707.5
+======= ================= ==============
+
+The top is two slice widths, the combine, two 9.9 um channels and two 4 um
+strips of rows for the ports' buffers wide, inside a 2.16 um margin, and two
+slice heights and a channel high.
