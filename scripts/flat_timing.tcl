@@ -128,10 +128,36 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
 set ::clock_tree_built $propagated
+
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as in sign-off's run of the top, where the partitions are macros. Sign-off's
+# helpers are loaded once here with their register list held to the top's
+# cells, and the SDC's own load of them is skipped.
+set helpers /opt/signoff/sdc.tcl
+source $helpers
+rename ::clock_arrival::latencies ::clock_arrival::every_latency
+proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::every_latency $skip] {
+        dict for {pin corners} $pins {
+            if {[string first / [sta::get_full_name [$pin instance]]] < 0} {
+                dict set found $clock $pin $corners
+            }
+        }
+    }
+    return $found
+}
+rename ::source ::flat_source
+proc ::source {file args} {
+    if {[file normalize $file] eq [file normalize $::helpers]} return
+    uplevel 1 [list ::flat_source $file {*}$args]
+}
 set here [pwd]
 cd $root
 source $sdc
 cd $here
+rename ::source {}
+rename ::flat_source ::source
 if {$propagated} {
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} { set_propagated_clock $clock }
