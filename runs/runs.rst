@@ -15,13 +15,34 @@ place-2   4a6f910   txf_combine  placement       +13.46       0          n/a    
 place-2   4a6f910   txf_top      placement       +0.31        0          n/a    n/a      n/a   38,738 um2, 86.9% (partitions included)
 route-1   4a6f910   txf_slice    global route    n/a          n/a        n/a    2,697    n/a   stopped with congestion (GRT-0116)
 place-3   c093280   txf_top      placement       +2.30        0          n/a    n/a      n/a   38,582 um2, 86.6% (partitions included)
+route-2   67152b8   txf_slice    final report    n/a          n/a        n/a    0        0     stopped: supply in pieces (PSM-0069)
+route-3   86c6d28   txf_slice    sign-off        +185.7       0          +7.7   0        0     1,921 um2 cells, 49.2%; PASS but record
+route-3   86c6d28   txf_combine  sign-off        +3.9         0          +7.2   0        0     4,189 um2, 55.2%; FF slew miss
+eco-1     86c6d28   txf_combine  ECO route       n/a          n/a        n/a    n/a      n/a   crashed in detailed routing
+route-4   86c6d28   txf_top      global route    -63.65       -140.94    n/a    0        n/a   queue gate enable from req_valid
+route-4   bcf7af5   txf_combine  sign-off        +8.2         0          +8.3   0        0     4,190 um2, 55.2%; SIGNOFF PASS
+route-3   86c6d28   txf_slice    sign-off        +185.7       0          +7.7   0        0     rerun with --record; SIGNOFF PASS
+route-5   3b9aff1   txf_top      sign-off        -23.8        -37.8      -62.6  0        0     2,844 um2 cells, 87.5%; FAIL
+route-7   (scratch) txf_top      global route    -410.53      -3,768     n/a    0        n/a   stopped: test_mode free in the flow
+route-8   406085d   txf_top      sign-off        -1.08        -1.08      +1.7   0        0     85.9% (partitions included); 30 slew pins; FAIL
+route-9   7630764   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: hold repair buffer limit (RSZ-0060)
 ========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
-timing-report``); place-1 is a development build's report of its placed
+timing-report``) up to place-3, and from sign-off's slow-corner timing of the
+routed levels from route-3 on (hold: worst of every corner; for route-8 from
+flat timing); place-1 is a development build's report of its placed
 database. Records:
 place-1 (first placement of the top), place-2 (placement of every level from
 this repository), route-1 (first tree and global route of the slice),
-place-3 (the top after the tap wrap change). The layout pictures are ``txf_top_placed.png``,
+place-3 (the top after the tap wrap change), route-2 (the slice with its
+pins spread), route-3 (both partitions to GDS and sign-off), eco-1 (a
+routed-database repair of the combine), route-4 (the top's first tree and
+global route, the combine with design-rule margins), route-5 (the first
+routed top, its sign-off and flat timing), route-8 (the top with port strips,
+and route-9). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
-``make picture`` from the place-2 partitions and the place-3 top.
+``make picture`` from the place-2 partitions and the place-3 top, and
+``txf_slice_routed.png`` (route-3), ``txf_combine_routed.png`` (route-4) and
+``txf_top_routed.png`` (route-8) from the final databases. ``signoff.csv``
+holds the main figures of the last whole runs written with ``--record``.

@@ -1,0 +1,31 @@
+name,figure,value
+txf_combine,bench_cycles_per_1000_pixels,2000
+txf_combine,bench_latency_cycles,20
+txf_combine,bench_passes_per_level,1
+txf_combine,cell_area_um2,4189.68
+txf_combine,core_area_um2,7652.75
+txf_combine,die_area_um2,7842.87
+txf_combine,excepted_endpoints,0
+txf_combine,exceptions,6
+txf_combine,hold_slack_ns,0.008255
+txf_combine,period_ns,0.943
+txf_combine,power_mw,15.1791
+txf_combine,setup_slack_ns,0.008216
+txf_combine,synth_cells,25902
+txf_combine,timed_endpoints,18135
+txf_combine,wire_length_um,142338
+txf_slice,bench_cycles_per_1000_pixels,2000
+txf_slice,bench_latency_cycles,20
+txf_slice,bench_passes_per_level,1
+txf_slice,cell_area_um2,1921.15
+txf_slice,core_area_um2,6865.43
+txf_slice,die_area_um2,7056.72
+txf_slice,excepted_endpoints,0
+txf_slice,exceptions,6
+txf_slice,hold_slack_ns,0.007714
+txf_slice,period_ns,0.943
+txf_slice,power_mw,21.2284
+txf_slice,setup_slack_ns,0.185746
+txf_slice,synth_cells,10442
+txf_slice,timed_endpoints,9813
+txf_slice,wire_length_um,89807.6
