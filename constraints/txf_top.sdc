@@ -143,11 +143,6 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk]
 if {$test} {
     port_budget [get_ports rst_n] $core_side 4000
     port_budget [get_ports rst_ring_n] $ring_side 4000
-    # Each domain synchronises the other's reset, and its first stages take
-    # the raw pin. The tester changes a reset only while both clocks stand
-    # still, so a reset pin is timed in its own domain and cut from the other.
-    set_false_path -from [get_ports rst_n] -to [get_clocks clk_ring]
-    set_false_path -from [get_ports rst_ring_n] -to [get_clocks clk]
 } else {
     set_input_delay -max 0 -clock clk [get_ports rst_n]
     set_input_delay -max 0 -clock clk_ring [get_ports rst_ring_n]

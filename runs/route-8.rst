@@ -20,13 +20,24 @@ and in the test modes each reset pin is cut from the other domain instead,
 since the tester changes a reset only while both clocks stand still (commit
 be34b38).
 
-What remains after the fixes (the same figures in both runs):
+The second whole run (``--record``) then failed ``constrained`` instead:
 
 ::
 
+   FAIL  constrained  crossings/shift: clk to clk_ring: no bound on the paths to
+                      u_ring.u_core_reset_sync.sync_first$_DFF_PN0_/RESETN, ... and 11 more
    FAIL  slack        setup/func/SS: -0.001077 ns, u_front.u_control.gates_on$_SDFF_PN0_/QN
                       to u_front.u_level.y_read[0]$_DFFE_PN_/D; 1 of 6446 endpoints miss
    FAIL  electrical   slew/func/SS: 30 pins over; worst _21815_/B 0.6579 ns (at most 0.32)
+
+In the test modes the bypass hands each raw reset pin to the other domain's
+reset synchroniser. Sign-off wants every path between the clocks bounded,
+the specification caps a bound at 0.9 ns, and the pins have a 4 ns test-mode
+budget, so no constraint holds these paths: bounded they miss recovery by
+3.9 ns (route-5), cut they are unbounded. The fix belongs in the RTL: in the
+test modes each domain's synchroniser of the other's reset should take its
+own domain's reset pin. It waits for the next RTL change after the freeze,
+and the two items stand in ``signoff/pending``.
 
 Of the 30 slew pins, six are loads of ``test_mode``: the BUFx12f that the
 floorplan inserts on it was removed by repair later in the flow. Eleven are
