@@ -34,10 +34,13 @@ In the test modes the bypass hands each raw reset pin to the other domain's
 reset synchroniser. Sign-off wants every path between the clocks bounded,
 the specification caps a bound at 0.9 ns, and the pins have a 4 ns test-mode
 budget, so no constraint holds these paths: bounded they miss recovery by
-3.9 ns (route-5), cut they are unbounded. The fix belongs in the RTL: in the
-test modes each domain's synchroniser of the other's reset should take its
-own domain's reset pin. It waits for the next RTL change after the freeze,
-and the two items stand in ``signoff/pending``.
+3.9 ns (route-5), cut they are unbounded, which CI's early run also fails
+(it applies no pending list). They are bounded again (commit fd600af), and
+the recovery and setup misses in the test modes stand in
+``signoff/pending``. The fix belongs in the RTL: in the test modes each
+domain's synchroniser of the other's reset should take its own domain's
+reset pin. It waits for the next RTL change after the freeze. A third whole
+run, with these constraints, gives the figures in the README.
 
 Of the 30 slew pins, six are loads of ``test_mode``: the BUFx12f that the
 floorplan inserts on it was removed by repair later in the flow. Eleven are

@@ -24,14 +24,13 @@ route-4   bcf7af5   txf_combine  sign-off        +8.2         0          +8.3   
 route-3   86c6d28   txf_slice    sign-off        +185.7       0          +7.7   0        0     rerun with --record; SIGNOFF PASS
 route-5   3b9aff1   txf_top      sign-off        -23.8        -37.8      -62.6  0        0     2,844 um2 cells, 87.5%; FAIL
 route-7   (scratch) txf_top      global route    -410.53      -3,768     n/a    0        n/a   stopped: test_mode free in the flow
-route-8   406085d   txf_top      sign-off        -1.08        -1.08      +1.7   0        0     85.9% (partitions included); 30 slew pins; FAIL
+route-8   406085d   txf_top      sign-off        -1.08        -1.08      +6.7   0        0     85.9% (partitions included); SIGNOFF OPEN
 route-9   7630764   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: hold repair buffer limit (RSZ-0060)
 ========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
 timing-report``) up to place-3, and from sign-off's slow-corner timing of the
-routed levels from route-3 on (hold: worst of every corner; for route-8 from
-flat timing); place-1 is a development build's report of its placed
+routed levels from route-3 on (hold: worst of every corner); place-1 is a development build's report of its placed
 database. Records:
 place-1 (first placement of the top), place-2 (placement of every level from
 this repository), route-1 (first tree and global route of the slice),
