@@ -17,12 +17,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 
-# Extracted wires
+# Extracted wires, and the timing and design rules on them
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco.spef
-write_spef $spef
-read_spef $spef
+proc extracted_timing {} {
+    set spef $::env(RESULTS_DIR)/5_route_eco.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+}
+extracted_timing
 
 # Cells before repair
 proc cell_states {block} {
@@ -34,10 +40,6 @@ proc cell_states {block} {
 }
 set before [cell_states $block]
 
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $margin -cap_margin $margin
@@ -45,12 +47,12 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only new and resized cells move in legalization
-set changed {}
+set repaired [cell_states $block]
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-        lappend changed $inst
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $repaired $name]} {
+        incr changed
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -59,7 +61,7 @@ detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: $changed cells added or resized"
 
 # Reroute the nets of changed cells, and of any cell that legalization moved
 set after [cell_states $block]
@@ -100,11 +102,6 @@ if {![design_is_routed]} {
 }
 
 # Timing on the new wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+extracted_timing
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

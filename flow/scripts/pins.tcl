@@ -50,3 +50,18 @@ proc die_size {} {
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     return [list [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}]]
 }
+
+# Left edges (um) of the west slices, the central column and the east slices:
+# the port strip, a slice, a channel, the combine and a channel from the core's
+# west edge
+proc partition_columns {} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set slice_width [expr {[[[ord::get_db] findMaster txf_slice] getWidth] / $unit}]
+    set combine_width [expr {[[[ord::get_db] findMaster txf_combine] getWidth] / $unit}]
+    set west [expr {[[$block getCoreArea] xMin] / $unit + $::env(TXF_STRIP)}]
+    set middle [expr {$west + $slice_width + $::env(TXF_CHANNEL)}]
+    set east [expr {$middle + $combine_width + $::env(TXF_CHANNEL)}]
+    return [list $west $middle $east]
+}
+

@@ -46,10 +46,9 @@ centred $north north M5 [expr {$width / 2}] 0.384
 # and test pins enter at the mouths of the two channels beside it, where
 # their buffers find rows: the ring's at the west channel, the test port's
 # at the east.
-set slice [[ord::get_db] findMaster txf_slice]
-set west_channel [expr {[$core xMin] / $unit + $::env(TXF_STRIP) + [$slice getWidth] / $unit \
-    + $::env(TXF_CHANNEL) / 2}]
-set east_channel [expr {$west_channel + $::env(TXF_CHANNEL) + [$combine getWidth] / $unit}]
+lassign [partition_columns] west middle east
+set west_channel [expr {$middle - $::env(TXF_CHANNEL) / 2}]
+set east_channel [expr {$east - $::env(TXF_CHANNEL) / 2}]
 set ring [ports_matching ring_*]
 set half [expr {[llength $ring] / 2}]
 centred [linsert $ring $half clk_ring rst_ring_n] south M5 $west_channel 0.192

@@ -10,10 +10,11 @@
 # moves it by under one track pitch, so the channels are aimed a little under
 # their 10 um limit.
 
+source [file dirname [info script]]/pins.tcl
+
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
-set left [expr {[$core xMin] / $unit}]
 set bottom [expr {[$core yMin] / $unit}]
 set top [expr {[$core yMax] / $unit}]
 set channel $::env(TXF_CHANNEL)
@@ -39,13 +40,9 @@ if {[llength $combine] != 1 || [dict size $slices] != 4} {
 }
 
 set slice_master [[dict get $slices 0] getMaster]
-set slice_width [expr {[$slice_master getWidth] / $unit}]
 set slice_height [expr {[$slice_master getHeight] / $unit}]
-set combine_width [expr {[[$combine getMaster] getWidth] / $unit}]
 
-set west [expr {$left + $::env(TXF_STRIP)}]
-set middle [expr {$west + $slice_width + $channel}]
-set east [expr {$middle + $combine_width + $channel}]
+lassign [partition_columns] west middle east
 set north [expr {$top - $slice_height}]
 set south [expr {$north - $channel - $slice_height}]
 
