@@ -258,7 +258,9 @@ Every other register resets synchronously from its domain's synchronised
 reset, or not at all (datapath). Each partition gets the synchronised core
 reset on its ``rst_n`` port and registers it once. With ``test_mode`` high
 every synchroniser output and the partitions' reset registers are bypassed
-by the reset pins.
+by the reset pins, and each domain takes only its own pin: the ring domain's
+synchroniser of the core reset takes ``rst_ring_n``, and the core domain's
+synchroniser of the ring reset takes ``rst_n``.
 
 ``req_ready``, ``fill_ready`` and ``res_valid`` are gated by the
 synchronised core reset, whose assertion is asynchronous, so no transfer
@@ -336,9 +338,10 @@ synchroniser's first stage. Chains are inserted by the flow; the RTL ties
 every ``scan_out`` low.
 
 With ``test_mode`` high the reset synchronisers are bypassed and each reset
-pin acts directly. The tester changes ``rst_n`` and ``rst_ring_n`` only while
-both clocks stand still, because each domain's synchroniser of the other's
-reset takes the raw pin on its first stage.
+pin acts directly on its own domain. No reset pin reaches a register of the
+other domain in the test modes, so each pin is timed like any other input of
+its domain, and a test can hold one domain in reset while the other shifts
+or captures.
 
 Clock gates are ASAP7 ICG cells behind ``txf_clock_gate``, with ``SE``
 driven by ``scan_en``. Every register group with a valid or enable is gated.
@@ -594,7 +597,14 @@ The RTL is frozen at commit 3b9aff1, the last change that the first full
 pass through routing and sign-off called for: the level queue's clock gate
 opens on ``ready`` (run route-4). Every later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its
-commit. The functional changes planned after the freeze (the rounding change
+commit.
+
+One change has been made since. In the test modes each domain's
+synchroniser of the other domain's reset now takes its own domain's reset
+pin (``txf_reset_sync`` has a ``test_rst_n`` input). Before it, the bypass
+handed each raw reset pin to the other domain, where a 4 ns test-mode input
+budget met the 0.9 ns bound of a crossing: recovery missed by 4.16 ns and
+setup by 4.61 ns in shift and capture (run route-8). The functional changes planned after the freeze (the rounding change
 of the slice and the fill arbitration of the top) come with their own
 specification changes.
 

@@ -34,6 +34,7 @@ module txf_ring
   txf_reset_sync u_core_reset_sync (
     .clk        (clk_ring),
     .rst_n      (rst_n),
+    .test_rst_n (rst_ring_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_reset_ring_n)
   );
@@ -41,6 +42,7 @@ module txf_ring
   txf_reset_sync u_ring_reset_sync (
     .clk        (clk),
     .rst_n      (rst_ring_n),
+    .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (ring_reset_core_n)
   );

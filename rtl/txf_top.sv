@@ -66,6 +66,7 @@ module txf_top
   txf_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_core_n)
   );
@@ -73,6 +74,7 @@ module txf_top
   txf_reset_sync u_ring_reset (
     .clk        (clk_ring),
     .rst_n      (rst_ring_n),
+    .test_rst_n (rst_ring_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_ring_sync_n)
   );
