@@ -604,9 +604,11 @@ synchroniser of the other domain's reset now takes its own domain's reset
 pin (``txf_reset_sync`` has a ``test_rst_n`` input). Before it, the bypass
 handed each raw reset pin to the other domain, where a 4 ns test-mode input
 budget met the 0.9 ns bound of a crossing: recovery missed by 4.16 ns and
-setup by 4.61 ns in shift and capture (run route-8). The functional changes planned after the freeze (the rounding change
-of the slice and the fill arbitration of the top) come with their own
-specification changes.
+setup by 4.61 ns in shift and capture (run route-8).
+
+The functional changes planned after the freeze (the rounding change of the
+slice and the fill arbitration of the top) come with their own specification
+changes.
 
 The outlines below are those of the first full pass. They are given here
 so that they can join the specification's limits.
