@@ -7,5 +7,9 @@
 set ::clock_tree_built 1
 source $::env(TXF_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(TXF_HOLD_BUFFER_PERCENT)]} {
+    repair_timing_helper -max_buffer_percent $::env(TXF_HOLD_BUFFER_PERCENT)
+} else {
+    repair_timing_helper
+}
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

@@ -63,6 +63,7 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 # opened to the whole die.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {360 140}
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Timing repair
@@ -72,10 +73,16 @@ export MAX_ROUTING_LAYER = M7
 # the launching register while the estimated wires still showed slack.
 export SETUP_SLACK_MARGIN = 30
 
+# Hold repair after the tree buffers every port input and many scan links.
+# Route-8 kept 4,329 hold buffers, and route-9 stopped at the default cap of
+# 20% of the instances (RSZ-0060 after 4,385), so the cap is raised.
+export TXF_HOLD_BUFFER_PERCENT = 40
+
 # Design rules
-# Repair aims 20% inside the slew and capacitance limits. The broadcast nets
-# from the front end to all four slices routed well over their estimates, and
-# reached up to 447 ps against 320 at SS (run route-5).
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# Repair aims 35% inside the slew and capacitance limits. The broadcast nets
+# from the front end to all four slices routed well over their estimates:
+# up to 447 ps against 320 at SS in run route-5, and still eleven nets over
+# at a 20% margin in route-8 (up to 368 ps, on command nets to four slices).
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 35
 
