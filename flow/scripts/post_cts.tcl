@@ -7,6 +7,9 @@
 set ::clock_tree_built 1
 source $::env(TXF_SDC)
 estimate_parasitics -placement
+if {[info exists ::env(TXF_HOLD_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(TXF_HOLD_CELLS)]
+}
 if {[info exists ::env(TXF_HOLD_BUFFER_PERCENT)]} {
     repair_timing_helper -max_buffer_percent $::env(TXF_HOLD_BUFFER_PERCENT)
 } else {
