@@ -337,10 +337,15 @@ not be written.
 
 After release, the ports behave as follows:
 
-- After ``rst_n`` rises, ``req_ready`` and ``fill_ready`` are low at the
-  first two ``clk`` edges and high from the sixth edge on. A request or beat
-  held valid through the release is accepted at one of the edges between,
-  and behaves as after any idle period.
+- After ``rst_n`` rises, ``req_ready`` is low at the first two ``clk``
+  edges and high at the third, because the synchroniser releases the core
+  reset after the second edge and the request register is then empty. A
+  request held valid through the release is accepted at the third edge.
+  ``fill_ready`` is low at the first two edges and high from the sixth on,
+  and a beat held valid through the release is accepted at one of the edges
+  between. Both behave as after any idle period. The first edge is the first
+  at which the synchroniser's first stage takes ``rst_n`` high, which is the
+  first edge after the rise when the rise meets that flop's recovery time.
 - After ``rst_ring_n`` rises, the ring ignores its inputs at the first two
   ``clk_ring`` edges and acts on them from the fourth. The third can go
   either way.
