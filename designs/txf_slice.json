@@ -27,34 +27,9 @@
     "sync": true
   },
   "bench": {
-    "top": "txf_tb",
+    "top": "txf_slice_port_tb",
     "files": [
-      "rtl/txf_axis_map.sv",
-      "rtl/txf_combine.sv",
-      "rtl/txf_combine_adder.sv",
-      "rtl/txf_combine_blend.sv",
-      "rtl/txf_combine_booth_encode.sv",
-      "rtl/txf_combine_booth_rows.sv",
-      "rtl/txf_combine_buffer.sv",
-      "rtl/txf_combine_compress.sv",
-      "rtl/txf_combine_vertical.sv",
-      "rtl/txf_fill_intake.sv",
-      "rtl/txf_front_adder.sv",
-      "rtl/txf_front_control.sv",
-      "rtl/txf_front_end.sv",
-      "rtl/txf_front_level.sv",
-      "rtl/txf_front_sum.sv",
-      "rtl/txf_front_upper_add.sv",
-      "rtl/txf_issue.sv",
-      "rtl/txf_reset_sync.sv",
-      "rtl/txf_ring.sv",
-      "rtl/txf_ring_core.sv",
-      "rtl/txf_ring_segment.sv",
-      "rtl/txf_sync.sv",
-      "rtl/txf_tap_wrap.sv",
-      "rtl/txf_top.sv",
-      "rtl/txf_weights.sv",
-      "tb/txf_tb.sv"
+      "tb/txf_slice_port_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -64,18 +39,17 @@
     "plusargs": [
       "+test=workload",
       "+test=conflicts",
-      "+test=fills",
-      "+test=backpressure",
       "+test=modes",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=fills",
+      "+test=slots",
+      "+test=passes",
+      "+test=reset",
+      "+test=gates",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0"
+    "timescale": "1ns/1ps"
   },
   "macros": [
     "fakeram7_256x32"
