@@ -14,9 +14,6 @@ txf_combine,setup_slack_ns,0.008216
 txf_combine,synth_cells,25902
 txf_combine,timed_endpoints,18135
 txf_combine,wire_length_um,142338
-txf_slice,bench_cycles_per_1000_pixels,2000
-txf_slice,bench_latency_cycles,20
-txf_slice,bench_passes_per_level,1
 txf_slice,cell_area_um2,1921.15
 txf_slice,core_area_um2,6865.43
 txf_slice,die_area_um2,7056.72
@@ -24,7 +21,7 @@ txf_slice,excepted_endpoints,0
 txf_slice,exceptions,6
 txf_slice,hold_slack_ns,0.007714
 txf_slice,period_ns,0.943
-txf_slice,power_mw,21.2284
+txf_slice,power_mw,21.3992
 txf_slice,setup_slack_ns,0.185746
 txf_slice,synth_cells,10442
 txf_slice,timed_endpoints,9813
