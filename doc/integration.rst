@@ -1,0 +1,315 @@
+Lucuma-TXF integration notes
+============================
+
+Lucuma-TXF reaches the chip as one hard macro, ``txf_top``. Inside it stand
+five hardened partitions, ``u_slice0`` to ``u_slice3`` (four placements of
+``txf_slice``) and ``u_combine`` (``txf_combine``), around the top's own front
+end, issue, fill intake and register ring. The ports and the rules that the
+chip must keep are in the *Lucuma-TXF interface* (Top ports, Resets,
+Register ring and Integration notes), and the design behind them is in the
+*Lucuma-TXF specification*. These notes add what the layout gives: clock
+arrival, the constraints of the ports, the supply and its drop, and the
+test structures.
+
+Figures come from run route-3 for the slice, route-4 for the combine and
+route-8 for the top, as ``runs/`` records them, and each table names its
+run. The route-8 top is not signed off (the README lists its open items),
+and it was built before the test-mode reset change described under Resets.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views into ``build/handoff/LEVEL``
+once the level's sign-off has run.
+
+==================================================== ==================================================================
+file                                                 contents
+==================================================== ==================================================================
+``LEVEL.gds``, ``LEVEL.lef``                         routed layout and its abstract
+``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``  timing views at SS, TT and FF, written one corner a session
+``LEVEL.v``                                          final netlist with its scan chains
+``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``        sign-off's extraction (ASAP7 has one rule set, so the three agree)
+``LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc`` stand-alone constraints of each mode
+``LEVEL_sdc_check.txt``                              the check of those constraints
+==================================================== ==================================================================
+
+The project's own constraints (``constraints/LEVEL.sdc``) take the mode from
+sign-off and count every port budget from the mean clock arrival at the
+level's registers through sign-off's SDC procedures, which a chip's STA
+doesn't have. ``scripts/handoff_sdc.sh`` therefore loads the final database
+with all three corners and sign-off's extraction, sources the project's SDC
+in each mode, and writes out every constraint that the SDC sets, with its
+objects by name and its comments, which give the reason for each exception.
+The measured reference becomes ``-clock clk -reference_pin PIN``, where PIN
+is the clock pin of the register nearest the mean arrival at all three
+corners at once.
+
+Each written SDC is then checked. The final netlist is timed with its
+Liberty and SPEF in two fresh sta sessions holding all three corners, one
+with the project's SDC and sign-off's procedures and one with the written
+SDC alone. Worst setup and hold slack at every corner, the slack of every
+port and the constraints as ``write_sdc`` reads them back must agree
+exactly (the slacks to 0.0001 ps), or ``make handoff`` fails. The check's
+figures, with sign-off's beside them:
+
+=============== ======== ============= ============ ============== ===================================
+level           database func setup SS func hold FF shift setup SS sign-off, func setup SS and hold FF
+=============== ======== ============= ============ ============== ===================================
+``txf_slice``   route-3  +185.7 ps     +7.7 ps      +5,563.5 ps    +185.7 and +7.7 ps
+``txf_combine`` route-4  +6.2 ps       +8.3 ps      +5,447.1 ps    +8.2 and +8.3 ps
+``txf_top``     route-8  -1.1 ps       +7.2 ps      -4,613.6 ps    -1.1 and +6.7 ps
+=============== ======== ============= ============ ============== ===================================
+
+The two sessions of the check agree in every mode and corner. Sign-off
+times one corner a session and picks the reference register afresh in
+each, while a hand-off SDC keeps one register for all three corners. Its
+worst slacks therefore read from 2.1 ps less (the combine's input ports at
+SS) to 1.3 ps more (the top's reset pins in ``shift`` at SS) than
+sign-off's. Timed one corner a session (tried for the combine at SS and
+the top at FF), the project's SDC gives sign-off's figures exactly and the
+hand-off SDC the check's.
+
+Clocks
+------
+
+Arrival at the registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's figures count from its own ``clk`` pin, driven by a BUFx2 as in
+the SDC. Latency is the mean arrival at the level's own registers (the
+partitions' registers and banks are not among the top's), skew is their
+spread, and the port registers are those on port paths, the farthest from
+the mean. At the top, skew, port registers and slew are sign-off's figures
+for the whole level.
+
+=============== ============ ==================== ======= ============================ ================= =======
+level           clock        latency SS / TT / FF skew SS port registers from the mean clock-pin slew TT run
+=============== ============ ==================== ======= ============================ ================= =======
+``txf_slice``   ``clk``      289 / 213 / 171 ps   52 ps   39 ps                        20 ps             route-3
+``txf_combine`` ``clk``      274 / 202 / 163 ps   38 ps   16 ps                        28 ps             route-4
+``txf_top``     ``clk``      509 / 378 / 305 ps   50 ps   35 ps                        55 ps             route-8
+``txf_top``     ``clk_ring`` 220 / 167 / 137 ps                                                          route-8
+=============== ============ ==================== ======= ============================ ================= =======
+
+Each level's timing views carry its insertion delay from the clock pin as
+the min and max clock tree path of that pin, without a driver:
+
+================ ============= ============= ============= =======
+pin              slow          typical       fast          run
+================ ============= ============= ============= =======
+top ``clk``      127 to 485 ps 107 to 370 ps 96 to 308 ps  route-8
+top ``clk_ring`` 182 to 208 ps 140 to 161 ps 117 to 134 ps route-8
+slice ``clk``    202 to 276 ps 162 to 215 ps 138 to 181 ps route-3
+combine ``clk``  198 to 246 ps 151 to 188 ps 125 to 159 ps route-4
+================ ============= ============= ============= =======
+
+The chip's tree should deliver ``clk`` to the block's pin early by about the
+top's latency, so that the registers on both sides of each port are clocked
+together, since the top's port budgets count from that common edge.
+
+The top's tree and the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' views are written from their routed databases, so the top
+sees each partition's clock pin with the insertion delay above. The top's
+clock tree stage is the flow's own ``clock_tree_synthesis``. It puts the
+five partition clock pins and the top's twenty clock gates on one tree and
+the top's ungated registers on another, builds the gated trees behind the
+gates, and then balances the latencies of all of them with delay buffers,
+counting each partition's insertion delay from its view. The route-8 log:
+
+::
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 25 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 39 sinks.
+   ...
+   [INFO CTS-0033] Balancing latency for clock clk
+   [INFO CTS-0036]  inserted 51 delay buffers
+
+The flow's own repair after the tree is skipped. ``flow/scripts/post_cts.tcl``
+sets ``::clock_tree_built``, reads the SDC again, so that the port budgets
+count from the built tree's mean arrival, and then repairs setup and hold. A
+partition rebuilt with another tree changes its views, and the top must
+then be rebuilt against them.
+
+Flat timing of the hierarchy (``make flat-timing`` on route-8) reads the
+arrival at the first cells behind each partition's clock pin and at the
+registers on both sides of its ports. The offset is the mean of the partition's registers at
+those ports less the mean of the registers outside, so a negative offset
+means that the partition's registers are clocked first.
+
+============= ============= ============= ========= ========== ========= ==========
+partition     clock pin SS  registers SS  inputs SS outputs SS inputs FF outputs FF
+============= ============= ============= ========= ========== ========= ==========
+``u_slice0``  179 to 215 ps 402 to 519 ps -62 ps    -45 ps     -22 ps    -17 ps
+``u_slice1``  174 to 210 ps 396 to 513 ps -67 ps    -49 ps     -27 ps    -20 ps
+``u_slice2``  182 to 219 ps 406 to 524 ps -57 ps    -40 ps     -18 ps    -13 ps
+``u_slice3``  178 to 214 ps 401 to 518 ps -63 ps    -43 ps     -23 ps    -14 ps
+``u_combine`` 229 to 269 ps 426 to 534 ps +34 ps    -22 ps     +13 ps    -6 ps
+============= ============= ============= ========= ========== ========= ==========
+
+In the same run (route-8) the top's own registers stand at 459 to 578 ps at
+SS and 273 to 349 ps at FF, and the ring's at 192 to 242 ps at SS. The
+partitions' budgets count from each side's own mean, so these offsets fall
+outside them. Flat timing covers them: it reads hold of at least +1.7 ps
+everywhere (inside a slice at FF) and misses setup only on the top's
+internal path that the README lists.
+
+Port timing
+-----------
+
+Each top budget of the *Lucuma-TXF interface* (Top ports) is the ``-max``
+input delay of an input and the ``-max`` output delay of an output, counted
+from the reference register's clock pin. The ``-min`` of every port is 0, so
+an input may change at the reference edge itself and an output holds until
+it. Every input has a BUFx2 driver and every output a 5 fF load. At SS the
+reference edge stands about 509 ps after the edge at the ``clk`` pin and
+220 ps after the edge at ``clk_ring`` (route-8), so a request bit, with its
+425 ps budget, arrives at most about 934 ps after the edge at the block's
+``clk`` pin.
+
+============================= ============ ========================================== ==========================
+ports                         clock        ``func``                                   ``shift`` and ``capture``
+============================= ============ ========================================== ==========================
+``req_``, ``fill_``, ``res_`` ``clk``      the interface's budget                     4 ns
+``ring_``                     ``clk_ring`` the interface's budget                     4 ns
+``scan_in``, ``scan_out``     by chain     cut, since they carry no function          4 ns
+``scan_en``, ``test_mode``    ``clk``      held by case analysis                      held by case analysis
+``rst_n``, ``rst_ring_n``     own domain   0 from the clock source, bounded at 900 ps 4 ns, like any other input
+============================= ============ ========================================== ==========================
+
+In ``func`` a reset counts from its clock's source rather than from the
+tree, since no clock edge launches it, and its paths are bounded at 900 ps
+with ``set_max_delay -ignore_clock_latency`` and their hold check cut. The
+two clocks are asynchronous, and every crossing between them is bounded the
+same way. The reasons stand as comments in each hand-off SDC.
+
+The partitions' own SDCs count from each partition's own mean arrival, with
+figures derived in their constraints: 250 ps for the top's side of every
+port that meets a top register, 555 ps for the row sums between slice and
+combine, and 575 ps for the combine's ``res_`` ports, which run to the top's
+east edge. All are 4 ns in the test modes.
+
+In route-8 every port path of the top meets its budget in ``func`` at every
+corner. In ``shift`` and ``capture`` the reset pins miss setup by up to
+4.61 ns and recovery by 4.16 ns at SS through the reset bypass (see
+Resets), and three ``req_`` port nets are over the slew limit, because their
+buffers stand outside the port strip. Both stand in ``signoff/pending``.
+
+Power
+-----
+
+The block's supply pins are the top's M7 straps, VDD and VSS, 0.544 um wide
+at a 10.8 um pitch across the whole die. Below them the top has an M6 mesh
+(0.288 um at 5.4 um) and M5 straps (0.12 um at 2.976 um) over the M1 and M2
+rails of its own rows. Each partition's supply pins are its M5 straps, of
+the same width and pitch, which the top joins to its M6 straps by a macro
+grid. Inside a slice the M5 straps run over the banks and join their M4
+rails. Sign-off feeds each net along every one of the top's M7 straps, so
+the chip's grid should reach each strap along its length. A grid that feeds
+fewer points adds its own drop.
+
+The specification (Floorplan) shares the static drop limit out between the
+levels, because their drops add. A partition's drop counts from its pins,
+and the top's analysis takes each partition as a load at its pins, at its
+own run's power.
+
+=============== ===== ============== ============== =======
+level           limit VDD            VSS            run
+=============== ===== ============== ============== =======
+``txf_slice``   1.0%  0.32% (2.2 mV) 0.24% (1.7 mV) route-3
+``txf_combine`` 1.0%  0.21% (1.5 mV) 0.18% (1.3 mV) route-4
+``txf_top``     1.5%  0.66% (4.6 mV) 0.70% (4.9 mV) route-8
+=============== ===== ============== ============== =======
+
+The top's worst drop falls at the south slices. At each partition's pins
+the top's analysis reads:
+
+========================== ============= ====== =======
+partition                  VDD           VSS    run
+========================== ============= ====== =======
+``u_slice0``, ``u_slice1`` 2.5 to 2.6 mV 3.5 mV route-8
+``u_slice2``, ``u_slice3`` 4.6 mV        4.9 mV route-8
+``u_combine``              4.3 mV        3.6 mV route-8
+========================== ============= ====== =======
+
+A south slice's VDD therefore drops by at most 4.64 mV to its pins and
+2.22 mV inside, 6.86 mV in all or 0.98% of the 0.7 V supply, against the
+block's 2.5%.
+
+Both analyses run at the typical corner, on the power of the testbench's
+``workload`` run. That run issues one pass per cycle, and every pass reads
+all sixteen banks, so the banks run at their full read rate, where the
+specification takes each bank as at least 2.5 mW. No sign-off configuration
+sets ``[power] macro_mw``, so sign-off takes each bank's power from its
+Liberty view at the workload's activity: 2.99 to 3.02 mW a bank, 12.0 mW of
+the slice's 21.2 mW (route-3). That is above 2.5 mW, so the drop figures
+cover the specification's load. At the top each partition counts at its own
+run's power, 21.2 mW for each slice and 15.2 mW for the combine, which makes
+100.1 mW of the top's 114.9 mW (route-8).
+
+Resets
+------
+
+The *Lucuma-TXF specification* (Clocks, resets and modes, Resets) gives the
+reset sequencing, what each reset alone does and each reset's minimum
+length, and the *Lucuma-TXF interface* (Resets) gives what the ports do
+after release.
+
+Commit 666ec27 changed the test modes. Before it, the bypass handed each raw
+reset pin to the other domain's synchroniser, so that a reset pin reached
+registers of the other clock. Now each domain's synchroniser of the other
+domain's reset takes its own domain's pin in ``shift`` and ``capture``, each
+pin is timed as an input of its own domain, and a tester can hold one domain
+in reset while the other shifts. The route-8 netlist predates the change,
+and its test-mode timing misses on those paths (see Port timing). With that
+netlist the tester must change ``rst_n`` and ``rst_ring_n`` only while both
+clocks stand still. The next routed top carries the change.
+
+Register ring
+-------------
+
+The ring is the only way to the mode bits and the stall counters
+(*Lucuma-TXF interface*, Register ring). Its pins are timed on ``clk_ring``
+at the south edge, but a capture or an update completes only while ``clk``
+runs too, since the counters and the mode field are in the core domain. In
+the test modes the registers on ``clk_ring`` form scan chain 24, and the
+ring itself is not used.
+
+Scan and test modes
+-------------------
+
+The modes and their pin settings are in the *Lucuma-TXF specification*
+(Clocks, resets and modes), and the numbering of the 25 chains in its Scan
+and clock gating section. Every stage of a chain inverts, because an SDFH drives the next
+scan input from QN, so a chain of odd length delivers its data complemented
+at ``scan_out``.
+
+============ ============== ============ ================== ==================== =======
+chains       owner          clock        length (flops)     odd, so complemented run
+============ ============== ============ ================== ==================== =======
+4k to 4k + 3 ``u_slice``\ k ``clk``      377, 377, 377, 378 the first three      route-3
+16 to 19     ``u_combine``  ``clk``      744, 744, 744, 745 the last             route-4
+20 to 23     top            ``clk``      616, 617, 617, 617 the last three       route-8
+24           top, ring      ``clk_ring`` 109                yes                  route-8
+============ ============== ============ ================== ==================== =======
+
+The flow writes each level's chains with their flops, in order, into
+``scan_chains.txt`` beside the final database, and ``scripts/scan_shift.sh``
+shifts a pattern through every chain of the routed netlists. That
+simulation has no delays. Shift timing is sign-off's ``shift`` mode, and
+capture is not simulated.
+
+Estimates
+---------
+
+The banks' only Liberty view is typical, and sign-off derates it by 10% at
+every corner. These figures rest on it and are estimates:
+
+- each bank's power, the slice's and the top's power, and therefore every
+  drop figure above;
+- setup and hold of the paths into and out of the banks inside the slice
+  (*Lucuma-TXF specification*, SRAM paths).
+
+The banks stand between the slice's own registers, so no port path of any
+level passes through one.
