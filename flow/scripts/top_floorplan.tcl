@@ -56,7 +56,8 @@ centred [ports_matching scan_en test_mode scan_in* scan_out*] south M5 $east_cha
 
 # test_mode is held by case analysis in the flow, where neither port
 # buffering nor repair takes such a net, and unbuffered it reached 656 ps of
-# slew at SS (run route-5). Repair removed this buffer again in run route-8,
-# so it is kept untouched.
+# slew at SS (run route-5). The global placer's buffer removal took this
+# buffer out again in run route-8, so it is kept untouched until the final
+# report, which then ties its supply pins.
 insert_buffer -net test_mode -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name test_mode_buffer
 set_dont_touch [get_cells test_mode_buffer*]
