@@ -26,7 +26,7 @@ flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
-.PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing
+.PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing eco-tree
 
 # Stages
 # The top reads each partition through its placed views.
@@ -37,10 +37,17 @@ endif
 synth floorplan place cts grt route finish: $(TOP_VIEWS)
 	$(call flow,$(LEVEL)) $@
 
-# Routed-database ECO: repair on extracted wires, then the finish stages again.
-# Its first use crashed in detailed routing (run eco-1), so no build uses it yet.
+# Routed-database ECO on the level's final layout: the edit script
+# eco/ECO/LEVEL.tcl if there is one, and repair on the extracted wires with
+# ECO_REPAIR=1. It is written as the variant eco_ECO of the level, whose
+# final report and GDS the flow then makes as for the base.
+ECO ?= repair
+ECO_EDIT ?= $(wildcard $(CURDIR)/eco/$(ECO)/$(LEVEL).tcl)
+ECO_REPAIR ?= 0
 eco:
-	$(call flow,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+	$(call flow,$(LEVEL)) run FLOW_VARIANT=eco_$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+		RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR)
+	$(call flow,$(LEVEL)) FLOW_VARIANT=eco_$(ECO) do-6_report do-gds
 
 # Partition views
 # The views are written from the SDC without port drivers (see the script),
@@ -59,6 +66,25 @@ $(call results,$(1))/$(1).lef:
 	$$(MAKE) --no-print-directory place views LEVEL=$(1)
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_views,$(p))))
+
+# ECO tree
+# A copy of the committed tree with each ECO's patch applied in order, which
+# the ECOs' synthesis and sign-off read. The copy is a git repository of its
+# own, because git apply run inside this checkout skips every path outside
+# the current folder. Case files are generated, so they are written again
+# from the patched model rather than merged, which lets two ECOs change them.
+ECOS ?= rounding fill
+ECO_TREE ?= $(BUILD)/eco/tree
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git archive HEAD | tar -x -C $(ECO_TREE)
+	git -C $(ECO_TREE) init -q
+	for name in $(ECOS); do \
+		git -C $(ECO_TREE) apply --verbose --exclude='tests/cases/*.ops' --exclude='tests/cases/*.exp' \
+			--exclude='tests/cases/*.pass' $(CURDIR)/eco/$$name/patch.diff || exit 1; \
+	done
+	cd $(ECO_TREE) && python3 model/gen_cases.py
 
 # Checks
 # The check passes only if it prints its PASS line, so a crash fails too.
@@ -100,6 +126,11 @@ clean:
 # Every level to GDS, the partitions first and side by side. Each partition's
 # views come from its routed database, so the top is built against them, and
 # each partition's whole run must pass before the top's (check levels).
+FINAL_txf_slice = base
+FINAL_txf_combine = base
+FINAL_txf_top = base
+final = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(FINAL_$(1))
+
 final-txf_slice final-txf_combine: final-%:
 	$(MAKE) finish LEVEL=$*
 	$(MAKE) views LEVEL=$* ABSTRACT_SOURCE=6_final
@@ -114,11 +145,34 @@ signoff-txf_slice signoff-txf_combine: signoff-%: final-%
 signoff-txf_top: final-txf_top signoff-txf_slice signoff-txf_combine
 	signoff run signoff/txf_top.toml
 
+# The ECO revision
+# Both functional ECOs on the signed-off layouts: the rounding change edits
+# the routed slice, and the fill arbitration edits the routed top, which then
+# holds the ECO slices. Each is proved against the synthesis of the patched
+# sources that eco-tree writes, and the combine is unchanged.
+ECO_RTL = RTL_DIR=$(abspath $(ECO_TREE))/rtl
+eco-txf_slice: final-txf_slice
+	$(MAKE) eco-tree
+	$(MAKE) synth LEVEL=txf_slice FLOW_VARIANT=eco_rounding $(ECO_RTL)
+	$(MAKE) eco LEVEL=txf_slice ECO=rounding
+	$(MAKE) views LEVEL=txf_slice ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_rounding
+
+eco-txf_top: final-txf_top eco-txf_slice
+	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=fill TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
+
+signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
+	signoff run signoff/txf_slice_eco.toml
+
+signoff-eco-txf_top: eco-txf_top signoff-eco-txf_slice signoff-txf_combine
+	signoff run signoff/txf_top_eco.toml
+
 # The project's own checks on the routed levels: floorplan and scan targets,
 # chain shift, four-state reset and flat timing of the whole hierarchy
 check-txf_slice check-txf_combine check-txf_top: check-%: final-%
-	$(MAKE) floorplan-check LEVEL=$* CHECK_DB=$(call results,$*)/6_final.odb
-	scripts/scan_shift.sh $*
+	$(MAKE) floorplan-check LEVEL=$* CHECK_DB=$(call final,$*)/6_final.odb
+	scripts/scan_shift.sh $* $(foreach level,$(if $(filter txf_top,$*),$(LEVELS),$*),$(call final,$(level))/6_final.v)
 
 own-checks: $(foreach level,$(LEVELS),check-$(level)) flat-timing
 	scripts/four_state.sh
@@ -126,24 +180,26 @@ own-checks: $(foreach level,$(LEVELS),check-$(level)) flat-timing
 # Flat timing of the whole hierarchy: every mode at both corners, with the
 # partitions' skew and insertion delay at their boundaries
 flat-timing:
-	scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
+	FLAT_TXF_TOP_VARIANT=$(FINAL_txf_top) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
 
 signoff: signoff-txf_top own-checks handoff
 
-# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SDC,
-# and SPEF per corner from the level's sign-off extraction
+# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SPEF
+# per corner from the level's sign-off extraction, and a stand-alone SDC per
+# mode, checked against the project's constraints
 HANDOFF = $(BUILD_ROOT)/handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 handoff-%: signoff-%
 	rm -rf $(HANDOFF)/$*
 	mkdir -p $(HANDOFF)/$*
-	cd $(call results,$*) && cp 6_final.gds $(HANDOFF)/$*/$*.gds && cp $*.lef $(HANDOFF)/$*/ \
+	cd $(call final,$*) && cp 6_final.gds $(HANDOFF)/$*/$*.gds && cp $*.lef $(HANDOFF)/$*/ \
 		&& for corner in slow fast typical; do cp $*_$$corner.lib $(HANDOFF)/$*/ || exit 1; done \
-		&& cp 6_final.v $(HANDOFF)/$*/$*.v && cp 6_final.sdc $(HANDOFF)/$*/$*.sdc
+		&& cp 6_final.v $(HANDOFF)/$*/$*.v
 	for spef in $(BUILD_ROOT)/signoff/$*/parasitics/*.spef; do \
 		cp $$spef $(HANDOFF)/$*/$*_$$(basename $$spef) || exit 1; \
 	done
+	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(FINAL_$*) $* $(HANDOFF)/$*
 	ls $(HANDOFF)/$*
 
 # CI

@@ -6,7 +6,8 @@
 # Each level is read from sign-off's own layout and extraction where that is
 # at least as new as the flow's final database, and from the flow's
 # 6_final.v and 6_final.spef otherwise. FLAT_<LEVEL>_NETLIST and
-# FLAT_<LEVEL>_SPEF (LEVEL as TXF_SLICE) name other files. --placed writes
+# FLAT_<LEVEL>_SPEF (LEVEL as TXF_SLICE) name other files, and
+# FLAT_<LEVEL>_VARIANT another variant of the flow than base. --placed writes
 # netlists from the placed databases and times them as a dry run, with ideal
 # clocks and no parasitics. --ideal leaves the clocks ideal for netlists that
 # have no tree yet. Neither can pass.
@@ -65,7 +66,9 @@ sources() {
     local level=$1 corner=$2
     local key
     key=$(echo "$level" | tr a-z A-Z)
-    local flow=$root/build/$level/results/asap7/$level/base
+    local variant
+    eval "variant=\${FLAT_${key}_VARIANT:-base}"
+    local flow=$root/build/$level/results/asap7/$level/$variant
     local signoff=$root/build/signoff/$level
     local netlist spef origin
     if [ $placed = 1 ]; then

@@ -1,107 +1,743 @@
-# Routed-database ECO: design-rule, setup and hold repair on extracted wires
-#
-# Reads 5_route.odb, repairs what the extracted wires show, legalizes only the
-# cells that repair added or resized, reroutes the nets they touch and writes
-# 5_route.odb again, so that the flow's finish stages follow. The database
-# before the ECO is kept as 5_route_pre_eco.odb. Nothing is written when
-# repair changes nothing.
+# Routed-database ECO on a level's final layout, written as a variant of its own
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] .. .. scripts clock_root.tcl]
 
-set ::clock_tree_built 1
-source $::env(TXF_SDC)
+set edit [env_var_or_empty ECO_EDIT]
+if {$edit ne "" && ![file readable $edit]} {
+    utl::error FLW 860 "eco: edit script $edit not found"
+}
+
+set base [expr {[env_var_exists_and_non_empty ECO_BASE] ? $::env(ECO_BASE) : "base"}]
+load_design ../$base/6_final.odb ../$base/6_final.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set units [$block getDbUnitsPerMicron]
+set started [clock seconds]
 
-# Extracted wires, and the timing and design rules on them
-define_process_corner -ext_model_index 0 X
-proc extracted_timing {} {
-    set spef $::env(RESULTS_DIR)/5_route_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-    report_worst_slack -max
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -violators
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::started}] s"
 }
-extracted_timing
 
-# Cells before repair
+# Chains of the base, each with its clock and flops in order, and the top's
+# entries for a partition's chain as they stand
+set chain_file $::env(RESULTS_DIR)/../$base/scan_chains.txt
+if {![file exists $chain_file]} {
+    utl::error FLW 844 "eco: $chain_file missing"
+}
+set eco_chains {}
+set stream [open $chain_file]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) length \d+ inverts [01]$} $line -> chain clock]} {
+        dict set eco_chains $chain [dict create clock $clock flops {}]
+        set current $chain
+    } elseif {[regexp {^chain (\d+) block } $line -> chain]} {
+        dict set eco_chains $chain [dict create line $line]
+        set current ""
+    } elseif {[regexp {^  (\S+)$} $line -> name] && $current ne ""} {
+        dict with eco_chains $current { lappend flops $name }
+    } else {
+        utl::error FLW 843 "eco: $chain_file: line '$line' is not a chain entry"
+    }
+}
+close $stream
+
+# State of every cell and net before the change
 proc cell_states {block} {
     set states {}
     foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return $states
 }
-set before [cell_states $block]
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins "port [$bterm getName]"
+    }
+    return [lsort $pins]
+}
+proc signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return $nets
+}
 
 remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $margin -cap_margin $margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set cells_before [cell_states $block]
+set nets_before [signal_nets $block]
 
-# Only new and resized cells move in legalization
-set repaired [cell_states $block]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $repaired $name]} {
-        incr changed
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# Helpers for edit scripts
+#
+# An edit script creates and connects cells with odb or dbSta commands. New
+# flops keep the clock tree as built and join an existing chain:
+#   eco_place_near INSTANCE              place a new cell at its connections
+#   eco_connect_clock FLOP ROOT          clock pin to the nearest leaf net below
+#                                        ROOT, a clock port or a clock gate's
+#                                        output net (clk, clk_stage5)
+#   eco_splice_scan FLOP ?AFTER?         into AFTER's chain, between AFTER and its
+#                                        successor; AFTER defaults to the nearest
+#                                        chain flop on the same clock
+# Connect a flop's data pins before these, since they place it.
+
+proc eco_instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 845 "eco: no instance $name"
+    }
+    return $inst
+}
+
+proc eco_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A new cell that meets only other new cells waits for them. Clock, scan
+# enable and other wide nets would pull a cell to their middle, so only nets
+# of a few pins count.
+proc eco_place_near {name} {
+    set inst [eco_instance $name]
+    set unplaced {}
+    foreach other [[ord::get_db_block] getInsts] {
+        if {![$other isPlaced]} { lappend unplaced $other }
+    }
+    while 1 {
+        set waiting {}
+        foreach other $unplaced {
+            if {![eco_try_place $other]} { lappend waiting $other }
+        }
+        if {[llength $waiting] == [llength $unplaced]} break
+        set unplaced $waiting
+    }
+    if {![$inst isPlaced]} {
+        utl::error FLW 846 "eco: $name has no placed neighbour, so the edit script must place it"
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-puts "eco: $changed cells added or resized"
 
-# Reroute the nets of changed cells, and of any cell that legalization moved
-set after [cell_states $block]
-set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+proc eco_try_place {inst} {
+    if {[$inst isPlaced]} { return 1 }
+    set sum_x 0
+    set sum_y 0
+    set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] $net
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+            lassign [eco_center $neighbour] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} { return 0 }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return 1
+}
+
+proc eco_is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc eco_clock_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[eco_is_buffer $inst]} {
+                set output [[$inst getFirstOutput] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                dict set leaves [$net getName] $net
+            }
+        }
+    }
+    return [dict values $leaves]
+}
+
+proc eco_connect_clock {name root} {
+    set inst [eco_instance $name]
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        utl::error FLW 847 "eco: $name has no CLK pin"
+    }
+    set root_net [[ord::get_db_block] findNet $root]
+    if {$root_net eq "NULL"} {
+        utl::error FLW 848 "eco: no clock net $root"
+    }
+    eco_place_near $name
+    set here [eco_center $inst]
+    set best ""
+    foreach leaf [eco_clock_leaves $root_net] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set distance [eco_distance $here [eco_center [$driver getInst]]]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 849 "eco: no leaf net below $root"
+    }
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $best
+    utl::info FLW 850 "eco: $name clocked from [$best getName], [format %.1f [expr {double($best_distance) / $::units}]] um from its buffer"
+}
+
+# The pin or port that takes the chain on from a flop's output net, and the
+# flop or port that it leads to through buffers
+proc eco_scan_next {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list $bterm port "port [$bterm getName]"]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list $iterm pin [$inst getName]]
+        } elseif {[eco_is_buffer $inst]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output eq "NULL"} continue
+            foreach next [eco_scan_next $output] {
+                lappend found [list $iterm pin [lindex $next 2]]
+            }
+        }
+    }
+    return $found
+}
+
+proc eco_chain_of {name} {
+    dict for {chain entry} $::eco_chains {
+        if {[dict exists $entry flops] && $name in [dict get $entry flops]} { return $chain }
+    }
+    return ""
+}
+
+proc eco_splice_scan {name {after ""}} {
+    set block [ord::get_db_block]
+    set inst [eco_instance $name]
+    foreach pin {SI SE QN CLK} {
+        if {[$inst findITerm $pin] eq "NULL"} {
+            utl::error FLW 851 "eco: $name has no $pin pin, so it cannot join a chain"
+        }
+    }
+    if {[eco_chain_of $name] ne ""} {
+        utl::error FLW 852 "eco: $name is in chain [eco_chain_of $name] already"
+    }
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock eq ""} {
+        utl::error FLW 853 "eco: $name has no clock from a port, so connect its clock first"
+    }
+    eco_place_near $name
+
+    if {$after eq ""} {
+        set here [eco_center $inst]
+        set best_distance ""
+        dict for {chain entry} $::eco_chains {
+            if {![dict exists $entry flops] || [dict get $entry clock] ne $clock} continue
+            foreach candidate [dict get $entry flops] {
+                set other [$block findInst $candidate]
+                if {$other eq "NULL" || [[[$other findITerm QN] getNet] getBTerms] ne ""} continue
+                set distance [eco_distance $here [eco_center $other]]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set after $candidate
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$after eq ""} {
+            utl::error FLW 854 "eco: no chain on $clock for $name"
+        }
+    }
+    set chain [eco_chain_of $after]
+    if {$chain eq ""} {
+        utl::error FLW 855 "eco: $after is in no chain"
+    }
+    if {[dict get $::eco_chains $chain clock] ne $clock} {
+        utl::error FLW 856 "eco: $name is clocked from $clock and chain $chain from [dict get $::eco_chains $chain clock]"
+    }
+
+    # The output net of AFTER keeps its own loads and gains the new SI; the
+    # pin that took the chain on moves to the new flop's output.
+    set previous [eco_instance $after]
+    set output [[$previous findITerm QN] getNet]
+    set next [eco_scan_next $output]
+    if {[llength $next] != 1} {
+        utl::error FLW 857 "eco: chain after $after leads to [llength $next] places"
+    }
+    lassign [lindex $next 0] sink kind target
+    if {$kind eq "port"} {
+        utl::error FLW 858 "eco: $after drives [$sink getName] directly, so splice before it"
+    }
+    [$inst findITerm SI] connect $output
+    [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+    set own [[$inst findITerm QN] getNet]
+    if {$own eq "NULL"} {
+        set own [odb::dbNet_create $block "${name}_QN"]
+        [$inst findITerm QN] connect $own
+    }
+    $sink disconnect
+    $sink connect $own
+
+    set flops [dict get $::eco_chains $chain flops]
+    set flops [linsert $flops [expr {[lsearch -exact $flops $after] + 1}] $name]
+    dict set ::eco_chains $chain flops $flops
+    utl::info FLW 859 "eco: $name in chain $chain after $after, before $target"
+}
+
+# Parasitics and repair
+set repair [env_var_equals ECO_REPAIR 1]
+if {$repair} {
+    set spef $::env(RESULTS_DIR)/../$base/6_final.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+global_route -start_incremental
+
+# Edit, in a scope of its own so that the script's variables stay its own
+if {$edit ne ""} {
+    utl::info FLW 861 "eco: edit script $edit"
+    apply {{file} { source $file }} $edit
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} { eco_place_near [$inst getName] }
+}
+
+# A new flop must hang on a net of the tree as built
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $nets_before [$net getName]]} {
+            utl::error FLW 862 "eco: clock pin [$inst getName]/[[$iterm getMTerm] getName] is not on a net of the built tree"
+        }
     }
 }
-puts "eco: [dict size $nets] nets rerouted"
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+if {$repair} {
+    repair_design_helper
+    repair_timing_helper
+    report_worst_slack -max
+    report_worst_slack -min
 }
+
+# Legalization moves only new, resized and edited cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 global_route -end_incremental
+utl::info FLW 863 "eco: placed and globally routed at [elapsed]"
 
-if {[dict size $nets] == 0} {
-    puts "eco: nothing to change"
-    exit
+# Chains walked from each scan_in port, in the order of their lists
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set listed 0
+dict for {chain entry} $::eco_chains {
+    if {![dict exists $entry flops]} continue
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set walked {}
+    while 1 {
+        set next [eco_scan_next $net]
+        if {[llength $next] != 1} {
+            utl::error FLW 877 "eco: chain $chain splits or ends after [llength $walked] flops"
+        }
+        set name [lindex $next 0 2]
+        if {$name eq "port scan_out\[$chain\]"} break
+        lappend walked $name
+        set net [[[$block findInst $name] findITerm QN] getNet]
+    }
+    if {$walked ne [dict get $entry flops]} {
+        utl::error FLW 878 "eco: chain $chain in the layout differs from its list"
+    }
+    incr listed [llength $walked]
+}
+if {$listed != $scan_flops} {
+    utl::error FLW 879 "eco: $scan_flops scan flops, $listed in chains"
 }
 
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# Counts
+set cells_after [cell_states $block]
+set added 0
+set removed 0
+set resized 0
+set moved 0
+set changed_cells {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+        lappend changed_cells $name
+        continue
+    }
+    lassign [dict get $cells_before $name] master location orient
+    if {[lindex $state 0] ne $master} {
+        incr resized
+        lappend changed_cells $name
+    } elseif {[lrange $state 1 2] ne [list $location $orient]} {
+        incr moved
+        lappend changed_cells $name
+    }
+}
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} { incr removed }
+}
+
+# Nets to reroute: new pins, or a cell that is new, resized or moved
+set nets_after [signal_nets $block]
+set dirty {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set dirty $name 1
+    }
+}
+foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $nets_after [$net getName]]} {
+            dict set dirty [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        utl::error FLW 864 "eco: global routing left $name without guides"
+    }
+}
+utl::info FLW 866 "eco: cells added $added, removed $removed, resized $resized, moved $moved; [dict size $dirty] nets to reroute"
+
+# Detailed routing of the changed nets alone
+#
+# The router rips up and reroutes every net that it sees, however small the
+# change, and a whole pass takes as long as the first routing. Every other
+# net is therefore made special for the run, with its wiring copied into
+# special wires, which the router keeps as fixed shapes; its own wiring and
+# guides are put aside meanwhile and restored afterwards. The access points
+# stored by the first routing must go too, or the router crashes writing its
+# own.
+proc wire_shapes {wire} {
+    set shapes {}
+    set path_iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $path_iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
+        while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend shapes [list via $via {*}[$shape getViaXY]]
+            } else {
+                set box [$shape getBox]
+                lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $path_iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    return $shapes
+}
+
+proc hold_net {net shapes} {
+    set wire [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
+        } else {
+            odb::dbSBox_create $special {*}$shape NONE
+        }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    return [list $wire $guides]
+}
+
+# Guides for an unchanged net that is rerouted, from the gcells of its own
+# wiring and of its pins. Its stored guides can't be used: some from the
+# first routing no longer reach every pin, which stops the router
+# (DRT-0218). A pin gets guides on its layer and the one above over its
+# whole shape, since the router picks its access points afresh.
+proc wire_guides {net} {
+    set block [$net getBlock]
+    set tech [[$block getDataBase] getTech]
+    set grid [$block getGCellGrid]
+    set x0 [lindex [$grid getGridX] 0]
+    set y0 [lindex [$grid getGridY] 0]
+    set step_x [expr {[lindex [$grid getGridX] 1] - $x0}]
+    set step_y [expr {[lindex [$grid getGridY] 1] - $y0}]
+    set die [$block getDieArea]
+
+    set boxes {}
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape - via x y
+            set top [$via getTopLayer]
+            dict set boxes [list [$via getBottomLayer] $top $x $y $x $y] 0
+            dict set boxes [list $top $top $x $y $x $y] 0
+        } else {
+            lassign $shape layer x1 y1 x2 y2
+            dict set boxes [list $layer $layer $x1 $y1 $x2 $y2] 0
+        }
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set area [$iterm getBBox]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    dict set pins [list $layer [$area xMin] [$area yMin] [$area xMax] [$area yMax]] 1
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] {
+                dict set pins [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+            }
+        }
+    }
+    foreach pin [dict keys $pins] {
+        lassign $pin layer x1 y1 x2 y2
+        set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+        if {$above eq "NULL" || [$above getRoutingLevel] > [$block getMaxRoutingLayer]} {
+            set above $layer
+        }
+        dict set boxes [list $layer $above $x1 $y1 $x2 $y2] 1
+        dict set boxes [list $above $above $x1 $y1 $x2 $y2] 1
+    }
+
+    $net clearGuides
+    dict for {key to_term} $boxes {
+        lassign $key layer via_layer x1 y1 x2 y2
+        set x1 [expr {$x0 + ($x1 - $x0) / $step_x * $step_x}]
+        set y1 [expr {$y0 + ($y1 - $y0) / $step_y * $step_y}]
+        set x2 [expr {min($x0 + (($x2 - $x0) / $step_x + 1) * $step_x, [$die xMax])}]
+        set y2 [expr {min($y0 + (($y2 - $y0) / $step_y + 1) * $step_y, [$die yMax])}]
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+        $guide setIsConnectedToTerm $to_term
+    }
+}
+
+# A wire on the lower layers over a changed cell would block its pins, so
+# the net that owns it is rerouted too. The router runs once: a second run
+# in the same session keeps the nets of the first as they were.
+proc over_changed_cell {zones bin shape} {
+    if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        if {[[$via getBottomLayer] getRoutingLevel] > 2} { return 0 }
+        set shape [list - $x $y $x $y]
+    } elseif {[[lindex $shape 0] getRoutingLevel] > 2} {
+        return 0
+    }
+    lassign $shape - left bottom right top
+    for {set column [expr {$left / $bin}]} {$column <= $right / $bin} {incr column} {
+        for {set row [expr {$bottom / $bin}]} {$row <= $top / $bin} {incr row} {
+            if {![dict exists $zones "$column $row"]} continue
+            foreach zone [dict get $zones "$column $row"] {
+                lassign $zone x1 y1 x2 y2
+                if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+set reach [expr {int(0.1 * $units)}]
+set bin [expr {2 * $units}]
+set zones {}
+foreach name $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    set zone [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lassign $zone x1 y1 x2 y2
+    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+        for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+            dict lappend zones "$column $row" $zone
+        }
+    }
+}
+
+set blocking 0
+if {[dict size $dirty]} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $dirty [$net getName]] || [$net getWire] eq "NULL"} continue
+        if {[llength [$net getSWires]]} {
+            utl::error FLW 867 "eco: [$net getName] has special wiring already"
+        }
+        set shapes [wire_shapes [$net getWire]]
+        set over 0
+        foreach shape $shapes {
+            if {[over_changed_cell $zones $bin $shape]} {
+                set over 1
+                break
+            }
+        }
+        if {$over} {
+            wire_guides $net
+            odb::dbWire_destroy [$net getWire]
+            dict set dirty [$net getName] 1
+            incr blocking
+        } else {
+            dict set held [$net getName] [hold_net $net $shapes]
+        }
+    }
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+    utl::info FLW 868 "eco: [dict size $held] nets held, $blocking unchanged nets over changed cells rerouted too, at [elapsed]"
+
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+    detailed_route -output_drc $report -verbose 1 {*}$route_args
+    set violations [detailed_route_num_drvs]
+
+    dict for {name entry} $held {
+        lassign $entry wire guides
+        set net [$block findNet $name]
+        foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        $wire attach $net
+        $net clearSpecial
+        foreach entry $guides {
+            lassign $entry layer via_layer x1 y1 x2 y2 congested to_term jumper
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+            $guide setIsConnectedToTerm $to_term
+            $guide setIsJumper $jumper
+        }
+    }
+    utl::info FLW 869 "eco: routed at [elapsed], $violations violations"
+    if {![string is integer -strict $violations] || $violations > 0} {
+        utl::error FLW 870 "eco: detailed routing left '$violations' violations, see $report"
+    }
+
+    # Whole-die check with the held wiring back
+    set check $::env(REPORTS_DIR)/6_eco_check.rpt
+    file delete $check
+    drt::check_drc -output_file $check
+    if {![file exists $check]} {
+        utl::error FLW 871 "eco: no design-rule report $check"
+    }
+    set stream [open $check]
+    set markers [llength [regexp -all -inline -line {^violation type:} [read $stream]]]
+    close $stream
+    utl::info FLW 872 "eco: design-rule check at [elapsed], $markers violations"
+    if {$markers > 0} {
+        utl::error FLW 873 "eco: $markers design-rule violations in the rerouted layout, see $check"
+    }
+}
+
+set rerouted 0
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {[$net getTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        utl::error FLW 874 "eco: $name is not routed"
+    }
+    incr rerouted
+}
+set stream [open $::env(REPORTS_DIR)/6_eco_nets.txt w]
+puts $stream [join [lsort [dict keys $dirty]] \n]
+close $stream
+if {![design_is_routed]} {
+    utl::error FLW 875 "eco: nets left unrouted"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+if {$antennas > 0} {
+    utl::error FLW 876 "eco: $antennas nets break the antenna rules"
+}
+
+foreach count {added removed resized moved rerouted blocking} {
+    if {![info exists $count] || ![string is integer -strict [set $count]]} {
+        utl::error FLW 865 "eco: count of $count unreadable"
+    }
+}
+utl::info FLW 883 "eco: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted, $blocking of them unchanged"
+
+# Fill and write
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
 
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-    utl::error FLW 841 "eco: $markers routing violations left"
+set stream [open $::env(RESULTS_DIR)/scan_chains.txt w]
+dict for {chain entry} $::eco_chains {
+    if {[dict exists $entry line]} {
+        puts $stream [dict get $entry line]
+        continue
+    }
+    set flops [dict get $entry flops]
+    puts $stream "chain $chain clock [dict get $entry clock] length [llength $flops] inverts [expr {[llength $flops] % 2}]"
+    foreach name $flops { puts $stream "  $name" }
 }
-if {![design_is_routed]} {
-    utl::error FLW 842 "eco: nets left unrouted"
+close $stream
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach sdc {6_1_fill.sdc 6_final.sdc} {
+    file copy -force $::env(RESULTS_DIR)/../$base/6_final.sdc $::env(RESULTS_DIR)/$sdc
 }
-
-# Timing on the new wires
-extracted_timing
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 880 "eco: written at [elapsed]"

@@ -3,7 +3,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Partitions, as placed views from their own builds
 BUILD_ROOT ?= $(PROJECT_DIR)/build
-SLICE_VIEWS := $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/base
+# The ECO revision holds the slices of the rounding ECO.
+TXF_SLICE_VARIANT ?= base
+SLICE_VIEWS := $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/$(TXF_SLICE_VARIANT)
 COMBINE_VIEWS := $(BUILD_ROOT)/txf_combine/results/asap7/txf_combine/base
 export SYNTH_BLACKBOXES = txf_slice txf_combine
 export ADDITIONAL_LEFS := $(wildcard $(SLICE_VIEWS)/txf_slice.lef $(COMBINE_VIEWS)/txf_combine.lef)
