@@ -26,6 +26,12 @@ route-5   3b9aff1   txf_top      sign-off        -23.8        -37.8      -62.6  
 route-7   (scratch) txf_top      global route    -410.53      -3,768     n/a    0        n/a   stopped: test_mode free in the flow
 route-8   406085d   txf_top      sign-off        -1.08        -1.08      +6.7   0        0     85.9% (partitions included); SIGNOFF OPEN
 route-9   7630764   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: hold repair buffer limit (RSZ-0060)
+route-4   bcf7af5   txf_combine  sign-off        +8.2         0          +8.3   0        0     rerun against the outline goal; SIGNOFF PASS
+route-3   18a595f   txf_slice    sign-off        +185.7       0          +7.7   0        0     own port-level bench, outline goal; SIGNOFF PASS
+route-10  af8fcdd   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: 4,354 hold buffers not legal (DPL-0036)
+route-10  a5110b3   txf_top      sign-off        +0.92        0          +4.3   0        0     1,885 delay cells for hold; SIGNOFF OPEN (5 slew pins)
+eco-2     59abd23   txf_top      ECO route       -22.4        -22.4      n/a    n/a      9     withdrawn: moved registers, shorts
+eco-3     59abd23   txf_top      ECO route       +0.92        0          +4.3   n/a      9     withdrawn: slew fixed, 9 routing markers
 ========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -39,9 +45,10 @@ pins spread), route-3 (both partitions to GDS and sign-off), eco-1 (a
 routed-database repair of the combine), route-4 (the top's first tree and
 global route, the combine with design-rule margins), route-5 (the first
 routed top, its sign-off and flat timing), route-8 (the top with port strips,
-and route-9). The layout pictures are ``txf_top_placed.png``,
+and route-9), route-10 (the top after the test-mode reset change, with delay
+cells for hold) and eco-2 (the withdrawn closing repairs eco-2 and eco-3). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
 ``txf_slice_routed.png`` (route-3), ``txf_combine_routed.png`` (route-4) and
-``txf_top_routed.png`` (route-8) from the final databases. ``signoff.csv``
+``txf_top_routed.png`` (route-10) from the final databases. ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

@@ -11,21 +11,24 @@ partition `txf_combine`.
 
 ![txf_top routed](runs/txf_top_routed.png)
 
-**Status: not signed off.** Both partitions are signed off: `signoff run` gives
-SIGNOFF PASS for `txf_slice` (run route-3, commit 86c6d28) and `txf_combine`
-(run route-4, commit bcf7af5). The routed top (run route-8, built at commit
-406085d and judged with the constraints of commit fd600af) reads SIGNOFF
-OPEN: every check passes but slack and electrical, whose misses are listed
-in `signoff/pending`. Setup misses by 1.1 ps on one functional path, 30
-pins exceed the slew limit at SS, and in the test modes the raw reset pins
-cross into the other clock domain through the reset bypass and miss
-recovery and setup by up to 4.6 ns, which needs an RTL change. The RTL is
-frozen at commit 3b9aff1. The rounding ECO of the slice and the
-fill-arbitration ECO of the top are not built yet, and the routed-database
-ECO stage crashed on its first use (run eco-1). Figures come from the runs
-named in the table; the runs and their commits are in `runs/runs.rst`.
+**Status: release 1.0, not signed off.** Both partitions are signed off:
+`signoff run` gives SIGNOFF PASS for `txf_slice` (run route-3, rerun at
+commit 18a595f with its own port-level bench) and `txf_combine` (run
+route-4, rerun at commit bcf7af5's database against the outline goal). The
+routed top (run route-10, built at commits af8fcdd and a5110b3) reads
+SIGNOFF OPEN: setup, hold, DRC, LVS, equivalence, crossings and every other
+check pass, and two checks stay open with their misses in
+`signoff/pending`: four data pins over the slew limit at SS (worst 372 ps
+against 320) and one clock pin at TT (63.5 ps against 60). Flat timing of
+the hierarchy misses by 1.5 ps on one functional path. At a release
+(`signoff run --release`) the slice's own bench catches 12 of 20 control
+mutants, under the bar of 14, and the pending items count as failures.
+The two functional ECOs are written as patches with edits of the routed
+databases; their state is under "ECO revision" below. Figures come from
+the runs named in the tables; the runs and their commits are in
+`runs/runs.rst`.
 
-## Targets
+## Targets of the base revision
 
 Sign-off corners: SS 0.63 V 100 C for setup, FF and TT too for hold, 5% OCV,
 30 ps setup and 8 ps hold uncertainty; the banks' only view is typical, so
@@ -33,70 +36,83 @@ every figure on a bank path is an estimate (derated 10%).
 
 | target | specification's | measured | run |
 |---|---|---|---|
-| setup, func, SS | slack >= 0 | slice +185.7 ps, combine +8.2 ps, top -1.1 ps (1 endpoint, pending) | route-3, route-4, route-8 |
-| setup and recovery, shift and capture | slack >= 0 | partitions pass; top -4.61 ns setup and -4.16 ns recovery on the reset pins through the bypass (pending) | route-8 |
-| hold, every mode and corner | slack >= 0 | slice +7.7 ps, combine +8.3 ps, top +6.7 ps (the partitions by their views; flat: +1.7 ps inside a slice at FF) | route-3, route-4, route-8 |
-| flat timing of the hierarchy (own check) | slack >= 0 | setup -1.1 ps in func (the same path) and -4.61 ns in shift and capture (the reset crossings), hold at least +1.7 ps (inside a slice at FF) | route-8, `make flat-timing` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | partitions pass; top 30 pins over at SS, worst 658 ps (pending) | route-8 |
+| setup, func, SS | slack >= 0 | slice +185.7 ps, combine +8.2 ps, top +0.9 ps | route-3, route-4, route-10 |
+| setup and recovery, shift and capture | slack >= 0 | pass at every level; top setup +487 ps, recovery +5.67 ns, removal +12 ps | route-10 |
+| hold, every mode and corner | slack >= 0 | slice +7.7 ps, combine +8.3 ps, top +4.3 ps (shift SS) | route-3, route-4, route-10 |
+| flat timing of the hierarchy (own check) | slack >= 0 | setup -1.5 ps in func at SS (`u_issue.credits_q[3]` to `u_front.head_q[139]`, +0.9 ps in the top alone); shift and capture +487 ps; hold at least +2.9 ps | route-10, `make flat-timing` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | partitions pass; top 4 pins over at SS (worst 372 ps), 1 at TT and FF (pending) | route-10 |
+| clock slew at TT | 60 ps | partitions pass; top 63.5 ps on one register of `slots_d`, placed 70 um from its leaf buffer (pending) | route-10 |
 | request to pixel latency | <= 22 cycles | 20 | signoff bench |
 | rate | cycles per 1,000 pixels / (2,000 x passes per level) <= 1.0 | 2,000 / (2,000 x 1) = 1.0 | signoff bench |
 | issue decision | one cycle | one cycle by construction (`txf_issue`), rate above | signoff bench |
-| port budgets (req 425, fill 515, res 375, others 500 ps, ring 2 ns) | in the SDC | sdc, constrained, exceptions and clocks pass at every level | route-3, route-4, route-8 |
+| port budgets (req 425, fill 515, res 375, others 500 ps, ring 2 ns) | in the SDC | sdc, constrained, exceptions and clocks' port skew pass at every level | route-3, route-4, route-10 |
+| test-mode reset crossings | bounded or synchronised in every mode | crossings and constrained pass with no path cut; each domain takes only its own reset pin in the test modes (RTL at commit 666ec27) | route-10 |
+| outline (specification's goal) | slice 7,057, combine 7,843, top 47,800 um2 | 7,056.7, 7,842.9, 47,707.5 um2 | route-3, route-4, route-10 |
 | utilization, slice / combine | 48% / 54% on the final layout | 49.2% / 55.2% | route-3, route-4 |
-| channels between partitions | <= 10 um | 9.9 um, held by the floorplan check on the routed top | route-8 |
-| routing layers | M1-M5 partitions, M1-M7 top | held by the floorplan check and signoff routing | route-3, route-4, route-8 |
+| channels between partitions | <= 10 um | 9.9 um, held by the floorplan check on the routed top | route-10 |
+| routing layers | M1-M5 partitions, M1-M7 top | held by the floorplan check and signoff routing | route-3, route-4, route-10 |
 | SLVT share | <= 25% at every level | slice 0.2%, combine 0.3%, top 0.9% | route-3, route-4, route-8 |
-| static IR drop | 1.0% per partition, 1.5% top | slice 0.32%, combine 0.21%, top 0.70% | route-3, route-4, route-8 |
-| DRC, LVS, equivalence, RTL match, crossings | clean | pass at every level (at the top, signoff's deck ran on 101 of 504 windows) | route-3, route-4, route-8 |
-| gate-level simulation from random starts (review R7) | bench passes | pass at every level | route-3, route-4, route-8 |
-| size | planned 113,000 cells | 102,679 placed cells with every copy counted, 78,934 logic cells (signoff all_levels_cells); the plan is corrected in the specification (First synthesis) | route-3, route-4, route-8 |
-| power, workload | reported | slice 21.2 mW (12.0 in the banks), combine 15.2 mW, top 114.9 mW with the partitions (each copy at its own run's power) | route-3, route-4, route-8 |
-| clock latency / skew at the registers (SS) | registers at ports near the mean arrival | slice 289 / 52 ps, combine 274 / 38 ps, top 509 / 50 ps; clocks check passes | route-3, route-4, route-8 |
-| skew at the partition boundaries (own check, SS) | reported | slice inputs spread over 98 ps, slice registers 62 ps before the top's; combine inputs 105 ps, combine registers 34 ps after | route-8, `make flat-timing` |
-| scan chains | 4 per partition, 4 + 1 at the top, shift clean | 377-378, 744-745, 616-617 and 109 flops; every chain shifts (`scripts/scan_shift.sh`) | route-3, route-4, route-8 |
-| reset | no unknown control output after reset | four-state Icarus simulation passes | `scripts/four_state.sh` at commit 3b9aff1 |
+| static IR drop | 1.0% per partition, 1.5% top | slice 0.32%, combine 0.21%, top 0.71% | route-3, route-4, route-10 |
+| DRC, LVS, equivalence, RTL match, crossings | clean | pass at every level (at the top, signoff's deck ran on 101 of 504 windows) | route-3, route-4, route-10 |
+| gate-level simulation from random starts (review R7) | bench passes | pass at every level | route-3, route-4, route-10 |
+| size | planned 113,000 cells | 79,096 logic cells over all levels (signoff all_levels_cells); top 20,776 placed cells, 1,885 of them delay cells for hold | route-10 |
+| power, workload | reported | slice 21.4 mW (12.0 in the banks), combine 15.2 mW, top 115.4 mW with the partitions | route-3, route-4, route-10 |
+| clock latency / skew at the registers (SS) | registers at ports near the mean arrival | slice 289 / 52 ps, combine 274 / 38 ps, top 469 / 67 ps; port skew 37.6 ps against 47.2 | route-3, route-4, route-10 |
+| scan chains | 4 per partition, 4 + 1 at the top, shift clean | every chain shifts, and at the top every chain captures the same with the other domain's reset held low (`scripts/scan_shift.sh`) | route-10 |
+| reset | no unknown control output after reset | four-state Icarus simulation passes | `scripts/four_state.sh` at commit 666ec27 |
 | coverage | 90% lines and branches | 100% and 100% at every level | signoff coverage |
-| mutants (30 all / 20 control) | 85% / 70% | slice 30/30, 20/20; combine 30/30, 20/20; top 100%, 15/20 (75%) | signoff mutants |
+| mutants (30 all / 20 control) | 85% / 70% | slice 30/30, 20/20 with the probing bench (29/30, 12/20 with its own bench alone, which binds at a release); combine 30/30, 20/20; top 30/30, 16/20 | signoff mutants |
+
+## ECO revision
+
+Both functional ECOs are built on the signed-off routed databases, each as
+a patch in `eco/NAME/patch.diff` that `make eco-tree` applies to a copy of
+the tree, and an edit of the routed database in `eco/NAME/LEVEL.tcl` that
+`make eco` runs as a flow variant (`flow/scripts/eco.tcl`).
+
+- Rounding (`eco/rounding`): the first pass of a row loads 8 into the
+  residual register that feeds the existing compression, so the half LSB
+  is added once per row. The edit swaps four AND2 for OR2 on the routed
+  slice (0 cells added or moved, 4 resized). Signoff's equiv and rtl checks
+  prove the edited netlist equal to the synthesis of the patched RTL and to
+  the RTL (1,509 and 1,868 registers, nothing undecided). Its sign-off
+  (`signoff/txf_slice_eco.toml`) failed on two M3 corner-spacing markers
+  that the stage's rerouting left, and on its record.
+- Fill arbitration (`eco/fill`): see the open items.
 
 ## Open items
 
-- Test-mode reset crossings (pending): with `test_mode` high the bypass
-  hands each raw reset pin to the other domain's reset synchroniser. Bounded
-  at the specification's 0.9 ns, with the pins' 4 ns test-mode budget, they
-  miss recovery by 4.16 ns and setup by 4.61 ns; cut, they fail the
-  constrained check. The fix is in the RTL: in the test modes each domain's
-  synchroniser of the other's reset should take its own domain's reset pin.
-- Top setup: -1.1 ps on `u_front.u_control.gates_on` to `u_front.u_level.y_read[0]`
-  (pending). The flow's repair keeps 30 ps of margin, and the path lost it
-  after routing.
-- Top slew (pending): the BUFx12f that the floorplan inserts on `test_mode`
-  is removed later by repair, so the net reaches 658 ps; eleven nets that the
-  front end broadcasts to all four slices, three request ports whose
-  buffers the placer left outside the port strip, and a few front-end nets
-  are over too. Run route-9 moved the port buffers into the strips, kept
-  the `test_mode` buffer and raised the repair margin, and stopped in the
-  tree's hold repair (RSZ-0060, 4,385 buffers); its cause is not found yet.
-- The routed-database ECO stage (`make eco`) crashed in detailed routing on
-  its first use (run eco-1), so no build uses it; the two functional ECOs
-  (rounding in the slice, fill arbitration in the top) are not built.
-- Weaknesses of the benches: three control mutants survive the top bench
-  (a partition gates-on bit not reset, a slice's command gate always open,
-  `ready_q`'s reset value). None changes a result that the specification
-  fixes at the ports: a forced-open gate changes only power, and `req_ready`
-  may first rise at edge 3 or 4 after a reset. The slice's own bench catches
-  the slice's gate mutants; signoff counts that bench only outside a
-  release, where the slice's control score would fall to 10 of 20.
-- Flat timing reads hold inside a slice 6 ps worse than the slice alone
-  (+1.7 against +7.7 ps at FF).
-- The scan-shift simulation has no delays, so it proves the chains'
-  connections and order, not shift timing, which signoff's shift mode
-  times. Capture is not simulated.
-- The lock check reads N/A in a clone that has no lock folder beside it.
+- Top slew (pending): four data pins at SS on three nets that BUFx3
+  drivers take across the central column. Upsizing the drivers fixes
+  them in sign-off's timing (eco-3), but the ECO stage's rerouting left
+  nine routing markers, so the base stays signed off as it is.
+- Top clock slew (pending): three registers of `u_front.u_level.slots_d`
+  stand in the west channel, up to 70 um from their leaf buffer, a BUFx24.
+  Moving them (eco-2) broke their data slew instead.
+- Flat timing: -1.5 ps on one functional path at SS, where the top alone
+  reads +0.9 ps; the own check fails.
+- Release bar: the slice's port-level bench catches 12 of 20 control
+  mutants alone. The eight survivors change only clock-gate enables, idle
+  bank reads or row sums in idle cycles with the gates forced on, which the
+  specification does not define at the slice's ports; the probing bench
+  catches all 20 but counts only outside a release.
+- Top control mutants 92 and 96 (a partition's gates-on copy without its
+  reset, a slice command gate forced open) show at no port; 100 and 108
+  were not examined.
+- The ECO stage's own design-rule check misses corner-spacing markers
+  that sign-off finds, where a rerouted net meets a held one.
+- Global routing of the top does not repeat exactly at eight threads
+  (route-10 record).
+- Bank power from the typical-only view is 3.0 mW per bank against the
+  specification's 2.5 mW estimate (integration notes).
+- The scan-shift simulation has no delays.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3b9aff1 (specification, RTL freeze). Later RTL
-changes need a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 3b9aff1 (specification, RTL freeze). One change
+followed, with route-8's report as its reason: in the test modes each
+domain's synchroniser of the other's reset takes its own domain's reset pin
+(commit 666ec27). The outlines are the specification's goals.
 
 | level | outline (um) | die area (um2) |
 |---|---|---|
@@ -108,7 +124,8 @@ changes need a reason from a report, a review finding or a failing test.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review table (reStructuredText) |
+| `doc/` | specification, interface, integration notes, design review table (reStructuredText) |
+| `eco/` | the functional ECOs: each a patch of the sources and an edit of a routed database |
 | `rtl/` | SystemVerilog, one module per file; `txf_pkg.sv` holds the sizes |
 | `sim/` | simulation model of the 256x32 bank |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
