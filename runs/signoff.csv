@@ -29,17 +29,17 @@ txf_slice,wire_length_um,89807.6
 txf_top,bench_cycles_per_1000_pixels,2000
 txf_top,bench_latency_cycles,20
 txf_top,bench_passes_per_level,1
-txf_top,cell_area_um2,2977.1
+txf_top,cell_area_um2,2945.96
 txf_top,core_area_um2,45594.8
 txf_top,cycles_per_pass,1
 txf_top,die_area_um2,47707.5
-txf_top,excepted_endpoints,1334
+txf_top,excepted_endpoints,1272
 txf_top,exceptions,14
-txf_top,hold_slack_ns,0.006707
+txf_top,hold_slack_ns,0.004274
 txf_top,max_delays_ns,0.9
 txf_top,period_ns,0.943
-txf_top,power_mw,114.89
-txf_top,setup_slack_ns,-4.61487
-txf_top,synth_cells,16811
-txf_top,timed_endpoints,19662
-txf_top,wire_length_um,289048
+txf_top,power_mw,115.406
+txf_top,setup_slack_ns,0.000923
+txf_top,synth_cells,16987
+txf_top,timed_endpoints,19663
+txf_top,wire_length_um,281211
