@@ -13,8 +13,12 @@ test structures.
 
 Figures come from run route-3 for the slice, route-4 for the combine and
 route-8 for the top, as ``runs/`` records them, and each table names its
-run. The route-8 top is not signed off (the README lists its open items),
-and it was built before the test-mode reset change described under Resets.
+run. The top's tables still give route-8, which was built before the
+test-mode reset change described under Resets. The signed-off top is now
+route-10, which carries that change; its main figures (latency 469 ps and
+port skew 37.6 ps at SS, IR drop 0.71%, power 115.4 mW, setup +0.9 ps and
+hold +4.3 ps) are in the README's targets table, and the route-8 tables
+below are not yet redone for it.
 
 Hand-off views
 --------------
@@ -262,9 +266,10 @@ registers of the other clock. Now each domain's synchroniser of the other
 domain's reset takes its own domain's pin in ``shift`` and ``capture``, each
 pin is timed as an input of its own domain, and a tester can hold one domain
 in reset while the other shifts. The route-8 netlist predates the change,
-and its test-mode timing misses on those paths (see Port timing). With that
-netlist the tester must change ``rst_n`` and ``rst_ring_n`` only while both
-clocks stand still. The next routed top carries the change.
+and its test-mode timing misses on those paths (see Port timing). Route-10
+carries the change: its test-mode recovery reads +5.67 ns and removal +12 ps
+at SS, and the scan simulation captures the same on each clock with the
+other domain's reset held low.
 
 Register ring
 -------------
