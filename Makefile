@@ -26,7 +26,7 @@ flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
-.PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing eco-tree
+.PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing eco-tree eco-checks handoff-eco
 
 # Stages
 # The top reads each partition through its placed views.
@@ -182,7 +182,15 @@ own-checks: $(foreach level,$(LEVELS),check-$(level)) flat-timing
 flat-timing:
 	FLAT_TXF_TOP_VARIANT=$(FINAL_txf_top) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
 
-signoff: signoff-txf_top own-checks handoff
+# The ECO revision's own checks: scan shift on its netlists, and the
+# four-state simulation of its patched sources
+eco-checks: signoff-eco-txf_top
+	scripts/scan_shift.sh txf_slice $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v
+	scripts/scan_shift.sh txf_top $(foreach level,txf_slice/eco_rounding txf_combine/base txf_top/eco_fill, \
+		$(BUILD_ROOT)/$(firstword $(subst /, ,$(level)))/results/asap7/$(level)/6_final.v)
+	cd $(ECO_TREE) && scripts/four_state.sh
+
+signoff: signoff-txf_top signoff-eco-txf_top own-checks eco-checks handoff handoff-eco
 
 # Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SPEF
 # per corner from the level's sign-off extraction, and a stand-alone SDC per
@@ -201,6 +209,24 @@ handoff-%: signoff-%
 	done
 	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(FINAL_$*) $* $(HANDOFF)/$*
 	ls $(HANDOFF)/$*
+
+# The ECO revision's views: the ECO slice and top, and the base combine
+handoff-eco: handoff-eco-txf_slice handoff-eco-txf_top handoff-txf_combine
+
+handoff-eco-txf_slice: VARIANT = eco_rounding
+handoff-eco-txf_top: VARIANT = eco_fill
+handoff-eco-txf_slice handoff-eco-txf_top: handoff-eco-%: signoff-eco-%
+	rm -rf $(HANDOFF)/eco/$*
+	mkdir -p $(HANDOFF)/eco/$*
+	cd $(BUILD_ROOT)/$*/results/asap7/$*/$(VARIANT) && cp 6_final.gds $(HANDOFF)/eco/$*/$*.gds \
+		&& cp $*.lef $(HANDOFF)/eco/$*/ \
+		&& for corner in slow fast typical; do cp $*_$$corner.lib $(HANDOFF)/eco/$*/ || exit 1; done \
+		&& cp 6_final.v $(HANDOFF)/eco/$*/$*.v
+	for spef in $(BUILD_ROOT)/signoff/$*-eco/parasitics/*.spef; do \
+		cp $$spef $(HANDOFF)/eco/$*/$*_$$(basename $$spef) || exit 1; \
+	done
+	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(VARIANT) -s $*-eco -p eco_rounding $* $(HANDOFF)/eco/$*
+	ls $(HANDOFF)/eco/$*
 
 # CI
 # Model tests, sign-off's source groups on every level, both partitions

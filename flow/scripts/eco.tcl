@@ -74,6 +74,11 @@ proc signal_nets {block} {
 remove_fillers
 set cells_before [cell_states $block]
 set nets_before [signal_nets $block]
+set wires_before {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set wires_before [$net getName] [list [$wire length] [$wire count]] }
+}
 
 # Helpers for edit scripts
 #
@@ -451,202 +456,25 @@ foreach name [dict keys $dirty] {
 }
 utl::info FLW 866 "eco: cells added $added, removed $removed, resized $resized, moved $moved; [dict size $dirty] nets to reroute"
 
-# Detailed routing of the changed nets alone
+# Detailed routing
 #
-# The router rips up and reroutes every net that it sees, however small the
-# change, and a whole pass takes as long as the first routing. Every other
-# net is therefore made special for the run, with its wiring copied into
-# special wires, which the router keeps as fixed shapes; its own wiring and
-# guides are put aside meanwhile and restored afterwards. The access points
-# stored by the first routing must go too, or the router crashes writing its
-# own.
-proc wire_shapes {wire} {
-    set shapes {}
-    set path_iterator [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
-    odb::dbWirePathItr_begin $path_iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
-        while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                lappend shapes [list via $via {*}[$shape getViaXY]]
-            } else {
-                set box [$shape getBox]
-                lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    odb::delete_dbWirePathItr $path_iterator
-    odb::delete_dbWirePath $path
-    odb::delete_dbWirePathShape $path_shape
-    return $shapes
-}
-
-proc hold_net {net shapes} {
-    set wire [$net getWire]
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-        if {[lindex $shape 0] eq "via"} {
-            odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
-        } else {
-            odb::dbSBox_create $special {*}$shape NONE
-        }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    return [list $wire $guides]
-}
-
-# Guides for an unchanged net that is rerouted, from the gcells of its own
-# wiring and of its pins. Its stored guides can't be used: some from the
-# first routing no longer reach every pin, which stops the router
-# (DRT-0218). A pin gets guides on its layer and the one above over its
-# whole shape, since the router picks its access points afresh.
-proc wire_guides {net} {
-    set block [$net getBlock]
-    set tech [[$block getDataBase] getTech]
-    set grid [$block getGCellGrid]
-    set x0 [lindex [$grid getGridX] 0]
-    set y0 [lindex [$grid getGridY] 0]
-    set step_x [expr {[lindex [$grid getGridX] 1] - $x0}]
-    set step_y [expr {[lindex [$grid getGridY] 1] - $y0}]
-    set die [$block getDieArea]
-
-    set boxes {}
-    foreach shape [wire_shapes [$net getWire]] {
-        if {[lindex $shape 0] eq "via"} {
-            lassign $shape - via x y
-            set top [$via getTopLayer]
-            dict set boxes [list [$via getBottomLayer] $top $x $y $x $y] 0
-            dict set boxes [list $top $top $x $y $x $y] 0
-        } else {
-            lassign $shape layer x1 y1 x2 y2
-            dict set boxes [list $layer $layer $x1 $y1 $x2 $y2] 0
-        }
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set area [$iterm getBBox]
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] {
-                set layer [$shape getTechLayer]
-                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-                    dict set pins [list $layer [$area xMin] [$area yMin] [$area xMax] [$area yMax]] 1
-                }
-            }
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach shape [$bpin getBoxes] {
-                dict set pins [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
-            }
-        }
-    }
-    foreach pin [dict keys $pins] {
-        lassign $pin layer x1 y1 x2 y2
-        set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
-        if {$above eq "NULL" || [$above getRoutingLevel] > [$block getMaxRoutingLayer]} {
-            set above $layer
-        }
-        dict set boxes [list $layer $above $x1 $y1 $x2 $y2] 1
-        dict set boxes [list $above $above $x1 $y1 $x2 $y2] 1
-    }
-
-    $net clearGuides
-    dict for {key to_term} $boxes {
-        lassign $key layer via_layer x1 y1 x2 y2
-        set x1 [expr {$x0 + ($x1 - $x0) / $step_x * $step_x}]
-        set y1 [expr {$y0 + ($y1 - $y0) / $step_y * $step_y}]
-        set x2 [expr {min($x0 + (($x2 - $x0) / $step_x + 1) * $step_x, [$die xMax])}]
-        set y2 [expr {min($y0 + (($y2 - $y0) / $step_y + 1) * $step_y, [$die yMax])}]
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0]
-        $guide setIsConnectedToTerm $to_term
-    }
-}
-
-# A wire on the lower layers over a changed cell would block its pins, so
-# the net that owns it is rerouted too. The router runs once: a second run
-# in the same session keeps the nets of the first as they were.
-proc over_changed_cell {zones bin shape} {
-    if {[lindex $shape 0] eq "via"} {
-        lassign $shape - via x y
-        if {[[$via getBottomLayer] getRoutingLevel] > 2} { return 0 }
-        set shape [list - $x $y $x $y]
-    } elseif {[[lindex $shape 0] getRoutingLevel] > 2} {
-        return 0
-    }
-    lassign $shape - left bottom right top
-    for {set column [expr {$left / $bin}]} {$column <= $right / $bin} {incr column} {
-        for {set row [expr {$bottom / $bin}]} {$row <= $top / $bin} {incr row} {
-            if {![dict exists $zones "$column $row"]} continue
-            foreach zone [dict get $zones "$column $row"] {
-                lassign $zone x1 y1 x2 y2
-                if {$left <= $x2 && $right >= $x1 && $bottom <= $y2 && $top >= $y1} { return 1 }
-            }
-        }
-    }
-    return 0
-}
-
-set reach [expr {int(0.1 * $units)}]
-set bin [expr {2 * $units}]
-set zones {}
-foreach name $changed_cells {
-    set box [[$block findInst $name] getBBox]
-    set zone [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    lassign $zone x1 y1 x2 y2
-    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
-        for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
-            dict lappend zones "$column $row" $zone
-        }
-    }
-}
-
-set blocking 0
+# Only the changed nets lose their wires, but the router rips up and
+# reroutes every net in its first passes over the die, starting from the
+# wires that it finds, so a round takes about as long as the first routing.
+# Holding the other nets as special wiring would keep them in place, but the
+# router does not keep corner spacing to special wiring. The access points
+# stored by the first routing are removed, or the router can crash writing
+# its own.
+set stream [open $::env(REPORTS_DIR)/6_eco_nets.txt w]
+puts $stream [join [lsort [dict keys $dirty]] \n]
+close $stream
 if {[dict size $dirty]} {
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $dirty [$net getName]] || [$net getWire] eq "NULL"} continue
-        if {[llength [$net getSWires]]} {
-            utl::error FLW 867 "eco: [$net getName] has special wiring already"
-        }
-        set shapes [wire_shapes [$net getWire]]
-        set over 0
-        foreach shape $shapes {
-            if {[over_changed_cell $zones $bin $shape]} {
-                set over 1
-                break
-            }
-        }
-        if {$over} {
-            wire_guides $net
-            odb::dbWire_destroy [$net getWire]
-            dict set dirty [$net getName] 1
-            incr blocking
-        } else {
-            dict set held [$net getName] [hold_net $net $shapes]
-        }
-    }
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
     }
     foreach point [$block getAccessPoints] {
         odb::dbAccessPoint_destroy $point
     }
-    utl::info FLW 868 "eco: [dict size $held] nets held, $blocking unchanged nets over changed cells rerouted too, at [elapsed]"
 
     set route_args {}
     append_env_var route_args dbProcessNode -db_process_node 1
@@ -656,39 +484,9 @@ if {[dict size $dirty]} {
     set report $::env(REPORTS_DIR)/6_eco_drc.rpt
     detailed_route -output_drc $report -verbose 1 {*}$route_args
     set violations [detailed_route_num_drvs]
-
-    dict for {name entry} $held {
-        lassign $entry wire guides
-        set net [$block findNet $name]
-        foreach special [$net getSWires] { odb::dbSWire_destroy $special }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        $wire attach $net
-        $net clearSpecial
-        foreach entry $guides {
-            lassign $entry layer via_layer x1 y1 x2 y2 congested to_term jumper
-            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-            $guide setIsConnectedToTerm $to_term
-            $guide setIsJumper $jumper
-        }
-    }
     utl::info FLW 869 "eco: routed at [elapsed], $violations violations"
     if {![string is integer -strict $violations] || $violations > 0} {
         utl::error FLW 870 "eco: detailed routing left '$violations' violations, see $report"
-    }
-
-    # Whole-die check with the held wiring back
-    set check $::env(REPORTS_DIR)/6_eco_check.rpt
-    file delete $check
-    drt::check_drc -output_file $check
-    if {![file exists $check]} {
-        utl::error FLW 871 "eco: no design-rule report $check"
-    }
-    set stream [open $check]
-    set markers [llength [regexp -all -inline -line {^violation type:} [read $stream]]]
-    close $stream
-    utl::info FLW 872 "eco: design-rule check at [elapsed], $markers violations"
-    if {$markers > 0} {
-        utl::error FLW 873 "eco: $markers design-rule violations in the rerouted layout, see $check"
     }
 }
 
@@ -701,9 +499,6 @@ foreach name [dict keys $dirty] {
     }
     incr rerouted
 }
-set stream [open $::env(REPORTS_DIR)/6_eco_nets.txt w]
-puts $stream [join [lsort [dict keys $dirty]] \n]
-close $stream
 if {![design_is_routed]} {
     utl::error FLW 875 "eco: nets left unrouted"
 }
@@ -712,12 +507,20 @@ if {$antennas > 0} {
     utl::error FLW 876 "eco: $antennas nets break the antenna rules"
 }
 
-foreach count {added removed resized moved rerouted blocking} {
+set rewired 0
+dict for {name wiring} $wires_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $dirty $name]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $wiring} { incr rewired }
+}
+
+foreach count {added removed resized moved rerouted rewired} {
     if {![info exists $count] || ![string is integer -strict [set $count]]} {
         utl::error FLW 865 "eco: count of $count unreadable"
     }
 }
-utl::info FLW 883 "eco: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted, $blocking of them unchanged"
+utl::info FLW 883 "eco: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted, and the router changed the wires of $rewired others"
 
 # Fill and write
 filler_placement $::env(FILL_CELLS)

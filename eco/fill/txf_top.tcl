@@ -1,0 +1,218 @@
+# Fill arbitration on the routed top: a 2-bit hold count and a waiting flag
+# beside the fill port's ready register, and new next states for ready and
+# the claim
+#
+# Synthesis is flat, so the script finds its cells through the registers
+# that the change reads and writes, which keep their names across builds.
+# New registers take the names that synthesis of the changed RTL gives them.
+# Their clock is the leaf that already clocks the fill intake's own
+# registers, and they join that leaf's scan chain just after the claim
+# register. The ECO stage (flow/scripts/eco.tcl) sources this script and
+# gives the procs for the clock and the chain.
+
+foreach helper {eco_connect_clock eco_splice_scan} {
+    if {[info procs $helper] eq ""} {
+        utl::error FLW 900 "eco fill: $helper is missing, so source this script from the ECO stage"
+    }
+}
+set block [ord::get_db_block]
+
+# Registers by name, with the escapes of the database's names left out
+proc register {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 901 "eco fill: [llength $found] registers match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 902 "eco fill: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 903 "eco fill: net $name exists already"
+    }
+    return $net
+}
+
+# A new cell with its pins on the given nets, placed later by the stage
+proc new_cell {name master connections} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        utl::error FLW 904 "eco fill: no master $master"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 905 "eco fill: instance $name exists already"
+    }
+    foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    return $inst
+}
+
+# Whether a net leads to one scan input and nothing else, through buffers
+proc scan_only {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return 0 }
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "SI"} { return 1 }
+    set inst [$load getInst]
+    return [expr {[string match BUF* [[$inst getMaster] getName]] && [scan_only [pin_net $inst Y]]}]
+}
+
+# A register after which a new one can join the chain. The splice moves the
+# first pin of the register's scan link, so a buffer on that link must feed
+# the chain alone, or the logic that it also feeds would move too.
+proc spliceable {inst} {
+    foreach iterm [[pin_net $inst QN] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+        if {[string match BUF* [[$load getMaster] getName]] && [scan_only [pin_net $load Y]]} { return 1 }
+    }
+    return 0
+}
+
+# Registers of the change
+set ready [register {u_fill.ready$*}]
+set claim [register {u_fill.claim$*}]
+set issued [register {u_issue.cmd_valid$*}]
+set last [register {u_issue.pass_last$*}]
+set x_pass [register {u_issue.x_pass_q$*}]
+set y_pass [register {u_issue.y_pass_q$*}]
+set gates_mode [register {u_ring.u_core.mode\[0\]$*}]
+foreach name {hold_count_q waiting_q} {
+    foreach inst [$block getInsts] {
+        if {[string match "u_fill.$name*" [string map {\\ ""} [$inst getName]]]} {
+            utl::error FLW 906 "eco fill: [$inst getName] exists, so the change is in already"
+        }
+    }
+}
+
+# Nets that the change reads. In the unchanged design the ready register
+# loads the synchronised reset, the claim register the accepted beat, the
+# command valid register the issue decision with the reset, and the pass
+# field register whether the pass is its level's last. The other registers
+# give their inverted outputs.
+set reset [pin_net $ready D]
+set accept [pin_net $claim D]
+set issue [pin_net $issued D]
+set last_pass [pin_net $last D]
+set x_pass_n [pin_net $x_pass QN]
+set y_pass_n [pin_net $y_pass QN]
+set gates_mode_n [pin_net $gates_mode QN]
+
+# New registers
+set count0_n [new_net u_fill.hold_count_q_0_n]
+set count1_n [new_net u_fill.hold_count_q_1_n]
+set waiting_n [new_net u_fill.waiting_q_n]
+set count0_d [new_net u_fill.hold_count_q_0_d]
+set count1_d [new_net u_fill.hold_count_q_1_d]
+set waiting_d [new_net u_fill.waiting_q_d]
+set flop SDFHx1_ASAP7_75t_R
+set count0 [new_cell {u_fill.hold_count_q\[0\]$_SDFF_PN0_} $flop [list D $count0_d QN $count0_n]]
+set count1 [new_cell {u_fill.hold_count_q\[1\]$_SDFF_PN0_} $flop [list D $count1_d QN $count1_n]]
+set waiting [new_cell {u_fill.waiting_q$_SDFF_PN0_} $flop [list D $waiting_d QN $waiting_n]]
+
+# Hold request: the next cycle issues a later pass of a level under way,
+# and the mode does not force the gates on
+set last_n [new_net u_fill.eco_last_n]
+set issue_n [new_net u_fill.eco_issue_n]
+set under_way [new_net u_fill.eco_under_way]
+set next_under_way [new_net u_fill.eco_next_under_way]
+new_cell u_fill.eco_last_inv INVx1_ASAP7_75t_R [list A $last_pass Y $last_n]
+new_cell u_fill.eco_issue_inv INVx1_ASAP7_75t_R [list A $issue Y $issue_n]
+# The sub-pass registers drive the command selects, so their new load
+# stands beside them. The stage places the other new cells at the middle of
+# their connections, which spreads them out.
+set under_way_nand [new_cell u_fill.eco_under_way_nand NAND2x1_ASAP7_75t_R [list A $x_pass_n B $y_pass_n Y $under_way]]
+$under_way_nand setLocation {*}[$y_pass getLocation]
+$under_way_nand setPlacementStatus PLACED
+new_cell u_fill.eco_next_under_way_ao AO22x1_ASAP7_75t_R \
+    [list A1 $issue A2 $last_n B1 $issue_n B2 $under_way Y $next_under_way]
+
+# Hold, unless the count stands at two
+set count1_q [new_net u_fill.eco_count1]
+set below_two [new_net u_fill.eco_below_two]
+set hold [new_net u_fill.eco_hold]
+set hold_n [new_net u_fill.eco_hold_n]
+new_cell u_fill.eco_count1_inv INVx1_ASAP7_75t_R [list A $count1_n Y $count1_q]
+new_cell u_fill.eco_below_two_nand NAND2x1_ASAP7_75t_R [list A $count1_q B $count0_n Y $below_two]
+new_cell u_fill.eco_hold_and AND3x1_ASAP7_75t_R \
+    [list A $next_under_way B $gates_mode_n C $below_two Y $hold]
+new_cell u_fill.eco_hold_inv INVx1_ASAP7_75t_R [list A $hold Y $hold_n]
+
+# Next states: a beat in the port register next cycle claims unless held,
+# and waits if held. The accepted beat arrives late from the port, so it
+# meets only the last gate, and it already carries the reset.
+set waiting_q [new_net u_fill.eco_waiting]
+set waiting_free [new_net u_fill.eco_waiting_free]
+set waiting_held [new_net u_fill.eco_waiting_held]
+set ready_d [new_net u_fill.eco_ready_d]
+set claim_d [new_net u_fill.eco_claim_d]
+set count_step [new_net u_fill.eco_count_step]
+new_cell u_fill.eco_waiting_inv INVx1_ASAP7_75t_R [list A $waiting_n Y $waiting_q]
+new_cell u_fill.eco_waiting_free_and AND3x1_ASAP7_75t_R [list A $waiting_q B $reset C $hold_n Y $waiting_free]
+new_cell u_fill.eco_waiting_held_and AND3x1_ASAP7_75t_R [list A $waiting_q B $reset C $hold Y $waiting_held]
+new_cell u_fill.eco_ready_and AND2x2_ASAP7_75t_R [list A $reset B $hold_n Y $ready_d]
+set claim_ao [new_cell u_fill.eco_claim_ao AO21x1_ASAP7_75t_R [list A1 $accept A2 $hold_n B $waiting_free Y $claim_d]]
+new_cell u_fill.eco_waiting_ao AO21x1_ASAP7_75t_R [list A1 $accept A2 $hold B $waiting_held Y $waiting_d]
+new_cell u_fill.eco_count0_and AND3x1_ASAP7_75t_R [list A $reset B $hold C $count0_n Y $count0_d]
+new_cell u_fill.eco_count_step_xor XOR2x1_ASAP7_75t_R [list A $count1_n B $count0_n Y $count_step]
+new_cell u_fill.eco_count1_and AND3x1_ASAP7_75t_R [list A $reset B $hold C $count_step Y $count1_d]
+
+[$ready findITerm D] disconnect
+[$ready findITerm D] connect $ready_d
+[$claim findITerm D] disconnect
+[$claim findITerm D] connect $claim_d
+
+# The accepted beat has little time left when it reaches the claim register,
+# so its gate stands beside the register.
+$claim_ao setLocation {*}[$claim getLocation]
+$claim_ao setPlacementStatus PLACED
+
+# Clock leaf of the claim register, given as the root so that it is the only
+# one to choose from, and the chain after the nearest register on that leaf
+# that can take a splice
+set leaf [pin_net $claim CLK]
+set after ""
+set best ""
+lassign [$claim getLocation] x y
+foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDF* [[$inst getMaster] getName]] || ![spliceable $inst]} continue
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+        set after [$inst getName]
+        set best $distance
+    }
+}
+if {$after eq ""} {
+    utl::error FLW 907 "eco fill: no register on [$leaf getName] can take a splice"
+}
+set leaf [$leaf getName]
+set previous $after
+foreach register [list $count0 $count1 $waiting] {
+    eco_connect_clock [$register getName] $leaf
+    eco_splice_scan [$register getName] $previous
+    set previous [$register getName]
+}
+
+utl::info FLW 908 "eco fill: 3 registers and 17 gates added beside [$claim getName], in the chain after $after"
