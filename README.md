@@ -23,8 +23,9 @@ against 320) and one clock pin at TT (63.5 ps against 60). Flat timing of
 the hierarchy misses by 1.5 ps on one functional path. At a release
 (`signoff run --release`) the slice's own bench catches 12 of 20 control
 mutants, under the bar of 14, and the pending items count as failures.
-The two functional ECOs are written as patches with edits of the routed
-databases; their state is under "ECO revision" below. Figures come from
+Of the two functional ECOs, the rounding ECO of the slice is signed off on
+its routed database (SIGNOFF PASS), and the fill-arbitration ECO of the top
+is built but not signed off; both are under "ECO revision" below. Figures come from
 the runs named in the tables; the runs and their commits are in
 `runs/runs.rst`.
 
@@ -68,17 +69,17 @@ every figure on a bank path is an estimate (derated 10%).
 Both functional ECOs are built on the signed-off routed databases, each as
 a patch in `eco/NAME/patch.diff` that `make eco-tree` applies to a copy of
 the tree, and an edit of the routed database in `eco/NAME/LEVEL.tcl` that
-`make eco` runs as a flow variant (`flow/scripts/eco.tcl`).
+`make eco` runs as a flow variant (`flow/scripts/eco.tcl`). The ECO
+revision is both together: the rounding slice inside the fill-arbitration
+top, with the base combine.
 
-- Rounding (`eco/rounding`): the first pass of a row loads 8 into the
-  residual register that feeds the existing compression, so the half LSB
-  is added once per row. The edit swaps four AND2 for OR2 on the routed
-  slice (0 cells added or moved, 4 resized). Signoff's equiv and rtl checks
-  prove the edited netlist equal to the synthesis of the patched RTL and to
-  the RTL (1,509 and 1,868 registers, nothing undecided). Its sign-off
-  (`signoff/txf_slice_eco.toml`) failed on two M3 corner-spacing markers
-  that the stage's rerouting left, and on its record.
-- Fill arbitration (`eco/fill`): see the open items.
+| level | change | cells added / moved / resized | sign-off | run |
+|---|---|---|---|---|
+| `txf_slice` (variant `eco_rounding`) | the first pass of a row loads 8 into the residual register that feeds the existing compression, so the half LSB is added once per row | 0 / 0 / 4 | SIGNOFF PASS, 29 checks: equiv 1,509 of 1,509 registers against the patched synthesis, rtl 1,868 of 1,868 against the patched RTL, frozen ports, pins, outline and clock tree unchanged; setup +184.3 ps, hold +7.7 ps, 21.4 mW | eco-rounding, commit cc869b0 |
+| `txf_top` (variant `eco_fill`) | `fill_ready` held low for up to two cycles so that a split footprint's second pass issues back to back | 20 / 0 / 0 (3 registers on the intake's clock leaf and scan chain) | built, not signed off (see open items) | eco-fill |
+
+The scan-shift simulation passes on the ECO slice's netlist, and the
+four-state simulation on the patched sources.
 
 ## Open items
 
@@ -99,8 +100,9 @@ the tree, and an edit of the routed database in `eco/NAME/LEVEL.tcl` that
 - Top control mutants 92 and 96 (a partition's gates-on copy without its
   reset, a slice command gate forced open) show at no port; 100 and 108
   were not examined.
-- The ECO stage's own design-rule check misses corner-spacing markers
-  that sign-off finds, where a rerouted net meets a held one.
+- The ECO stage reroutes over the whole die from the wires it finds,
+  since the router keeps no corner spacing to wires held as fixed. A round
+  costs about as long as a first routing (15 minutes on the slice).
 - Global routing of the top does not repeat exactly at eight threads
   (route-10 record).
 - Bank power from the typical-only view is 3.0 mW per bank against the
