@@ -33,6 +33,7 @@ route-10  a5110b3   txf_top      sign-off        +0.92        0          +4.3   
 eco-2     59abd23   txf_top      ECO route       -22.4        -22.4      n/a    n/a      9     withdrawn: moved registers, shorts
 eco-3     59abd23   txf_top      ECO route       +0.92        0          +4.3   n/a      9     withdrawn: slew fixed, 9 routing markers
 eco-rnd   cc869b0   txf_slice    sign-off        +184.3       0          +7.7   n/a      0     rounding ECO, 4 cells resized; SIGNOFF PASS
+eco-fill  cc869b0   txf_top      ECO route       n/a          n/a        n/a    n/a      n/a   stopped: DRT-1231 on an untouched pin
 ========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -48,7 +49,8 @@ global route, the combine with design-rule margins), route-5 (the first
 routed top, its sign-off and flat timing), route-8 (the top with port strips,
 and route-9), route-10 (the top after the test-mode reset change, with delay
 cells for hold), eco-2 (the withdrawn closing repairs eco-2 and eco-3) and
-eco-rounding (the rounding ECO, run eco-rnd). The layout pictures are ``txf_top_placed.png``,
+eco-rounding (the rounding ECO, run eco-rnd) and eco-fill (the fill
+arbitration ECO, stopped). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
 ``txf_slice_routed.png`` (route-3), ``txf_combine_routed.png`` (route-4) and

@@ -11,7 +11,7 @@ partition `txf_combine`.
 
 ![txf_top routed](runs/txf_top_routed.png)
 
-**Status: release 1.0, not signed off.** Both partitions are signed off:
+**Status: not signed off; release 1.0 is not declared yet.** Both partitions are signed off:
 `signoff run` gives SIGNOFF PASS for `txf_slice` (run route-3, rerun at
 commit 18a595f with its own port-level bench) and `txf_combine` (run
 route-4, rerun at commit bcf7af5's database against the outline goal). The
@@ -24,8 +24,11 @@ the hierarchy misses by 1.5 ps on one functional path. At a release
 (`signoff run --release`) the slice's own bench catches 12 of 20 control
 mutants, under the bar of 14, and the pending items count as failures.
 Of the two functional ECOs, the rounding ECO of the slice is signed off on
-its routed database (SIGNOFF PASS), and the fill-arbitration ECO of the top
-is built but not signed off; both are under "ECO revision" below. Figures come from
+its routed database (SIGNOFF PASS). The fill-arbitration ECO of the top is
+written and its edit places and routes globally, but the stage stopped in
+detailed routing (DRT-1231), so the ECO revision's top is not built and
+release 1.0, which needs both revisions, is not declared. Both are under
+"ECO revision" below. Figures come from
 the runs named in the tables; the runs and their commits are in
 `runs/runs.rst`.
 
@@ -76,7 +79,7 @@ top, with the base combine.
 | level | change | cells added / moved / resized | sign-off | run |
 |---|---|---|---|---|
 | `txf_slice` (variant `eco_rounding`) | the first pass of a row loads 8 into the residual register that feeds the existing compression, so the half LSB is added once per row | 0 / 0 / 4 | SIGNOFF PASS, 29 checks: equiv 1,509 of 1,509 registers against the patched synthesis, rtl 1,868 of 1,868 against the patched RTL, frozen ports, pins, outline and clock tree unchanged; setup +184.3 ps, hold +7.7 ps, 21.4 mW | eco-rounding, commit cc869b0 |
-| `txf_top` (variant `eco_fill`) | `fill_ready` held low for up to two cycles so that a split footprint's second pass issues back to back | 20 / 0 / 0 (3 registers on the intake's clock leaf and scan chain) | built, not signed off (see open items) | eco-fill |
+| `txf_top` (variant `eco_fill`) | `fill_ready` held low for up to two cycles so that a split footprint's second pass issues back to back | 20 / 0 / 0 (3 registers on the intake's clock leaf and scan chain) | not built: the stage stopped in detailed routing on a pin with no access point (DRT-1231, `u_front.third_q[12]/SI`, a net the edit did not touch) | eco-fill, commit cc869b0 |
 
 The scan-shift simulation passes on the ECO slice's netlist, and the
 four-state simulation on the patched sources.
@@ -100,6 +103,13 @@ four-state simulation on the patched sources.
 - Top control mutants 92 and 96 (a partition's gates-on copy without its
   reset, a slice command gate forced open) show at no port; 100 and 108
   were not examined.
+- The fill-arbitration ECO of the top: the stage's detailed routing
+  stopped with DRT-1231 on an untouched pin (`u_front.third_q[12]/SI`).
+  The known remedy is to destroy that pin's net too and route again, which
+  the stage does not do yet. The edit splices its three registers into the
+  chain between a synchroniser's two stages
+  (`u_ring.u_core.u_request_sync`), which the project's chains avoid, and
+  needs another place in the chain.
 - The ECO stage reroutes over the whole die from the wires it finds,
   since the router keeps no corner spacing to wires held as fixed. A round
   costs about as long as a first routing (15 minutes on the slice).
