@@ -55,7 +55,7 @@ every figure on a bank path is an estimate (derated 10%).
 | utilization, slice / combine | 48% / 54% on the final layout | 49.2% / 55.2% | route-3, route-4 |
 | channels between partitions | <= 10 um | 9.9 um, held by the floorplan check on the routed top | route-10 |
 | routing layers | M1-M5 partitions, M1-M7 top | held by the floorplan check and signoff routing | route-3, route-4, route-10 |
-| SLVT share | <= 25% at every level | slice 0.2%, combine 0.3%, top 0.9% | route-3, route-4, route-8 |
+| SLVT share | <= 25% at every level | slice 0.2%, combine 0.3%, top 1.2% (floorplan check, which passes on the routed top) | route-3, route-4, route-10 |
 | static IR drop | 1.0% per partition, 1.5% top | slice 0.32%, combine 0.21%, top 0.71% | route-3, route-4, route-10 |
 | DRC, LVS, equivalence, RTL match, crossings | clean | pass at every level (at the top, signoff's deck ran on 101 of 504 windows) | route-3, route-4, route-10 |
 | gate-level simulation from random starts (review R7) | bench passes | pass at every level | route-3, route-4, route-10 |
@@ -82,7 +82,11 @@ top, with the base combine.
 | `txf_top` (variant `eco_fill`) | `fill_ready` held low for up to two cycles so that a split footprint's second pass issues back to back | 20 / 0 / 0 (3 registers on the intake's clock leaf and scan chain) | not built: the stage stopped in detailed routing on a pin with no access point (DRT-1231, `u_front.third_q[12]/SI`, a net the edit did not touch) | eco-fill, commit cc869b0 |
 
 The scan-shift simulation passes on the ECO slice's netlist, and the
-four-state simulation on the patched sources.
+four-state simulation on the patched sources. `make handoff` wrote the
+views of every base level and `make handoff-eco-txf_slice` those of the ECO
+slice: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and a
+stand-alone SDC per mode, each SDC checked against the project's
+constraints (`scripts/handoff_sdc.sh`, PASS at every level).
 
 ## Open items
 
@@ -168,6 +172,9 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3.11 with pytest.
     scripts/scan_shift.sh txf_top     # shift through all 25 chains of the routed netlists
     scripts/four_state.sh             # no unknown control output after reset (Icarus)
     make handoff                      # GDS, LEF, Liberty, netlist, SDC and SPEF per level in build/handoff
+    make eco-tree                     # the sources with every ECO's patch applied, in build/eco/tree
+    make eco LEVEL=txf_slice ECO=rounding   # an ECO's edit of a routed database, as the variant eco_rounding
+    make signoff-eco-txf_slice        # the rounding ECO to sign-off
     make picture LEVEL=txf_top PICTURE_DB=...
     python3 model/gen_cases.py        # regenerate tests/cases
     signoff run signoff/txf_top.toml  # the whole sign-off of one level
