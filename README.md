@@ -20,9 +20,11 @@ SIGNOFF OPEN: setup, hold, DRC, LVS, equivalence, crossings and every other
 check pass, and two checks stay open with their misses in
 `signoff/pending`: four data pins over the slew limit at SS (worst 372 ps
 against 320) and one clock pin at TT (63.5 ps against 60). Flat timing of
-the hierarchy misses by 1.5 ps on one functional path. At a release
-(`signoff run --release`) the slice's own bench catches 12 of 20 control
-mutants, under the bar of 14, and the pending items count as failures.
+the hierarchy misses by 1.5 ps on one functional path. `signoff run
+--release` was not run: a release counts only the main bench, and the
+slice's own bench alone caught 12 of 20 control mutants (a run without the
+probing bench), under the bar of 14, while the pending items would count as
+failures.
 Of the two functional ECOs, the rounding ECO of the slice is signed off on
 its routed database (SIGNOFF PASS). The fill-arbitration ECO of the top is
 written and its edit places and routes globally, but the stage stopped in
