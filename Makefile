@@ -46,7 +46,8 @@ ECO_EDIT ?= $(wildcard $(CURDIR)/eco/$(ECO)/$(LEVEL).tcl)
 ECO_REPAIR ?= 0
 eco:
 	$(call flow,$(LEVEL)) run FLOW_VARIANT=eco_$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-		RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR)
+		RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR) \
+		ECO_REROUTE='$(ECO_REROUTE)'
 	$(call flow,$(LEVEL)) FLOW_VARIANT=eco_$(ECO) do-6_report do-gds
 
 # Partition views

@@ -90,7 +90,8 @@ foreach net [$block getNets] {
 #                                        output net (clk, clk_stage5)
 #   eco_splice_scan FLOP ?AFTER?         into AFTER's chain, between AFTER and its
 #                                        successor; AFTER defaults to the nearest
-#                                        chain flop on the same clock
+#                                        chain flop on the same clock, and is
+#                                        never a synchroniser's first stage
 # Connect a flop's data pins before these, since they place it.
 
 proc eco_instance {name} {
@@ -268,7 +269,8 @@ proc eco_splice_scan {name {after ""}} {
             if {![dict exists $entry flops] || [dict get $entry clock] ne $clock} continue
             foreach candidate [dict get $entry flops] {
                 set other [$block findInst $candidate]
-                if {$other eq "NULL" || [[[$other findITerm QN] getNet] getBTerms] ne ""} continue
+                if {$other eq "NULL" || [string match *sync_first* $candidate]
+                    || [[[$other findITerm QN] getNet] getBTerms] ne ""} continue
                 set distance [eco_distance $here [eco_center $other]]
                 if {$best_distance eq "" || $distance < $best_distance} {
                     set after $candidate
@@ -283,6 +285,12 @@ proc eco_splice_scan {name {after ""}} {
     set chain [eco_chain_of $after]
     if {$chain eq ""} {
         utl::error FLW 855 "eco: $after is in no chain"
+    }
+
+    # A synchroniser's first stage keeps its own second stage next in the
+    # chain, so that it feeds nothing else.
+    if {[string match *sync_first* $after]} {
+        utl::error FLW 886 "eco: $after is a synchroniser's first stage, so splice after its second stage"
     }
     if {[dict get $::eco_chains $chain clock] ne $clock} {
         utl::error FLW 856 "eco: $name is clocked from $clock and chain $chain from [dict get $::eco_chains $chain clock]"
@@ -447,6 +455,15 @@ foreach name $changed_cells {
         }
     }
 }
+# The router can stop on an unchanged pin that it finds without an access
+# point (DRT-1231). Its net is then named in ECO_REROUTE for the next run,
+# which routes it afresh.
+foreach name [env_var_or_empty ECO_REROUTE] {
+    if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 884 "eco: no net $name to reroute"
+    }
+    dict set dirty $name 1
+}
 foreach name [dict keys $dirty] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -482,7 +499,12 @@ if {[dict size $dirty]} {
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     set report $::env(REPORTS_DIR)/6_eco_drc.rpt
-    detailed_route -output_drc $report -verbose 1 {*}$route_args
+    if {[catch {detailed_route -output_drc $report -verbose 1 {*}$route_args} message]} {
+        if {$message eq "DRT-1231"} {
+            utl::error FLW 885 "eco: a pin above has no access point; name its net in ECO_REROUTE and run again"
+        }
+        error $message
+    }
     set violations [detailed_route_num_drvs]
     utl::info FLW 869 "eco: routed at [elapsed], $violations violations"
     if {![string is integer -strict $violations] || $violations > 0} {
