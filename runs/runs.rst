@@ -50,7 +50,8 @@ routed top, its sign-off and flat timing), route-8 (the top with port strips,
 and route-9), route-10 (the top after the test-mode reset change, with delay
 cells for hold), eco-2 (the withdrawn closing repairs eco-2 and eco-3) and
 eco-rounding (the rounding ECO, run eco-rnd) and eco-fill (the fill
-arbitration ECO, stopped). The layout pictures are ``txf_top_placed.png``,
+arbitration ECO, stopped), and eco-stage (the ECO stage on copies of the
+partitions: why eco-1 crashed, and the rounds that proved the stage). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
 ``txf_slice_routed.png`` (route-3), ``txf_combine_routed.png`` (route-4) and
