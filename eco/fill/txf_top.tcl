@@ -5,12 +5,12 @@
 # Synthesis is flat, so the script finds its cells through the registers
 # that the change reads and writes, which keep their names across builds.
 # New registers take the names that synthesis of the changed RTL gives them.
-# Their clock is the leaf that already clocks the fill intake's own
-# registers, and they join that leaf's scan chain just after the claim
-# register. The ECO stage (flow/scripts/eco.tcl) sources this script and
-# gives the procs for the clock and the chain.
+# Their clock is the leaf that already clocks the claim register, and they
+# join the scan chain after the nearest register of that clock whose scan
+# link can take a splice. The ECO stage (flow/scripts/eco.tcl) sources this
+# script and gives the procs for the clock and the chain.
 
-foreach helper {eco_connect_clock eco_splice_scan} {
+foreach helper {eco_connect_clock eco_splice_scan clock_root} {
     if {[info procs $helper] eq ""} {
         utl::error FLW 900 "eco fill: $helper is missing, so source this script from the ECO stage"
     }
@@ -78,8 +78,10 @@ proc scan_only {net} {
 
 # A register after which a new one can join the chain. The splice moves the
 # first pin of the register's scan link, so a buffer on that link must feed
-# the chain alone, or the logic that it also feeds would move too.
+# the chain alone, or the logic that it also feeds would move too. A
+# synchroniser's first stage keeps its own second stage behind it.
 proc spliceable {inst} {
+    if {[string match *sync_first* [$inst getName]]} { return 0 }
     foreach iterm [[pin_net $inst QN] getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
@@ -188,24 +190,24 @@ $claim_ao setLocation {*}[$claim getLocation]
 $claim_ao setPlacementStatus PLACED
 
 # Clock leaf of the claim register, given as the root so that it is the only
-# one to choose from, and the chain after the nearest register on that leaf
-# that can take a splice
+# one to choose from, and the chain after the nearest register of the same
+# clock that can take a splice
 set leaf [pin_net $claim CLK]
+set root [clock_root [$claim findITerm CLK]]
 set after ""
 set best ""
 lassign [$claim getLocation] x y
-foreach iterm [$leaf getITerms] {
-    set inst [$iterm getInst]
+foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]] || ![spliceable $inst]} continue
     lassign [$inst getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-        set after [$inst getName]
-        set best $distance
-    }
+    if {$best ne "" && $distance >= $best} continue
+    if {[clock_root [$inst findITerm CLK]] ne $root} continue
+    set after [$inst getName]
+    set best $distance
 }
 if {$after eq ""} {
-    utl::error FLW 907 "eco fill: no register on [$leaf getName] can take a splice"
+    utl::error FLW 907 "eco fill: no register on $root can take a splice"
 }
 set leaf [$leaf getName]
 set previous $after
