@@ -187,8 +187,8 @@ flat-timing:
 # four-state simulation of its patched sources
 eco-checks: signoff-eco-txf_top
 	scripts/scan_shift.sh txf_slice $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v
-	scripts/scan_shift.sh txf_top $(foreach level,txf_slice/eco_rounding txf_combine/base txf_top/eco_fill, \
-		$(BUILD_ROOT)/$(firstword $(subst /, ,$(level)))/results/asap7/$(level)/6_final.v)
+	scripts/scan_shift.sh txf_top $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v \
+		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_fill/6_final.v
 	cd $(ECO_TREE) && scripts/four_state.sh
 
 signoff: signoff-txf_top signoff-eco-txf_top own-checks eco-checks handoff handoff-eco
