@@ -44,10 +44,11 @@ synth floorplan place cts grt route finish: $(TOP_VIEWS)
 ECO ?= repair
 ECO_EDIT ?= $(wildcard $(CURDIR)/eco/$(ECO)/$(LEVEL).tcl)
 ECO_REPAIR ?= 0
+ECO_BASE ?= base
 eco:
 	$(call flow,$(LEVEL)) run FLOW_VARIANT=eco_$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR) \
-		ECO_REROUTE='$(ECO_REROUTE)'
+		ECO_REROUTE='$(ECO_REROUTE)' ECO_BASE=$(ECO_BASE)
 	$(call flow,$(LEVEL)) FLOW_VARIANT=eco_$(ECO) do-6_report do-gds
 
 # Partition views
@@ -111,12 +112,22 @@ timing-report:
 		$(OPENROAD) -no_init -exit scripts/placed_timing.tcl > $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
 	grep -E "^(worst slack|tns|cells)" $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
 
-# Layout picture of a level's database, for runs/
+# Layout picture of a level's database, for runs/. With PICTURE_VARIANT, an
+# ECO variant's changed cells and rerouted nets against its base.
+PICTURE_BASE ?= base
+ifneq ($(PICTURE_VARIANT),)
+PICTURE_DB = $(BUILD_ROOT)/$(LEVEL)/results/asap7/$(LEVEL)/$(PICTURE_VARIANT)/6_final.odb
+PICTURE_BASE_DB = $(BUILD_ROOT)/$(LEVEL)/results/asap7/$(LEVEL)/$(PICTURE_BASE)/6_final.odb
+PICTURE_NETS = $(BUILD_ROOT)/$(LEVEL)/reports/asap7/$(LEVEL)/$(PICTURE_VARIANT)/6_eco_nets.txt
+PICTURE = $(BUILD_ROOT)/$(LEVEL)/$(PICTURE_VARIANT).png
+endif
 PICTURE_DB ?= $(call results,$(LEVEL))/3_place.odb
 PICTURE ?= $(BUILD_ROOT)/$(LEVEL)/$(LEVEL).png
 PICTURE_WIDTH ?= 1200
 picture:
+	mkdir -p $(BUILD_ROOT)/$(LEVEL)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_DUMP=$(BUILD_ROOT)/$(LEVEL)/layout.txt \
+		PICTURE_BASE_DB=$(PICTURE_BASE_DB) PICTURE_NETS=$(PICTURE_NETS) PICTURE_WINDOW='$(PICTURE_WINDOW)' \
 		$(OPENROAD) -no_init -exit scripts/layout_dump.tcl
 	/usr/bin/python3 scripts/layout_picture.py $(BUILD_ROOT)/$(LEVEL)/layout.txt $(PICTURE) $(PICTURE_WIDTH)
 
@@ -127,10 +138,16 @@ clean:
 # Every level to GDS, the partitions first and side by side. Each partition's
 # views come from its routed database, so the top is built against them, and
 # each partition's whole run must pass before the top's (check levels).
+# The top's final layout is the flow's routed database after the closing
+# edit eco/closure/txf_top.tcl (the variant eco_closure): it resizes four
+# buffers and gives one clock leaf's far registers a buffer of their own.
+# The router stopped once on an untouched pin without an access point
+# (DRT-1231), so that pin's net is routed afresh too.
 FINAL_txf_slice = base
 FINAL_txf_combine = base
-FINAL_txf_top = base
+FINAL_txf_top = eco_closure
 final = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(FINAL_$(1))
+TOP_REROUTE = net6932
 
 final-txf_slice final-txf_combine: final-%:
 	$(MAKE) finish LEVEL=$*
@@ -138,7 +155,8 @@ final-txf_slice final-txf_combine: final-%:
 
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
-	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final
+	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_REROUTE=$(TOP_REROUTE)
+	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%
 	signoff run signoff/$*.toml
@@ -155,12 +173,12 @@ ECO_RTL = RTL_DIR=$(abspath $(ECO_TREE))/rtl
 eco-txf_slice: final-txf_slice
 	$(MAKE) eco-tree
 	$(MAKE) synth LEVEL=txf_slice FLOW_VARIANT=eco_rounding $(ECO_RTL)
-	$(MAKE) eco LEVEL=txf_slice ECO=rounding
+	$(MAKE) eco LEVEL=txf_slice ECO=rounding ECO_BASE=$(FINAL_txf_slice)
 	$(MAKE) views LEVEL=txf_slice ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_rounding
 
 eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) ECO_REROUTE=$(TOP_REROUTE) TXF_SLICE_VARIANT=eco_rounding
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice

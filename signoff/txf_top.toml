@@ -3,8 +3,8 @@ design = "designs/txf_top.json"
 
 [files]
 synth = "build/txf_top/results/asap7/txf_top/base/1_2_yosys.v"
-odb = "build/txf_top/results/asap7/txf_top/base/6_final.odb"
-gds = "build/txf_top/results/asap7/txf_top/base/6_final.gds"
+odb = "build/txf_top/results/asap7/txf_top/eco_closure/6_final.odb"
+gds = "build/txf_top/results/asap7/txf_top/eco_closure/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"

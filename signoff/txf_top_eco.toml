@@ -14,7 +14,7 @@ gds = "build/txf_top/results/asap7/txf_top/eco_fill/6_final.gds"
 # signed off in the base database. The three new registers are sinks that
 # the tree did not have.
 [frozen]
-start = "build/txf_top/results/asap7/txf_top/base/6_final.odb"
+start = "build/txf_top/results/asap7/txf_top/eco_closure/6_final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
 except = ["u_fill.hold_count_q*", "u_fill.waiting_q*"]
 reason = "the hold count and the waiting flag of the fill intake are new registers, and join the leaf that clocks the intake's claim register without a change to the tree's cells"
