@@ -201,9 +201,10 @@ own-checks: $(foreach level,$(LEVELS),check-$(level)) flat-timing
 flat-timing:
 	FLAT_TXF_TOP_VARIANT=$(FINAL_txf_top) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
 
-# The ECO revision's own checks: scan shift on its netlists, and the
-# four-state simulation of its patched sources
+# The ECO revision's own checks: scan shift on its netlists, flat timing of
+# its hierarchy, and the four-state simulation of its patched sources
 eco-checks: signoff-eco-txf_top
+	FLAT_TXF_TOP_VARIANT=eco_fill FLAT_TXF_SLICE_VARIANT=eco_rounding scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing_eco
 	scripts/scan_shift.sh txf_slice $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v
 	scripts/scan_shift.sh txf_top $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v \
 		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_fill/6_final.v
@@ -244,7 +245,7 @@ handoff-eco-txf_slice handoff-eco-txf_top: handoff-eco-%: signoff-eco-%
 	for spef in $(BUILD_ROOT)/signoff/$*-eco/parasitics/*.spef; do \
 		cp $$spef $(HANDOFF)/eco/$*/$*_$$(basename $$spef) || exit 1; \
 	done
-	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(VARIANT) -s $*-eco -p eco_rounding $* $(HANDOFF)/eco/$*
+	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(VARIANT) -s $*-eco -p txf_slice=eco_rounding $* $(HANDOFF)/eco/$*
 	ls $(HANDOFF)/eco/$*
 
 # CI

@@ -42,17 +42,35 @@ txf_slice-eco,wire_length_um,89834.4
 txf_top,bench_cycles_per_1000_pixels,2000
 txf_top,bench_latency_cycles,20
 txf_top,bench_passes_per_level,1
-txf_top,cell_area_um2,2945.96
+txf_top,cell_area_um2,2946.53
 txf_top,core_area_um2,45594.8
 txf_top,cycles_per_pass,1
 txf_top,die_area_um2,47707.5
 txf_top,excepted_endpoints,1272
 txf_top,exceptions,14
-txf_top,hold_slack_ns,0.004274
+txf_top,hold_slack_ns,0.003805
 txf_top,max_delays_ns,0.9
 txf_top,period_ns,0.943
-txf_top,power_mw,115.406
-txf_top,setup_slack_ns,0.000923
+txf_top,power_mw,115.41
+txf_top,setup_slack_ns,0.01376
 txf_top,synth_cells,16987
 txf_top,timed_endpoints,19663
-txf_top,wire_length_um,281211
+txf_top,wire_length_um,281288
+txf_top-eco,bench_cycles_per_1000_pixels,2000
+txf_top-eco,bench_latency_cycles,20
+txf_top-eco,bench_passes_per_level,1
+txf_top-eco,cell_area_um2,2949.23
+txf_top-eco,cells_added_or_moved,22
+txf_top-eco,core_area_um2,45594.8
+txf_top-eco,cycles_per_pass,1
+txf_top-eco,die_area_um2,47707.5
+txf_top-eco,excepted_endpoints,1272
+txf_top-eco,exceptions,14
+txf_top-eco,hold_slack_ns,0.004364
+txf_top-eco,max_delays_ns,0.9
+txf_top-eco,period_ns,0.943
+txf_top-eco,power_mw,115.443
+txf_top-eco,setup_slack_ns,0.00933
+txf_top-eco,synth_cells,16138
+txf_top-eco,timed_endpoints,19681
+txf_top-eco,wire_length_um,281528

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Stand-alone SDCs of one level, one per mode, each checked against the project's constraints
 #
-#   scripts/handoff_sdc.sh [-b BUILD] [-v VARIANT] [-s SIGNOFF] [-p VARIANT] [--timeout SECONDS] LEVEL FOLDER
+#   scripts/handoff_sdc.sh [-b BUILD] [-v VARIANT] [-s SIGNOFF] [-p PARTITION=VARIANT]... [--timeout SECONDS] LEVEL FOLDER
 #
 # An ECO revision names its flow variant (-v), its sign-off run (-s) and, at
-# the top, the partitions' variant for their views (-p).
+# the top, the variant of each partition whose views are not the base (-p).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,14 +12,20 @@ build=$root/build
 limit=3600
 variant=base
 signoff=""
-partition_variant=base
-usage="usage: $0 [-b BUILD] [-v VARIANT] [-s SIGNOFF] [-p VARIANT] [--timeout SECONDS] LEVEL FOLDER"
+declare -A partition_variant=([txf_slice]=base [txf_combine]=base)
+usage="usage: $0 [-b BUILD] [-v VARIANT] [-s SIGNOFF] [-p PARTITION=VARIANT]... [--timeout SECONDS] LEVEL FOLDER"
 while [ $# -gt 0 ]; do
     case $1 in
         -b) build=$(cd "$2" && pwd); shift 2 ;;
         -v) variant=$2; shift 2 ;;
         -s) signoff=$2; shift 2 ;;
-        -p) partition_variant=$2; shift 2 ;;
+        -p)
+            if [[ ! $2 =~ ^(txf_slice|txf_combine)=[A-Za-z0-9_]+$ ]]; then
+                echo "$usage" >&2
+                exit 2
+            fi
+            partition_variant[${2%%=*}]=${2#*=}
+            shift 2 ;;
         --timeout) limit=$2; shift 2 ;;
         -*) echo "$usage" >&2; exit 2 ;;
         *) break ;;
@@ -54,7 +60,7 @@ for corner in SS TT FF; do
     if [ "$level" = txf_top ]; then
         view=$(echo $corner | sed 's/SS/slow/; s/TT/typical/; s/FF/fast/')
         for partition in txf_slice txf_combine; do
-            views="$views $(results $partition $partition_variant)/${partition}_$view.lib"
+            views="$views $(results $partition ${partition_variant[$partition]})/${partition}_$view.lib"
         done
     fi
     export HANDOFF_VIEWS_$corner="$views"

@@ -217,4 +217,14 @@ foreach register [list $count0 $count1 $waiting] {
     set previous [$register getName]
 }
 
-utl::info FLW 908 "eco fill: 3 registers and 17 gates added beside [$claim getName], in the chain after $after"
+# Hold on the two links into and out of the new registers
+# Without them sign-off read -6.8 ps at FF into hold_count_q[0] and -0.4 ps at
+# TT into the successor, whose leaf is not the new registers' own.
+set next [eco_scan_next [pin_net $waiting QN]]
+if {[llength $next] != 1 || [lindex $next 0 1] ne "pin"} {
+    utl::error FLW 909 "eco fill: the chain after [$waiting getName] does not lead to one register"
+}
+eco_delay_pin [$count0 getName] SI HB4xp67_ASAP7_75t_R
+eco_delay_pin [lindex $next 0 2] SI HB4xp67_ASAP7_75t_R
+
+utl::info FLW 908 "eco fill: 3 registers, 17 gates and 2 delay cells added beside [$claim getName], in the chain after $after"

@@ -92,6 +92,8 @@ foreach net [$block getNets] {
 #                                        successor; AFTER defaults to the nearest
 #                                        chain flop on the same clock, and is
 #                                        never a synchroniser's first stage
+#   eco_delay_pin INSTANCE PIN MASTER    a delay cell of MASTER in front of PIN,
+#                                        for hold on a new scan link
 # Connect a flop's data pins before these, since they place it.
 
 proc eco_instance {name} {
@@ -323,6 +325,32 @@ proc eco_splice_scan {name {after ""}} {
     dict set ::eco_chains $chain flops $flops
     utl::info FLW 859 "eco: $name in chain $chain after $after, before $target"
 }
+
+# The new links of a splice have no hold cells of their own, while the
+# flops at either end can sit on other leaves of the tree.
+proc eco_delay_pin {name pin master} {
+    set block [ord::get_db_block]
+    set inst [eco_instance $name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 887 "eco: $name/$pin is not a connected pin"
+    }
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        utl::error FLW 888 "eco: no cell $master"
+    }
+    set index [incr ::eco_delay_count]
+    set delay [odb::dbInst_create $block $cell eco_delay$index]
+    set net [odb::dbNet_create $block eco_delay${index}_out]
+    [$delay findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$delay findITerm Y] connect $net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    utl::info FLW 889 "eco: eco_delay$index ($master) in front of $name/$pin"
+}
+set eco_delay_count 0
 
 # Parasitics and repair
 set repair [env_var_equals ECO_REPAIR 1]
