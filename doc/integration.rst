@@ -12,19 +12,19 @@ arrival, the constraints of the ports, the supply and its drop, and the
 test structures.
 
 Figures come from run route-3 for the slice, route-4 for the combine and
-route-8 for the top, as ``runs/`` records them, and each table names its
-run. The top's tables still give route-8, which was built before the
-test-mode reset change described under Resets. The signed-off top is now
-route-10, which carries that change; its main figures (latency 469 ps and
-port skew 37.6 ps at SS, IR drop 0.71%, power 115.4 mW, setup +0.9 ps and
-hold +4.3 ps) are in the README's targets table, and the route-8 tables
-below are not yet redone for it.
+eco-closure for the top (the routed top of run route-10 with its closing
+edit), as their run records give them, and each table names its run. The
+ECO revision takes the slice of run eco-rnd (rounding to nearest) and the
+top of run eco-fill (fill arbitration) with the base combine. Its levels
+follow the base levels in the tables that describe the views.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes each level's views into ``build/handoff/LEVEL``
-once the level's sign-off has run.
+once the level's sign-off has run. ``make handoff-eco`` writes those of the
+ECO slice and the ECO top into ``build/handoff/eco/LEVEL`` from their own
+sign-off runs. The ECO revision uses the base combine's views.
 
 ==================================================== ==================================================================
 file                                                 contents
@@ -56,22 +56,25 @@ port and the constraints as ``write_sdc`` reads them back must agree
 exactly (the slacks to 0.0001 ps), or ``make handoff`` fails. The check's
 figures, with sign-off's beside them:
 
-=============== ======== ============= ============ ============== ===================================
-level           database func setup SS func hold FF shift setup SS sign-off, func setup SS and hold FF
-=============== ======== ============= ============ ============== ===================================
-``txf_slice``   route-3  +185.7 ps     +7.7 ps      +5,563.5 ps    +185.7 and +7.7 ps
-``txf_combine`` route-4  +6.2 ps       +8.3 ps      +5,447.1 ps    +8.2 and +8.3 ps
-``txf_top``     route-8  -1.1 ps       +7.2 ps      -4,613.6 ps    -1.1 and +6.7 ps
-=============== ======== ============= ============ ============== ===================================
+================= =========== ============= ============ ============== ===================================
+level             database    func setup SS func hold FF shift setup SS sign-off, func setup SS and hold FF
+================= =========== ============= ============ ============== ===================================
+``txf_slice``     route-3     +185.7 ps     +7.7 ps      +5,563.5 ps    +185.7 and +7.7 ps
+``txf_combine``   route-4     +6.2 ps       +8.3 ps      +5,447.1 ps    +8.2 and +8.3 ps
+``txf_top``       eco-closure +13.8 ps      +7.2 ps      +487.4 ps      +13.8 and +7.2 ps
+ECO ``txf_slice`` eco-rnd     +184.3 ps     +7.7 ps      +5,562.7 ps    +184.3 and +7.7 ps
+ECO ``txf_top``   eco-fill    +9.3 ps       +6.9 ps      +487.7 ps      +9.3 and +6.9 ps
+================= =========== ============= ============ ============== ===================================
 
 The two sessions of the check agree in every mode and corner. Sign-off
 times one corner a session and picks the reference register afresh in
 each, while a hand-off SDC keeps one register for all three corners. Its
 worst slacks therefore read from 2.1 ps less (the combine's input ports at
-SS) to 1.3 ps more (the top's reset pins in ``shift`` at SS) than
-sign-off's. Timed one corner a session (tried for the combine at SS and
-the top at FF), the project's SDC gives sign-off's figures exactly and the
-hand-off SDC the check's.
+SS) to 0.5 ps more (the ECO top's input ports in ``func`` at FF) than
+sign-off's. In hold the largest difference is 0.7 ps less, on the top's
+``scan_in`` pins in ``shift`` at TT. Timed one corner a session (tried for
+the combine in ``func`` at SS and the top in ``shift`` at TT), the project's
+SDC gives sign-off's figures exactly and the hand-off SDC the check's.
 
 Clocks
 ------
@@ -86,26 +89,32 @@ spread, and the port registers are those on port paths, the farthest from
 the mean. At the top, skew, port registers and slew are sign-off's figures
 for the whole level.
 
-=============== ============ ==================== ======= ============================ ================= =======
-level           clock        latency SS / TT / FF skew SS port registers from the mean clock-pin slew TT run
-=============== ============ ==================== ======= ============================ ================= =======
-``txf_slice``   ``clk``      289 / 213 / 171 ps   52 ps   39 ps                        20 ps             route-3
-``txf_combine`` ``clk``      274 / 202 / 163 ps   38 ps   16 ps                        28 ps             route-4
-``txf_top``     ``clk``      509 / 378 / 305 ps   50 ps   35 ps                        55 ps             route-8
-``txf_top``     ``clk_ring`` 220 / 167 / 137 ps                                                          route-8
-=============== ============ ==================== ======= ============================ ================= =======
+================= ============ ==================== ======= ============================ ================= ===========
+level             clock        latency SS / TT / FF skew SS port registers from the mean clock-pin slew TT run
+================= ============ ==================== ======= ============================ ================= ===========
+``txf_slice``     ``clk``      289 / 213 / 171 ps   52 ps   39 ps                        20 ps             route-3
+``txf_combine``   ``clk``      274 / 202 / 163 ps   38 ps   16 ps                        28 ps             route-4
+``txf_top``       ``clk``      470 / 351 / 284 ps   82 ps   38 ps                        51 ps             eco-closure
+``txf_top``       ``clk_ring`` 227 / 171 / 141 ps                                                          eco-closure
+ECO ``txf_slice`` ``clk``      289 / 213 / 171 ps   52 ps   39 ps                        20 ps             eco-rnd
+ECO ``txf_top``   ``clk``      470 / 350 / 284 ps   83 ps   38 ps                        51 ps             eco-fill
+ECO ``txf_top``   ``clk_ring`` 226 / 171 / 140 ps                                                          eco-fill
+================= ============ ==================== ======= ============================ ================= ===========
 
 Each level's timing views carry its insertion delay from the clock pin as
 the min and max clock tree path of that pin, without a driver:
 
-================ ============= ============= ============= =======
-pin              slow          typical       fast          run
-================ ============= ============= ============= =======
-top ``clk``      127 to 485 ps 107 to 370 ps 96 to 308 ps  route-8
-top ``clk_ring`` 182 to 208 ps 140 to 161 ps 117 to 134 ps route-8
-slice ``clk``    202 to 276 ps 162 to 215 ps 138 to 181 ps route-3
-combine ``clk``  198 to 246 ps 151 to 188 ps 125 to 159 ps route-4
-================ ============= ============= ============= =======
+==================== ============= ============= ============= ===========
+pin                  slow          typical       fast          run
+==================== ============= ============= ============= ===========
+top ``clk``          126 to 467 ps 101 to 357 ps 87 to 301 ps  eco-closure
+top ``clk_ring``     192 to 216 ps 147 to 166 ps 121 to 138 ps eco-closure
+slice ``clk``        202 to 276 ps 162 to 215 ps 138 to 181 ps route-3
+combine ``clk``      198 to 246 ps 151 to 188 ps 125 to 159 ps route-4
+ECO slice ``clk``    202 to 276 ps 162 to 216 ps 137 to 181 ps eco-rnd
+ECO top ``clk``      125 to 466 ps 101 to 357 ps 87 to 302 ps  eco-fill
+ECO top ``clk_ring`` 192 to 216 ps 147 to 165 ps 121 to 138 ps eco-fill
+==================== ============= ============= ============= ===========
 
 The chip's tree should deliver ``clk`` to the block's pin early by about the
 top's latency, so that the registers on both sides of each port are clocked
@@ -120,7 +129,8 @@ clock tree stage is the flow's own ``clock_tree_synthesis``. It puts the
 five partition clock pins and the top's twenty clock gates on one tree and
 the top's ungated registers on another, builds the gated trees behind the
 gates, and then balances the latencies of all of them with delay buffers,
-counting each partition's insertion delay from its view. The route-8 log:
+counting each partition's insertion delay from its view. The final top keeps
+the tree of run route-10, whose log reads:
 
 ::
 
@@ -128,7 +138,13 @@ counting each partition's insertion delay from its view. The route-8 log:
    [INFO CTS-0011]  Clock net "clk_regs" for registers has 39 sinks.
    ...
    [INFO CTS-0033] Balancing latency for clock clk
-   [INFO CTS-0036]  inserted 51 delay buffers
+   [INFO CTS-0036]  inserted 52 delay buffers
+
+The closing edit of run eco-closure adds one BUFx4f to the leaf
+``clknet_3_4__leaf_u_front.u_level.decode_clk`` to drive three registers of
+``slots_d`` that stand in the west channel. Their clock now arrives later,
+so the latest register arrival of the top in flat timing moves from 532 to
+550 ps at SS, and the top's skew at SS from 67 ps in route-10 to 82 ps.
 
 The flow's own repair after the tree is skipped. ``flow/scripts/post_cts.tcl``
 sets ``::clock_tree_built``, reads the SDC again, so that the port budgets
@@ -136,7 +152,7 @@ count from the built tree's mean arrival, and then repairs setup and hold. A
 partition rebuilt with another tree changes its views, and the top must
 then be rebuilt against them.
 
-Flat timing of the hierarchy (``make flat-timing`` on route-8) reads the
+Flat timing of the hierarchy (``make flat-timing`` on eco-closure) reads the
 arrival at the first cells behind each partition's clock pin and at the
 registers on both sides of its ports. The offset is the mean of the partition's registers at
 those ports less the mean of the registers outside, so a negative offset
@@ -145,19 +161,20 @@ means that the partition's registers are clocked first.
 ============= ============= ============= ========= ========== ========= ==========
 partition     clock pin SS  registers SS  inputs SS outputs SS inputs FF outputs FF
 ============= ============= ============= ========= ========== ========= ==========
-``u_slice0``  179 to 215 ps 402 to 519 ps -62 ps    -45 ps     -22 ps    -17 ps
-``u_slice1``  174 to 210 ps 396 to 513 ps -67 ps    -49 ps     -27 ps    -20 ps
-``u_slice2``  182 to 219 ps 406 to 524 ps -57 ps    -40 ps     -18 ps    -13 ps
-``u_slice3``  178 to 214 ps 401 to 518 ps -63 ps    -43 ps     -23 ps    -14 ps
-``u_combine`` 229 to 269 ps 426 to 534 ps +34 ps    -22 ps     +13 ps    -6 ps
+``u_slice0``  171 to 205 ps 381 to 493 ps -49 ps    -37 ps     -26 ps    -20 ps
+``u_slice1``  168 to 203 ps 387 to 503 ps -40 ps    -27 ps     -12 ps    -4 ps
+``u_slice2``  175 to 210 ps 387 to 501 ps -44 ps    -30 ps     -22 ps    -14 ps
+``u_slice3``  172 to 208 ps 393 to 509 ps -35 ps    -20 ps     -7 ps     +3 ps
+``u_combine`` 203 to 238 ps 397 to 500 ps +22 ps    -21 ps     +6 ps     -5 ps
 ============= ============= ============= ========= ========== ========= ==========
 
-In the same run (route-8) the top's own registers stand at 459 to 578 ps at
-SS and 273 to 349 ps at FF, and the ring's at 192 to 242 ps at SS. The
-partitions' budgets count from each side's own mean, so these offsets fall
-outside them. Flat timing covers them: it reads hold of at least +1.7 ps
-everywhere (inside a slice at FF) and misses setup only on the top's
-internal path that the README lists.
+In the same run (eco-closure) the top's own registers stand at 399 to
+550 ps at SS and 241 to 338 ps at FF, and the ring's at 200 to 247 ps at
+SS. The partitions' budgets count from each side's own mean, so these
+offsets fall outside them. Flat timing covers them: it reads hold of at
+least +2.9 ps everywhere (inside ``u_slice3`` at FF) and setup of at least
++11.4 ps (in ``func`` at SS, on the top's path from ``u_issue.credits_q[3]``
+to ``u_front.head_q[138]``).
 
 Port timing
 -----------
@@ -167,10 +184,10 @@ input delay of an input and the ``-max`` output delay of an output, counted
 from the reference register's clock pin. The ``-min`` of every port is 0, so
 an input may change at the reference edge itself and an output holds until
 it. Every input has a BUFx2 driver and every output a 5 fF load. At SS the
-reference edge stands about 509 ps after the edge at the ``clk`` pin and
-220 ps after the edge at ``clk_ring`` (route-8), so a request bit, with its
-425 ps budget, arrives at most about 934 ps after the edge at the block's
-``clk`` pin.
+reference edge stands about 471 ps after the edge at the ``clk`` pin and
+227 ps after the edge at ``clk_ring`` (eco-closure), so a request bit, with
+its 425 ps budget, arrives at most about 896 ps after the edge at the
+block's ``clk`` pin.
 
 ============================= ============ ========================================== ==========================
 ports                         clock        ``func``                                   ``shift`` and ``capture``
@@ -194,11 +211,14 @@ port that meets a top register, 555 ps for the row sums between slice and
 combine, and 575 ps for the combine's ``res_`` ports, which run to the top's
 east edge. All are 4 ns in the test modes.
 
-In route-8 every port path of the top meets its budget in ``func`` at every
-corner. In ``shift`` and ``capture`` the reset pins miss setup by up to
-4.61 ns and recovery by 4.16 ns at SS through the reset bypass (see
-Resets), and three ``req_`` port nets are over the slew limit, because their
-buffers stand outside the port strip. Both stand in ``signoff/pending``.
+In eco-closure every port path of the top meets its budget in every mode
+and corner. In ``func`` the hand-off check reads at least +26.3 ps of setup
+and +9.0 ps of hold at the inputs, and +111.6 ps and +86.1 ps at the
+outputs. In ``shift`` and ``capture`` the tightest port is a ``scan_in``
+pin, with +3.9 ps of hold at SS (sign-off reads +3.8 ps), and the reset
+pins read a recovery slack of at least +5.66 ns and a removal slack of at
+least +13.5 ps (at FF). No pin is over the slew limit (the worst reads
+300 ps at SS against 320 ps), and ``signoff/pending`` is empty.
 
 Power
 -----
@@ -218,27 +238,27 @@ levels, because their drops add. A partition's drop counts from its pins,
 and the top's analysis takes each partition as a load at its pins, at its
 own run's power.
 
-=============== ===== ============== ============== =======
+=============== ===== ============== ============== ===========
 level           limit VDD            VSS            run
-=============== ===== ============== ============== =======
+=============== ===== ============== ============== ===========
 ``txf_slice``   1.0%  0.32% (2.2 mV) 0.24% (1.7 mV) route-3
 ``txf_combine`` 1.0%  0.21% (1.5 mV) 0.18% (1.3 mV) route-4
-``txf_top``     1.5%  0.66% (4.6 mV) 0.70% (4.9 mV) route-8
-=============== ===== ============== ============== =======
+``txf_top``     1.5%  0.67% (4.7 mV) 0.71% (5.0 mV) eco-closure
+=============== ===== ============== ============== ===========
 
 The top's worst drop falls at the south slices. At each partition's pins
 the top's analysis reads:
 
-========================== ============= ====== =======
-partition                  VDD           VSS    run
-========================== ============= ====== =======
-``u_slice0``, ``u_slice1`` 2.5 to 2.6 mV 3.5 mV route-8
-``u_slice2``, ``u_slice3`` 4.6 mV        4.9 mV route-8
-``u_combine``              4.3 mV        3.6 mV route-8
-========================== ============= ====== =======
+========================== ============= ============= ===========
+partition                  VDD           VSS           run
+========================== ============= ============= ===========
+``u_slice0``, ``u_slice1`` 2.5 to 2.6 mV 3.5 to 3.6 mV eco-closure
+``u_slice2``, ``u_slice3`` 4.6 to 4.7 mV 5.0 mV        eco-closure
+``u_combine``              4.3 mV        3.6 mV        eco-closure
+========================== ============= ============= ===========
 
-A south slice's VDD therefore drops by at most 4.64 mV to its pins and
-2.22 mV inside, 6.86 mV in all or 0.98% of the 0.7 V supply, against the
+A south slice's VDD therefore drops by at most 4.68 mV to its pins and
+2.25 mV inside, 6.93 mV in all or 0.99% of the 0.7 V supply, against the
 block's 2.5%.
 
 Both analyses run at the typical corner, on the power of the testbench's
@@ -247,10 +267,10 @@ all sixteen banks, so the banks run at their full read rate, where the
 specification takes each bank as at least 2.5 mW. No sign-off configuration
 sets ``[power] macro_mw``, so sign-off takes each bank's power from its
 Liberty view at the workload's activity: 2.99 to 3.02 mW a bank, 12.0 mW of
-the slice's 21.2 mW (route-3). That is above 2.5 mW, so the drop figures
+the slice's 21.4 mW (route-3). That is above 2.5 mW, so the drop figures
 cover the specification's load. At the top each partition counts at its own
-run's power, 21.2 mW for each slice and 15.2 mW for the combine, which makes
-100.1 mW of the top's 114.9 mW (route-8).
+run's power, 21.4 mW for each slice and 15.2 mW for the combine, which makes
+100.8 mW of the top's 115.4 mW (eco-closure).
 
 Resets
 ------
@@ -265,11 +285,11 @@ reset pin to the other domain's synchroniser, so that a reset pin reached
 registers of the other clock. Now each domain's synchroniser of the other
 domain's reset takes its own domain's pin in ``shift`` and ``capture``, each
 pin is timed as an input of its own domain, and a tester can hold one domain
-in reset while the other shifts. The route-8 netlist predates the change,
-and its test-mode timing misses on those paths (see Port timing). Route-10
-carries the change: its test-mode recovery reads +5.67 ns and removal +12 ps
-at SS, and the scan simulation captures the same on each clock with the
-other domain's reset held low.
+in reset while the other shifts. The final top (eco-closure, on the
+route-10 database) carries the change. In the test modes its reset pins
+read a recovery slack of at least +5.66 ns (at SS) and a removal slack of
+at least +13.5 ps (at FF), and the scan simulation captures the same on
+each clock with the other domain's reset held low.
 
 Register ring
 -------------
@@ -290,20 +310,25 @@ and clock gating section. Every stage of a chain inverts, because an SDFH drives
 scan input from QN, so a chain of odd length delivers its data complemented
 at ``scan_out``.
 
-============ ============== ============ ================== ==================== =======
-chains       owner          clock        length (flops)     odd, so complemented run
-============ ============== ============ ================== ==================== =======
-4k to 4k + 3 ``u_slice``\ k ``clk``      377, 377, 377, 378 the first three      route-3
-16 to 19     ``u_combine``  ``clk``      744, 744, 744, 745 the last             route-4
-20 to 23     top            ``clk``      616, 617, 617, 617 the last three       route-8
-24           top, ring      ``clk_ring`` 109                yes                  route-8
-============ ============== ============ ================== ==================== =======
+============ =================== ============ ================== ==================== ===========
+chains       owner               clock        length (flops)     odd, so complemented run
+============ =================== ============ ================== ==================== ===========
+4k to 4k + 3 ``u_slice``\ k      ``clk``      377, 377, 377, 378 the first three      route-3
+16 to 19     ``u_combine``       ``clk``      744, 744, 744, 745 the last             route-4
+20 to 23     top                 ``clk``      616, 617, 617, 617 the last three       eco-closure
+24           top, ring           ``clk_ring`` 109                yes                  eco-closure
+4k to 4k + 3 ECO ``u_slice``\ k  ``clk``      377, 377, 377, 378 the first three      eco-rnd
+20 to 23     ECO top             ``clk``      616, 620, 617, 617 the last two         eco-fill
+24           ECO top, ring       ``clk_ring`` 109                yes                  eco-fill
+============ =================== ============ ================== ==================== ===========
 
 The flow writes each level's chains with their flops, in order, into
 ``scan_chains.txt`` beside the final database, and ``scripts/scan_shift.sh``
-shifts a pattern through every chain of the routed netlists. That
-simulation has no delays. Shift timing is sign-off's ``shift`` mode, and
-capture is not simulated.
+shifts a pattern through every chain of the routed netlists. At the top it
+also captures once on each clock alone, first with both resets high and then
+with the other domain's reset low, and the two unloads must agree. That
+simulation has no delays, and the timing of both is sign-off's ``shift``
+and ``capture`` modes.
 
 Estimates
 ---------

@@ -34,6 +34,10 @@ eco-2     59abd23   txf_top      ECO route       -22.4        -22.4      n/a    
 eco-3     59abd23   txf_top      ECO route       +0.92        0          +4.3   n/a      9     withdrawn: slew fixed, 9 routing markers
 eco-rnd   cc869b0   txf_slice    sign-off        +184.3       0          +7.7   n/a      0     rounding ECO, 4 cells resized; SIGNOFF PASS
 eco-fill  cc869b0   txf_top      ECO route       n/a          n/a        n/a    n/a      n/a   stopped: DRT-1231 on an untouched pin
+eco-fill  c155302   txf_top      ECO route       n/a          n/a        n/a    n/a      0     route-10 base, ``net6932`` routed afresh; equiv, rtl, frozen pass
+eco-clos  81efbff   txf_top      sign-off        +13.8        0          +3.8   n/a      0     closing edit, 1 added, 4 resized; SIGNOFF PASS
+eco-fill  81efbff   txf_top      sign-off        +10.7        0          -6.8   n/a      0     eco-closure base, no delay cells on the scan splice; FAIL (hold)
+eco-fill  84738a5   txf_top      sign-off        +9.3         0          +4.4   n/a      0     22 cells added; SIGNOFF PASS
 ========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -49,11 +53,14 @@ global route, the combine with design-rule margins), route-5 (the first
 routed top, its sign-off and flat timing), route-8 (the top with port strips,
 and route-9), route-10 (the top after the test-mode reset change, with delay
 cells for hold), eco-2 (the withdrawn closing repairs eco-2 and eco-3) and
-eco-rounding (the rounding ECO, run eco-rnd) and eco-fill (the fill
-arbitration ECO, stopped), and eco-stage (the ECO stage on copies of the
+eco-rounding (the rounding ECO, run eco-rnd), eco-closure (the closing
+edit of the routed top, run eco-clos, which is the top's final layout),
+eco-fill (the fill arbitration ECO on that top), and eco-stage (the ECO stage on copies of the
 partitions: why eco-1 crashed, and the rounds that proved the stage). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
 ``txf_slice_routed.png`` (route-3), ``txf_combine_routed.png`` (route-4) and
-``txf_top_routed.png`` (route-10) from the final databases. ``signoff.csv``
+``txf_top_routed.png`` (eco-clos) from the final databases, and
+``eco_rounding_slice.png``, ``eco_closure_top.png`` and ``eco_fill_top.png``
+with each ECO's changed cells and rerouted nets. ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
