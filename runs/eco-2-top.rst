@@ -1,5 +1,5 @@
 eco-2: a closing repair of the routed top, withdrawn
-===================================================
+====================================================
 
 ``make eco LEVEL=txf_top ECO=repair ECO_REPAIR=1 SLEW_MARGIN=5 CAP_MARGIN=5
 SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=0 NUM_CORES=6`` on the route-10

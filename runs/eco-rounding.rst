@@ -1,5 +1,5 @@
 eco-rounding: round to nearest in the slice, on the routed route-3 slice
-=======================================================================
+========================================================================
 
 ``make eco-txf_slice`` at commit 59abd23 with the stage of that hour: the
 patched copy (``make eco-tree``), the synthesis of the patched RTL as the
@@ -33,7 +33,13 @@ cells resized / moved          4 / 0
 nets rerouted                  10, and the router changed 53 others
 router violations              0 (stage's check), routing check of sign-off passes
 stage wall time                906 s on 4 threads
+setup, func, SS                +185.7 ps before, +184.3 ps after
+hold, worst                    +7.7 ps before and after
 ============================== ==================================
+
+The changed area is drawn in ``runs/eco_rounding_slice.png`` (``make
+picture LEVEL=txf_slice PICTURE_VARIANT=eco_rounding``): the four gates
+beside the residual registers and their ten rerouted nets.
 
 Equivalence
 -----------

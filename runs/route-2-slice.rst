@@ -35,11 +35,11 @@ supply was joined only through the top.
 Fix. The core's M5 straps run over the banks, which have nothing on M5, and
 the banks' grid keeps only the M4 to M5 vias (commit 86c6d28, run route-3).
 
-======================= ============ ============
-slice                   route-1      route-2
-======================= ============ ============
-global route overflow   2,697        0
-setup after global route n/a         met (no repair needed)
-detailed route markers  not reached  0
-final report            not reached  PSM-0069
-======================= ============ ============
+======================== ============ ============
+slice                    route-1      route-2
+======================== ============ ============
+global route overflow    2,697        0
+setup after global route n/a          met (no repair needed)
+detailed route markers   not reached  0
+final report             not reached  PSM-0069
+======================== ============ ============
