@@ -396,6 +396,18 @@ the edge at which a pass in the same cycle would have read its banks. The
 slice keeps its residual through fills and idle cycles. Row sums of a slice
 whose vertical weight is zero in a pass are not used.
 
+While ``cmd_gates_on`` is low, ``rsum_data`` changes only when
+``rsum_valid`` is high, so between passes it keeps the last row sums. While
+``cmd_gates_on`` is high, every stage loads at every edge, and a cycle with
+``cmd_valid`` low goes down the pipeline too. It reads no bank and leaves
+the residual alone, and ``SLICE_DEPTH`` cycles later its row sums stand on
+``rsum_data`` with ``rsum_valid`` low. They are zero when its ``cmd_weight``
+is zero. Otherwise they are not specified, since each tap then takes
+whatever word its bank last put out. Both rules hold from ``SLICE_DEPTH`` + 2
+cycles after ``cmd_gates_on`` last changed, a reset ended and ``scan_en``
+last fell. Before that, ``rsum_data`` is not specified while ``rsum_valid``
+is low.
+
 Combine
 ~~~~~~~
 
