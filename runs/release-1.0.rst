@@ -1,7 +1,7 @@
 release-1.0: the release runs of both revisions
 ================================================
 
-Release 1.0 is the commit tagged ``release-1.0``. It is declared from the
+Release 1.0 is commit 3cc0c83, tagged ``release-1.0``. It is declared from the
 routed databases below, which are the best that the project has built. It
 is not signed off as a release, because ``make signoff`` has not run end to
 end from a clean checkout: the databases were built stage by stage in one

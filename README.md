@@ -94,7 +94,8 @@ picture of the changed area.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `release-1.0`.
+Release 1.0 is commit 3cc0c83, tagged `release-1.0`; later commits change
+only the documents.
 It holds the sources, constraints, flow settings, ECO patches and edits
 and sign-off configurations of the layouts below, which are the best
 routed databases that the project has built. It is not signed off as a
@@ -135,6 +136,13 @@ checks pass on both revisions:
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
 - `make signoff` has not run end to end from a clean checkout.
+- The closing edit names route-10's cells and clock leaf (`place4064`,
+  the leaf net of `decode_clk`), and stops on a database where one of them
+  differs. The net that the router is told to route afresh (`net6932`) is
+  route-10's too. The top's global routing does not
+  repeat exactly at eight threads, so a rebuild that comes out otherwise
+  needs the edit written again for it. The fill edit finds its cells from
+  register names and does not depend on them.
 - Top control mutants 92 and 96 (a partition's gates-on copy without its
   reset, a slice command gate forced open) show at no port; 100 (the ring's
   request synchroniser without its reset) and 108 (the combine's mix gate
