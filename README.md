@@ -143,10 +143,16 @@ checks pass on both revisions:
   repeat exactly at eight threads, so a rebuild that comes out otherwise
   needs the edit written again for it. The fill edit finds its cells from
   register names and does not depend on them.
-- Top control mutants 92 and 96 (a partition's gates-on copy without its
-  reset, a slice command gate forced open) show at no port; 100 (the ring's
-  request synchroniser without its reset) and 108 (the combine's mix gate
-  forced open) were read but not tested further.
+- Top control mutants 92, 96, 100 and 108 survive (16 of 20 caught; the ECO
+  top's 94, 98 and 102 are the same faults). A scratch simulation ran each
+  beside the unmutated top in lock step and compared every output at every
+  edge, valid or not. No output differed under legal stimulus. 92 (the
+  partitions' gates-on copy without its reset) shows only inside the
+  combine while it is in reset, 96 and 108 (a command gate and the mix gate
+  forced open) only in extra clocking, and 100 (the ring's request
+  synchroniser without its reset) only with a core reset shorter than the
+  interface allows. `scripts/four_state.sh` passes with 92 and with 100
+  applied. This simulation is not part of the repository.
 - The fill edit chooses its splice point itself, because `eco_splice_scan`
   moves the first pin of a scan link, which would carry any logic that a
   buffer there also drives. The stage should move the successor's `SI`
