@@ -9,8 +9,20 @@ PARTITIONS = txf_slice txf_combine
 LEVELS = $(PARTITIONS) txf_top
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
 OPENROAD ?= openroad
+
+# Threads of each flow run. A run repeats exactly only at the thread count
+# that made it, so each level and ECO stage is pinned to the count of its
+# signed-off run; NUM_CORES on the command line overrides them all.
+THREADS_txf_slice = 8
+THREADS_txf_combine = 6
+THREADS_txf_top = 8
+THREADS_txf_slice_eco_rounding = 4
+THREADS_txf_top_eco_closure = 6
+THREADS_txf_top_eco_fill = 8
+cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
+# Cores of each sign-off run
+SIGNOFF_JOBS ?= 6
 
 # DFFHQx4 has no scan twin, so synthesis must not use it; the platform
 # overwrites DONT_USE_CELLS, so it goes on the flow's command line.
@@ -22,7 +34,7 @@ BUILD_ROOT = $(abspath $(BUILD))
 flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_ROOT)/$(1) BUILD_ROOT=$(BUILD_ROOT) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+	NUM_CORES=$(call cores,$(1)) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
@@ -48,8 +60,8 @@ ECO_BASE ?= base
 eco:
 	$(call flow,$(LEVEL)) run FLOW_VARIANT=eco_$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR) \
-		ECO_REROUTE='$(ECO_REROUTE)' ECO_BASE=$(ECO_BASE)
-	$(call flow,$(LEVEL)) FLOW_VARIANT=eco_$(ECO) do-6_report do-gds
+		ECO_REROUTE='$(ECO_REROUTE)' ECO_BASE=$(ECO_BASE) NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO))
+	$(call flow,$(LEVEL)) FLOW_VARIANT=eco_$(ECO) do-6_report do-gds NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO))
 
 # Partition views
 # The views are written from the SDC without port drivers (see the script),
@@ -159,10 +171,10 @@ final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 signoff-txf_top: final-txf_top signoff-txf_slice signoff-txf_combine
-	signoff run signoff/txf_top.toml
+	signoff run signoff/txf_top.toml -j $(SIGNOFF_JOBS)
 
 # The ECO revision
 # Both functional ECOs on the signed-off layouts: the rounding change edits
@@ -182,10 +194,10 @@ eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
-	signoff run signoff/txf_slice_eco.toml
+	signoff run signoff/txf_slice_eco.toml -j $(SIGNOFF_JOBS)
 
 signoff-eco-txf_top: eco-txf_top signoff-eco-txf_slice signoff-txf_combine
-	signoff run signoff/txf_top_eco.toml
+	signoff run signoff/txf_top_eco.toml -j $(SIGNOFF_JOBS)
 
 # The project's own checks on the routed levels: floorplan and scan targets,
 # chain shift, four-state reset and flat timing of the whole hierarchy
