@@ -205,11 +205,14 @@ check-txf_slice check-txf_combine check-txf_top: check-%: final-%
 	$(MAKE) floorplan-check LEVEL=$* CHECK_DB=$(call final,$*)/6_final.odb
 	scripts/scan_shift.sh $* $(foreach level,$(if $(filter txf_top,$*),$(LEVELS),$*),$(call final,$(level))/6_final.v)
 
-own-checks: $(foreach level,$(LEVELS),check-$(level)) flat-timing
+own-checks: $(foreach level,$(LEVELS),check-$(level))
+	$(MAKE) flat-timing
 	scripts/four_state.sh
 
 # Flat timing of the whole hierarchy: every mode at both corners, with the
-# partitions' skew and insertion delay at their boundaries
+# partitions' skew and insertion delay at their boundaries. It reads the
+# final layouts as they stand, so own-checks runs it after the levels'
+# checks, whose prerequisites build them.
 flat-timing:
 	FLAT_TXF_TOP_VARIANT=$(FINAL_txf_top) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
 
