@@ -1,11 +1,18 @@
 release-1.0: the release runs of both revisions
 ================================================
 
-Release 1.0 is commit 3cc0c83, tagged ``release-1.0``. It is declared from the
-routed databases below, which are the best that the project has built. It
-is not signed off as a release, because ``make signoff`` has not run end to
-end from a clean checkout: the databases were built stage by stage in one
-build folder, at the commits of their runs, and each sign-off ran on them.
+Release 1.0 is commit 2201f28, tagged ``release-1.0``, and it is signed off:
+one ``make signoff`` from a clean checkout of it gave SIGNOFF PASS at every
+level of both revisions, the own checks passed, and ``signoff run
+--release`` passed on each level of that build (run clean-1, record
+``clean-1.rst``). Its final layouts are identical to those of the runs
+below.
+
+The release was first declared at commit 3cc0c83, from the databases
+built stage by stage in one build folder, at the commits of their runs,
+and without a clean ``make signoff``. The tag then moved to 2201f28, which
+adds only the Makefile's pinned thread counts and the order of its own
+checks. The rest of this record is the release runs made before clean-1.
 
 Release runs
 ------------
@@ -56,10 +63,9 @@ floorplan and scan targets              PASS on the routed top           not run
 hand-off SDC check                      PASS at every level              PASS for the ECO slice and top
 ======================================= ================================ ================================
 
-What is left
-------------
+What was left
+-------------
 
-One ``make signoff`` from a clean checkout, which builds every level of
-both revisions and runs every check above, has not been run. The
-stage logs of the runs put it at five to six hours on this machine, so it
-needs a session of its own.
+One ``make signoff`` from a clean checkout was left at commit 3cc0c83. Run
+clean-1 made it at commit 2201f28, in 3 h 3 min with ``make -j3``; the stage
+logs had put a serial run at five to six hours.

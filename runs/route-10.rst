@@ -64,7 +64,10 @@ design:
   up to the tree gave the same databases (the same hashes), and global
   routing did not (``cfd787...`` against ``3fa36a...``), so the rerun was
   stopped and the first pass's routed database kept. Global routing with
-  eight threads does not repeat exactly here.
+  eight threads does not repeat exactly here. (Corrected by run clean-1:
+  those hashes were of the ``.odb`` files, whose bytes differ between two
+  builds whose DEF and route guides are equal. Written as DEF, the top's
+  routing repeats exactly at eight threads.)
 
 Results
 -------

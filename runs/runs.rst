@@ -40,6 +40,7 @@ eco-fill  81efbff   txf_top      sign-off        +10.7        0          -6.8   
 eco-fill  84738a5   txf_top      sign-off        +9.3         0          +4.4   n/a      0     22 cells added; SIGNOFF PASS
 rel-1     84738a5   every level  --release       n/a          n/a        n/a    n/a      n/a   combine, top and ECO top PASS; both slices FAIL (mutants)
 rel-2     19877fe   both slices  --release       n/a          n/a        n/a    n/a      n/a   rsum_data checked in every cycle; SIGNOFF PASS
+clean-1   2201f28   every level  make signoff    +13.8        0          +3.8   n/a      0     clean checkout; layouts as before; SIGNOFF PASS at every level
 ========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -58,7 +59,8 @@ cells for hold), eco-2 (the withdrawn closing repairs eco-2 and eco-3) and
 eco-rounding (the rounding ECO, run eco-rnd), eco-closure (the closing
 edit of the routed top, run eco-clos, which is the top's final layout),
 eco-fill (the fill arbitration ECO on that top), release-1.0 (the
-release runs rel-1 and rel-2 of both revisions), and eco-stage (the ECO stage on copies of the
+release runs rel-1 and rel-2 of both revisions), clean-1 (``make signoff``
+from a clean checkout, and the release runs on its build), and eco-stage (the ECO stage on copies of the
 partitions: why eco-1 crashed, and the rounds that proved the stage). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and

@@ -11,22 +11,23 @@ partition `txf_combine`.
 
 ![txf_top routed](runs/txf_top_routed.png)
 
-**Status: release 1.0, not signed off as a release.** Every level of both
-revisions gives SIGNOFF PASS in `signoff run --release`: `txf_slice` (run
-route-3), `txf_combine` (route-4), `txf_top` (eco-clos, the route-10 top
-with its closing edit), the rounding ECO's slice (eco-rnd) and the fill
-ECO's top (eco-fill). The project's own checks pass on both revisions, and
-the hand-off views of every level are written and checked. One condition
-of a signed-off release is not met: `make signoff` has not run end to end
-from a clean checkout. The databases were built stage by stage in one
-build folder, at the commits that `runs/runs.rst` gives, and each sign-off
-was run on them.
+**Status: release 1.0, signed off.** `make signoff` ran end to end from a
+fresh clone of commit 2201f28 with an empty build folder (run clean-1,
+`runs/clean-1.rst`). Every level of both revisions gives SIGNOFF PASS:
+`txf_slice`, `txf_combine`, `txf_top` (the route-10 top with its closing
+edit), the rounding ECO's slice and the fill ECO's top. The project's own
+checks pass on both revisions, and the hand-off views of every level are
+written and checked. `signoff run --release` passes on each level of that
+build.
 
-Release 1.0 is therefore declared from these routed databases with that
-miss (see "Release 1.0" below). Figures come from the runs named
-in the tables: route-3 (sign-off rerun at commit 18a595f), route-4
-(bcf7af5), eco-clos (81efbff), eco-rnd (cc869b0) and eco-fill (84738a5).
-`runs/runs.rst` lists every run with its commit.
+The clean build's final layouts are those of the runs that first signed
+them off: every level's `6_final.def`, netlist, scan chains, LEF and
+Liberty views are identical, and every sign-off figure is equal but for
+run times and the slices' mutant scores (the record says why). The
+tables therefore name those runs: route-3 (slice, sign-off rerun at commit
+18a595f), route-4 (combine, bcf7af5), eco-clos (top, 81efbff), eco-rnd
+(cc869b0) and eco-fill (84738a5). `runs/runs.rst` lists every run with its
+commit.
 
 ## Targets of the base revision
 
@@ -94,37 +95,38 @@ picture of the changed area.
 
 ## Release 1.0
 
-Release 1.0 is commit 3cc0c83, tagged `release-1.0`; later commits change
-only the documents.
-It holds the sources, constraints, flow settings, ECO patches and edits
-and sign-off configurations of the layouts below, which are the best
-routed databases that the project has built. It is not signed off as a
-release, because `make signoff` has not run end to end from a clean
-checkout. The stage logs of the runs put that at five to six hours on this
-machine. The record is `runs/release-1.0.rst`.
+Release 1.0 is commit 2201f28, tagged `release-1.0`; later commits change
+only the documents. It holds the sources, constraints, flow settings, ECO
+patches and edits and sign-off configurations of the layouts below. It is
+signed off: one `make signoff` from a clean checkout of it gave SIGNOFF
+PASS at every level of both revisions, and the own checks passed (run
+clean-1). The release was first declared at commit 3cc0c83 without that
+run; the tag moved to 2201f28, which adds only the Makefile's pinned
+thread counts and the order of its own checks. The records are
+`runs/clean-1.rst` and `runs/release-1.0.rst`.
 
-| revision | level | layout (variant) | run | `signoff run` | `signoff run --release` |
+| revision | level | layout (variant) | first signed off | clean-1: `make signoff` | clean-1: `signoff run --release` |
 |---|---|---|---|---|---|
-| base | `txf_slice` | `base` | route-3 | SIGNOFF PASS | SIGNOFF PASS (control mutants 15 of 20 with its own bench) |
-| base | `txf_combine` | `base` | route-4 | SIGNOFF PASS | SIGNOFF PASS |
-| base | `txf_top` | `eco_closure` | eco-clos | SIGNOFF PASS | SIGNOFF PASS |
-| ECO | `txf_slice` | `eco_rounding` | eco-rnd | SIGNOFF PASS | SIGNOFF PASS (control mutants 15 of 20 with its own bench) |
-| ECO | `txf_top` | `eco_fill` | eco-fill | SIGNOFF PASS | SIGNOFF PASS |
+| base | `txf_slice` | `base` | route-3 | SIGNOFF PASS, 29 checks | SIGNOFF PASS (control mutants 15 of 20 with its own bench) |
+| base | `txf_combine` | `base` | route-4 | SIGNOFF PASS, 28 checks | SIGNOFF PASS |
+| base | `txf_top` | `eco_closure` | eco-clos | SIGNOFF PASS, 30 checks | SIGNOFF PASS |
+| ECO | `txf_slice` | `eco_rounding` | eco-rnd | SIGNOFF PASS, 30 checks | SIGNOFF PASS (control mutants 15 of 20 with its own bench) |
+| ECO | `txf_top` | `eco_fill` | eco-fill | SIGNOFF PASS, 31 checks | SIGNOFF PASS |
 
-The `--release` runs of the combine, the top and the ECO top were made at
-commit 84738a5, each into a folder of its own that was removed afterwards,
-so that a top's levels check reads each partition's own sign-off run. Those
-of the two slices were made at commit 19877fe, after the slice's interface
-section defined `rsum_data` in every cycle and its port-level bench came to
-check that (12 of 20 control mutants before, against the release's 14), and
-they are the slices' current sign-off runs. The project's own
-checks pass on both revisions:
+The `--release` runs of clean-1 wrote into folders outside `build/signoff`,
+so that a top's levels check reads each partition's run from `make
+signoff`. The earlier `--release` runs, at commits 84738a5 and 19877fe, are
+in `runs/release-1.0.rst`; the slices first passed at 19877fe, once the
+slice's interface section defined `rsum_data` in every cycle and its
+port-level bench came to check that (12 of 20 control mutants before,
+against the release's 14). The project's own checks pass on both
+revisions, all in clean-1:
 
 | check | base | ECO revision |
 |---|---|---|
 | flat timing (`make flat-timing`, every mode, SS and FF) | setup +11.4 ps, hold +2.9 ps | setup +6.9 ps, hold +2.9 ps |
 | scan shift and capture (`scripts/scan_shift.sh`) | PASS, 25 chains at the top | PASS, 25 chains at the top (chain 21 620 flops) and 4 in the slice |
-| four-state reset (`scripts/four_state.sh`) | PASS at commit 666ec27 | PASS in the patched copy |
+| four-state reset (`scripts/four_state.sh`) | PASS | PASS in the patched copy |
 | floorplan and scan targets (`make floorplan-check`) | PASS on the routed top | not run (the ECOs keep the floorplan) |
 | hand-off SDCs (`scripts/handoff_sdc.sh`) | PASS at every level | PASS for the ECO slice and top |
 
@@ -135,14 +137,13 @@ checks pass on both revisions:
   read an unused bank, and show at the ports only where the interface
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
-- `make signoff` has not run end to end from a clean checkout.
 - The closing edit names route-10's cells and clock leaf (`place4064`,
   the leaf net of `decode_clk`), and stops on a database where one of them
   differs. The net that the router is told to route afresh (`net6932`) is
-  route-10's too. The top's global routing does not
-  repeat exactly at eight threads, so a rebuild that comes out otherwise
-  needs the edit written again for it. The fill edit finds its cells from
-  register names and does not depend on them.
+  route-10's too. Clean-1 rebuilt route-10 exactly at the pinned thread
+  counts, so the edit applies as it stands; a change to any input of the
+  top's flow, or another thread count, needs it written again. The fill
+  edit finds its cells from register names and does not depend on them.
 - Top control mutants 92, 96, 100 and 108 survive (16 of 20 caught; the ECO
   top's 94, 98 and 102 are the same faults). A scratch simulation ran each
   beside the unmutated top in lock step and compared every output at every
@@ -161,8 +162,10 @@ checks pass on both revisions:
   since the router keeps no corner spacing to wires held as fixed. A round
   costs about as long as a first routing (15 minutes on the slice, 17 to
   23 on the top).
-- Global routing of the top does not repeat exactly at eight threads
-  (route-10 record).
+- The flow's `.odb` files from global routing on differ in their bytes
+  between two builds whose DEF and route guides are equal, so they can't
+  be compared by hash (clean-1 record). Route-10's record read the top's
+  routing as not repeating from such hashes.
 - Bank power from the typical-only view is 3.0 mW per bank against the
   specification's 2.5 mW estimate (integration notes).
 - The scan-shift simulation has no delays.
@@ -210,7 +213,7 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3.11 with pytest.
 ## Use
 
     bash .ci/run                      # the landing checks (make ci)
-    make signoff                      # every level to GDS, signoff run on each, own checks, hand-off views
+    make -j3 signoff SIGNOFF_JOBS=4   # every level to GDS, signoff run on each, own checks, hand-off views
     make finish LEVEL=txf_slice       # one level to GDS
     make views LEVEL=txf_slice ABSTRACT_SOURCE=6_final   # LEF and per-corner Liberty, one corner a session
     make final-txf_top                # the top to GDS, then its closing edit (variant eco_closure)
@@ -229,5 +232,10 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3.11 with pytest.
     signoff run signoff/txf_top.toml  # the whole sign-off of one level
 
 `build/` is where every run writes; it can be a link to a cache folder.
+Each flow run uses the thread count that the Makefile pins for its level
+or ECO (`THREADS_*`), the count of its signed-off run, at which the layout
+repeats exactly; `NUM_CORES` overrides them all, and the layouts may then
+differ. `SIGNOFF_JOBS` caps each sign-off run's cores. With `-j3` and four
+cores a sign-off run, clean-1 took 3 h 3 min on this machine's 15 cores.
 `make signoff` builds the partitions first, since the top reads their views
 and GDS, and each partition's whole run must pass before the top's.
