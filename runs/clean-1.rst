@@ -81,17 +81,19 @@ to the tenth of a picosecond. The figures of the README's tables
 therefore hold for this build, under the names of the runs that first made
 them.
 
-The ``.odb`` files of global routing and of the later stages differ in their
-bytes between the two builds while their DEF and route guides are equal:
-the combine's ``5_1_grt.odb`` and the DEF written from it were compared
-directly. Route-10's record read the top's global routing as not
-repeating from such ``.odb`` hashes; written as DEF, the top's routing
-repeats exactly at eight threads.
+Some ``.odb`` files differ in their bytes between the two builds where the
+layout they hold is the same. The combine's ``5_1_grt.odb`` differs while
+its later databases are equal; the DEF written from each build's
+``5_1_grt.odb`` is identical, and so is the route guide. At the top, every
+``.odb`` from ``5_1_grt`` to ``6_final`` differs, while the route guide and
+``6_final.def`` are identical. Route-10's record read the top's global
+routing as not repeating from such ``.odb`` hashes; by its route guide and
+final DEF, the top's layout repeats exactly at eight threads.
 
 Faults found on the way
 -----------------------
 
-A first attempt at commit 2d092f3 was stopped after 35 minutes:
+A first attempt at commit 2d092f3 was stopped after about half an hour:
 ``flat-timing`` had no prerequisites, so ``make -j`` ran it at once and it
 failed on missing netlists. Commit 2201f28 makes ``own-checks`` call it
 after the levels' checks, whose prerequisites build the final layouts. A

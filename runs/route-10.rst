@@ -66,8 +66,8 @@ design:
   stopped and the first pass's routed database kept. Global routing with
   eight threads does not repeat exactly here. (Corrected by run clean-1:
   those hashes were of the ``.odb`` files, whose bytes differ between two
-  builds whose DEF and route guides are equal. Written as DEF, the top's
-  routing repeats exactly at eight threads.)
+  builds whose route guides and final DEF are equal. By those, the top's
+  layout repeats exactly at eight threads.)
 
 Results
 -------

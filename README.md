@@ -162,9 +162,9 @@ revisions, all in clean-1:
   since the router keeps no corner spacing to wires held as fixed. A round
   costs about as long as a first routing (15 minutes on the slice, 17 to
   23 on the top).
-- The flow's `.odb` files from global routing on differ in their bytes
-  between two builds whose DEF and route guides are equal, so they can't
-  be compared by hash (clean-1 record). Route-10's record read the top's
+- The flow's `.odb` files from global routing on can differ in their
+  bytes between two builds whose route guides and DEF are equal, so they
+  can't be compared by hash (clean-1 record). Route-10's record read the top's
   routing as not repeating from such hashes.
 - Bank power from the typical-only view is 3.0 mW per bank against the
   specification's 2.5 mW estimate (integration notes).
