@@ -52,15 +52,17 @@ synth floorplan place cts grt route finish: $(TOP_VIEWS)
 # Routed-database ECO on the level's final layout: the edit script
 # eco/ECO/LEVEL.tcl if there is one, and repair on the extracted wires with
 # ECO_REPAIR=1. It is written as the variant eco_ECO of the level, whose
-# final report and GDS the flow then makes as for the base.
+# final report and GDS the flow then makes as for the base. ECO_METAL=1
+# makes it metal-only: no cell may be added, removed, resized or moved.
 ECO ?= repair
 ECO_EDIT ?= $(wildcard $(CURDIR)/eco/$(ECO)/$(LEVEL).tcl)
 ECO_REPAIR ?= 0
+ECO_METAL ?= 0
 ECO_BASE ?= base
 eco:
 	$(call flow,$(LEVEL)) run FLOW_VARIANT=eco_$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 		RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR) \
-		ECO_REROUTE='$(ECO_REROUTE)' ECO_BASE=$(ECO_BASE) NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO))
+		ECO_METAL=$(ECO_METAL) ECO_REROUTE='$(ECO_REROUTE)' ECO_BASE=$(ECO_BASE) NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO))
 	$(call flow,$(LEVEL)) FLOW_VARIANT=eco_$(ECO) do-6_report do-gds NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO))
 
 # Partition views
@@ -151,15 +153,12 @@ clean:
 # views come from its routed database, so the top is built against them, and
 # each partition's whole run must pass before the top's (check levels).
 # The top's final layout is the flow's routed database after the closing
-# edit eco/closure/txf_top.tcl (the variant eco_closure): it resizes four
-# buffers and gives one clock leaf's far registers a buffer of their own.
-# The router stopped once on an untouched pin without an access point
-# (DRT-1231), so that pin's net is routed afresh too.
+# edit eco/closure/txf_top.tcl (the variant eco_closure), which upsizes the
+# buffers that the flow's own extraction finds slow.
 FINAL_txf_slice = base
 FINAL_txf_combine = base
 FINAL_txf_top = eco_closure
 final = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(FINAL_$(1))
-TOP_REROUTE = net6932
 
 final-txf_slice final-txf_combine: final-%:
 	$(MAKE) finish LEVEL=$*
@@ -167,7 +166,7 @@ final-txf_slice final-txf_combine: final-%:
 
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
-	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_REROUTE=$(TOP_REROUTE)
+	$(MAKE) eco LEVEL=txf_top ECO=closure
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%
@@ -190,7 +189,7 @@ eco-txf_slice: final-txf_slice
 
 eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) ECO_REROUTE=$(TOP_REROUTE) TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) TXF_SLICE_VARIANT=eco_rounding
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
@@ -233,15 +232,20 @@ signoff: signoff-txf_top signoff-eco-txf_top own-checks eco-checks handoff hando
 HANDOFF = $(BUILD_ROOT)/handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
-handoff-%: signoff-%
-	rm -rf $(HANDOFF)/$*
-	mkdir -p $(HANDOFF)/$*
-	cd $(call final,$*) && cp 6_final.gds $(HANDOFF)/$*/$*.gds && cp $*.lef $(HANDOFF)/$*/ \
-		&& for corner in slow fast typical; do cp $*_$$corner.lib $(HANDOFF)/$*/ || exit 1; done \
-		&& cp 6_final.v $(HANDOFF)/$*/$*.v
-	for spef in $(BUILD_ROOT)/signoff/$*/parasitics/*.spef; do \
-		cp $$spef $(HANDOFF)/$*/$*_$$(basename $$spef) || exit 1; \
+# Views of one level's final variant: LEVEL VARIANT SIGN-OFF-NAME FOLDER
+define copy_views
+	rm -rf $(4)
+	mkdir -p $(4)
+	cd $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(2) && cp 6_final.gds $(4)/$(1).gds && cp $(1).lef $(4)/ \
+		&& for corner in slow fast typical; do cp $(1)_$$corner.lib $(4)/ || exit 1; done \
+		&& cp 6_final.v $(4)/$(1).v
+	for spef in $(BUILD_ROOT)/signoff/$(3)/parasitics/*.spef; do \
+		cp $$spef $(4)/$(1)_$$(basename $$spef) || exit 1; \
 	done
+endef
+
+handoff-%: signoff-%
+	$(call copy_views,$*,$(FINAL_$*),$*,$(HANDOFF)/$*)
 	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(FINAL_$*) $* $(HANDOFF)/$*
 	ls $(HANDOFF)/$*
 
@@ -251,15 +255,7 @@ handoff-eco: handoff-eco-txf_slice handoff-eco-txf_top handoff-txf_combine
 handoff-eco-txf_slice: VARIANT = eco_rounding
 handoff-eco-txf_top: VARIANT = eco_fill
 handoff-eco-txf_slice handoff-eco-txf_top: handoff-eco-%: signoff-eco-%
-	rm -rf $(HANDOFF)/eco/$*
-	mkdir -p $(HANDOFF)/eco/$*
-	cd $(BUILD_ROOT)/$*/results/asap7/$*/$(VARIANT) && cp 6_final.gds $(HANDOFF)/eco/$*/$*.gds \
-		&& cp $*.lef $(HANDOFF)/eco/$*/ \
-		&& for corner in slow fast typical; do cp $*_$$corner.lib $(HANDOFF)/eco/$*/ || exit 1; done \
-		&& cp 6_final.v $(HANDOFF)/eco/$*/$*.v
-	for spef in $(BUILD_ROOT)/signoff/$*-eco/parasitics/*.spef; do \
-		cp $$spef $(HANDOFF)/eco/$*/$*_$$(basename $$spef) || exit 1; \
-	done
+	$(call copy_views,$*,$(VARIANT),$*-eco,$(HANDOFF)/eco/$*)
 	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(VARIANT) -s $*-eco -p txf_slice=eco_rounding $* $(HANDOFF)/eco/$*
 	ls $(HANDOFF)/eco/$*
 

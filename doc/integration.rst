@@ -330,6 +330,23 @@ with the other domain's reset low, and the two unloads must agree. That
 simulation has no delays, and the timing of both is sign-off's ``shift``
 and ``capture`` modes.
 
+Spare cells
+-----------
+
+Every level carries spare groups for metal-only changes: 16 in each slice,
+12 in the combine and 24 at the top, sized and spread as the
+*Lucuma-TXF specification* gives (Sizes and margins, Spare cells). Their
+instances are named ``spare_GG_II`` (group, then index in the group), so a
+query for ``spare_*`` finds them all in the netlist, the DEF and the
+database. Each group's gates have every input tied low by the group's own
+``TIELOx1`` cells and their outputs open, and they are marked
+``dont_touch``. Its two scan flops are clocked from the nearest leaf of the
+tree, sit on the scan chains and have ``D`` tied low, so they count in the
+chain lengths above and hold 0 after one functional edge. A metal-only
+change takes a group's cells by clearing the mark, rewiring their data pins
+and setting the mark again. The ECO stage (``flow/scripts/eco.tcl``) does
+that with its ``eco_spare`` helper.
+
 Estimates
 ---------
 

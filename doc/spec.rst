@@ -590,6 +590,59 @@ I + 17, and the credit can serve an issue at I + 18. At one pixel every two
 cycles, 18 cycles hold 9 pixels, so 12 credits leave 3 spare. The loop can
 therefore grow by 6 cycles before it slows issue with ``res_ready`` high.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare groups, so that a fix found after the base masks
+are made can be a metal-only change. The group is sized from the two
+functional ECOs that were made on routed databases. The rounding ECO
+changed four AND gates of one slice channel into OR gates. The fill ECO
+added three registers, 17 gates and two delay cells beside the fill
+intake's claim register, and the delay cells took the hold of its two new
+scan links. A group therefore holds two scan flops and a spread of the
+gates that such a change is built from, and two nearby groups together
+give one change of the fill ECO's size its flops:
+
+======================== ===== ============================================
+cell                     count use
+======================== ===== ============================================
+the level's scan flop    2     new registers, clocked from the nearest leaf
+``NAND2x1``, ``NOR2x1``  2, 2  any small function, with the inverters
+``INVx2``                2     polarity, and a stronger stage than ``x1``
+``AO21x1``, ``OA21x2``   1, 1  a gate in front of an enable or a clear
+``AO22x1``               1     a two-way select (ASAP7 has no multiplexer)
+``BUFx2``, ``BUFx4f``    1, 1  repeaters, and upsizing by a parallel driver
+``HB1xp67``, ``HB3xp67`` 1, 1  hold delay on a rewired scan or data link
+``TIELOx1``              4     every input tied low, at most seven each
+======================== ===== ============================================
+
+A group is 19 cells and 2.03 um2 in six rows of at most 1.35 um, which fits
+the top's port strips. The flops are the level's most common scan flop,
+the gates RVT. The flops are clocked through the tree from the leaf
+nearest them and sit on the scan chains, so hold repair covers their
+links, and a metal-only change rewires only their data pins. At the top a
+group whose nearest registers are on ``clk_ring`` gets one flop on each
+clock if both clocks have registers within 20 um.
+
+The number of groups follows each level's headroom. The floorplan check
+holds a routed level within two points of its utilization target, and
+the spares count towards it, so they take at most about half of what the
+last signed-off layouts left:
+
+======= ========================= ====== ================ =================== ========================
+level   headroom (release 1.0)    groups spare area (um2) share of cell area  farthest row (limit, um)
+======= ========================= ====== ================ =================== ========================
+slice   49.2% against 50.0%       16     32.4             1.6% of 2,060 um2   25
+combine 55.2% against 56.0%       12     24.3             0.6% of 4,220 um2   30
+top     no target                 24     48.6             1.6% of 3,050 um2   30
+======= ========================= ====== ================ =================== ========================
+
+The groups are spread by ``flow/scripts/spare_cells.tcl`` after the first
+placement: farthest row first, then each group moves to the middle of the
+rows that it serves. The last column is the largest Manhattan distance
+from a row, sampled every 2 um, to the nearest group's centre, which the
+floorplan check holds. Spares are never counted as design size.
+
 RTL freeze
 ----------
 

@@ -45,6 +45,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree
+# Registers over 30 um from their leaf buffer get a buffer of their own
+# (flow/scripts/post_cts.tcl). Route-10's top reached three registers 44 to
+# 99 um away, and the slice's spare flops hang on the register tree's trunk
+# beside the clock gates, whose nets spread 50 um: 63.9 ps of clock slew at
+# TT against 60 on the farthest, before this.
+export TXF_LEAF_REACH = 30
 export TXF_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# Global routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl

@@ -32,11 +32,12 @@ proc um {value} {
     return [expr {$value / $::unit}]
 }
 
-# Targets by level: utilization (%, on the core), routing and supply layer
+# Targets by level: utilization (%, on the core), routing and supply layer,
+# spare groups and the largest distance (um) from a row to the nearest one
 set targets {
-    txf_slice   {utilization 48 layer M5}
-    txf_combine {utilization 54 layer M5}
-    txf_top     {utilization {} layer M7}
+    txf_slice   {utilization 48 layer M5 spares 16 reach 25}
+    txf_combine {utilization 54 layer M5 spares 12 reach 30}
+    txf_top     {utilization {} layer M7 spares 24 reach 30}
 }
 if {![dict exists $targets $level]} {
     puts "floorplan check: FAIL (unknown level $level)"
@@ -60,6 +61,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization %.1f%% of a %.1f x %.1f um core" $utilization [um [$core dx]] [um [$core dy]]]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "spares %.1f um2, utilization %.1f%% without them" $spare_area [expr {100.0 * ($used - $spare_area) / $core_area}]]
 set goal [dict get $target utilization]
 # Placement comes before the tree, hold repair and routing repair, which add
 # several points, so a placed level may stand up to 8 points under its goal.
@@ -406,6 +414,98 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^DFFASR} $master] && ![string match *sync* [$inst getName]]} {
         miss "asynchronous flop [$inst getName] outside the reset synchronisers"
     }
+}
+
+# Spare groups: count, contents, ties, clocks and spread
+source [file join [file dirname [info script]] spare_group.tcl]
+set wanted_masters {}
+foreach row $spare_rows {
+    foreach name $row { lappend wanted_masters [expr {$name eq "FLOP" ? "SDF*" : $name}] }
+}
+set wanted_masters [lsort $wanted_masters]
+set spare_groups {}
+foreach inst [$block getInsts] {
+    set group [spare_group_of [$inst getName]]
+    if {$group ne ""} { dict lappend spare_groups $group $inst }
+}
+if {[dict size $spare_groups] != [dict get $target spares]} {
+    miss "[dict size $spare_groups] spare groups, not [dict get $target spares]"
+}
+
+proc tied {iterm group} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [$other getInst]
+        return [expr {[string match TIELO* [[$driver getMaster] getName]] && [spare_group_of [$driver getName]] eq $group}]
+    }
+    return 0
+}
+
+set centres {}
+dict for {group insts} $spare_groups {
+    set masters {}
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        lappend masters $master
+        set name [$inst getName]
+        if {$routed && ![$inst isDoNotTouch]} { miss "spare $name is not marked dont_touch" }
+        if {[string match TIE* $master]} continue
+        if {[string match SDF* $master]} {
+            if {![tied [$inst findITerm D] $group]} { miss "spare flop $name has D not on its group's tie" }
+            if {[clock_root [$inst findITerm CLK]] eq ""} { miss "spare flop $name is clocked from no port" }
+            if {[clock_root [$inst findITerm SE]] ne "scan_en"} { miss "spare flop $name has SE off scan_en" }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ![tied $iterm $group]} {
+                miss "spare $name/[[$iterm getMTerm] getName] is not on its group's tie"
+            }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+                [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                miss "spare $name drives a load"
+            }
+        }
+    }
+    set matched [expr {[llength $masters] == [llength $wanted_masters]}]
+    foreach master [lsort $masters] pattern $wanted_masters {
+        if {$matched && ![string match $pattern $master]} { set matched 0 }
+    }
+    if {!$matched} { miss "spare group $group holds [lsort $masters], not $wanted_masters" }
+    set low_x ""
+    foreach inst $insts {
+        set box [$inst getBBox]
+        if {$low_x eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] low_x low_y high_x high_y
+        }
+        set low_x [expr {min($low_x, [$box xMin])}]
+        set low_y [expr {min($low_y, [$box yMin])}]
+        set high_x [expr {max($high_x, [$box xMax])}]
+        set high_y [expr {max($high_y, [$box yMax])}]
+    }
+    lappend centres [list [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
+}
+
+# Largest distance from a row site, every 2 um along every row, to the
+# nearest group
+set reach 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    for {set x [$row_box xMin]} {$x <= [$row_box xMax]} {incr x [expr {round(2 * $unit)}]} {
+        set best ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - [$row_box yMin])}]
+            if {$best eq "" || $distance < $best} { set best $distance }
+        }
+        if {$best ne "" && $best > $reach} { set reach $best }
+    }
+}
+puts [format "spare groups %d, largest distance from a row to the nearest group %.1f um" \
+    [dict size $spare_groups] [um $reach]]
+if {[um $reach] > [dict get $target reach]} {
+    miss [format "a row stands %.1f um from the nearest spare group, beyond %s um" [um $reach] [dict get $target reach]]
 }
 
 # Partition chains through the top

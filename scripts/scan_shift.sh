@@ -86,14 +86,25 @@ read_chains() {
   ' "$1"
 }
 
-# Scan flops of one module, to hold the chain list to its netlist
+# Scan flops of one module, to hold the chain list to its netlist, or with
+# a third argument its spare flops (spare_*) alone
 count_scan_flops() {
-  awk -v module="$2" '
+  awk -v module="$2" -v spares="${3:-}" '
     $1 == "module" { name = $2; sub(/\(.*/, "", name); inside = (name == module) }
-    inside && /^[[:space:]]*SDF[A-Za-z0-9_]+[[:space:]]/ { count++ }
+    inside && /^[[:space:]]*SDF[A-Za-z0-9_]+[[:space:]]/ && (spares == "" || $2 ~ /^spare_/) { count++ }
     /^endmodule/ { inside = 0 }
     END { print count + 0 }
   ' "$1"
+}
+
+# Spare flops sit on the chains like any other: the list must hold every
+# one of the netlist's
+check_spares() {
+  local netlist=$1 module=$2 list=$3 in_netlist in_list
+  in_netlist=$(count_scan_flops "$netlist" "$module" spares)
+  in_list=$(grep -c '^[[:space:]]*spare_' "$list" || true)
+  (( in_netlist == in_list )) || fail "$list lists $in_list spare flops, $netlist has $in_netlist in $module"
+  echo "$module: $in_netlist spare flops on its chains"
 }
 
 # Partition chains, also needed by the top
@@ -118,6 +129,7 @@ for module in txf_slice txf_combine; do
   done
   scan_flops=$(count_scan_flops "${source[$module]}" "$module")
   (( scan_flops == flops )) || fail "$list lists $flops flops, ${source[$module]} has $scan_flops scan flops in $module"
+  check_spares "${source[$module]}" "$module" "$list"
 done
 
 # Chain table for the bench
@@ -157,6 +169,7 @@ if [[ $level == txf_top ]]; then
   done < <(read_chains "$list")
   scan_flops=$(count_scan_flops "${source[txf_top]}" txf_top)
   (( scan_flops == flops )) || fail "$list lists $flops flops, ${source[txf_top]} has $scan_flops scan flops in txf_top"
+  check_spares "${source[txf_top]}" txf_top "$list"
 else
   expected_chains=4
   for chain in 0 1 2 3; do

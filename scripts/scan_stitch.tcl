@@ -157,11 +157,29 @@ dict for {clock ports} [dict get $chain_plan $design] {
     set done 0
     for {set chain 0} {$chain < $count} {incr chain} {
         set target [expr {($total * ($chain + 1)) / $count}]
-        set members {}
-        while {$index < [llength $order] && ($chain == $count - 1 || $done + [llength $members] < $target)} {
-            lappend members {*}[lindex $order $index]
+        set chain_units {}
+        set length 0
+        while {$index < [llength $order] && ($chain == $count - 1 || $done + $length < $target)} {
+            lappend chain_units [lindex $order $index]
+            incr length [llength [lindex $order $index]]
             incr index
         }
+
+        # A chain's end flops are port registers, held to the mean clock
+        # arrival, and a spare flop's clock is not balanced for that, so the
+        # nearest register takes its place at either end.
+        set registers {}
+        for {set position 0} {$position < [llength $chain_units]} {incr position} {
+            if {![string match spare_* [[lindex $chain_units $position 0] getName]]} { lappend registers $position }
+        }
+        if {[llength $registers] > 1} {
+            foreach {end position} [list 0 [lindex $registers 0] [expr {[llength $chain_units] - 1}] [lindex $registers end]] {
+                set unit [lindex $chain_units $position]
+                lset chain_units $position [lindex $chain_units $end]
+                lset chain_units $end $unit
+            }
+        }
+        set members [concat {*}$chain_units]
         set port [lindex $ports $chain]
         set local [expr {$design eq "txf_top" ? $port : $chain}]
 

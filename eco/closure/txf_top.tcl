@@ -1,105 +1,86 @@
-# Closing edit on the routed top (route-10)
+# Closing edit on the routed top: buffers upsized in place, found by query
 #
 # Not a functional change: the netlist stays equal to the top's synthesis.
-# It mends the three classes that route-10 left open, at their causes as the
-# sign-off STA sessions on route-10's extraction read them:
-#
-# - Data slew at SS: three BUFx3 drivers take nets across the central column
-#   (four pins over 320 ps, worst 372 ps at u_front.u_level.slots_d[58]/D).
-#   Upsized in place to BUFx12f, BUFx12f and BUFx6f, they gave 309, 285 and
-#   283 ps in that session.
-# - Clock slew at TT: the leaf net clknet_3_4__leaf_u_front.u_level.decode_clk
-#   (a BUFx24, the largest) reaches three registers of slots_d in the west
-#   channel, up to 100 um of wire away (63.5 ps at slots_d[30]/CLK). A new
-#   buffer on that leaf net, placed among the three, takes them over, so the
-#   long branch carries one pin in place of three.
-# - Flat functional setup at SS (own check, -1.5 ps): the last stage of the
-#   path from u_issue.credits_q[3] to u_front.head_q[139] is a BUFx2 that
-#   drives 18.7 fF of wire with a 126 ps edge. It becomes a BUFx4f.
-#
-# Each change first checks that the database is the one that it was written
-# for, and stops otherwise.
+# The flow repairs slew and setup on estimated wires, and a few long nets
+# come out worse once routed. Run route-10 left three BUFx3 drivers of nets
+# across the central column at up to 372 ps of slew at SS against 320, and
+# a BUFx2 with a 126 ps edge as the last stage of a path that flat timing
+# read at -1.5 ps. The edit reads the flow's own extraction of the routed
+# base, which gave the same four slew misses as sign-off on route-10, and
+# upsizes one drive step per round every buffer that drives
+#   - a cell pin over 90% of its slew limit (a partition's view sets none), or
+#   - the endpoint of a setup path with under 20 ps of slack, with an edge
+#     over 100 ps at that pin.
+# It stops after three rounds, and it stops the stage if more than 20
+# buffers would change, since the flow itself would then need mending.
 
 set block [ord::get_db_block]
-
-proc closure_master {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        utl::error FLW 941 "closure: no cell $name"
-    }
-    return $master
+set spef $::env(RESULTS_DIR)/../$::env(ECO_BASE)/6_final.spef
+if {![file readable $spef]} {
+    utl::error FLW 941 "closure: no extraction $spef"
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
 }
 
-# Upsizing in place: instance, its master in route-10, its new master, and
-# a pin that it drives
-set resizes {
-    place4064 BUFx3_ASAP7_75t_L BUFx12f_ASAP7_75t_L {}
-    place4682 BUFx3_ASAP7_75t_L BUFx12f_ASAP7_75t_L {}
-    place4677 BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L {}
-    place3581 BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L {{u_front.head_q\[139\]$_DFFE_PP_} D}
+proc upsized {master} {
+    set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx12f}
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} { return "" }
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+    return "[lindex $sizes $index+1]_$flavour"
 }
-foreach {name was new load} $resizes {
-    set inst [eco_instance $name]
-    set master [[$inst getMaster] getName]
-    if {$master ne $was} {
-        utl::error FLW 942 "closure: $name is $master, not $was"
-    }
-    if {$load ne {}} {
-        lassign $load load_inst load_pin
-        set net [[[eco_instance $load_inst] findITerm $load_pin] getNet]
-        if {$net ne [[$inst findITerm Y] getNet]} {
-            utl::error FLW 943 "closure: $name does not drive $load_inst/$load_pin"
+
+proc buffer_driver {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[upsized [[$inst getMaster] getName]] eq ""} { return "" }
+    return $inst
+}
+
+set limit [sta::max_slew_check_limit]
+set changed {}
+set rounds 0
+while {$rounds < 3} {
+    set drivers {}
+
+    # Slew within 10% of the limit
+    foreach pin [get_pins -filter "direction == input" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= 0.9 * $limit || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set inst [buffer_driver $pin]
+        if {$inst ne ""} {
+            dict set drivers [$inst getName] [format "slew %.0f ps at %s" $slew [get_full_name $pin]]
         }
     }
-    $inst swapMaster [closure_master $new]
-    utl::info FLW 944 "closure: $name $was to $new"
-}
 
-# The leaf net's far registers move to a new buffer among them
-set leaf_name clknet_3_4__leaf_u_front.u_level.decode_clk
-set leaf [$block findNet $leaf_name]
-if {$leaf eq "NULL"} {
-    utl::error FLW 945 "closure: no net $leaf_name"
-}
-set driver [$leaf getFirstOutput]
-if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx24_ASAP7_75t_L"} {
-    utl::error FLW 946 "closure: $leaf_name is not driven by a BUFx24"
-}
-set here [eco_center [$driver getInst]]
-
-# Registers more than 30 um of Manhattan distance from the leaf buffer
-set far {}
-foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set distance [expr {double([eco_distance $here [eco_center $inst]]) / $::units}]
-    if {$distance > 30} {
-        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match {u_front.u_level.slots_d*} [$inst getName]]} {
-            utl::error FLW 947 "closure: far pin [$inst getName]/[[$iterm getMTerm] getName] is not a slots_d register's clock"
+    # Slow last stages of near-critical paths
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 20] {
+        set pin [get_property $path endpoint]
+        set slew [get_property $pin slew_max]
+        if {$slew <= 100} continue
+        set inst [buffer_driver $pin]
+        if {$inst ne ""} {
+            dict set drivers [$inst getName] [format "slack %.1f ps, edge %.0f ps at %s" \
+                [get_property $path slack] $slew [get_full_name $pin]]
         }
-        lappend far $iterm
-        utl::info FLW 948 "closure: [$inst getName] [format %.1f $distance] um from the leaf buffer"
+    }
+
+    if {![dict size $drivers]} break
+    incr rounds
+    dict for {name reason} $drivers {
+        set inst [$block findInst $name]
+        set was [[$inst getMaster] getName]
+        set new [upsized $was]
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        dict set changed $name $new
+        utl::info FLW 942 "closure: $name $was to $new ($reason)"
+    }
+    if {[dict size $changed] > 20} {
+        utl::error FLW 943 "closure: [dict size $changed] buffers to upsize, more than a closing edit should take"
     }
 }
-if {[llength $far] != 3} {
-    utl::error FLW 949 "closure: [llength $far] far registers on $leaf_name, not 3"
-}
-
-set buffer [odb::dbInst_create $block [closure_master BUFx4f_ASAP7_75t_L] closure_leaf_buffer]
-set branch [odb::dbNet_create $block closure_leaf_branch]
-$branch setSigType CLOCK
-[$buffer findITerm A] connect $leaf
-[$buffer findITerm Y] connect $branch
-set sum_x 0
-set sum_y 0
-foreach iterm $far {
-    lassign [eco_center [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-    $iterm disconnect
-    $iterm connect $branch
-}
-set master [$buffer getMaster]
-$buffer setLocation [expr {$sum_x / 3 - [$master getWidth] / 2}] [expr {$sum_y / 3 - [$master getHeight] / 2}]
-$buffer setPlacementStatus PLACED
-utl::info FLW 950 "closure: closure_leaf_buffer on $leaf_name drives the three far registers"
+utl::info FLW 944 "closure: [dict size $changed] buffers upsized in $rounds rounds"

@@ -5,12 +5,12 @@
 # Synthesis is flat, so the script finds its cells through the registers
 # that the change reads and writes, which keep their names across builds.
 # New registers take the names that synthesis of the changed RTL gives them.
-# Their clock is the leaf that already clocks the claim register, and they
-# join the scan chain after the nearest register of that clock whose scan
-# link can take a splice. The ECO stage (flow/scripts/eco.tcl) sources this
-# script and gives the procs for the clock and the chain.
+# Their clock is the leaf that already clocks the claim register, and the
+# ECO stage (flow/scripts/eco.tcl), which sources this script, splices them
+# into the scan chain after the nearest register of that clock that can take
+# a splice.
 
-foreach helper {eco_connect_clock eco_splice_scan clock_root} {
+foreach helper {eco_connect_clock eco_splice_scan eco_scan_next eco_delay_pin} {
     if {[info procs $helper] eq ""} {
         utl::error FLW 900 "eco fill: $helper is missing, so source this script from the ECO stage"
     }
@@ -61,34 +61,6 @@ proc new_cell {name master connections} {
         [$inst findITerm $pin] connect $net
     }
     return $inst
-}
-
-# Whether a net leads to one scan input and nothing else, through buffers
-proc scan_only {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1} { return 0 }
-    set load [lindex $loads 0]
-    if {[[$load getMTerm] getName] eq "SI"} { return 1 }
-    set inst [$load getInst]
-    return [expr {[string match BUF* [[$inst getMaster] getName]] && [scan_only [pin_net $inst Y]]}]
-}
-
-# A register after which a new one can join the chain. The splice moves the
-# first pin of the register's scan link, so a buffer on that link must feed
-# the chain alone, or the logic that it also feeds would move too. A
-# synchroniser's first stage keeps its own second stage behind it.
-proc spliceable {inst} {
-    if {[string match *sync_first* [$inst getName]]} { return 0 }
-    foreach iterm [[pin_net $inst QN] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
-        if {[string match BUF* [[$load getMaster] getName]] && [scan_only [pin_net $load Y]]} { return 1 }
-    }
-    return 0
 }
 
 # Registers of the change
@@ -190,36 +162,20 @@ $claim_ao setLocation {*}[$claim getLocation]
 $claim_ao setPlacementStatus PLACED
 
 # Clock leaf of the claim register, given as the root so that it is the only
-# one to choose from, and the chain after the nearest register of the same
-# clock that can take a splice
-set leaf [pin_net $claim CLK]
-set root [clock_root [$claim findITerm CLK]]
-set after ""
-set best ""
-lassign [$claim getLocation] x y
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || ![spliceable $inst]} continue
-    lassign [$inst getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best ne "" && $distance >= $best} continue
-    if {[clock_root [$inst findITerm CLK]] ne $root} continue
-    set after [$inst getName]
-    set best $distance
-}
-if {$after eq ""} {
-    utl::error FLW 907 "eco fill: no register on $root can take a splice"
-}
-set leaf [$leaf getName]
-set previous $after
+# one to choose from. The stage splices the first new register after the
+# nearest register of that clock that can take it, and the others follow.
+set leaf [[pin_net $claim CLK] getName]
 foreach register [list $count0 $count1 $waiting] {
     eco_connect_clock [$register getName] $leaf
-    eco_splice_scan [$register getName] $previous
-    set previous [$register getName]
 }
+set after [eco_splice_scan [$count0 getName]]
+eco_splice_scan [$count1 getName] [$count0 getName]
+eco_splice_scan [$waiting getName] [$count1 getName]
 
 # Hold on the two links into and out of the new registers
-# Without them sign-off read -6.8 ps at FF into hold_count_q[0] and -0.4 ps at
-# TT into the successor, whose leaf is not the new registers' own.
+# Their far ends can hang on other leaves of the tree. With the splice after
+# u_weights_x.weight0[5], sign-off read -6.8 ps at FF into hold_count_q[0]
+# and -0.4 ps at TT into the successor without these cells.
 set next [eco_scan_next [pin_net $waiting QN]]
 if {[llength $next] != 1 || [lindex $next 0 1] ne "pin"} {
     utl::error FLW 909 "eco fill: the chain after [$waiting getName] does not lead to one register"

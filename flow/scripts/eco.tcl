@@ -9,6 +9,9 @@ if {$edit ne "" && ![file readable $edit]} {
 }
 
 set base [expr {[env_var_exists_and_non_empty ECO_BASE] ? $::env(ECO_BASE) : "base"}]
+
+# A metal-only change keeps every cell, fill included, where it stands.
+set metal [env_var_equals ECO_METAL 1]
 load_design ../$base/6_final.odb ../$base/6_final.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -52,10 +55,15 @@ proc cell_states {block} {
     }
     return $states
 }
+# Pins by the names that the cells had before the edit, so that a spare
+# renamed after its register does not make its nets look changed
+set eco_old_names {}
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set name [[$iterm getInst] getName]
+        if {[dict exists $::eco_old_names $name]} { set name [dict get $::eco_old_names $name] }
+        lappend pins "$name/[[$iterm getMTerm] getName]"
     }
     foreach bterm [$net getBTerms] {
         lappend pins "port [$bterm getName]"
@@ -71,7 +79,7 @@ proc signal_nets {block} {
     return $nets
 }
 
-remove_fillers
+if {!$metal} { remove_fillers }
 set cells_before [cell_states $block]
 set nets_before [signal_nets $block]
 set wires_before {}
@@ -90,10 +98,16 @@ foreach net [$block getNets] {
 #                                        output net (clk, clk_stage5)
 #   eco_splice_scan FLOP ?AFTER?         into AFTER's chain, between AFTER and its
 #                                        successor; AFTER defaults to the nearest
-#                                        chain flop on the same clock, and is
-#                                        never a synchroniser's first stage
+#                                        chain flop on the same clock that can
+#                                        take a splice, and is returned
 #   eco_delay_pin INSTANCE PIN MASTER    a delay cell of MASTER in front of PIN,
 #                                        for hold on a new scan link
+# A metal-only change takes spare cells (flow/scripts/spare_cells.tcl):
+#   eco_spare PATTERN NEAR               the unused spare whose master matches
+#                                        PATTERN nearest instance NEAR, with its
+#                                        inputs off their ties (a flop's D only)
+#   eco_rename SPARE NAME                a used spare flop under the name of the
+#                                        register that it stands for
 # Connect a flop's data pins before these, since they place it.
 
 proc eco_instance {name} {
@@ -216,7 +230,10 @@ proc eco_connect_clock {name root} {
 }
 
 # The pin or port that takes the chain on from a flop's output net, and the
-# flop or port that it leads to through buffers
+# flop or port that it leads to through buffers. A splice moves that pin, so
+# it is the first one beyond which the link carries nothing but the chain.
+# A buffer that also drives logic keeps its input where it is, and a buffer
+# that feeds the chain alone moves along with its delay.
 proc eco_scan_next {net} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -232,8 +249,14 @@ proc eco_scan_next {net} {
         } elseif {[eco_is_buffer $inst]} {
             set output [[$inst getFirstOutput] getNet]
             if {$output eq "NULL"} continue
+            set loads [llength [$output getBTerms]]
+            foreach load [$output getITerms] {
+                if {[$load getIoType] eq "INPUT"} { incr loads }
+            }
             foreach next [eco_scan_next $output] {
-                lappend found [list $iterm pin [lindex $next 2]]
+                lassign $next pin kind target
+                if {$loads == 1 && [$pin getNet] eq $output} { set pin $iterm }
+                lappend found [list $pin $kind $target]
             }
         }
     }
@@ -243,6 +266,27 @@ proc eco_scan_next {net} {
 proc eco_chain_of {name} {
     dict for {chain entry} $::eco_chains {
         if {[dict exists $entry flops] && $name in [dict get $entry flops]} { return $chain }
+    }
+    return ""
+}
+
+# Why a new flop cannot join the chain right after a register, or nothing.
+# A synchroniser's first stage keeps its own second stage next in the
+# chain, so that it feeds nothing else.
+proc eco_splice_problem {after} {
+    if {[string match *sync_first* $after]} {
+        return "is a synchroniser's first stage, so splice after its second stage"
+    }
+    set output [[[eco_instance $after] findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        return "has no QN net"
+    }
+    set next [eco_scan_next $output]
+    if {[llength $next] != 1} {
+        return "leads the chain to [llength $next] places"
+    }
+    if {[lindex $next 0 1] eq "port"} {
+        return "ends its chain at [lindex $next 0 2], so splice before it"
     }
     return ""
 }
@@ -264,35 +308,35 @@ proc eco_splice_scan {name {after ""}} {
     }
     eco_place_near $name
 
+    # Nearest register of the same clock
     if {$after eq ""} {
         set here [eco_center $inst]
-        set best_distance ""
+        set candidates {}
         dict for {chain entry} $::eco_chains {
             if {![dict exists $entry flops] || [dict get $entry clock] ne $clock} continue
             foreach candidate [dict get $entry flops] {
                 set other [$block findInst $candidate]
-                if {$other eq "NULL" || [string match *sync_first* $candidate]
-                    || [[[$other findITerm QN] getNet] getBTerms] ne ""} continue
-                set distance [eco_distance $here [eco_center $other]]
-                if {$best_distance eq "" || $distance < $best_distance} {
-                    set after $candidate
-                    set best_distance $distance
-                }
+                if {$other eq "NULL"} continue
+                lappend candidates [list [eco_distance $here [eco_center $other]] $candidate]
+            }
+        }
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            if {[eco_splice_problem [lindex $candidate 1]] eq ""} {
+                set after [lindex $candidate 1]
+                break
             }
         }
         if {$after eq ""} {
-            utl::error FLW 854 "eco: no chain on $clock for $name"
+            utl::error FLW 854 "eco: no chain on $clock can take $name"
         }
     }
     set chain [eco_chain_of $after]
     if {$chain eq ""} {
         utl::error FLW 855 "eco: $after is in no chain"
     }
-
-    # A synchroniser's first stage keeps its own second stage next in the
-    # chain, so that it feeds nothing else.
-    if {[string match *sync_first* $after]} {
-        utl::error FLW 886 "eco: $after is a synchroniser's first stage, so splice after its second stage"
+    set problem [eco_splice_problem $after]
+    if {$problem ne ""} {
+        utl::error FLW 886 "eco: $after $problem"
     }
     if {[dict get $::eco_chains $chain clock] ne $clock} {
         utl::error FLW 856 "eco: $name is clocked from $clock and chain $chain from [dict get $::eco_chains $chain clock]"
@@ -302,14 +346,7 @@ proc eco_splice_scan {name {after ""}} {
     # pin that took the chain on moves to the new flop's output.
     set previous [eco_instance $after]
     set output [[$previous findITerm QN] getNet]
-    set next [eco_scan_next $output]
-    if {[llength $next] != 1} {
-        utl::error FLW 857 "eco: chain after $after leads to [llength $next] places"
-    }
-    lassign [lindex $next 0] sink kind target
-    if {$kind eq "port"} {
-        utl::error FLW 858 "eco: $after drives [$sink getName] directly, so splice before it"
-    }
+    lassign [lindex [eco_scan_next $output] 0] sink - target
     [$inst findITerm SI] connect $output
     [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
     set own [[$inst findITerm QN] getNet]
@@ -323,7 +360,8 @@ proc eco_splice_scan {name {after ""}} {
     set flops [dict get $::eco_chains $chain flops]
     set flops [linsert $flops [expr {[lsearch -exact $flops $after] + 1}] $name]
     dict set ::eco_chains $chain flops $flops
-    utl::info FLW 859 "eco: $name in chain $chain after $after, before $target"
+    utl::info FLW 859 "eco: $name in chain $chain after $after, before $target, with [[$sink getInst] getName]/[[$sink getMTerm] getName] moved to its QN"
+    return $after
 }
 
 # The new links of a splice have no hold cells of their own, while the
@@ -352,6 +390,67 @@ proc eco_delay_pin {name pin master} {
 }
 set eco_delay_count 0
 
+# An unused spare: every data input on a tie and no output load but the
+# scan chain's
+proc eco_spare_unused {inst} {
+    set flop [string match SDF* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && (!$flop || $pin eq "D")} {
+            if {$net eq "NULL"} { return 0 }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        } elseif {[$iterm isOutputSignal] && !$flop && $net ne "NULL"} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 0 }
+        }
+    }
+    return 1
+}
+
+set eco_spares {}
+proc eco_spare {pattern near} {
+    set here [eco_center [eco_instance $near]]
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]] || $inst in $::eco_spares
+            || ![string match $pattern [[$inst getMaster] getName]] || ![eco_spare_unused $inst]} continue
+        set distance [eco_distance $here [eco_center $inst]]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 897 "eco: no unused spare $pattern left"
+    }
+    $best setDoNotTouch 0
+    set flop [string match SDF* [[$best getMaster] getName]]
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal] && (!$flop || [[$iterm getMTerm] getName] eq "D")} { $iterm disconnect }
+    }
+    lappend ::eco_spares $best
+    utl::info FLW 898 [format "eco: spare %s (%s) taken, %.1f um from %s" [$best getName] \
+        [[$best getMaster] getName] [expr {double($best_distance) / $::units}] $near]
+    return $best
+}
+
+proc eco_rename {inst name} {
+    set old [$inst getName]
+    if {$inst ni $::eco_spares} {
+        utl::error FLW 899 "eco: $old is not a spare taken by this edit"
+    }
+    $inst rename $name
+    dict set ::eco_old_names $name $old
+    dict for {chain entry} $::eco_chains {
+        if {![dict exists $entry flops]} continue
+        set index [lsearch -exact [dict get $entry flops] $old]
+        if {$index >= 0} {
+            dict set ::eco_chains $chain flops [lreplace [dict get $entry flops] $index $index $name]
+        }
+    }
+}
+
 # Parasitics and repair
 set repair [env_var_equals ECO_REPAIR 1]
 if {$repair} {
@@ -374,6 +473,16 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} { eco_place_near [$inst getName] }
 }
 
+# Spares that the edit took: every input connected, and marked again
+foreach inst $eco_spares {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+            utl::error FLW 881 "eco: spare [$inst getName] has [[$iterm getMTerm] getName] open"
+        }
+    }
+    $inst setDoNotTouch 1
+}
+
 # A new flop must hang on a net of the tree as built
 foreach inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]]} continue
@@ -394,18 +503,20 @@ if {$repair} {
 }
 
 # Legalization moves only new, resized and edited cells
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+if {!$metal} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 check_placement -verbose
 
@@ -441,8 +552,12 @@ if {$listed != $scan_flops} {
     utl::error FLW 879 "eco: $scan_flops scan flops, $listed in chains"
 }
 
-# Counts
-set cells_after [cell_states $block]
+# Counts, with a renamed spare under its old name
+set cells_after {}
+dict for {name state} [cell_states $block] {
+    if {[dict exists $eco_old_names $name]} { set name [dict get $eco_old_names $name] }
+    dict set cells_after $name $state
+}
 set added 0
 set removed 0
 set resized 0
@@ -466,6 +581,9 @@ dict for {name state} $cells_after {
 dict for {name state} $cells_before {
     if {![dict exists $cells_after $name]} { incr removed }
 }
+if {$metal && $added + $removed + $resized + $moved} {
+    utl::error FLW 882 "eco: a metal-only change added $added, removed $removed, resized $resized and moved $moved cells"
+}
 
 # Nets to reroute: new pins, or a cell that is new, resized or moved
 set nets_after [signal_nets $block]
@@ -476,7 +594,11 @@ dict for {name pins} $nets_after {
     }
 }
 foreach name $changed_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    dict for {new old} $eco_old_names {
+        if {$old eq $name} { set inst [$block findInst $new] }
+    }
+    foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [dict exists $nets_after [$net getName]]} {
             dict set dirty [$net getName] 1
@@ -570,10 +692,10 @@ foreach count {added removed resized moved rerouted rewired} {
         utl::error FLW 865 "eco: count of $count unreadable"
     }
 }
-utl::info FLW 883 "eco: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted, and the router changed the wires of $rewired others"
+utl::info FLW 883 "eco: cells added $added, removed $removed, resized $resized, moved $moved, spares taken [llength $eco_spares]; nets rerouted $rerouted, and the router changed the wires of $rewired others"
 
 # Fill and write
-filler_placement $::env(FILL_CELLS)
+if {!$metal} { filler_placement $::env(FILL_CELLS) }
 global_connect
 check_placement -verbose
 

@@ -1,4 +1,4 @@
-# After the first placement: chains stitched by location
+# After the first placement: spare groups, then chains stitched by location
 #
 # The pins are placed in the floorplan, so the flow skips this placement;
 # a quick one here gives the flops the locations that order the chains.
@@ -13,4 +13,5 @@ if {$unplaced} {
         -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+source [file dirname [info script]]/spare_cells.tcl
 source [file dirname [info script]]/../../scripts/scan_stitch.tcl

@@ -11,6 +11,9 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/combine_floorplan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
 export MAX_ROUTING_LAYER = M5
 
+# Spare groups for metal-only changes (specification, Spare cells)
+export TXF_SPARE_GROUPS = 12
+
 # Design rules
 # Repair aims 15% inside the slew and capacitance limits. Placement and
 # global-route wire estimates ran short of the extracted ones: run route-3

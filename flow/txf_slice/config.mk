@@ -21,3 +21,6 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
 export MAX_ROUTING_LAYER = M5
+
+# Spare groups for metal-only changes (specification, Spare cells)
+export TXF_SPARE_GROUPS = 16

@@ -69,6 +69,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 export MAX_ROUTING_LAYER = M7
 
+# Spare groups for metal-only changes (specification, Spare cells)
+export TXF_SPARE_GROUPS = 24
+
 # Timing repair
 # Repair leaves 30 ps of setup wherever it can, and hold repair keeps that
 # much on the paths it buffers. Run route-5 routed at -23.8 ps, on a control
