@@ -605,9 +605,7 @@ foreach name $changed_cells {
         }
     }
 }
-# The router can stop on an unchanged pin that it finds without an access
-# point (DRT-1231). Its net is then named in ECO_REROUTE for the next run,
-# which routes it afresh.
+# Nets named in ECO_REROUTE are routed afresh as well.
 foreach name [env_var_or_empty ECO_REROUTE] {
     if {[$block findNet $name] eq "NULL"} {
         utl::error FLW 884 "eco: no net $name to reroute"
@@ -632,28 +630,41 @@ utl::info FLW 866 "eco: cells added $added, removed $removed, resized $resized, 
 # router does not keep corner spacing to special wiring. The access points
 # stored by the first routing are removed, or the router can crash writing
 # its own.
-set stream [open $::env(REPORTS_DIR)/6_eco_nets.txt w]
-puts $stream [join [lsort [dict keys $dirty]] \n]
-close $stream
 if {[dict size $dirty]} {
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-    }
-    foreach point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $point
-    }
-
     set route_args {}
     append_env_var route_args dbProcessNode -db_process_node 1
     append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     set report $::env(REPORTS_DIR)/6_eco_drc.rpt
-    if {[catch {detailed_route -output_drc $report -verbose 1 {*}$route_args} message]} {
-        if {$message eq "DRT-1231"} {
-            utl::error FLW 885 "eco: a pin above has no access point; name its net in ECO_REROUTE and run again"
+
+    # The router can stop on an unchanged pin that it finds no access point
+    # for (DRT-1231, once in each of route-10's fill ECO and route-11's
+    # rounding ECO). The pins that it names then have their nets routed
+    # afresh too, and the round starts again, at most three times.
+    for {set attempt 1} {1} {incr attempt} {
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
         }
-        error $message
+        foreach point [$block getAccessPoints] {
+            odb::dbAccessPoint_destroy $point
+        }
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+            error $message
+        }
+        foreach {- pin} $pins {
+            set slash [string last / $pin]
+            set iterm [[eco_instance [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
+            set net [$iterm getNet]
+            dict set dirty [$net getName] 1
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            utl::info FLW 890 "eco: $pin has no access point, so [$net getName] is routed afresh"
+        }
     }
     set violations [detailed_route_num_drvs]
     utl::info FLW 869 "eco: routed at [elapsed], $violations violations"
@@ -661,6 +672,10 @@ if {[dict size $dirty]} {
         utl::error FLW 870 "eco: detailed routing left '$violations' violations, see $report"
     }
 }
+
+set stream [open $::env(REPORTS_DIR)/6_eco_nets.txt w]
+puts $stream [join [lsort [dict keys $dirty]] \n]
+close $stream
 
 set rerouted 0
 foreach name [dict keys $dirty] {

@@ -17,6 +17,21 @@
 # before the SDC, which reads the registers' mean clock arrival.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
+
+# Port registers keep their leaf: the specification holds their clock to
+# the mean arrival (port skew), and a buffer of their own adds its delay
+# (run route-11: 72 ps over the mean at valid_q[7] in the slice). The scan
+# enable and test mode reach every flop and are left out.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} { lappend inputs $port }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -32,7 +47,7 @@ foreach net [$block getNets] {
             set far {}
             break
         }
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $port_registers [$inst getName]]} continue
         incr sinks
         lassign [$inst getLocation] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(TXF_LEAF_REACH) * $unit} { lappend far $iterm }
