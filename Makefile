@@ -20,6 +20,7 @@ THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
 THREADS_txf_top_eco_closure = 6
 THREADS_txf_top_eco_fill = 8
+THREADS_txf_top_eco_hold_off = 8
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
 # Cores of each sign-off run
 SIGNOFF_JOBS ?= 6
@@ -39,6 +40,7 @@ results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
 .PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing eco-tree eco-checks handoff-eco
+.PHONY: eco-hold-off hold-off-checks handoff-hold-off
 
 # Stages
 # The top reads each partition through its placed views.
@@ -224,7 +226,29 @@ eco-checks: signoff-eco-txf_top
 		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_fill/6_final.v
 	cd $(ECO_TREE) && scripts/four_state.sh
 
-signoff: signoff-txf_top signoff-eco-txf_top own-checks eco-checks handoff handoff-eco
+# The metal-only revision
+# The hold-off bit of the register ring on the ECO revision's top, made from
+# its spare cells alone: eco/hold_off/patch.diff applies over the other two
+# patches in a tree of its own, and the edit rewires spares on the fill
+# ECO's routed top.
+HOLD_OFF_TREE = $(BUILD)/eco/tree_hold_off
+eco-hold-off: eco-txf_top
+	$(MAKE) eco-tree ECOS="rounding fill hold_off" ECO_TREE=$(HOLD_OFF_TREE)
+	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_hold_off RTL_DIR=$(abspath $(HOLD_OFF_TREE))/rtl TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=hold_off ECO_BASE=eco_fill ECO_METAL=1 TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_hold_off TXF_SLICE_VARIANT=eco_rounding
+
+signoff-hold-off: eco-hold-off signoff-eco-txf_slice signoff-txf_combine
+	signoff run signoff/txf_top_hold_off.toml -j $(SIGNOFF_JOBS)
+
+hold-off-checks: signoff-hold-off
+	FLAT_TXF_TOP_VARIANT=eco_hold_off FLAT_TXF_SLICE_VARIANT=eco_rounding scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing_hold_off
+	scripts/scan_shift.sh txf_top $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v \
+		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_hold_off/6_final.v
+	cd $(HOLD_OFF_TREE) && scripts/four_state.sh
+
+signoff: signoff-txf_top signoff-eco-txf_top signoff-hold-off own-checks eco-checks hold-off-checks
+signoff: handoff handoff-eco handoff-hold-off
 
 # Hand-off views of every level: GDS, LEF, Liberty per corner, netlist, SPEF
 # per corner from the level's sign-off extraction, and a stand-alone SDC per
@@ -258,6 +282,13 @@ handoff-eco-txf_slice handoff-eco-txf_top: handoff-eco-%: signoff-eco-%
 	$(call copy_views,$*,$(VARIANT),$*-eco,$(HANDOFF)/eco/$*)
 	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(VARIANT) -s $*-eco -p txf_slice=eco_rounding $* $(HANDOFF)/eco/$*
 	ls $(HANDOFF)/eco/$*
+
+# The metal-only revision's top; its partitions are the ECO revision's
+handoff-hold-off: signoff-hold-off
+	$(call copy_views,txf_top,eco_hold_off,txf_top-hold-off,$(HANDOFF)/hold_off/txf_top)
+	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v eco_hold_off -s txf_top-hold-off -p txf_slice=eco_rounding \
+		txf_top $(HANDOFF)/hold_off/txf_top
+	ls $(HANDOFF)/hold_off/txf_top
 
 # CI
 # Model tests, sign-off's source groups on every level, both partitions

@@ -161,3 +161,138 @@ regular footprint, the weight ranges and their exact sum of 1.0, the 18-bit
 row-sum range with the rounding change, the 12-credit loop, the SRAM read
 path, the top port paths at the slow corner, the pin count on the slice
 edge, the IR drop split, and the locked periods, modes, budgets and layers.
+
+Spare cells and the hold-off bit
+--------------------------------
+
+The plan of release 1.1 puts spare groups into every level and builds a
+ring mode bit that turns the fill hold off from spares alone, as a
+metal-only change of the ECO revision's top. S1 to S5 came from a reading
+of that plan before any of it was built. The bit's own plan (ring bit 3,
+its guard, its reset and its gates) was then read by one more reader who
+had no part in it, with only the requirements, the plan and the released
+design, and H1 to H7 are what that reading showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Spare flops outside the chains fail the floorplan check ("on no
+       chain"), the scan-shift flop count and the ECO stage's chain walk.
+       Joined to a chain later by metal, a link needs hold delay that a
+       metal-only change cannot add (the fill ECO's splice missed hold by
+       6.8 ps at FF), and a flop with a tied clock hung on a leaf later
+       repeats route-10's clock slew miss (63.5 ps against 60 at TT).
+     - serious
+     - Spare flops go in before the chains are stitched and the tree is
+       built, clocked and on the chains. Groups hold delay cells. No spare
+       has a tied clock.
+     - ``make floorplan-check`` and ``scripts/scan_shift.sh`` on every
+       routed level; the metal-only ECO's ``frozen`` check with
+       ``clock_tree`` kept
+   * - S2
+     - ``dont_touch`` on a spare makes OpenROAD refuse every later
+       rewiring of its pins (ODB-0369), and on a flop it stops the tree
+       builder.
+     - serious
+     - Gates and ties are marked at insertion, flops after global routing,
+       once the tree and the hold repairs of their links are done. The ECO
+       stage clears the mark on each spare it takes and sets it again.
+     - the floorplan check (every spare marked on a routed level); the
+       metal-only ECO's stage log
+   * - S3
+     - The combine routed at 55.2% and the floorplan check allows two
+       points over its 54% target, so spares of 2% of its cell area
+       (84 um2) give 56.3% and fail.
+     - serious
+     - Spare area per level follows its headroom, as the specification's
+       Spare cells gives: 12 groups (24.3 um2) in the combine, 16 in the
+       slice.
+     - the floorplan check on the routed levels
+   * - S4
+     - A mode bit from spares breaks the ring's crossing scheme if a new
+       register loads at every edge (it then samples the other domain
+       unqualified) or is named outside the crossing entries. A longer
+       segment makes a release 1.0 three-bit write load the new bit from
+       the old bit 0, so a master that set gates on turns the hold off.
+     - serious
+     - The new registers load under the existing enables and take the
+       crossing names. The interface gives the length and write format, and
+       the staging guard refuses a bit 3 that follows gates on.
+     - sign-off's ``crossings``; ``+test=holds``
+   * - S5
+     - The ECO top's bench already has twelve runs, sign-off's maximum, so
+       two more runs fail its bench check.
+     - serious
+     - Existing runs are extended: ``holds`` sets the bit in its second
+       half, and the seeded runs write random mode fields among split
+       footprints and fills.
+     - sign-off's ``bench`` on the metal-only top
+   * - H1
+     - The plan built each new register from a spare that stores the
+       complement of its bit, while every synthesised flop of the netlist
+       stores the true value. Equivalence pairs registers by name, so each
+       pair differs (with ``rst_n`` low for one edge the spare standing
+       for ``mode[3]`` loads 1 and the register 0).
+     - serious
+     - Each spare's ``D`` takes the true next value and its ``QN`` gives the
+       complement, as the synthesised flops do. The gate list was redone
+       to that (15 gates).
+     - sign-off's ``equiv`` and ``rtl`` on the metal-only top
+   * - H2
+     - The guard reads ``mode_request[0]``, which is ring bit 0 at the last
+       capture or update of any kind, not the applied gates-on bit. After
+       a core reset alone that followed gates on, or after counter reads
+       that shifted ones through bit 0, a single write of 1000 is refused
+       with the gates off.
+     - minor
+     - The interface states the rule without conditions: a field with
+       bit 3 set is always written and updated twice.
+     - ``+test=holds`` (core reset alone after gates on, then two writes)
+   * - H3
+     - A release 1.0 master that captures, shifts 99 bits back with its new
+       mode in bits 2:0 and updates, in one pass, puts the lowest bit of
+       counter 0 into ring bit 3, so the hold turns off on odd counts.
+     - minor
+     - None in the logic. The interface lists the case, and the integration
+       notes ask a 1.0 master to shift zeros for bits 98:3 when it writes.
+     - the interface's Register ring section
+   * - H4
+     - The plan said the bit keeps what a release 1.0 master sees. A 1.0
+       readback of 99 bits shows the staged mode bits one place up.
+     - minor
+     - Only the counters are claimed to read as before, and the interface
+       says where a 1.0 readback finds the mode bits.
+     - ``+test=ring`` (a 1.0 readback of 99 shifts)
+   * - H5
+     - Two wrong builds pass every step of the bench plan: the guard moved
+       into the core (``mode[3] <= mode_request[3] & !mode[0]``), and the
+       ring bit cleared by the handshake's joint reset in place of
+       ``rst_ring_n``.
+     - minor
+     - ``holds`` gains four steps: gates on, a core reset alone and a 1.0
+       write of 001; the core-reset case of H2; bit 3 kept through a core
+       reset alone; bit 3 cleared by a ring reset alone.
+     - ``+test=holds``
+   * - H6
+     - ``mode_request`` has no reset, so a hold-off write as the first take
+       after power-up stages an unknown bit 3, and ``fill_ready`` goes
+       unknown at the next split level in a four-state or netlist run.
+     - minor
+     - The bench's power-on sequence ends with an update of 0000 before any
+       random mode write, and the interface asks masters to do the same.
+     - ``+test=random`` seeds, sign-off's gate-level runs
+   * - H7
+     - The edit's pre-check looked only for ``clk_ring`` spare flops near
+       the ring, while ``mode[3]`` needs a ``clk`` flop, and the corrected
+       gate list fills two groups exactly.
+     - minor
+     - The edit checks for both clocks' flops and for the whole gate list
+       within reach before it changes anything.
+     - the metal-only ECO's stage log
