@@ -61,10 +61,21 @@ ECO_EDIT ?= $(wildcard $(CURDIR)/eco/$(ECO)/$(LEVEL).tcl)
 ECO_REPAIR ?= 0
 ECO_METAL ?= 0
 ECO_BASE ?= base
+# A stage that stops on pins without an access point (DRT-1231) lists their
+# nets in 6_eco_reroute.txt, and runs again with them, at most three times.
+eco_results = $(BUILD_ROOT)/$(LEVEL)/results/asap7/$(LEVEL)/eco_$(ECO)
 eco:
-	$(call flow,$(LEVEL)) run FLOW_VARIANT=eco_$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-		RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR) \
-		ECO_METAL=$(ECO_METAL) ECO_REROUTE='$(ECO_REROUTE)' ECO_BASE=$(ECO_BASE) NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO))
+	rm -f $(eco_results)/6_eco_reroute.txt
+	reroute='$(ECO_REROUTE)'; \
+	for attempt in 1 2 3; do \
+		$(call flow,$(LEVEL)) run FLOW_VARIANT=eco_$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+			RUN_LOG_NAME_STEM=6_eco ECO_EDIT='$(if $(ECO_EDIT),$(abspath $(ECO_EDIT)))' ECO_REPAIR=$(ECO_REPAIR) \
+			ECO_METAL=$(ECO_METAL) ECO_REROUTE="$$reroute" ECO_BASE=$(ECO_BASE) \
+			NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO)) && break; \
+		[ -s $(eco_results)/6_eco_reroute.txt ] && [ $$attempt -lt 3 ] || exit 1; \
+		reroute=$$(cat $(eco_results)/6_eco_reroute.txt); \
+		rm $(eco_results)/6_eco_reroute.txt; \
+	done
 	$(call flow,$(LEVEL)) FLOW_VARIANT=eco_$(ECO) do-6_report do-gds NUM_CORES=$(call cores,$(LEVEL)_eco_$(ECO))
 
 # Partition views

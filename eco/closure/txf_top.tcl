@@ -24,7 +24,7 @@ foreach corner $::env(CORNERS) {
 }
 
 proc upsized {master} {
-    set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx12f}
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} $master -> size flavour]} { return "" }
     set index [lsearch -exact $sizes $size]
     if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
@@ -75,7 +75,12 @@ while {$rounds < 3} {
         set inst [$block findInst $name]
         set was [[$inst getMaster] getName]
         set new [upsized $was]
+        # The test_mode buffer is untouchable through the flow (see
+        # top_floorplan.tcl), so its mark is lifted for the swap alone.
+        set untouchable [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster $new]
+        $inst setDoNotTouch $untouchable
         dict set changed $name $new
         utl::info FLW 942 "closure: $name $was to $new ($reason)"
     }

@@ -640,31 +640,34 @@ if {[dict size $dirty]} {
 
     # The router can stop on an unchanged pin that it finds no access point
     # for (DRT-1231, once in each of route-10's fill ECO and route-11's
-    # rounding ECO). The pins that it names then have their nets routed
-    # afresh too, and the round starts again, at most three times.
-    for {set attempt 1} {1} {incr attempt} {
-        foreach inst [$block getInsts] {
-            foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-        }
-        foreach point [$block getAccessPoints] {
-            odb::dbAccessPoint_destroy $point
-        }
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$route_args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
+    # rounding ECO). A second round in the same session left 74 spacing
+    # markers on untouched clock nets, so the nets of the pins that it names
+    # go to 6_eco_reroute.txt with those of ECO_REROUTE, and the Makefile
+    # runs the stage again with them routed afresh.
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    }
+    foreach point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-        if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+        if {$message ne "DRT-1231" || ![llength $pins]} {
             error $message
         }
+        set nets [env_var_or_empty ECO_REROUTE]
         foreach {- pin} $pins {
             set slash [string last / $pin]
             set iterm [[eco_instance [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
-            set net [$iterm getNet]
-            dict set dirty [$net getName] 1
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            utl::info FLW 890 "eco: $pin has no access point, so [$net getName] is routed afresh"
+            lappend nets [[$iterm getNet] getName]
         }
+        set stream [open $::env(RESULTS_DIR)/6_eco_reroute.txt w]
+        puts $stream [lsort -unique $nets]
+        close $stream
+        utl::error FLW 885 "eco: [expr {[llength $pins] / 2}] pins without an access point; their nets are in 6_eco_reroute.txt for the next run"
     }
     set violations [detailed_route_num_drvs]
     utl::info FLW 869 "eco: routed at [elapsed], $violations violations"
