@@ -313,14 +313,19 @@ at ``scan_out``.
 ============ =================== ============ ================== ==================== ===========
 chains       owner               clock        length (flops)     odd, so complemented run
 ============ =================== ============ ================== ==================== ===========
-4k to 4k + 3 ``u_slice``\ k      ``clk``      377, 377, 377, 378 the first three      route-3
-16 to 19     ``u_combine``       ``clk``      744, 744, 744, 745 the last             route-4
-20 to 23     top                 ``clk``      616, 617, 617, 617 the last three       eco-closure
-24           top, ring           ``clk_ring`` 109                yes                  eco-closure
-4k to 4k + 3 ECO ``u_slice``\ k  ``clk``      377, 377, 377, 378 the first three      eco-rnd
-20 to 23     ECO top             ``clk``      616, 620, 617, 617 the last two         eco-fill
-24           ECO top, ring       ``clk_ring`` 109                yes                  eco-fill
+4k to 4k + 3 ``u_slice``\ k      ``clk``      385, 385, 385, 386 the first three      route-11
+16 to 19     ``u_combine``       ``clk``      750, 750, 750, 751 the last             route-11
+20 to 23     top                 ``clk``      625, 626, 626, 626 the first            route-11
+24           top, ring           ``clk_ring`` 121                yes                  route-11
+4k to 4k + 3 ECO ``u_slice``\ k  ``clk``      385, 385, 385, 386 the first three      eco-rnd2
+20 to 23     ECO top             ``clk``      625, 629, 626, 626 the first two        eco-fill2
+24           ECO top, ring       ``clk_ring`` 121                yes                  eco-fill2
 ============ =================== ============ ================== ==================== ===========
+
+The lengths count the spare flops, which sit on the chains like any other
+(Spare cells below). Release 1.0's chains, without spares, were 377 to 378
+flops in a slice, 744 to 745 in the combine, 616 to 617 at the top and 109
+on ``clk_ring``.
 
 The flow writes each level's chains with their flops, in order, into
 ``scan_chains.txt`` beside the final database, and ``scripts/scan_shift.sh``

@@ -1,7 +1,7 @@
 release-1.0: the release runs of both revisions
 ================================================
 
-Release 1.0 is commit 2201f28, tagged ``release-1.0``, and it is signed off:
+Release 1.0 is commit 2201f28, and it is signed off:
 one ``make signoff`` from a clean checkout of it gave SIGNOFF PASS at every
 level of both revisions, the own checks passed, and ``signoff run
 --release`` passed on each level of that build (run clean-1, record
@@ -10,7 +10,7 @@ below.
 
 The release was first declared at commit 3cc0c83, from the databases
 built stage by stage in one build folder, at the commits of their runs,
-and without a clean ``make signoff``. The tag then moved to 2201f28, which
+and without a clean ``make signoff``. The release then became 2201f28, which
 adds only the Makefile's pinned thread counts and the order of its own
 checks. The rest of this record is the release runs made before clean-1.
 

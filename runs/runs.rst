@@ -41,6 +41,11 @@ eco-fill  84738a5   txf_top      sign-off        +9.3         0          +4.4   
 rel-1     84738a5   every level  --release       n/a          n/a        n/a    n/a      n/a   combine, top and ECO top PASS; both slices FAIL (mutants)
 rel-2     19877fe   both slices  --release       n/a          n/a        n/a    n/a      n/a   rsum_data checked in every cycle; SIGNOFF PASS
 clean-1   2201f28   every level  make signoff    +13.8        0          +3.8   n/a      0     clean checkout; layouts as before; SIGNOFF PASS at every level
+route-11  a3d4ce4   txf_slice    sign-off        +195.5       0          +10.5  0        0     1,950 um2 cells, 49.6% with 16 spare groups; SIGNOFF PASS
+route-11  a3d4ce4   txf_combine  sign-off        +1.2         0          +11.1  0        0     4,244 um2, 55.9% with 12 spare groups; SIGNOFF PASS
+route-11  a3d4ce4   txf_top      sign-off        -3.9         -5.6       +0.01  0        0     86.0% (partitions included), 24 spare groups; FAIL (clock slew, port skew, slew, setup)
+eco-rnd2  4ab6d9f   txf_slice    sign-off        +195.7       0          +10.6  n/a      0     rounding ECO on route-11, DRT-1231 pin rerouted in a second run; SIGNOFF PASS
+eco-fill2 4ab6d9f   txf_top      sign-off        -15.5        -42.9      -0.28  n/a      0     fill ECO on route-11's top; FAIL (the base top's misses, removal -0.28 ps)
 ========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -60,7 +65,9 @@ eco-rounding (the rounding ECO, run eco-rnd), eco-closure (the closing
 edit of the routed top, run eco-clos, which is the top's final layout),
 eco-fill (the fill arbitration ECO on that top), release-1.0 (the
 release runs rel-1 and rel-2 of both revisions), clean-1 (``make signoff``
-from a clean checkout, and the release runs on its build), and eco-stage (the ECO stage on copies of the
+from a clean checkout, and the release runs on its build), route-11 (every
+level rebuilt with spare groups, the rounding and fill ECOs on it, and the
+top's hold classes), eco-hold-off (the metal-only ECO from spares), and eco-stage (the ECO stage on copies of the
 partitions: why eco-1 crashed, and the rounds that proved the stage). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and

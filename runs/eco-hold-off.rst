@@ -1,0 +1,159 @@
+eco-hold-off: the hold-off bit from spare cells
+================================================
+
+``make eco-hold-off`` at commit 4ab6d9f on the fill ECO's top of run
+eco-fill2 (route-11's top with the fill edit): the three patches applied in
+``build/eco/tree_hold_off``, synthesis of the patched RTL as the variant
+``eco_hold_off``, and ``make eco LEVEL=txf_top ECO=hold_off ECO_METAL=1``
+with the edit ``eco/hold_off/txf_top.tcl``. Then ``signoff run
+signoff/txf_top_hold_off.toml``.
+
+The change
+----------
+
+Ring bit 3 turns the fill ECO's arbitration hold off: while it is 1, the
+issue stage asks for no hold and ``fill_ready`` behaves as in the base
+revision. Its reset value keeps the hold on. The interface's Register ring
+section gives the ring's new length (100 bits), the four-bit write, the
+staging guard that refuses a bit 3 following gates on, each reset case and
+the cycle at which a change reaches the fill port. Three registers are
+new: ``u_ring.u_segment.segment_hold_off`` and
+``u_ring.u_segment.mode_request[3]`` on ``clk_ring``, and
+``u_ring.u_core.mode[3]`` on ``clk``.
+
+The edit
+--------
+
+The edit finds every net it reads by its logic, not by name: ``shift``,
+``take`` and ``apply`` are the nets that the D logic of ``segment[2:0]``,
+``mode_request[2:0]`` and ``mode[2:0]`` all read and whose Liberty
+functions compute those signals. It checks that two ``clk_ring`` spare
+flops, one ``clk`` spare flop and every gate lie within 40 um before it
+changes anything, and each spare flop's D takes the true next value, as
+the synthesised flops do (review H1). It took three spare flops and 16
+spare gates from groups 16, 19 and 23, moved two existing pins and renamed
+the three flops to the names that synthesis gives the new registers.
+
+::
+
+   [INFO FLW-0961] hold off: segment[3] reads segment[2] at _25272_/A (NAND2x1_ASAP7_75t_R)
+   [INFO FLW-0966] hold off: spare_16_01 (SDFHx1_ASAP7_75t_L on clk_ring) D = u_ring.u_segment.eco_hold_off_d, QN = spare_16_01_QN
+   [INFO FLW-0966] hold off: spare_19_01 (SDFHx1_ASAP7_75t_L on clk_ring) D = u_ring.u_segment.eco_staged3_d, QN = spare_19_01_QN
+   [INFO FLW-0966] hold off: spare_16_00 (SDFHx1_ASAP7_75t_L on clk) D = u_ring.u_core.eco_mode3_d, QN = spare_16_00_QN
+   [INFO FLW-0968] hold off: _25272_/A moved from _02158_ to spare_16_01_QN
+   [INFO FLW-0968] hold off: u_fill.eco_hold_and/B moved from _00664_ to u_fill.eco_hold_allowed
+   [INFO FLW-0972] hold off: 3 spare flops and 16 spare gates wired, 2 pins moved
+   [INFO FLW-0866] eco: cells added 0, removed 0, resized 0, moved 0; 39 nets to reroute
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 26 40
+
+   * - gates
+     - spare groups and index
+     - cells
+     - function
+   * - s1, s3
+     - 16_07, 16_06
+     - INVx2
+     - ``take`` and ``shift`` inverted
+   * - s2
+     - 16_03
+     - NAND2x1
+     - clear or take, from the ring reset and ``take``
+   * - s4, s5
+     - 16_11, 16_04
+     - AO22x1, NOR2x1
+     - next ``segment_hold_off``: ``segment[2]`` on shift, else kept
+   * - r1
+     - 19_03
+     - NAND2x1
+     - ``mode_request[0]`` true (inputs joined)
+   * - r2, r3, r4
+     - 19_04, 19_05, 19_08
+     - NOR2x1, NOR2x1, AO21x1
+     - staged bit 3 with the guard, kept between takes
+   * - r5
+     - 19_15
+     - HB1xp67
+     - hold on the staged bit's D (about +8 ps without it, estimated)
+   * - m1, m3
+     - 23_03, 23_02
+     - NAND2x1
+     - ``apply`` and the core reset inverted (inputs joined)
+   * - m2, m4
+     - 23_11, 16_05
+     - AO22x1, NOR2x1
+     - next ``mode[3]``: staged bit on apply, else kept, cleared by the core reset
+   * - h1, h2
+     - 16_02, 23_07
+     - NAND2x1, INVx2
+     - hold allowed only while gates on and hold off are both 0
+
+Results
+-------
+
+The stage routed the 38 changed nets with 0 violations and counted no cell
+added, removed, resized or moved:
+
+::
+
+   [INFO FLW-0869] eco: routed at 1386 s, 0 violations
+   [INFO FLW-0883] eco: cells added 0, removed 0, resized 0, moved 0, spares taken 19; nets rerouted 38, and the router changed the wires of 110 others
+
+``scripts/scan_shift.sh`` passes through every chain of the edited netlist
+(25 chains, and capture on each clock with the other domain's reset low),
+and ``scripts/four_state.sh`` passes in the patched tree. Sign-off of the
+variant (``signoff/txf_top_hold_off.toml``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - frozen
+     - PASS, 7 items: ports, pins, outline, clock tree, placement and base
+       layers (the same cells in the same places, fill included) kept; the
+       three renamed flops are the only exceptions, and the goal on cells
+       added, removed, resized and moved holds at its bound of 6 (three
+       renames counted as removed and added)
+   * - equiv
+     - PASS against the synthesis of the patched RTL
+   * - rtl
+     - RTL_RESULT
+   * - crossings
+     - PASS: the new registers fall under the existing entries
+   * - bench, coverage, gatesim
+     - PASS (16 bench items; 24 gate-level items)
+   * - slack, clocks, electrical
+     - FAIL, as on the fill ECO's top: setup -15.7 ps on the base's
+       ``y_pass_q`` path and six more, removal -0.10 ps at FF in shift and
+       capture, the base top's clock slew, port skew and data slew
+   * - mutants, DRC
+     - MUTANT_RESULT
+
+``runs/eco_hold_off_top.png`` (``make picture LEVEL=txf_top
+PICTURE_VARIANT=eco_hold_off PICTURE_BASE=eco_fill``) draws the 38 rerouted
+nets over the part of the central column where they run. The picture's
+script compares cells by name, so it marks the three renamed flops as
+added; they are spares that kept their master and place.
+
+=============================== ======================== ========================
+figure                          fill ECO top (eco-fill2) hold-off top
+=============================== ======================== ========================
+setup, func, SS                 -15.5 ps                 -15.7 ps
+removal, shift and capture, FF  -0.28 ps                 -0.10 ps
+cells added, removed, resized   22, 0, 0                 0, 0, 0 (3 renamed)
+spares used                     0                        3 flops, 16 gates
+=============================== ======================== ========================
+
+Not checked
+-----------
+
+The top under this change does not sign off, for the base top's misses
+(``runs/route-11.rst``), so the change is proved equivalent and frozen but
+not timed clean. The edit's 40 um reach for spares is its own figure. The
+edit repeats the ring's next-state logic in its table of gate functions,
+so a change to that RTL needs the table changed too. Flat timing of this
+revision was not run, and no ``--release`` run was made.

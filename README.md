@@ -11,23 +11,23 @@ partition `txf_combine`.
 
 ![txf_top routed](runs/txf_top_routed.png)
 
-**Status: release 1.0, signed off.** `make signoff` ran end to end from a
-fresh clone of commit 2201f28 with an empty build folder (run clean-1,
-`runs/clean-1.rst`). Every level of both revisions gives SIGNOFF PASS:
-`txf_slice`, `txf_combine`, `txf_top` (the route-10 top with its closing
-edit), the rounding ECO's slice and the fill ECO's top. The project's own
-checks pass on both revisions, and the hand-off views of every level are
-written and checked. `signoff run --release` passes on each level of that
-build.
+**Status: release 1.0 is signed off; release 1.1 is in progress and not
+signed off.** Release 1.0 is commit 2201f28, the last layouts without spare
+cells. One `make signoff` from a clean checkout of it (run clean-1,
+`runs/clean-1.rst`) gave SIGNOFF PASS at every level of both revisions,
+with the project's own checks and the hand-off views, and `signoff run
+--release` passes on each level of that build. The tables below, up to the
+release 1.1 section, are release 1.0's and name the runs that first made
+each figure: route-3 (slice, sign-off rerun at commit 18a595f), route-4
+(combine, bcf7af5), eco-clos (top, 81efbff), eco-rnd (cc869b0) and eco-fill
+(84738a5). Clean-1 rebuilt those layouts exactly (its record says how that
+was compared).
 
-The clean build's final layouts are those of the runs that first signed
-them off: every level's `6_final.def`, netlist, scan chains, LEF and
-Liberty views are identical, and every sign-off figure is equal but for
-run times and the slices' mutant scores (the record says why). The
-tables therefore name those runs: route-3 (slice, sign-off rerun at commit
-18a595f), route-4 (combine, bcf7af5), eco-clos (top, 81efbff), eco-rnd
-(cc869b0) and eco-fill (84738a5). `runs/runs.rst` lists every run with its
-commit.
+Release 1.1 adds spare groups to every level, rebuilds both functional
+ECOs on the new layouts and adds a metal-only ECO, a ring mode bit that
+turns the fill hold off. Its state is in the section Release 1.1 below:
+the slice, the combine and the rounding ECO's slice sign off with spares
+(run route-11), while the rebuilt top does not yet.
 
 ## Targets of the base revision
 
@@ -95,15 +95,14 @@ picture of the changed area.
 
 ## Release 1.0
 
-Release 1.0 is commit 2201f28, tagged `release-1.0`; later commits change
-only the documents. It holds the sources, constraints, flow settings, ECO
-patches and edits and sign-off configurations of the layouts below. It is
-signed off: one `make signoff` from a clean checkout of it gave SIGNOFF
-PASS at every level of both revisions, and the own checks passed (run
-clean-1). The release was first declared at commit 3cc0c83 without that
-run; the tag moved to 2201f28, which adds only the Makefile's pinned
-thread counts and the order of its own checks. The records are
-`runs/clean-1.rst` and `runs/release-1.0.rst`.
+Release 1.0 is commit 2201f28. It holds the sources, constraints, flow
+settings, ECO patches and edits and sign-off configurations of the layouts
+below. It is signed off: one `make signoff` from a clean checkout of it gave
+SIGNOFF PASS at every level of both revisions, and the own checks passed
+(run clean-1). The release was first declared at commit 3cc0c83 without
+that run; commit 2201f28 adds only the Makefile's pinned thread counts and
+the order of its own checks. The records are `runs/clean-1.rst` and
+`runs/release-1.0.rst`.
 
 | revision | level | layout (variant) | first signed off | clean-1: `make signoff` | clean-1: `signoff run --release` |
 |---|---|---|---|---|---|
@@ -130,6 +129,46 @@ revisions, all in clean-1:
 | floorplan and scan targets (`make floorplan-check`) | PASS on the routed top | not run (the ECOs keep the floorplan) |
 | hand-off SDCs (`scripts/handoff_sdc.sh`) | PASS at every level | PASS for the ECO slice and top |
 
+## Release 1.1 (in progress)
+
+Spare groups. Every level carries spare groups for metal-only changes,
+spread over its rows after the first placement (`flow/scripts/spare_cells.tcl`),
+each of two scan flops, twelve gates, two delay cells and four ties. The
+specification's Spare cells section derives their number from the two
+ECOs and each level's headroom. They are counted apart from the design's
+cells, and the floorplan check holds their count, ties, clocks, chains and
+spread.
+
+| level | groups | spare area | utilization, with / without spares | farthest row from a group | run |
+|---|---|---|---|---|---|
+| `txf_slice` | 16 | 32.4 um2 | 49.6% / 49.1% (target 48%) | 23.9 um (limit 25) | route-11 |
+| `txf_combine` | 12 | 24.3 um2 | 55.9% / 55.6% (target 54%) | 28.9 um (limit 30) | route-11 |
+| `txf_top` | 24 | 48.6 um2 | 86.0% / 85.9% of the core, partitions included | 29.0 um (limit 30) | route-11 |
+
+State of each layout in the working build (run route-11 and the ECO runs
+after it, at commits a3d4ce4 and later; `runs/route-11.rst`):
+
+| revision | level | layout | `signoff run` | failing checks |
+|---|---|---|---|---|
+| base | `txf_slice` | `base` | SIGNOFF PASS, 28 checks; setup +195.5 ps, hold +10.5 ps | none |
+| base | `txf_combine` | `base` | SIGNOFF PASS, 27 checks; setup +1.2 ps, hold +11.1 ps | none |
+| base | `txf_top` | `eco_closure` | SIGNOFF FAIL, 26 passed | clock slew 200 ps at TT (64 pins over 60), port skew 49.7 ps (47.2), data slew 333 ps (8 pins over 320), setup -3.9 ps |
+| ECO | `txf_slice` | `eco_rounding` | SIGNOFF PASS, 29 checks | none |
+| ECO | `txf_top` | `eco_fill` | SIGNOFF FAIL, 27 passed; equiv, crossings and frozen pass, 22 cells added | the base top's misses, setup -15.5 ps, removal -0.28 ps at FF in shift and capture |
+| metal-only | `txf_top` | `eco_hold_off` | SIGNOFF FAIL; frozen (base layers and clock tree kept), equiv, crossings, bench and gate-level runs pass, 0 cells added, removed, resized or moved | the fill ECO top's misses, setup -15.7 ps, removal -0.10 ps |
+
+The top's misses come from the clock tree's far-register split and from
+the closing edit's buffer sizes; the record gives each cause and its
+mend. The clean `make signoff` of release 1.1 has not been run.
+
+The hold-off bit. A ring mode bit (ring bit 3, `u_ring.u_core.mode[3]`)
+turns the fill ECO's arbitration hold off, so that the L2 sees the base
+arbitration. Its reset value keeps the hold on. It was planned, read by a
+further reviewer (findings H1 to H7 in the design review table), written
+as `eco/hold_off/patch.diff` over the fill ECO, and built on the fill ECO's
+routed top from spare cells alone by `eco/hold_off/txf_top.tcl` (`make
+eco-hold-off`). The record is `runs/eco-hold-off.rst`.
+
 ## Open items
 
 - Slice mutants that its port-level bench misses: control 94, 95, 97, 108
@@ -137,13 +176,30 @@ revisions, all in clean-1:
   read an unused bank, and show at the ports only where the interface
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
-- The closing edit names route-10's cells and clock leaf (`place4064`,
-  the leaf net of `decode_clk`), and stops on a database where one of them
-  differs. The net that the router is told to route afresh (`net6932`) is
-  route-10's too. Clean-1 rebuilt route-10 exactly at the pinned thread
-  counts, so the edit applies as it stands; a change to any input of the
-  top's flow, or another thread count, needs it written again. The fill
-  edit finds its cells from register names and does not depend on them.
+- The rebuilt top of release 1.1 does not sign off (route-11): clock slew
+  at TT up to 200 ps on 64 pins, port skew 49.7 ps against 47.2, data slew
+  333 ps on 8 pins, setup -3.9 ps, and flat timing -6.5 ps in func at SS
+  and -0.3 ps of hold in shift and capture at FF (`rst_n` into the ring's
+  reset synchroniser). The tree's far-register split puts scattered
+  registers on one weak buffer and leaves port registers on their long
+  leaves, and the closing edit's size list stopped short of the two
+  drivers. The split is to cluster the far registers and drive each
+  cluster from a copy of the leaf's buffer; the closing edit's longer size
+  list is in, and clears the slew pins in an STA session, but has not run
+  as a stage. The setup path needs its own mend (a BUFx24 on 81 pins).
+- The closing edit (`eco/closure/txf_top.tcl`) now finds its buffers by
+  query on the flow's own extraction, so a rebuilt top needs no new edit.
+  Its rule for slow last stages looks only at the endpoint's edge, and
+  missed route-11's setup path.
+- The tree's far-register split added a buffer stage, which put the
+  slice's `valid_q[7]` 72 ps late (port skew), so port registers keep their
+  leaf. The slice's spare flops hang on the register tree's trunk beside
+  the clock gates, not on leaves, since every leaf near them is gated.
+- Spare flops on the top's `clk_ring` trunk are spread over the die, and
+  group clocks are chosen by the nearest registers at placement.
+- A partition input's slew has no limit in the views (`write_timing_model`
+  writes no `max_transition`), so sign-off does not judge it at the top;
+  route-10's database read up to 396 ps at slice fill inputs.
 - Top control mutants 92, 96, 100 and 108 survive (16 of 20 caught; the ECO
   top's 94, 98 and 102 are the same faults). A scratch simulation ran each
   beside the unmutated top in lock step and compared every output at every
@@ -154,14 +210,12 @@ revisions, all in clean-1:
   synchroniser without its reset) only with a core reset shorter than the
   interface allows. `scripts/four_state.sh` passes with 92 and with 100
   applied. This simulation is not part of the repository.
-- The fill edit chooses its splice point itself, because `eco_splice_scan`
-  moves the first pin of a scan link, which would carry any logic that a
-  buffer there also drives. The stage should move the successor's `SI`
-  pin in that case.
 - The ECO stage reroutes over the whole die from the wires it finds,
   since the router keeps no corner spacing to wires held as fixed. A round
-  costs about as long as a first routing (15 minutes on the slice, 17 to
-  23 on the top).
+  costs about as long as a first routing (10 minutes on the slice, 17 to
+  25 on the top), and a round that stops on a pin without an access point
+  (DRT-1231) is run again from the start with that pin's net routed
+  afresh, since a second round in the same session left spacing markers.
 - The flow's `.odb` files from global routing on can differ in their
   bytes between two builds whose route guides and DEF are equal, so they
   can't be compared by hash (clean-1 record). Route-10's record read the top's
@@ -190,7 +244,7 @@ every cycle since commit 19877fe, which describes the RTL as it stands. The outl
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review table (reStructuredText) |
-| `eco/` | the functional ECOs: each a patch of the sources and an edit of a routed database |
+| `eco/` | the functional ECOs and the metal-only one: each a patch of the sources and an edit of a routed database, and the top's closing edit |
 | `rtl/` | SystemVerilog, one module per file; `txf_pkg.sv` holds the sizes |
 | `sim/` | simulation model of the 256x32 bank |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
@@ -226,6 +280,8 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3.11 with pytest.
     make eco LEVEL=txf_slice ECO=rounding   # an ECO's edit of a routed database, as the variant eco_rounding
     make signoff-eco-txf_slice        # the rounding ECO to sign-off
     make eco-txf_top                  # the fill ECO on the final top, with the rounding slices
+    make eco-hold-off                 # the hold-off bit from spares on the fill ECO's top (metal-only)
+    make signoff-hold-off             # its sign-off (signoff/txf_top_hold_off.toml)
     make picture LEVEL=txf_top PICTURE_DB=...
     make picture LEVEL=txf_top PICTURE_VARIANT=eco_fill PICTURE_BASE=eco_closure   # an ECO's changed area
     python3 model/gen_cases.py        # regenerate tests/cases
