@@ -114,14 +114,17 @@ variant (``signoff/txf_top_hold_off.toml``):
      - result
    * - frozen
      - PASS, 7 items: ports, pins, outline, clock tree, placement and base
-       layers (the same cells in the same places, fill included) kept; the
-       three renamed flops are the only exceptions, and the goal on cells
-       added, removed, resized and moved holds at its bound of 6 (three
-       renames counted as removed and added)
+       layers (the same cells in the same places, fill included), each 0
+       changes beyond the three renamed flops that ``except`` lists; sign-off
+       counts each rename as one cell removed and one added
    * - equiv
-     - PASS against the synthesis of the patched RTL
+     - PASS against the synthesis of the patched RTL: 2,619 of 2,619
+       registers' next states, 68 of 68 outputs, every register's clock,
+       edge and reset
    * - rtl
-     - RTL_RESULT
+     - PASS against the patched RTL: 2,645 of 2,663 registers proved, the
+       other 18 (in ``u_weights_x``, as in every top) in 64 random runs of
+       20,000 cycles with 0 differences
    * - crossings
      - PASS: the new registers fall under the existing entries
    * - bench, coverage, gatesim
@@ -130,8 +133,10 @@ variant (``signoff/txf_top_hold_off.toml``):
      - FAIL, as on the fill ECO's top: setup -15.7 ps on the base's
        ``y_pass_q`` path and six more, removal -0.10 ps at FF in shift and
        capture, the base top's clock slew, port skew and data slew
-   * - mutants, DRC
-     - MUTANT_RESULT
+   * - mutants, DRC, goals
+     - PASS: 30 of 30 mutants, control 17 of 20 (94, 98 and 102 survive,
+       as on the fill ECO's top); DRC as every top (101 of 504 windows);
+       ``cells_changed`` 6 against its bound of 6
 
 ``runs/eco_hold_off_top.png`` (``make picture LEVEL=txf_top
 PICTURE_VARIANT=eco_hold_off PICTURE_BASE=eco_fill``) draws the 38 rerouted
@@ -153,7 +158,11 @@ Not checked
 
 The top under this change does not sign off, for the base top's misses
 (``runs/route-11.rst``), so the change is proved equivalent and frozen but
-not timed clean. The edit's 40 um reach for spares is its own figure. The
+not timed clean::
+
+   SIGNOFF FAIL txf_top-hold-off (not signed off): 27 passed; failed: slack, clocks, electrical
+
+The edit's 40 um reach for spares is its own figure. The
 edit repeats the ring's next-state logic in its table of gate functions,
 so a change to that RTL needs the table changed too. Flat timing of this
 revision was not run, and no ``--release`` run was made.

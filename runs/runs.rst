@@ -6,47 +6,48 @@ Every figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 until a tree is built. Hold is not judged before the tree. Area is the
 placed standard-cell and macro area with the utilization of the core.
 
-========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
-run       commit    level        stage reached   WNS (ps)     TNS (ps)   hold   overflow DRC   area
-========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
-place-1   (scratch) txf_top      placement       -258.05      -243,812   n/a    n/a      n/a   33,494 cells
-place-2   4a6f910   txf_slice    placement       +232.62      0          n/a    n/a      n/a   3,151 um2, 45.9%
-place-2   4a6f910   txf_combine  placement       +13.46       0          n/a    n/a      n/a   3,834 um2, 50.1%
-place-2   4a6f910   txf_top      placement       +0.31        0          n/a    n/a      n/a   38,738 um2, 86.9% (partitions included)
-route-1   4a6f910   txf_slice    global route    n/a          n/a        n/a    2,697    n/a   stopped with congestion (GRT-0116)
-place-3   c093280   txf_top      placement       +2.30        0          n/a    n/a      n/a   38,582 um2, 86.6% (partitions included)
-route-2   67152b8   txf_slice    final report    n/a          n/a        n/a    0        0     stopped: supply in pieces (PSM-0069)
-route-3   86c6d28   txf_slice    sign-off        +185.7       0          +7.7   0        0     1,921 um2 cells, 49.2%; PASS but record
-route-3   86c6d28   txf_combine  sign-off        +3.9         0          +7.2   0        0     4,189 um2, 55.2%; FF slew miss
-eco-1     86c6d28   txf_combine  ECO route       n/a          n/a        n/a    n/a      n/a   crashed in detailed routing
-route-4   86c6d28   txf_top      global route    -63.65       -140.94    n/a    0        n/a   queue gate enable from req_valid
-route-4   bcf7af5   txf_combine  sign-off        +8.2         0          +8.3   0        0     4,190 um2, 55.2%; SIGNOFF PASS
-route-3   86c6d28   txf_slice    sign-off        +185.7       0          +7.7   0        0     rerun with --record; SIGNOFF PASS
-route-5   3b9aff1   txf_top      sign-off        -23.8        -37.8      -62.6  0        0     2,844 um2 cells, 87.5%; FAIL
-route-7   (scratch) txf_top      global route    -410.53      -3,768     n/a    0        n/a   stopped: test_mode free in the flow
-route-8   406085d   txf_top      sign-off        -1.08        -1.08      +6.7   0        0     85.9% (partitions included); SIGNOFF OPEN
-route-9   7630764   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: hold repair buffer limit (RSZ-0060)
-route-4   bcf7af5   txf_combine  sign-off        +8.2         0          +8.3   0        0     rerun against the outline goal; SIGNOFF PASS
-route-3   18a595f   txf_slice    sign-off        +185.7       0          +7.7   0        0     own port-level bench, outline goal; SIGNOFF PASS
-route-10  af8fcdd   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: 4,354 hold buffers not legal (DPL-0036)
-route-10  a5110b3   txf_top      sign-off        +0.92        0          +4.3   0        0     1,885 delay cells for hold; SIGNOFF OPEN (5 slew pins)
-eco-2     59abd23   txf_top      ECO route       -22.4        -22.4      n/a    n/a      9     withdrawn: moved registers, shorts
-eco-3     59abd23   txf_top      ECO route       +0.92        0          +4.3   n/a      9     withdrawn: slew fixed, 9 routing markers
-eco-rnd   cc869b0   txf_slice    sign-off        +184.3       0          +7.7   n/a      0     rounding ECO, 4 cells resized; SIGNOFF PASS
-eco-fill  cc869b0   txf_top      ECO route       n/a          n/a        n/a    n/a      n/a   stopped: DRT-1231 on an untouched pin
-eco-fill  c155302   txf_top      ECO route       n/a          n/a        n/a    n/a      0     route-10 base, ``net6932`` routed afresh; equiv, rtl, frozen pass
-eco-clos  81efbff   txf_top      sign-off        +13.8        0          +3.8   n/a      0     closing edit, 1 added, 4 resized; SIGNOFF PASS
-eco-fill  81efbff   txf_top      sign-off        +10.7        0          -6.8   n/a      0     eco-closure base, no delay cells on the scan splice; FAIL (hold)
-eco-fill  84738a5   txf_top      sign-off        +9.3         0          +4.4   n/a      0     22 cells added; SIGNOFF PASS
-rel-1     84738a5   every level  --release       n/a          n/a        n/a    n/a      n/a   combine, top and ECO top PASS; both slices FAIL (mutants)
-rel-2     19877fe   both slices  --release       n/a          n/a        n/a    n/a      n/a   rsum_data checked in every cycle; SIGNOFF PASS
-clean-1   2201f28   every level  make signoff    +13.8        0          +3.8   n/a      0     clean checkout; layouts as before; SIGNOFF PASS at every level
-route-11  a3d4ce4   txf_slice    sign-off        +195.5       0          +10.5  0        0     1,950 um2 cells, 49.6% with 16 spare groups; SIGNOFF PASS
-route-11  a3d4ce4   txf_combine  sign-off        +1.2         0          +11.1  0        0     4,244 um2, 55.9% with 12 spare groups; SIGNOFF PASS
-route-11  a3d4ce4   txf_top      sign-off        -3.9         -5.6       +0.01  0        0     86.0% (partitions included), 24 spare groups; FAIL (clock slew, port skew, slew, setup)
-eco-rnd2  4ab6d9f   txf_slice    sign-off        +195.7       0          +10.6  n/a      0     rounding ECO on route-11, DRT-1231 pin rerouted in a second run; SIGNOFF PASS
-eco-fill2 4ab6d9f   txf_top      sign-off        -15.5        -42.9      -0.28  n/a      0     fill ECO on route-11's top; FAIL (the base top's misses, removal -0.28 ps)
-========= ========= ============ =============== ============ ========== ====== ======== ===== ===========================
+============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
+run          commit    level        stage reached   WNS (ps)     TNS (ps)   hold   overflow DRC   area
+============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
+place-1      (scratch) txf_top      placement       -258.05      -243,812   n/a    n/a      n/a   33,494 cells
+place-2      4a6f910   txf_slice    placement       +232.62      0          n/a    n/a      n/a   3,151 um2, 45.9%
+place-2      4a6f910   txf_combine  placement       +13.46       0          n/a    n/a      n/a   3,834 um2, 50.1%
+place-2      4a6f910   txf_top      placement       +0.31        0          n/a    n/a      n/a   38,738 um2, 86.9% (partitions included)
+route-1      4a6f910   txf_slice    global route    n/a          n/a        n/a    2,697    n/a   stopped with congestion (GRT-0116)
+place-3      c093280   txf_top      placement       +2.30        0          n/a    n/a      n/a   38,582 um2, 86.6% (partitions included)
+route-2      67152b8   txf_slice    final report    n/a          n/a        n/a    0        0     stopped: supply in pieces (PSM-0069)
+route-3      86c6d28   txf_slice    sign-off        +185.7       0          +7.7   0        0     1,921 um2 cells, 49.2%; PASS but record
+route-3      86c6d28   txf_combine  sign-off        +3.9         0          +7.2   0        0     4,189 um2, 55.2%; FF slew miss
+eco-1        86c6d28   txf_combine  ECO route       n/a          n/a        n/a    n/a      n/a   crashed in detailed routing
+route-4      86c6d28   txf_top      global route    -63.65       -140.94    n/a    0        n/a   queue gate enable from req_valid
+route-4      bcf7af5   txf_combine  sign-off        +8.2         0          +8.3   0        0     4,190 um2, 55.2%; SIGNOFF PASS
+route-3      86c6d28   txf_slice    sign-off        +185.7       0          +7.7   0        0     rerun with --record; SIGNOFF PASS
+route-5      3b9aff1   txf_top      sign-off        -23.8        -37.8      -62.6  0        0     2,844 um2 cells, 87.5%; FAIL
+route-7      (scratch) txf_top      global route    -410.53      -3,768     n/a    0        n/a   stopped: test_mode free in the flow
+route-8      406085d   txf_top      sign-off        -1.08        -1.08      +6.7   0        0     85.9% (partitions included); SIGNOFF OPEN
+route-9      7630764   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: hold repair buffer limit (RSZ-0060)
+route-4      bcf7af5   txf_combine  sign-off        +8.2         0          +8.3   0        0     rerun against the outline goal; SIGNOFF PASS
+route-3      18a595f   txf_slice    sign-off        +185.7       0          +7.7   0        0     own port-level bench, outline goal; SIGNOFF PASS
+route-10     af8fcdd   txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   stopped: 4,354 hold buffers not legal (DPL-0036)
+route-10     a5110b3   txf_top      sign-off        +0.92        0          +4.3   0        0     1,885 delay cells for hold; SIGNOFF OPEN (5 slew pins)
+eco-2        59abd23   txf_top      ECO route       -22.4        -22.4      n/a    n/a      9     withdrawn: moved registers, shorts
+eco-3        59abd23   txf_top      ECO route       +0.92        0          +4.3   n/a      9     withdrawn: slew fixed, 9 routing markers
+eco-rnd      cc869b0   txf_slice    sign-off        +184.3       0          +7.7   n/a      0     rounding ECO, 4 cells resized; SIGNOFF PASS
+eco-fill     cc869b0   txf_top      ECO route       n/a          n/a        n/a    n/a      n/a   stopped: DRT-1231 on an untouched pin
+eco-fill     c155302   txf_top      ECO route       n/a          n/a        n/a    n/a      0     route-10 base, ``net6932`` routed afresh; equiv, rtl, frozen pass
+eco-clos     81efbff   txf_top      sign-off        +13.8        0          +3.8   n/a      0     closing edit, 1 added, 4 resized; SIGNOFF PASS
+eco-fill     81efbff   txf_top      sign-off        +10.7        0          -6.8   n/a      0     eco-closure base, no delay cells on the scan splice; FAIL (hold)
+eco-fill     84738a5   txf_top      sign-off        +9.3         0          +4.4   n/a      0     22 cells added; SIGNOFF PASS
+rel-1        84738a5   every level  --release       n/a          n/a        n/a    n/a      n/a   combine, top and ECO top PASS; both slices FAIL (mutants)
+rel-2        19877fe   both slices  --release       n/a          n/a        n/a    n/a      n/a   rsum_data checked in every cycle; SIGNOFF PASS
+clean-1      2201f28   every level  make signoff    +13.8        0          +3.8   n/a      0     clean checkout; layouts as before; SIGNOFF PASS at every level
+route-11     a3d4ce4   txf_slice    sign-off        +195.5       0          +10.5  0        0     1,950 um2 cells, 49.6% with 16 spare groups; SIGNOFF PASS
+route-11     a3d4ce4   txf_combine  sign-off        +1.2         0          +11.1  0        0     4,244 um2, 55.9% with 12 spare groups; SIGNOFF PASS
+route-11     a3d4ce4   txf_top      sign-off        -3.9         -5.6       +0.01  0        0     86.0% (partitions included), 24 spare groups; FAIL (clock slew, port skew, slew, setup)
+eco-rnd2     4ab6d9f   txf_slice    sign-off        +195.7       0          +10.6  n/a      0     rounding ECO on route-11, DRT-1231 pin rerouted in a second run; SIGNOFF PASS
+eco-fill2    4ab6d9f   txf_top      sign-off        -15.5        -42.9      -0.28  n/a      0     fill ECO on route-11's top; FAIL (the base top's misses, removal -0.28 ps)
+eco-hold-off 4ab6d9f   txf_top      sign-off        -15.7        -44.3      -0.10  n/a      0     hold-off bit from 19 spares, 0 cells changed; frozen, equiv, rtl pass; FAIL (the base top's misses)
+============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
 timing-report``) up to place-3, and from sign-off's slow-corner timing of the

@@ -155,7 +155,7 @@ after it, at commits a3d4ce4 and later; `runs/route-11.rst`):
 | base | `txf_top` | `eco_closure` | SIGNOFF FAIL, 26 passed | clock slew 200 ps at TT (64 pins over 60), port skew 49.7 ps (47.2), data slew 333 ps (8 pins over 320), setup -3.9 ps |
 | ECO | `txf_slice` | `eco_rounding` | SIGNOFF PASS, 29 checks | none |
 | ECO | `txf_top` | `eco_fill` | SIGNOFF FAIL, 27 passed; equiv, crossings and frozen pass, 22 cells added | the base top's misses, setup -15.5 ps, removal -0.28 ps at FF in shift and capture |
-| metal-only | `txf_top` | `eco_hold_off` | SIGNOFF FAIL; frozen (base layers and clock tree kept), equiv, crossings, bench and gate-level runs pass, 0 cells added, removed, resized or moved | the fill ECO top's misses, setup -15.7 ps, removal -0.10 ps |
+| metal-only | `txf_top` | `eco_hold_off` | SIGNOFF FAIL, 27 passed; frozen (base layers and clock tree kept), equiv (2,619 registers), rtl, crossings, bench, gate-level runs and mutants pass, 0 cells added, removed, resized or moved | the fill ECO top's misses, setup -15.7 ps, removal -0.10 ps |
 
 The top's misses come from the clock tree's far-register split and from
 the closing edit's buffer sizes; the record gives each cause and its
