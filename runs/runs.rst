@@ -72,8 +72,9 @@ top's hold classes), eco-hold-off (the metal-only ECO from spares), and eco-stag
 partitions: why eco-1 crashed, and the rounds that proved the stage). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
-``txf_slice_routed.png`` (route-3), ``txf_combine_routed.png`` (route-4) and
-``txf_top_routed.png`` (eco-clos) from the final databases, and
-``eco_rounding_slice.png``, ``eco_closure_top.png`` and ``eco_fill_top.png``
+``txf_slice_routed.png``, ``txf_combine_routed.png`` and
+``txf_top_routed.png`` from route-11's final databases (that top is not
+signed off), and
+``eco_rounding_slice.png``, ``eco_closure_top.png``, ``eco_fill_top.png`` and ``eco_hold_off_top.png``
 with each ECO's changed cells and rerouted nets. ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

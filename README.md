@@ -9,7 +9,7 @@ channels, one pixel every two cycles. It is built in ASAP7 for 1.06 GHz
 ring), four placements of the row-slice partition `txf_slice` and one combine
 partition `txf_combine`.
 
-![txf_top routed](runs/txf_top_routed.png)
+![txf_top routed, run route-11](runs/txf_top_routed.png)
 
 **Status: release 1.0 is signed off; release 1.1 is in progress and not
 signed off.** Release 1.0 is commit 2201f28, the last layouts without spare
