@@ -127,36 +127,28 @@ foreach row [$block getRows] {
     }
 }
 
-# Nearest of a list of places to each site, and its distance
-proc owners {sites places} {
-    set result {}
-    foreach site $sites {
-        lassign $site x y
-        set best ""
-        set index 0
-        foreach place $places {
-            set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set owner $index
-            }
-            incr index
+# Index of the point nearest x y, the first of equals, and its distance
+proc nearest {points x y} {
+    set best ""
+    set index 0
+    foreach point $points {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set found $index
         }
-        lappend result [list $owner $best]
+        incr index
     }
-    return $result
+    return [list $found $best]
+}
+
+# Nearest place to each site, and its distance
+proc owners {sites places} {
+    lmap site $sites { nearest $places {*}$site }
 }
 
 proc nearest_candidate {candidates x y} {
-    set best ""
-    foreach candidate $candidates {
-        set distance [expr {abs($x - [lindex $candidate 0]) + abs($y - [lindex $candidate 1])}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set found $candidate
-        }
-    }
-    return $found
+    lindex $candidates [lindex [nearest $candidates $x $y] 0]
 }
 
 # Farthest site first, from the core's centre: the next group goes to the
@@ -220,16 +212,6 @@ foreach inst [$block getInsts] {
     if {$root ne ""} { dict lappend registers $root [$inst getLocation] }
 }
 
-proc nearest {points x y} {
-    set best ""
-    foreach point $points {
-        lassign $point px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < $best} { set best $distance }
-    }
-    return $best
-}
-
 # Groups in order from south-west to north-east
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chosen [lsort -integer -index 0 $chosen]
@@ -246,7 +228,7 @@ foreach place $chosen {
     # clock whose registers lie within 20 um, if there is one
     set ranked {}
     dict for {root points} $registers {
-        lappend ranked [list $root [nearest $points $x0 $y0]]
+        lappend ranked [list $root [lindex [nearest $points $x0 $y0] 1]]
     }
     set ranked [lsort -integer -index 1 $ranked]
     set clocks [list [lindex $ranked 0 0] [lindex $ranked 0 0]]
