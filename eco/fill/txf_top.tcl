@@ -10,42 +10,12 @@
 # into the scan chain after the nearest register of that clock that can take
 # a splice.
 
-foreach helper {eco_connect_clock eco_splice_scan eco_scan_next eco_delay_pin} {
+foreach helper {eco_register eco_pin_net eco_new_net eco_connect_clock eco_splice_scan eco_scan_next eco_delay_pin} {
     if {[info procs $helper] eq ""} {
         utl::error FLW 900 "eco fill: $helper is missing, so source this script from the ECO stage"
     }
 }
 set block [ord::get_db_block]
-
-# Registers by name, with the escapes of the database's names left out
-proc register {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        utl::error FLW 901 "eco fill: [llength $found] registers match $pattern"
-    }
-    return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        utl::error FLW 902 "eco fill: [$inst getName]/$pin is not connected"
-    }
-    return $net
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 903 "eco fill: net $name exists already"
-    }
-    return $net
-}
 
 # A new cell with its pins on the given nets, placed later by the stage
 proc new_cell {name master connections} {
@@ -64,13 +34,13 @@ proc new_cell {name master connections} {
 }
 
 # Registers of the change
-set ready [register {u_fill.ready$*}]
-set claim [register {u_fill.claim$*}]
-set issued [register {u_issue.cmd_valid$*}]
-set last [register {u_issue.pass_last$*}]
-set x_pass [register {u_issue.x_pass_q$*}]
-set y_pass [register {u_issue.y_pass_q$*}]
-set gates_mode [register {u_ring.u_core.mode\[0\]$*}]
+set ready [eco_register {u_fill.ready$*}]
+set claim [eco_register {u_fill.claim$*}]
+set issued [eco_register {u_issue.cmd_valid$*}]
+set last [eco_register {u_issue.pass_last$*}]
+set x_pass [eco_register {u_issue.x_pass_q$*}]
+set y_pass [eco_register {u_issue.y_pass_q$*}]
+set gates_mode [eco_register {u_ring.u_core.mode\[0\]$*}]
 foreach name {hold_count_q waiting_q} {
     foreach inst [$block getInsts] {
         if {[string match "u_fill.$name*" [string map {\\ ""} [$inst getName]]]} {
@@ -84,21 +54,21 @@ foreach name {hold_count_q waiting_q} {
 # command valid register the issue decision with the reset, and the pass
 # field register whether the pass is its level's last. The other registers
 # give their inverted outputs.
-set reset [pin_net $ready D]
-set accept [pin_net $claim D]
-set issue [pin_net $issued D]
-set last_pass [pin_net $last D]
-set x_pass_n [pin_net $x_pass QN]
-set y_pass_n [pin_net $y_pass QN]
-set gates_mode_n [pin_net $gates_mode QN]
+set reset [eco_pin_net $ready D]
+set accept [eco_pin_net $claim D]
+set issue [eco_pin_net $issued D]
+set last_pass [eco_pin_net $last D]
+set x_pass_n [eco_pin_net $x_pass QN]
+set y_pass_n [eco_pin_net $y_pass QN]
+set gates_mode_n [eco_pin_net $gates_mode QN]
 
 # New registers
-set count0_n [new_net u_fill.hold_count_q_0_n]
-set count1_n [new_net u_fill.hold_count_q_1_n]
-set waiting_n [new_net u_fill.waiting_q_n]
-set count0_d [new_net u_fill.hold_count_q_0_d]
-set count1_d [new_net u_fill.hold_count_q_1_d]
-set waiting_d [new_net u_fill.waiting_q_d]
+set count0_n [eco_new_net u_fill.hold_count_q_0_n]
+set count1_n [eco_new_net u_fill.hold_count_q_1_n]
+set waiting_n [eco_new_net u_fill.waiting_q_n]
+set count0_d [eco_new_net u_fill.hold_count_q_0_d]
+set count1_d [eco_new_net u_fill.hold_count_q_1_d]
+set waiting_d [eco_new_net u_fill.waiting_q_d]
 set flop SDFHx1_ASAP7_75t_R
 set count0 [new_cell {u_fill.hold_count_q\[0\]$_SDFF_PN0_} $flop [list D $count0_d QN $count0_n]]
 set count1 [new_cell {u_fill.hold_count_q\[1\]$_SDFF_PN0_} $flop [list D $count1_d QN $count1_n]]
@@ -106,10 +76,10 @@ set waiting [new_cell {u_fill.waiting_q$_SDFF_PN0_} $flop [list D $waiting_d QN 
 
 # Hold request: the next cycle issues a later pass of a level under way,
 # and the mode does not force the gates on
-set last_n [new_net u_fill.eco_last_n]
-set issue_n [new_net u_fill.eco_issue_n]
-set under_way [new_net u_fill.eco_under_way]
-set next_under_way [new_net u_fill.eco_next_under_way]
+set last_n [eco_new_net u_fill.eco_last_n]
+set issue_n [eco_new_net u_fill.eco_issue_n]
+set under_way [eco_new_net u_fill.eco_under_way]
+set next_under_way [eco_new_net u_fill.eco_next_under_way]
 new_cell u_fill.eco_last_inv INVx1_ASAP7_75t_R [list A $last_pass Y $last_n]
 new_cell u_fill.eco_issue_inv INVx1_ASAP7_75t_R [list A $issue Y $issue_n]
 # The sub-pass registers drive the command selects, so their new load
@@ -122,10 +92,10 @@ new_cell u_fill.eco_next_under_way_ao AO22x1_ASAP7_75t_R \
     [list A1 $issue A2 $last_n B1 $issue_n B2 $under_way Y $next_under_way]
 
 # Hold, unless the count stands at two
-set count1_q [new_net u_fill.eco_count1]
-set below_two [new_net u_fill.eco_below_two]
-set hold [new_net u_fill.eco_hold]
-set hold_n [new_net u_fill.eco_hold_n]
+set count1_q [eco_new_net u_fill.eco_count1]
+set below_two [eco_new_net u_fill.eco_below_two]
+set hold [eco_new_net u_fill.eco_hold]
+set hold_n [eco_new_net u_fill.eco_hold_n]
 new_cell u_fill.eco_count1_inv INVx1_ASAP7_75t_R [list A $count1_n Y $count1_q]
 new_cell u_fill.eco_below_two_nand NAND2x1_ASAP7_75t_R [list A $count1_q B $count0_n Y $below_two]
 new_cell u_fill.eco_hold_and AND3x1_ASAP7_75t_R \
@@ -135,12 +105,12 @@ new_cell u_fill.eco_hold_inv INVx1_ASAP7_75t_R [list A $hold Y $hold_n]
 # Next states: a beat in the port register next cycle claims unless held,
 # and waits if held. The accepted beat arrives late from the port, so it
 # meets only the last gate, and it already carries the reset.
-set waiting_q [new_net u_fill.eco_waiting]
-set waiting_free [new_net u_fill.eco_waiting_free]
-set waiting_held [new_net u_fill.eco_waiting_held]
-set ready_d [new_net u_fill.eco_ready_d]
-set claim_d [new_net u_fill.eco_claim_d]
-set count_step [new_net u_fill.eco_count_step]
+set waiting_q [eco_new_net u_fill.eco_waiting]
+set waiting_free [eco_new_net u_fill.eco_waiting_free]
+set waiting_held [eco_new_net u_fill.eco_waiting_held]
+set ready_d [eco_new_net u_fill.eco_ready_d]
+set claim_d [eco_new_net u_fill.eco_claim_d]
+set count_step [eco_new_net u_fill.eco_count_step]
 new_cell u_fill.eco_waiting_inv INVx1_ASAP7_75t_R [list A $waiting_n Y $waiting_q]
 new_cell u_fill.eco_waiting_free_and AND3x1_ASAP7_75t_R [list A $waiting_q B $reset C $hold_n Y $waiting_free]
 new_cell u_fill.eco_waiting_held_and AND3x1_ASAP7_75t_R [list A $waiting_q B $reset C $hold Y $waiting_held]
@@ -164,7 +134,7 @@ $claim_ao setPlacementStatus PLACED
 # Clock leaf of the claim register, given as the root so that it is the only
 # one to choose from. The stage splices the first new register after the
 # nearest register of that clock that can take it, and the others follow.
-set leaf [[pin_net $claim CLK] getName]
+set leaf [[eco_pin_net $claim CLK] getName]
 foreach register [list $count0 $count1 $waiting] {
     eco_connect_clock [$register getName] $leaf
 }
@@ -176,7 +146,7 @@ eco_splice_scan [$waiting getName] [$count1 getName]
 # Their far ends can hang on other leaves of the tree. With the splice after
 # u_weights_x.weight0[5], sign-off read -6.8 ps at FF into hold_count_q[0]
 # and -0.4 ps at TT into the successor without these cells.
-set next [eco_scan_next [pin_net $waiting QN]]
+set next [eco_scan_next [eco_pin_net $waiting QN]]
 if {[llength $next] != 1 || [lindex $next 0 1] ne "pin"} {
     utl::error FLW 909 "eco fill: the chain after [$waiting getName] does not lead to one register"
 }

@@ -1,6 +1,6 @@
 # Hold-off mode bit (ring bit 3) on the fill ECO's routed top, from spare cells alone
 
-foreach helper {eco_spare eco_rename eco_spare_unused eco_center eco_distance clock_root} {
+foreach helper {eco_register eco_pin_net eco_new_net eco_driver_of eco_spare eco_rename eco_spare_unused eco_center eco_distance clock_root} {
     if {[info procs $helper] eq ""} {
         utl::error FLW 950 "hold off: $helper is missing, so source this script from the ECO stage"
     }
@@ -12,43 +12,6 @@ namespace eval hold_off {
     variable leaves {}
     variable all 0
     variable planned {}
-}
-
-# Registers by name, with the escapes of the database's names left out
-proc register {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm QN] ne "NULL" && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        utl::error FLW 951 "hold off: [llength $found] registers match $pattern"
-    }
-    return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        utl::error FLW 952 "hold off: [$inst getName]/$pin is not connected"
-    }
-    return $net
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 953 "hold off: net $name exists already"
-    }
-    return $net
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
 }
 
 # Liberty function of an output as a Tcl expression, or nothing for a
@@ -84,7 +47,7 @@ proc fan_in {iterm} {
         foreach net $level {
             if {$net eq "NULL" || [dict exists $depths [$net getName]]} continue
             dict set depths [$net getName] $depth
-            set driver [driver_of $net]
+            set driver [eco_driver_of $net]
             if {$driver eq "" || [cell_function $driver] eq ""} continue
             foreach input [[$driver getInst] getITerms] {
                 if {[$input isInputSignal]} { lappend next [$input getNet] }
@@ -102,7 +65,7 @@ proc logic_of {net} {
     if {[dict exists $hold_off::leaves $name]} { return [dict get $hold_off::leaves $name] }
     if {[info exists hold_off::logic($name)]} { return $hold_off::logic($name) }
     set hold_off::logic($name) ""
-    set driver [driver_of $net]
+    set driver [eco_driver_of $net]
     if {$driver eq ""} { return "" }
     set expression [cell_function $driver]
     if {$expression eq ""} { return "" }
@@ -146,22 +109,22 @@ proc common_net {what registers logic} {
     }
     lassign [lindex $found 0] name depth
     set net [[ord::get_db_block] findNet $name]
-    set driver [[driver_of $net] getInst]
+    set driver [[eco_driver_of $net] getInst]
     utl::info FLW 955 "hold off: $what is $name, from [$driver getName] ([[$driver getMaster] getName]), level $depth of the D logic"
     return $net
 }
 
 # Registers of the change
-set segment0 [register {u_ring.u_segment.segment\[0\]$*}]
-set segment1 [register {u_ring.u_segment.segment\[1\]$*}]
-set segment2 [register {u_ring.u_segment.segment\[2\]$*}]
-set segment3 [register {u_ring.u_segment.segment\[3\]$*}]
-set staged0 [register {u_ring.u_segment.mode_request\[0\]$*}]
-set staged1 [register {u_ring.u_segment.mode_request\[1\]$*}]
-set staged2 [register {u_ring.u_segment.mode_request\[2\]$*}]
-set mode0 [register {u_ring.u_core.mode\[0\]$*}]
-set mode1 [register {u_ring.u_core.mode\[1\]$*}]
-set mode2 [register {u_ring.u_core.mode\[2\]$*}]
+set segment0 [eco_register {u_ring.u_segment.segment\[0\]$*}]
+set segment1 [eco_register {u_ring.u_segment.segment\[1\]$*}]
+set segment2 [eco_register {u_ring.u_segment.segment\[2\]$*}]
+set segment3 [eco_register {u_ring.u_segment.segment\[3\]$*}]
+set staged0 [eco_register {u_ring.u_segment.mode_request\[0\]$*}]
+set staged1 [eco_register {u_ring.u_segment.mode_request\[1\]$*}]
+set staged2 [eco_register {u_ring.u_segment.mode_request\[2\]$*}]
+set mode0 [eco_register {u_ring.u_core.mode\[0\]$*}]
+set mode1 [eco_register {u_ring.u_core.mode\[1\]$*}]
+set mode2 [eco_register {u_ring.u_core.mode\[2\]$*}]
 set new_registers [list {u_ring.u_segment.segment_hold_off$*} {u_ring.u_segment.mode_request\[3\]$*} {u_ring.u_core.mode\[3\]$*}]
 foreach pattern $new_registers {
     foreach inst [$block getInsts] {
@@ -209,7 +172,7 @@ foreach {leaf kind name} $leaf_names {
         }
         set net [$term getNet]
     } else {
-        set net [pin_net [register $name] QN]
+        set net [eco_pin_net [eco_register $name] QN]
     }
     dict set hold_off::leaves [$net getName] $mask
     set $leaf $mask
@@ -234,9 +197,9 @@ set apply [common_net apply [list $mode0 $mode1 $mode2] $apply_logic]
 set core_reset [common_net "the core reset" [list $mode0 $mode1 $mode2] $core_reset_logic]
 
 # Register outputs
-set segment2_n [pin_net $segment2 QN]
-set staged0_n [pin_net $staged0 QN]
-set gates_on_n [pin_net $mode0 QN]
+set segment2_n [eco_pin_net $segment2 QN]
+set staged0_n [eco_pin_net $staged0 QN]
+set gates_on_n [eco_pin_net $mode0 QN]
 foreach {label net} [list "segment\[2\] QN" $segment2_n "mode_request\[0\] QN" $staged0_n "mode\[0\] QN" $gates_on_n] {
     utl::info FLW 958 "hold off: $label is [$net getName]"
 }
@@ -246,7 +209,7 @@ foreach {label net} [list "segment\[2\] QN" $segment2_n "mode_request\[0\] QN" $
 # segment[3] alone.
 set readers {}
 foreach name [dict keys [fan_in [$segment3 findITerm D]]] {
-    set driver [driver_of [$block findNet $name]]
+    set driver [eco_driver_of [$block findNet $name]]
     if {$driver eq "" || [cell_function $driver] eq ""} continue
     foreach iterm [[$driver getInst] getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] eq $segment2_n} { lappend readers $iterm }
@@ -371,13 +334,13 @@ foreach {name cell near inputs output} $gates {
 
 # New nets
 foreach name {take_n clear_or_take shift_n hold_off_next_n hold_off_d staged_gates_on staged_hold_off kept_hold_off staged3_next staged3_d} {
-    set $name [new_net u_ring.u_segment.eco_$name]
+    set $name [eco_new_net u_ring.u_segment.eco_$name]
 }
 foreach name {apply_n core_reset_on mode3_next_n mode3_d} {
-    set $name [new_net u_ring.u_core.eco_$name]
+    set $name [eco_new_net u_ring.u_core.eco_$name]
 }
 foreach name {hold_allowed_n hold_allowed} {
-    set $name [new_net u_fill.eco_$name]
+    set $name [eco_new_net u_fill.eco_$name]
 }
 
 # Flops: D takes the next value, and QN keeps its chain link
@@ -386,11 +349,11 @@ foreach {flop next} [list $hold_off $hold_off_d $staged3 $staged3_d $mode3 $mode
         utl::error FLW 965 "hold off: eco_spare did not give the planned [$flop getName]"
     }
     [$flop findITerm D] connect $next
-    utl::info FLW 966 "hold off: [$flop getName] ([[$flop getMaster] getName] on [clock_root [$flop findITerm CLK]]) D = [$next getName], QN = [[pin_net $flop QN] getName]"
+    utl::info FLW 966 "hold off: [$flop getName] ([[$flop getMaster] getName] on [clock_root [$flop findITerm CLK]]) D = [$next getName], QN = [[eco_pin_net $flop QN] getName]"
 }
-set hold_off_n [pin_net $hold_off QN]
-set staged3_n [pin_net $staged3 QN]
-set mode3_n [pin_net $mode3 QN]
+set hold_off_n [eco_pin_net $hold_off QN]
+set staged3_n [eco_pin_net $staged3 QN]
+set mode3_n [eco_pin_net $mode3 QN]
 
 # Gates
 foreach {name cell near inputs output} $gates {

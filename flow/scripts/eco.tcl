@@ -109,6 +109,58 @@ foreach net [$block getNets] {
 #   eco_rename SPARE NAME                a used spare flop under the name of the
 #                                        register that it stands for
 # Connect a flop's data pins before these, since they place it.
+# Netlist queries, each of which stops the stage on a missing object:
+#   eco_find PATTERN                     instances whose name, without the
+#                                        database's escapes, matches PATTERN
+#   eco_register PATTERN                 the one register (with a QN pin) whose
+#                                        name matches PATTERN
+#   eco_pin_net INSTANCE PIN             the net on a connected pin
+#   eco_new_net NAME                     a new net of a name not yet taken
+#   eco_driver_of NET                    the net's driving pin, or nothing
+
+proc eco_find {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc eco_register {pattern} {
+    set found {}
+    foreach inst [eco_find $pattern] {
+        if {[$inst findITerm QN] ne "NULL"} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 833 "eco: [llength $found] registers match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc eco_pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 834 "eco: [$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc eco_new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 835 "eco: net $name exists already"
+    }
+    return $net
+}
+
+proc eco_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
 
 proc eco_instance {name} {
     set inst [[ord::get_db_block] findInst $name]

@@ -4,41 +4,85 @@
 # exists, so it is read again here, and the flow's own repair after the tree
 # is skipped in favour of this one.
 
-# Far registers of a leaf get a buffer of their own
+# Far registers of a leaf get a copy of the leaf's buffer
 #
-# The placer can pull a few registers of a gated clock far from the rest,
-# towards their data, and the tree builder leaves them on their cluster's
-# leaf (run route-10 at the top: three registers of slots_d in the west
-# channel, 44, 67 and 99 um from their leaf buffer, and 63.5 ps of clock
-# slew at TT against 60 on the farthest). Every register farther than
-# TXF_LEAF_REACH from its leaf buffer moves to a new buffer at the far
-# registers' centre, so the long branch carries one input pin. The tree's
-# own buffers and clock gates stay where the builder put them. This comes
-# before the SDC, which reads the registers' mean clock arrival.
+# The placer can pull a few registers of a leaf far from the rest, towards
+# their data, and the tree builder leaves them on their cluster's leaf. At
+# the top the gated clocks' registers lie in four channels and the spare
+# flops all over the die, and leaves reached registers up to 190 um from
+# their buffer (run route-11: 200 ps of clock slew at TT against 60). Every
+# register farther than TXF_LEAF_REACH from its leaf buffer is grouped with
+# the other far registers of that leaf that lie within the same reach, and
+# each group gets a copy of the leaf buffer, at the group's centre, driven
+# from the leaf buffer's own input net. The copy stands at the same depth
+# of the tree as the leaf, so a port register keeps its arrival near the
+# mean that the specification holds it to (port skew). A register on a
+# trunk net, which also reaches far tree buffers or clock gates, leaves it
+# for a copy as well, near or far, since a long net's slew reaches even its
+# nearest pin (on route-11's top placement, a clk_ring spare flop within
+# the reach of its trunk buffer read 94 ps on estimated wires). A leaf
+# whose registers all form one far group moves to them instead. The tree's
+# clock gates stay where the builder put them. This comes before the SDC,
+# which reads the registers' mean clock arrival.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
+set reach [expr {$::env(TXF_LEAF_REACH) * $unit}]
 
-# Port registers keep their leaf: the specification holds their clock to
-# the mean arrival (port skew), and a buffer of their own adds its delay
-# (run route-11: 72 ps over the mean at valid_q[7] in the slice). The scan
-# enable and test mode reach every flop and are left out.
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en test_mode}} { lappend inputs $port }
-}
-set port_registers {}
-foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+proc leaf_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-set split 0
+# Groups of far register pins: each pin joins the first group whose first
+# pin lies within the reach, farthest pins first.
+proc leaf_groups {far driver_at reach} {
+    set order {}
+    foreach iterm $far {
+        lappend order [list [leaf_distance [[$iterm getInst] getLocation] $driver_at] $iterm]
+    }
+    set groups {}
+    foreach pair [lsort -integer -decreasing -index 0 $order] {
+        set iterm [lindex $pair 1]
+        set at [[$iterm getInst] getLocation]
+        set joined 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            if {[leaf_distance [lindex $groups $i 0] $at] <= $reach} {
+                lset groups $i 1 [concat [lindex $groups $i 1] [list $iterm]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} { lappend groups [list $at [list $iterm]] }
+    }
+    set result {}
+    foreach group $groups { lappend result [lindex $group 1] }
+    return $result
+}
+
+proc leaf_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+set copies 0
+set moved 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set input [[$leaf findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set driver_at [$leaf getLocation]
+    set registers {}
     set far {}
+    set trunk 0
     set sinks 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -47,33 +91,44 @@ foreach net [$block getNets] {
             set far {}
             break
         }
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [dict exists $port_registers [$inst getName]]} continue
         incr sinks
-        lassign [$inst getLocation] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(TXF_LEAF_REACH) * $unit} { lappend far $iterm }
+        set beyond [expr {[leaf_distance [$inst getLocation] $driver_at] > $reach}]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            if {$beyond} { set trunk 1 }
+            continue
+        }
+        lappend registers $iterm
+        if {$beyond} { lappend far $iterm }
     }
-    if {![llength $far] || [llength $far] == $sinks} continue
-
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] leaf_split_$split]
-    set branch [odb::dbNet_create $block leaf_split_${split}_net]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $branch
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        $iterm disconnect
-        $iterm connect $branch
+    if {![llength $far] && !($trunk && [llength $registers])} continue
+    # A net that also reaches far buffers or gates is a trunk: its registers
+    # all leave it, the near ones for a copy beside the driver.
+    if {$trunk} { set far $registers }
+    set groups [leaf_groups $far $driver_at $reach]
+    if {[llength $groups] == 1 && [llength $far] == $sinks} {
+        $leaf setLocation {*}[leaf_centre $far]
+        $leaf setPlacementStatus PLACED
+        utl::info FLW 873 "tree: [$leaf getName] moved to its $sinks sinks"
+        incr moved
+        continue
     }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 871 "tree: [llength $far] of $sinks sinks of [$net getName] moved to leaf_split_$split"
-    incr split
+    foreach group $groups {
+        set copy [odb::dbInst_create $block [$leaf getMaster] leaf_copy_$copies]
+        set branch [odb::dbNet_create $block leaf_copy_${copies}_net]
+        $branch setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $branch
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $copy setLocation {*}[leaf_centre $group]
+        $copy setPlacementStatus PLACED
+        utl::info FLW 871 "tree: [llength $group] of $sinks sinks of [$net getName] moved to leaf_copy_$copies"
+        incr copies
+    }
 }
-utl::info FLW 872 "tree: $split leaves split"
+utl::info FLW 872 "tree: $copies leaf copies, $moved leaves moved"
 
 set ::clock_tree_built 1
 source $::env(TXF_SDC)
