@@ -166,8 +166,15 @@ clean:
 # views come from its routed database, so the top is built against them, and
 # each partition's whole run must pass before the top's (check levels).
 # The top's final layout is the flow's routed database after the closing
-# edit eco/closure/txf_top.tcl (the variant eco_closure), which upsizes the
-# buffers that the flow's own extraction finds slow.
+# stage (the variant eco_closure): the edit eco/closure/txf_top.tcl upsizes
+# the buffers that the flow's own extraction finds slow, and the flow's
+# repair then runs once more on that extraction, with margins of its own:
+# setup to 10 ps, hold to 5, and slew and capacitance at their limits.
+# Route-11's top routed at -3.9 ps on one path, through a BUFx24 on 81 pins
+# whose wire to one gate took 130 ps; the global-route estimate had met it
+# by the flow's 30 ps margin, and the flow's own final extraction read it as
+# sign-off did.
+CLOSURE_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
 FINAL_txf_slice = base
 FINAL_txf_combine = base
 FINAL_txf_top = eco_closure
@@ -179,7 +186,7 @@ final-txf_slice final-txf_combine: final-%:
 
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
-	$(MAKE) eco LEVEL=txf_top ECO=closure
+	$(MAKE) eco LEVEL=txf_top ECO=closure $(CLOSURE_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%

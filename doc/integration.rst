@@ -140,11 +140,21 @@ the tree of run route-10, whose log reads:
    [INFO CTS-0033] Balancing latency for clock clk
    [INFO CTS-0036]  inserted 52 delay buffers
 
-The closing edit of run eco-closure adds one BUFx4f to the leaf
-``clknet_3_4__leaf_u_front.u_level.decode_clk`` to drive three registers of
-``slots_d`` that stand in the west channel. Their clock now arrives later,
-so the latest register arrival of the top in flat timing moves from 532 to
-550 ps at SS, and the top's skew at SS from 67 ps in route-10 to 82 ps.
+In release 1.0 the closing edit of run eco-closure added one BUFx4f to the
+leaf ``clknet_3_4__leaf_u_front.u_level.decode_clk`` to drive three
+registers of ``slots_d`` that stand in the west channel. Their clock then
+arrived later, so the latest register arrival of the top in flat timing
+moved from 532 to 550 ps at SS, and the top's skew at SS from 67 ps in
+route-10 to 82 ps.
+
+From release 1.1 the flow mends such leaves itself, at every level.
+``flow/scripts/post_cts.tcl`` groups the registers that stand farther than
+30 um from their leaf buffer by the same reach, and gives each group a copy
+of the leaf buffer at its centre, driven from the leaf buffer's own input
+net, so that the group's clock keeps its depth in the tree. Registers on a
+trunk net, which also reaches far tree buffers or clock gates, all leave it
+for such copies. The spare flops, spread over every level's rows, are the
+usual cause. The stage's log names each copy (``FLW-0871``).
 
 The flow's own repair after the tree is skipped. ``flow/scripts/post_cts.tcl``
 sets ``::clock_tree_built``, reads the SDC again, so that the port budgets

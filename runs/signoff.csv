@@ -2,60 +2,60 @@ name,figure,value
 txf_combine,bench_cycles_per_1000_pixels,2000
 txf_combine,bench_latency_cycles,20
 txf_combine,bench_passes_per_level,1
-txf_combine,cell_area_um2,4243.52
+txf_combine,cell_area_um2,4239.56
 txf_combine,core_area_um2,7652.75
 txf_combine,die_area_um2,7842.87
 txf_combine,excepted_endpoints,0
 txf_combine,exceptions,6
-txf_combine,hold_slack_ns,0.011081
+txf_combine,hold_slack_ns,0.010205
 txf_combine,period_ns,0.943
-txf_combine,power_mw,15.486
-txf_combine,setup_slack_ns,0.001172
+txf_combine,power_mw,15.4641
+txf_combine,setup_slack_ns,0.006405
 txf_combine,synth_cells,25902
 txf_combine,timed_endpoints,18207
-txf_combine,wire_length_um,145469
-txf_slice,cell_area_um2,1950.28
+txf_combine,wire_length_um,144584
+txf_slice,cell_area_um2,1955.4
 txf_slice,core_area_um2,6865.43
 txf_slice,die_area_um2,7056.72
 txf_slice,excepted_endpoints,0
 txf_slice,exceptions,6
-txf_slice,hold_slack_ns,0.010466
+txf_slice,hold_slack_ns,0.006862
 txf_slice,period_ns,0.943
-txf_slice,power_mw,21.5004
-txf_slice,setup_slack_ns,0.195489
+txf_slice,power_mw,21.6097
+txf_slice,setup_slack_ns,0.205252
 txf_slice,synth_cells,10442
 txf_slice,timed_endpoints,9909
-txf_slice,wire_length_um,88612.4
-txf_slice-eco,cell_area_um2,1950.28
+txf_slice,wire_length_um,88980.2
+txf_slice-eco,cell_area_um2,1955.4
 txf_slice-eco,cells_added_or_moved,0
 txf_slice-eco,core_area_um2,6865.43
 txf_slice-eco,die_area_um2,7056.72
 txf_slice-eco,excepted_endpoints,0
 txf_slice-eco,exceptions,6
-txf_slice-eco,hold_slack_ns,0.010605
+txf_slice-eco,hold_slack_ns,0.006916
 txf_slice-eco,period_ns,0.943
-txf_slice-eco,power_mw,21.5063
-txf_slice-eco,setup_slack_ns,0.195652
+txf_slice-eco,power_mw,21.6163
+txf_slice-eco,setup_slack_ns,0.204924
 txf_slice-eco,synth_cells,10292
 txf_slice-eco,timed_endpoints,9909
-txf_slice-eco,wire_length_um,88634.3
+txf_slice-eco,wire_length_um,89005
 txf_top,bench_cycles_per_1000_pixels,2000
 txf_top,bench_latency_cycles,20
 txf_top,bench_passes_per_level,1
-txf_top,cell_area_um2,3031.55
+txf_top,cell_area_um2,3084.53
 txf_top,core_area_um2,45594.8
 txf_top,cycles_per_pass,1
 txf_top,die_area_um2,47707.5
 txf_top,excepted_endpoints,1272
 txf_top,exceptions,14
-txf_top,hold_slack_ns,8e-06
+txf_top,hold_slack_ns,-0.0032
 txf_top,max_delays_ns,0.9
 txf_top,period_ns,0.943
-txf_top,power_mw,116.723
-txf_top,setup_slack_ns,-0.003941
+txf_top,power_mw,118.003
+txf_top,setup_slack_ns,0.000237
 txf_top,synth_cells,16987
 txf_top,timed_endpoints,19807
-txf_top,wire_length_um,298107
+txf_top,wire_length_um,310642
 txf_top-eco,bench_cycles_per_1000_pixels,2000
 txf_top-eco,bench_latency_cycles,20
 txf_top-eco,bench_passes_per_level,1

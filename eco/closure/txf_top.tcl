@@ -1,4 +1,5 @@
-# Closing edit on the routed top: buffers upsized in place, found by query
+# Closing edit on the routed top: buffers upsized in place and reset pins
+# delayed for the test modes, found by query
 #
 # Not a functional change: the netlist stays equal to the top's synthesis.
 # The flow repairs slew and setup on estimated wires, and a few long nets
@@ -13,6 +14,10 @@
 #     over 100 ps at that pin.
 # It stops after three rounds, and it stops the stage if more than 20
 # buffers would change, since the flow itself would then need mending.
+# Last, it puts a delay cell in front of each reset pin that misses removal
+# in the test modes, which the flow does not time (see below). The stage
+# then runs the flow's repair once more on the same extraction (Makefile,
+# CLOSURE_REPAIR).
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/../$::env(ECO_BASE)/6_final.spef
@@ -89,3 +94,30 @@ while {$rounds < 3} {
     }
 }
 utl::info FLW 944 "closure: [dict size $changed] buffers upsized in $rounds rounds"
+
+# Removal of the reset bypass in the test modes
+#
+# The flow times its own mode, in which test_mode is 0 and each reset
+# synchroniser's bypass is off, so its hold repair never sees the test
+# modes' direct path from a reset pin to a synchroniser's reset (route-12:
+# rst_n to u_ring.u_ring_reset_sync, -3.2 ps of removal at FF in shift and
+# capture). With test_mode at 1 for this query alone, every asynchronous
+# pin reached from a reset port with under 5 ps of removal slack gets a
+# delay cell in front of it. In the functional mode the same cell only
+# delays the reset's synchronised release, which a 900 ps bound holds.
+set_case_analysis 1 [get_ports test_mode]
+set delayed {}
+foreach path [find_timing_paths -path_delay min -from [get_ports {rst_n rst_ring_n}] \
+        -group_path_count 100 -endpoint_path_count 1 -slack_max 5] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    set name [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin ni {RESETN SETN}} continue
+    utl::info FLW 945 [format "closure: removal %.1f ps at %s/%s in the test modes" [get_property $path slack] $name $pin]
+    lappend delayed [list $name $pin]
+}
+foreach item $delayed {
+    eco_delay_pin {*}$item HB1xp67_ASAP7_75t_R
+}
+set_case_analysis 0 [get_ports test_mode]
+utl::info FLW 946 "closure: [llength $delayed] reset pins delayed for the test modes"

@@ -548,8 +548,11 @@ foreach inst [$block getInsts] {
 }
 
 if {$repair} {
+    source [file join [file dirname [info script]] clock_cells.tcl]
+    clock_cells_untouchable 1
     repair_design_helper
     repair_timing_helper
+    clock_cells_untouchable 0
     report_worst_slack -max
     report_worst_slack -min
 }

@@ -140,10 +140,13 @@ if {[info exists ::env(TXF_HOLD_CELLS)]} {
 # Hold endpoints by class before the repair, and its cells by class after
 set hold_classes [file join [file dirname [info script]] .. .. scripts hold_classes.tcl]
 source $hold_classes
+source [file join [file dirname [info script]] clock_cells.tcl]
+clock_cells_untouchable 1
 if {[info exists ::env(TXF_HOLD_BUFFER_PERCENT)]} {
     repair_timing_helper -max_buffer_percent $::env(TXF_HOLD_BUFFER_PERCENT)
 } else {
     repair_timing_helper
 }
+clock_cells_untouchable 0
 source $hold_classes
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
