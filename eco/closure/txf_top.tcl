@@ -14,8 +14,10 @@
 #     over 100 ps at that pin.
 # It stops after three rounds, and it stops the stage if more than 20
 # buffers would change, since the flow itself would then need mending.
-# Last, it puts a delay cell in front of each reset pin that misses removal
-# in the test modes, which the flow does not time (see below). The stage
+# Then it puts a repeater halfway in front of each pin still over the slew
+# limit behind the largest buffer, and a delay cell in front of each reset
+# pin that misses removal in the test modes, which the flow does not time
+# (see below). The stage
 # then runs the flow's repair once more on the same extraction (Makefile,
 # CLOSURE_REPAIR).
 
@@ -95,6 +97,46 @@ while {$rounds < 3} {
 }
 utl::info FLW 944 "closure: [dict size $changed] buffers upsized in $rounds rounds"
 
+# Pins over the slew limit behind the largest buffer
+#
+# A far group of registers gets a copy of its leaf buffer on the leaf
+# buffer's own input net (flow/scripts/post_cts.tcl), and where that net is a
+# long trunk the wire to the copy is long too: route-12's spare flops on the
+# clk_ring trunk left leaf_copy_39/A and leaf_copy_40/A at 440 and 481 ps at
+# SS behind a BUFx24, which no upsizing mends. Each pin still over the limit
+# whose driver is the largest buffer gets a repeater of the driver's own
+# master halfway along, at most ten in all.
+set repeaters 0
+foreach pin [get_pins -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {![string match BUF* $master] || [upsized $master] ne ""} continue
+    if {[incr repeaters] > 10} {
+        utl::error FLW 947 "closure: more than ten pins over the slew limit behind the largest buffer"
+    }
+    set repeater [odb::dbInst_create $block [$source getMaster] closure_repeater_$repeaters]
+    set branch [odb::dbNet_create $block closure_repeater_${repeaters}_net]
+    $branch setSigType [$net getSigType]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [$source getLocation] x0 y0
+    lassign [[$iterm getInst] getLocation] x1 y1
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    utl::info FLW 948 [format "closure: closure_repeater_$repeaters ($master) halfway from %s to %s (slew %.0f ps)" \
+        [$source getName] [get_full_name $pin] $slew]
+}
+utl::info FLW 949 "closure: $repeaters repeaters"
+
 # Removal of the reset bypass in the test modes
 #
 # The flow times its own mode, in which test_mode is 0 and each reset
@@ -117,7 +159,7 @@ foreach path [find_timing_paths -path_delay min -from [get_ports {rst_n rst_ring
     lappend delayed [list $name $pin]
 }
 foreach item $delayed {
-    eco_delay_pin {*}$item HB1xp67_ASAP7_75t_R
+    eco_delay_pin {*}$item HB2xp67_ASAP7_75t_R
 }
 set_case_analysis 0 [get_ports test_mode]
 utl::info FLW 946 "closure: [llength $delayed] reset pins delayed for the test modes"
