@@ -173,8 +173,9 @@ clean:
 # Route-11's top routed at -3.9 ps on one path, through a BUFx24 on 81 pins
 # whose wire to one gate took 130 ps; the global-route estimate had met it
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
-# sign-off did.
-CLOSURE_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
+# sign-off did. The fill ECO's edit ends with the same repair: its gates are
+# of the smallest drive, and on route-12's top its claim path read -57.6 ps.
+ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
 FINAL_txf_slice = base
 FINAL_txf_combine = base
 FINAL_txf_top = eco_closure
@@ -186,7 +187,7 @@ final-txf_slice final-txf_combine: final-%:
 
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
-	$(MAKE) eco LEVEL=txf_top ECO=closure $(CLOSURE_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=closure $(ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%
@@ -209,7 +210,7 @@ eco-txf_slice: final-txf_slice
 
 eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) TXF_SLICE_VARIANT=eco_rounding $(ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
