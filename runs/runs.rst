@@ -47,6 +47,10 @@ route-11     a3d4ce4   txf_top      sign-off        -3.9         -5.6       +0.0
 eco-rnd2     4ab6d9f   txf_slice    sign-off        +195.7       0          +10.6  n/a      0     rounding ECO on route-11, DRT-1231 pin rerouted in a second run; SIGNOFF PASS
 eco-fill2    4ab6d9f   txf_top      sign-off        -15.5        -42.9      -0.28  n/a      0     fill ECO on route-11's top; FAIL (the base top's misses, removal -0.28 ps)
 eco-hold-off 4ab6d9f   txf_top      sign-off        -15.7        -44.3      -0.10  n/a      0     hold-off bit from 19 spares, 0 cells changed; frozen, equiv, rtl pass; FAIL (the base top's misses)
+route-12     4498686   txf_slice    sign-off        +205.3       0          +6.9   0        0     1,955 um2 cells, 49.7% with spares, 7 leaf copies; SIGNOFF PASS
+route-12     4498686   txf_combine  sign-off        +6.4         0          +10.2  0        0     4,240 um2, 55.8% with spares, 1 leaf copy; SIGNOFF PASS
+eco-rnd3     4498686   txf_slice    sign-off        +204.9       0          +6.9   n/a      0     rounding ECO on route-12, 4 cells resized; SIGNOFF PASS
+route-12     4498686   txf_top      sign-off        +0.24        0          -3.2   0        0     42 leaf copies, closing repair; FAIL (port skew, test-mode removal; 2 slew pins open)
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -68,7 +72,10 @@ eco-fill (the fill arbitration ECO on that top), release-1.0 (the
 release runs rel-1 and rel-2 of both revisions), clean-1 (``make signoff``
 from a clean checkout, and the release runs on its build), route-11 (every
 level rebuilt with spare groups, the rounding and fill ECOs on it, and the
-top's hold classes), eco-hold-off (the metal-only ECO from spares), and eco-stage (the ECO stage on copies of the
+top's hold classes), eco-hold-off (the metal-only ECO from spares),
+route-12 (the leaf copies, the partitions and the rounding ECO rebuilt with
+them as eco-rnd3, the top's misses and their mends, and route-13 and its
+ECOs), and eco-stage (the ECO stage on copies of the
 partitions: why eco-1 crashed, and the rounds that proved the stage). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and

@@ -9,7 +9,8 @@
 # read at -1.5 ps. The edit reads the flow's own extraction of the routed
 # base, which gave the same four slew misses as sign-off on route-10, and
 # upsizes one drive step per round every buffer that drives
-#   - a cell pin over 90% of its slew limit (a partition's view sets none), or
+#   - a cell pin over 90% of its slew limit (a partition's view sets none,
+#     so there the buffer's own output counts), or
 #   - the endpoint of a setup path with under 20 ps of slack, with an edge
 #     over 100 ps at that pin.
 # It stops after three rounds, and it stops the stage if more than 20
@@ -60,6 +61,17 @@ while {$rounds < 3} {
         if {$slew <= 0.9 * $limit || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
         set inst [buffer_driver $pin]
         if {$inst ne ""} {
+            dict set drivers [$inst getName] [format "slew %.0f ps at %s" $slew [get_full_name $pin]]
+        }
+    }
+    # and at a buffer's own output, where its loads are partition pins, which
+    # the views give no limit (route-13: place4042/Y at 323.6 ps at SS on
+    # the fill_data[15] pins of two slices)
+    foreach pin [get_pins -filter "direction == output" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= 0.9 * $limit} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[upsized [[$inst getMaster] getName]] ne ""} {
             dict set drivers [$inst getName] [format "slew %.0f ps at %s" $slew [get_full_name $pin]]
         }
     }
