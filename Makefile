@@ -20,6 +20,7 @@ THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
 THREADS_txf_top_eco_closure = 6
 THREADS_txf_top_eco_fill = 8
+THREADS_txf_top_eco_fill_edit = 8
 THREADS_txf_top_eco_hold_off = 8
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
 # Cores of each sign-off run
@@ -173,8 +174,12 @@ clean:
 # Route-11's top routed at -3.9 ps on one path, through a BUFx24 on 81 pins
 # whose wire to one gate took 130 ps; the global-route estimate had met it
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
-# sign-off did. The fill ECO's edit ends with the same repair: its gates are
-# of the smallest drive, and on route-12's top its claim path read -57.6 ps.
+# sign-off did. The fill ECO gets the same repair in a second stage on its
+# routed edit (the variant eco_fill_edit): its gates are of the smallest
+# drive, and its claim path read -57.6 ps on route-12's top and -42.7 ps on
+# route-13's. A repair in the edit's own stage sees the new nets without
+# wires, and found nothing to mend on route-13 (+12.1 ps on the base's
+# extraction).
 ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
 FINAL_txf_slice = base
 FINAL_txf_combine = base
@@ -210,7 +215,9 @@ eco-txf_slice: final-txf_slice
 
 eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) TXF_SLICE_VARIANT=eco_rounding $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=fill_edit ECO_EDIT=$(CURDIR)/eco/fill/txf_top.tcl ECO_BASE=$(FINAL_txf_top) \
+		TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_EDIT= ECO_BASE=eco_fill_edit TXF_SLICE_VARIANT=eco_rounding $(ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
