@@ -150,4 +150,92 @@ ends with the same repair as the closing stage.
 Top, route-13 (commit cda1793)
 ------------------------------
 
-RESULTS
+The top from its tree stage on, on route-12's placement, with the clock
+cells out of repair, then the closing stage (``make eco ECO=closure`` with
+``ROUTED_REPAIR``), its views and ``signoff run signoff/txf_top.toml
+--record``. At the tree stage no clock buffer changed threshold voltage
+(the only SLVT clock drivers are the four ``wire*`` buffers that placement's
+repair had put on the ``clk_ring`` spares' net, and copies of them). The
+flow's final report read +13.4 ps; the closing edit upsized four buffers
+(six steps), put two repeaters in front of ``leaf_copy_39`` and
+``leaf_copy_40``, and found no reset pin under 5 ps of removal; the repair
+added two hold buffers. Sign-off:
+
+::
+
+   [INFO FLW-0883] eco: cells added 4, removed 0, resized 4, moved 0, spares taken 0; nets rerouted 15, and the router changed the wires of 194 others
+   fail slew/func/SS: 1 pins over; worst place4042/Y 0.3236 ns (at most 0.32)
+   fail pending/setup/*: nothing fails under the pending row txf_top:slack:setup/*: remove the row
+   fail pending/slew/*: nothing fails under the pending row txf_top:clocks:slew/*: remove the row
+   fail pending/port_skew/*: nothing fails under the pending row txf_top:clocks:port_skew/*: remove the row
+   SIGNOFF FAIL txf_top (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ====================== ========== ==========
+figure                           eco-clos (release 1.0) route-11   route-13
+================================ ====================== ========== ==========
+setup, func, SS                  +13.8 ps               -3.9 ps    +12.1 ps
+hold, worst corner               +3.8 ps                +0.01 ps   +6.9 ps
+clock slew at TT                 51.0 ps                200.1 ps   28.5 ps
+port skew at SS (limit 47.2)     38.1 ps                49.7 ps    33.1 ps
+clock skew at the registers, SS  82 ps                  195 ps     157 ps
+mean clock arrival, SS           470 ps                 517 ps     522 ps
+data slew at SS (limit 320)      300 ps                 333 ps     323.6 ps, 1 pin
+placed cells                     20,777                 21,614     21,665
+power, workload                  115.4 mW               116.7 mW   118.0 mW
+static IR drop                   0.71%                  0.71%      0.71%
+================================ ====================== ========== ==========
+
+The one miss is ``place4042/Y``, a BUFx2 whose loads are the
+``fill_data[15]`` pins of two slices. The closing edit looked only at input
+pins and skipped partition pins, whose views give them no limit. It now also
+counts a buffer's own output (commit f4616bf): in an STA session on this
+closed top with the flow's extraction it upsizes ``place4042`` to BUFx3
+(220 ps) and two more buffers near 90% of the limit, and it finds the ring
+reset synchroniser's two pins at +4.2 and +4.6 ps of test-mode removal, so
+it would give them delay cells. A second closing stage with that edit
+(``make eco ECO=closure2 ECO_EDIT=eco/closure/txf_top.tcl ECO_BASE=base`` and
+the same repair, run closure2) on route-13's routed base upsized six
+buffers, ``place4042`` among them, added the same two repeaters and two hold
+buffers, and found no reset pin under 5 ps of removal before routing.
+Sign-off, with a scratch copy of ``signoff/txf_top.toml`` naming that
+variant and its own ``--out``:
+
+::
+
+   figures: ... setup_slack_ns=0.012336 hold_slack_ns=0.006953 ...
+   error run: runs/signoff.csv has no row for txf_top_c2: run once with --record, and commit it
+   SIGNOFF FAIL txf_top_c2 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the design passes on it (worst data slew 295.5 ps at SS,
+clock slew 28.5 ps at TT, port skew 33.0 ps). The record check fails
+because the scratch configuration was run without ``--record`` on purpose:
+it is not the layout that ``make final-txf_top`` names, and the clean run of
+release 1.1 is to make and sign that one.
+
+Hold classes at route-13's tree (``4_hold_classes.rpt``): port inputs 438
+cells placed, scan links 1,380, synchronisers 1, internal paths 195; 2,014
+in all (route-12: 2,015).
+
+The scan-shift simulation passes through all 25 chains of route-13's
+hierarchy, and the floorplan check passes on its closed top: 86.1% of the
+core with spares, 86.0% without, 24 groups, every row within 29.0 um of one.
+
+The fill ECO on route-13's top (commit cda1793's stage, with the repair in
+its own stage) added the same 22 cells. That repair saw the new nets
+without wires and found nothing to mend (+12.1 ps on the base's
+extraction); the routed ECO read -42.7 ps in the flow's final report, on
+the same claim path as on route-12. Its sign-off (run eco-fill3, with
+``--record``) fails on that path and on the base top's slew pin; frozen
+(ports, pins, outline, clock tree), equiv (2,618 of 2,618 registers against
+the patched synthesis), rtl (2,644 of 2,662 against the patched RTL, the
+other 18 in 64 random runs with 0 differences), crossings, bench, gate-level
+runs and mutants (control 17 of 20) pass:
+
+::
+
+   fail setup/func/SS: -0.042672 ns (at least 0), u_core_reset.sync_second$_DFF_PN0_/QN to u_fill.claim$_SDFF_PN0_/D; 1 of 6501 endpoints miss
+   SIGNOFF FAIL txf_top-eco (not signed off): 27 passed; failed: slack, clocks; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+Mend: the
+edit routes as ``eco_fill_edit``, and a second stage repairs on that
+layout's own extraction (Makefile, commit df9e668), not yet run.

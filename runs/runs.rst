@@ -51,6 +51,9 @@ route-12     4498686   txf_slice    sign-off        +205.3       0          +6.9
 route-12     4498686   txf_combine  sign-off        +6.4         0          +10.2  0        0     4,240 um2, 55.8% with spares, 1 leaf copy; SIGNOFF PASS
 eco-rnd3     4498686   txf_slice    sign-off        +204.9       0          +6.9   n/a      0     rounding ECO on route-12, 4 cells resized; SIGNOFF PASS
 route-12     4498686   txf_top      sign-off        +0.24        0          -3.2   0        0     42 leaf copies, closing repair; FAIL (port skew, test-mode removal; 2 slew pins open)
+route-13     cda1793   txf_top      sign-off        +12.1        0          +6.9   0        0     clock cells out of repair; port skew 33.1 ps; FAIL (1 slew pin, 323.6 ps)
+eco-fill3    cda1793   txf_top      sign-off        -42.7        -42.7      +6.9   n/a      0     fill ECO on route-13, 22 cells; frozen, equiv, rtl pass; FAIL (claim path, base slew pin)
+closure2     f4616bf   txf_top      sign-off        +12.3        0          +7.0   n/a      0     second closing stage on route-13, scratch configuration; 29 design checks pass, record fails (no row)
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -80,8 +83,8 @@ partitions: why eco-1 crashed, and the rounds that proved the stage). The layout
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
 ``txf_slice_routed.png``, ``txf_combine_routed.png`` and
-``txf_top_routed.png`` from route-11's final databases (that top is not
-signed off), and
+``txf_top_routed.png`` from route-12's partitions and route-13's closed
+top (that top is not signed off), and
 ``eco_rounding_slice.png``, ``eco_closure_top.png``, ``eco_fill_top.png`` and ``eco_hold_off_top.png``
 with each ECO's changed cells and rerouted nets. ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

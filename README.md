@@ -9,7 +9,7 @@ channels, one pixel every two cycles. It is built in ASAP7 for 1.06 GHz
 ring), four placements of the row-slice partition `txf_slice` and one combine
 partition `txf_combine`.
 
-![txf_top routed, run route-11](runs/txf_top_routed.png)
+![txf_top routed, run route-13](runs/txf_top_routed.png)
 
 **Status: release 1.0 is signed off; release 1.1 is in progress and not
 signed off.** Release 1.0 is commit 2201f28, the last layouts without spare
@@ -27,7 +27,8 @@ Release 1.1 adds spare groups to every level, rebuilds both functional
 ECOs on the new layouts and adds a metal-only ECO, a ring mode bit that
 turns the fill hold off. Its state is in the section Release 1.1 below:
 the slice, the combine and the rounding ECO's slice sign off with spares
-(run route-11), while the rebuilt top does not yet.
+(run route-12), the rebuilt top misses by one slew pin (run route-13), and
+the fill ECO's top misses setup on its own claim path.
 
 ## Targets of the base revision
 
@@ -141,25 +142,51 @@ spread.
 
 | level | groups | spare area | utilization, with / without spares | farthest row from a group | run |
 |---|---|---|---|---|---|
-| `txf_slice` | 16 | 32.4 um2 | 49.6% / 49.1% (target 48%) | 23.9 um (limit 25) | route-11 |
-| `txf_combine` | 12 | 24.3 um2 | 55.9% / 55.6% (target 54%) | 28.9 um (limit 30) | route-11 |
-| `txf_top` | 24 | 48.6 um2 | 86.0% / 85.9% of the core, partitions included | 29.0 um (limit 30) | route-11 |
+| `txf_slice` | 16 | 32.4 um2 | 49.7% / 49.2% (target 48%) | 23.9 um (limit 25) | route-12 |
+| `txf_combine` | 12 | 24.3 um2 | 55.8% / 55.5% (target 54%) | 28.9 um (limit 30) | route-12 |
+| `txf_top` | 24 | 48.6 um2 | 86.1% / 86.0% of the core, partitions included | 29.0 um (limit 30) | route-13 |
 
-State of each layout in the working build (run route-11 and the ECO runs
-after it, at commits a3d4ce4 and later; `runs/route-11.rst`):
+The clock tree. Registers more than 30 um from their leaf buffer, the
+spare flops above all, get a copy of that buffer at their group's centre,
+on the leaf buffer's own input net (`flow/scripts/post_cts.tcl`), and the
+tree's buffers are kept out of timing repair
+(`flow/scripts/clock_cells.tcl`). The top's closing stage then runs the
+closing edit (`eco/closure/txf_top.tcl`, by query: upsized buffers,
+repeaters behind the largest buffer, delay cells for reset removal in the
+test modes) and the flow's repair on the routed top's own extraction.
 
-| revision | level | layout | `signoff run` | failing checks |
-|---|---|---|---|---|
-| base | `txf_slice` | `base` | SIGNOFF PASS, 28 checks; setup +195.5 ps, hold +10.5 ps | none |
-| base | `txf_combine` | `base` | SIGNOFF PASS, 27 checks; setup +1.2 ps, hold +11.1 ps | none |
-| base | `txf_top` | `eco_closure` | SIGNOFF FAIL, 26 passed | clock slew 200 ps at TT (64 pins over 60), port skew 49.7 ps (47.2), data slew 333 ps (8 pins over 320), setup -3.9 ps |
-| ECO | `txf_slice` | `eco_rounding` | SIGNOFF PASS, 29 checks | none |
-| ECO | `txf_top` | `eco_fill` | SIGNOFF FAIL, 27 passed; equiv, crossings and frozen pass, 22 cells added | the base top's misses, setup -15.5 ps, removal -0.28 ps at FF in shift and capture |
-| metal-only | `txf_top` | `eco_hold_off` | SIGNOFF FAIL, 27 passed; frozen (base layers and clock tree kept), equiv (2,619 registers), rtl, crossings, bench, gate-level runs and mutants pass, 0 cells added, removed, resized or moved | the fill ECO top's misses, setup -15.7 ps, removal -0.10 ps |
+State of each layout in the working build (`runs/route-12.rst`):
 
-The top's misses come from the clock tree's far-register split and from
-the closing edit's buffer sizes; the record gives each cause and its
-mend. The clean `make signoff` of release 1.1 has not been run.
+| revision | level | layout | run, commit | `signoff run` | failing checks |
+|---|---|---|---|---|---|
+| base | `txf_slice` | `base` | route-12, 4498686 | SIGNOFF PASS, 28 checks; setup +205.3 ps, hold +6.9 ps | none |
+| base | `txf_combine` | `base` | route-12, 4498686 | SIGNOFF PASS, 27 checks; setup +6.4 ps, hold +10.2 ps | none |
+| base | `txf_top` | `eco_closure` | route-13, cda1793 | SIGNOFF FAIL; setup +12.1 ps, hold +6.9 ps, clock slew 28.5 ps at TT, port skew 33.1 ps at SS (limit 47.2), equiv 2,615 of 2,615 registers, rtl, crossings, bench, gate-level runs, mutants (control 16 of 20), DRC and LVS pass; scan shift and the floorplan check pass | data slew: `place4042/Y` at 323.6 ps at SS against 320 (1 pin); slack and clocks failed only on pending rows with nothing left under them, now removed |
+| ECO | `txf_slice` | `eco_rounding` | eco-rnd3, 4498686 | SIGNOFF PASS, 30 checks; equiv 1,522 of 1,522 registers, rtl 1,881 of 1,881 | none |
+| ECO | `txf_top` | `eco_fill` | eco-fill3 (route-13's top), cda1793 | SIGNOFF FAIL, 27 passed; frozen (ports, pins, outline, clock tree), equiv 2,618 of 2,618 registers against the patched synthesis, rtl 2,644 of 2,662 against the patched RTL (the other 18, of `u_weights_x`, 0 differences in 64 random runs), crossings, bench, gate-level runs and mutants (control 17 of 20) pass; 22 cells added | setup -42.7 ps at SS on the claim path through the edit's gates; the base top's slew pin |
+| metal-only | `txf_top` | `eco_hold_off` | eco-hold-off, 4ab6d9f (route-11's top) | SIGNOFF FAIL, 27 passed; frozen (base layers and clock tree kept), equiv (2,619 registers), rtl, crossings, bench, gate-level runs and mutants pass, 0 cells added, removed, resized or moved | the route-11 fill ECO top's misses, setup -15.7 ps, removal -0.10 ps; not built again on route-13 |
+
+Route-13's top misses by one pin: a BUFx2 whose loads are two slices'
+`fill_data[15]` pins, which the closing edit skipped since a partition's
+view gives its pins no limit. The edit now counts a buffer's own output
+there (commit f4616bf); in an STA session on route-13's closed top it
+upsizes that buffer to BUFx3 (220 ps). Run as a second closing stage on
+route-13's routed base (variant `eco_closure2`, the same edit at commit
+f4616bf, judged with a scratch copy of `signoff/txf_top.toml` that names
+that variant), it upsized six buffers and added two repeaters and two hold
+buffers. Sign-off passed every check of the design on it (29 checks:
+setup +12.3 ps, hold +7.0 ps, worst data slew 295.5 ps, clock slew 28.5 ps,
+port skew 33.0 ps; DRC, LVS, equiv, rtl and mutants included) and failed
+only `record`, since that scratch configuration has no row in
+`runs/signoff.csv` and was run without `--record` on purpose. That layout is
+not the one that `make final-txf_top` names, so the clean run is still to
+make and sign it. The fill ECO is now repaired in a second stage on its
+routed edit (commit df9e668), also not yet run, and the metal-only ECO was
+not built again on route-13's top. Flat timing of route-13's hierarchy
+(`make flat-timing`) passes: setup +12.1 ps in func at SS, hold +6.7 ps at
+FF, every mode. The scan-shift simulation passes through all 25 chains, and
+the floorplan check on the closed top. The clean `make signoff` of release 1.1
+has not been run.
 
 The hold-off bit. A ring mode bit (ring bit 3, `u_ring.u_core.mode[3]`)
 turns the fill ECO's arbitration hold off, so that the L2 sees the base
@@ -176,27 +203,25 @@ eco-hold-off`). The record is `runs/eco-hold-off.rst`.
   read an unused bank, and show at the ports only where the interface
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
-- The rebuilt top of release 1.1 does not sign off (route-11): clock slew
-  at TT up to 200 ps on 64 pins, port skew 49.7 ps against 47.2, data slew
-  333 ps on 8 pins, setup -3.9 ps, and flat timing -6.5 ps in func at SS
-  and -0.3 ps of hold in shift and capture at FF (`rst_n` into the ring's
-  reset synchroniser). The tree's far-register split puts scattered
-  registers on one weak buffer and leaves port registers on their long
-  leaves, and the closing edit's size list stopped short of the two
-  drivers. The split is to cluster the far registers and drive each
-  cluster from a copy of the leaf's buffer; the closing edit's longer size
-  list is in, and clears the slew pins in an STA session, but has not run
-  as a stage. The setup path needs its own mend (a BUFx24 on 81 pins).
-- The closing edit (`eco/closure/txf_top.tcl`) now finds its buffers by
-  query on the flow's own extraction, so a rebuilt top needs no new edit.
-  Its rule for slow last stages looks only at the endpoint's edge, and
-  missed route-11's setup path.
-- The tree's far-register split added a buffer stage, which put the
-  slice's `valid_q[7]` 72 ps late (port skew), so port registers keep their
-  leaf. The slice's spare flops hang on the register tree's trunk beside
-  the clock gates, not on leaves, since every leaf near them is gated.
-- Spare flops on the top's `clk_ring` trunk are spread over the die, and
-  group clocks are chosen by the nearest registers at placement.
+- The rebuilt top of release 1.1 does not yet sign off: route-13 misses
+  data slew on one pin (`place4042/Y`, 323.6 ps at SS against 320). The
+  closing edit's mend is committed and was tried in an STA session only.
+- The fill ECO's gates are of the smallest drive, and its claim path read
+  -42.7 ps in the flow's own final report on route-13's top. Its second,
+  repairing stage is committed but has not run.
+- The metal-only ECO was last built on route-11's top (run eco-hold-off).
+  On route-12's fill top its edit wired the same spares and routed with 0
+  violations, and the run then stopped because the stage's script was
+  rewritten while it ran.
+- The leaf copies for far spare flops of the top's `clk_ring` trunk hang on
+  that long trunk, and their inputs need the closing edit's repeaters
+  (route-13: two). A tree that reached such flops through their own branch
+  would not.
+- The top's clock tree comes out faster once routed than the flow
+  estimates it, with the platform's clock wire resistance: on route-12's
+  top the registers' mean clock arrival at SS read 591 ps on the tree
+  stage's estimated wires (a scratch session) and 508 ps in sign-off. The
+  tree is balanced on the estimate.
 - A partition input's slew has no limit in the views (`write_timing_model`
   writes no `max_transition`), so sign-off does not judge it at the top;
   route-10's database read up to 396 ps at slice fill inputs.
