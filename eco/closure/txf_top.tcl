@@ -18,9 +18,8 @@
 # Then it puts a repeater halfway in front of each pin still over the slew
 # limit behind the largest buffer, and a delay cell in front of each reset
 # pin that misses removal in the test modes, which the flow does not time
-# (see below). The stage
-# then runs the flow's repair once more on the same extraction (Makefile,
-# CLOSURE_REPAIR).
+# (see below). The stage then runs the flow's repair once more on the same
+# extraction (Makefile, ROUTED_REPAIR).
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/../$::env(ECO_BASE)/6_final.spef
@@ -42,8 +41,8 @@ proc upsized {master} {
 proc buffer_driver {pin} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL"} { return "" }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
+    set driver [eco_driver_of $net]
+    if {$driver eq ""} { return "" }
     set inst [$driver getInst]
     if {[upsized [[$inst getMaster] getName]] eq ""} { return "" }
     return $inst
@@ -124,28 +123,20 @@ foreach pin [get_pins -filter "direction == input" *] {
     if {$slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    set driver [eco_driver_of [$iterm getNet]]
+    if {$driver eq ""} continue
     set source [$driver getInst]
     set master [[$source getMaster] getName]
     if {![string match BUF* $master] || [upsized $master] ne ""} continue
     if {[incr repeaters] > 10} {
         utl::error FLW 947 "closure: more than ten pins over the slew limit behind the largest buffer"
     }
-    set repeater [odb::dbInst_create $block [$source getMaster] closure_repeater_$repeaters]
-    set branch [odb::dbNet_create $block closure_repeater_${repeaters}_net]
-    $branch setSigType [$net getSigType]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $branch
-    $iterm disconnect
-    $iterm connect $branch
+    set repeater [eco_delay_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] $master]
     lassign [$source getLocation] x0 y0
     lassign [[$iterm getInst] getLocation] x1 y1
     $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-    $repeater setPlacementStatus PLACED
-    utl::info FLW 948 [format "closure: closure_repeater_$repeaters ($master) halfway from %s to %s (slew %.0f ps)" \
-        [$source getName] [get_full_name $pin] $slew]
+    utl::info FLW 948 [format "closure: %s (%s) halfway from %s to %s (slew %.0f ps)" \
+        [$repeater getName] $master [$source getName] [get_full_name $pin] $slew]
 }
 utl::info FLW 949 "closure: $repeaters repeaters"
 

@@ -101,7 +101,10 @@ foreach net [$block getNets] {
 #                                        chain flop on the same clock that can
 #                                        take a splice, and is returned
 #   eco_delay_pin INSTANCE PIN MASTER    a delay cell of MASTER in front of PIN,
-#                                        for hold on a new scan link
+#                                        for hold on a new scan link, or a
+#                                        repeater; the new net takes the
+#                                        old one's type, and the cell is
+#                                        returned
 # A metal-only change takes spare cells (flow/scripts/spare_cells.tcl):
 #   eco_spare PATTERN NEAR               the unused spare whose master matches
 #                                        PATTERN nearest instance NEAR, with its
@@ -432,6 +435,7 @@ proc eco_delay_pin {name pin master} {
     set index [incr ::eco_delay_count]
     set delay [odb::dbInst_create $block $cell eco_delay$index]
     set net [odb::dbNet_create $block eco_delay${index}_out]
+    $net setSigType [[$iterm getNet] getSigType]
     [$delay findITerm A] connect [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
@@ -439,6 +443,7 @@ proc eco_delay_pin {name pin master} {
     $delay setLocation {*}[$inst getLocation]
     $delay setPlacementStatus PLACED
     utl::info FLW 889 "eco: eco_delay$index ($master) in front of $name/$pin"
+    return $delay
 }
 set eco_delay_count 0
 
