@@ -12,15 +12,23 @@
 # (RSZ-3009). The mark is cleared again at once, for the same reason
 # (global_connect, fill, the ECO stage).
 proc clock_cells_untouchable {on} {
-    set count 0
+    if {!$on} {
+        foreach inst $::clock_cells_marked { $inst setDoNotTouch 0 }
+        utl::info FLW 838 "clock cells: [llength $::clock_cells_marked] free again"
+        set ::clock_cells_marked {}
+        return
+    }
+    # Only cells that were free get the mark, so that clearing it leaves any
+    # earlier mark in place.
+    set ::clock_cells_marked {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        $inst setDoNotTouch $on
-        incr count
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend ::clock_cells_marked $inst
     }
-    utl::info FLW 838 "clock cells: $count marked [expr {$on ? {untouchable} : {free again}}]"
+    utl::info FLW 838 "clock cells: [llength $::clock_cells_marked] marked untouchable"
 }
