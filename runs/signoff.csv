@@ -59,21 +59,21 @@ txf_top,wire_length_um,310831
 txf_top-eco,bench_cycles_per_1000_pixels,2000
 txf_top-eco,bench_latency_cycles,20
 txf_top-eco,bench_passes_per_level,1
-txf_top-eco,cell_area_um2,3087.61
+txf_top-eco,cell_area_um2,3087.64
 txf_top-eco,cells_added_or_moved,22
 txf_top-eco,core_area_um2,45594.8
 txf_top-eco,cycles_per_pass,1
 txf_top-eco,die_area_um2,47707.5
 txf_top-eco,excepted_endpoints,1272
 txf_top-eco,exceptions,14
-txf_top-eco,hold_slack_ns,0.006919
+txf_top-eco,hold_slack_ns,0.006952
 txf_top-eco,max_delays_ns,0.9
 txf_top-eco,period_ns,0.943
 txf_top-eco,power_mw,118.001
-txf_top-eco,setup_slack_ns,-0.042672
+txf_top-eco,setup_slack_ns,0.013686
 txf_top-eco,synth_cells,16138
 txf_top-eco,timed_endpoints,19825
-txf_top-eco,wire_length_um,311258
+txf_top-eco,wire_length_um,311177
 txf_top-hold-off,bench_cycles_per_1000_pixels,2000
 txf_top-hold-off,bench_latency_cycles,20
 txf_top-hold-off,bench_passes_per_level,1
