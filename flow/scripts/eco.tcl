@@ -432,9 +432,20 @@ proc eco_delay_pin {name pin master} {
     if {$cell eq "NULL"} {
         utl::error FLW 888 "eco: no cell $master"
     }
-    set index [incr ::eco_delay_count]
+    # A base made by an earlier stage can hold eco_delay cells of its own
+    # (the top's closing edit adds its repeaters here): take the next number
+    # whose cell and net are both free.
+    while {1} {
+        set index [incr ::eco_delay_count]
+        if {[$block findInst eco_delay$index] eq "NULL" && [$block findNet eco_delay${index}_out] eq "NULL"} {
+            break
+        }
+    }
     set delay [odb::dbInst_create $block $cell eco_delay$index]
     set net [odb::dbNet_create $block eco_delay${index}_out]
+    if {$delay eq "NULL" || $net eq "NULL"} {
+        utl::error FLW 893 "eco: eco_delay$index could not be created"
+    }
     $net setSigType [[$iterm getNet] getSigType]
     [$delay findITerm A] connect [$iterm getNet]
     $iterm disconnect
