@@ -77,18 +77,18 @@ txf_top-eco,wire_length_um,311177
 txf_top-hold-off,bench_cycles_per_1000_pixels,2000
 txf_top-hold-off,bench_latency_cycles,20
 txf_top-hold-off,bench_passes_per_level,1
-txf_top-hold-off,cell_area_um2,3034.24
+txf_top-hold-off,cell_area_um2,3087.64
 txf_top-hold-off,cells_changed,6
 txf_top-hold-off,core_area_um2,45594.8
 txf_top-hold-off,cycles_per_pass,1
 txf_top-hold-off,die_area_um2,47707.5
 txf_top-hold-off,excepted_endpoints,1278
 txf_top-hold-off,exceptions,14
-txf_top-hold-off,hold_slack_ns,-0.000102
+txf_top-hold-off,hold_slack_ns,0.006952
 txf_top-hold-off,max_delays_ns,0.9
 txf_top-hold-off,period_ns,0.943
-txf_top-hold-off,power_mw,116.628
-txf_top-hold-off,setup_slack_ns,-0.015658
+txf_top-hold-off,power_mw,117.869
+txf_top-hold-off,setup_slack_ns,0.014003
 txf_top-hold-off,synth_cells,16925
 txf_top-hold-off,timed_endpoints,19834
-txf_top-hold-off,wire_length_um,298677
+txf_top-hold-off,wire_length_um,311523
