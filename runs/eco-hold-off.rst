@@ -1,12 +1,48 @@
 eco-hold-off: the hold-off bit from spare cells
 ================================================
 
-``make eco-hold-off`` at commit 4ab6d9f on the fill ECO's top of run
-eco-fill2 (route-11's top with the fill edit): the three patches applied in
-``build/eco/tree_hold_off``, synthesis of the patched RTL as the variant
-``eco_hold_off``, and ``make eco LEVEL=txf_top ECO=hold_off ECO_METAL=1``
-with the edit ``eco/hold_off/txf_top.tcl``. Then ``signoff run
-signoff/txf_top_hold_off.toml``.
+The metal-only ECO was first built at commit 4ab6d9f on route-11's fill
+ECO top (run eco-hold-off, the sections from The change on), then on the
+rebuilt fill top in the working build (run hold-off2), and for release
+1.1 in run clean-2 (``make eco-hold-off`` inside ``make signoff``, on that
+build's fill ECO top). The next section is clean-2's.
+
+Release 1.1 (run clean-2)
+-------------------------
+
+The edit found the ring's ``shift``, ``take`` and ``apply`` nets and the
+two resets by their logic, took three spare flops and sixteen spare gates
+within its 40 um reach, moved two existing pins and renamed the three
+flops to the names that synthesis gives the new registers. No cell was
+added, removed, resized or moved; the router rerouted the 37 changed nets
+and changed the wires of 63 others, with 0 violations:
+
+::
+
+   [INFO FLW-0966] hold off: spare_19_01 (SDFHx1_ASAP7_75t_L on clk_ring) D = u_ring.u_segment.eco_hold_off_d, QN = spare_19_01_QN
+   [INFO FLW-0966] hold off: spare_16_01 (SDFHx1_ASAP7_75t_L on clk_ring) D = u_ring.u_segment.eco_staged3_d, QN = spare_16_01_QN
+   [INFO FLW-0966] hold off: spare_19_00 (SDFHx1_ASAP7_75t_L on clk) D = u_ring.u_core.eco_mode3_d, QN = spare_19_00_QN
+   [INFO FLW-0968] hold off: _25272_/A moved from _02158_ to spare_19_01_QN
+   [INFO FLW-0968] hold off: u_fill.eco_hold_and/B moved from _00664_ to u_fill.eco_hold_allowed
+   [INFO FLW-0972] hold off: 3 spare flops and 16 spare gates wired, 2 pins moved
+   [INFO FLW-0869] eco: routed at 2133 s, 0 violations
+   [INFO FLW-0883] eco: cells added 0, removed 0, resized 0, moved 0, spares taken 19; nets rerouted 37, and the router changed the wires of 63 others
+
+Spares used (group and index; the function of each is in the table of
+the first build below, under the same gate names):
+
+=========== ======================================= =========================================
+gates       spares                                  distance from the cell they serve
+=========== ======================================= =========================================
+flops       19_01, 16_01 (``clk_ring``), 19_00      0 um (the flops themselves)
+s1 to s5    19_02, 19_03, 19_07, 19_11, 19_04       0.4 to 1.2 um from 19_01
+r1 to r5    16_02, 16_04, 16_05, 16_08, 16_15       0.4 to 1.6 um from 16_01
+m1 to m4    19_06, 20_11, 20_02, 19_05              1.0 to 22.2 um from 19_00
+h1, h2      16_03, 16_07                            8.2 and 8.6 um from ``u_fill.eco_hold_and``
+=========== ======================================= =========================================
+
+Sign-off of this layout (``signoff/txf_top_hold_off.toml``) was running
+when this was written.
 
 The change
 ----------

@@ -80,13 +80,19 @@ level rebuilt with spare groups, the rounding and fill ECOs on it, and the
 top's hold classes), eco-hold-off (the metal-only ECO from spares),
 route-12 (the leaf copies, the partitions and the rounding ECO rebuilt with
 them as eco-rnd3, the top's misses and their mends, and route-13 and its
-ECOs), and eco-stage (the ECO stage on copies of the
-partitions: why eco-1 crashed, and the rounds that proved the stage). The layout pictures are ``txf_top_placed.png``,
+ECOs), eco-stage (the ECO stage on copies of the
+partitions: why eco-1 crashed, and the rounds that proved the stage), and
+release-1.1 (run clean-2, ``make signoff`` of release 1.1 from a clean
+checkout, its ``--release`` runs, the top's hold classes and how each ECO
+was proved equivalent to its changed RTL). The layout pictures are ``txf_top_placed.png``,
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
-``txf_slice_routed.png``, ``txf_combine_routed.png`` and
-``txf_top_routed.png`` from route-12's partitions and route-13's closed
-top (that top is not signed off), and
-``eco_rounding_slice.png``, ``eco_closure_top.png``, ``eco_fill_top.png`` and ``eco_hold_off_top.png``
-with each ECO's changed cells and rerouted nets. ``signoff.csv``
+``txf_slice_routed.png`` and ``txf_combine_routed.png`` from route-12's
+partitions (clean-2's are identical to them), ``txf_top_routed.png`` from
+clean-2's closed top, and ``eco_rounding_slice.png``,
+``eco_closure_top.png``, ``eco_fill_top.png`` and ``eco_hold_off_top.png``
+with each ECO's changed cells and rerouted nets, on release 1.0's layouts
+and route-11's hold-off top; ``eco_closure_top_clean2.png``,
+``eco_fill_top_clean2.png`` (the nets of both fill stages) and
+``eco_hold_off_top_clean2.png`` show the same on clean-2's layouts. ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
