@@ -41,8 +41,80 @@ m1 to m4    19_06, 20_11, 20_02, 19_05              1.0 to 22.2 um from 19_00
 h1, h2      16_03, 16_07                            8.2 and 8.6 um from ``u_fill.eco_hold_and``
 =========== ======================================= =========================================
 
-Sign-off of this layout (``signoff/txf_top_hold_off.toml``) was running
-when this was written.
+Sign-off of the variant (``signoff/txf_top_hold_off.toml``, inside clean-2's
+``make signoff``)::
+
+   SIGNOFF PASS txf_top-hold-off: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - frozen
+     - PASS, 7 items, from the fill ECO's final database: ports, pins,
+       outline, clock tree, placement and base layers (the same cells in
+       the same places, fill included), 0 changes beyond the three renamed
+       flops that ``except`` lists
+   * - equiv
+     - PASS against the synthesis of the patched RTL: 2,619 of 2,619
+       registers' next states, 68 of 68 outputs, 2,590 registers' clocks
+       and resets, 1,334 macro inputs
+   * - rtl
+     - PASS against the patched RTL: 2,645 of 2,663 registers proved, the
+       other 18 (in ``u_weights_x``, as in every top) in 64 random runs of
+       20,000 cycles with 0 differences; 2,612 registers' clocks and resets
+   * - slack, clocks, electrical
+     - PASS: setup +14.0 ps at SS, hold +7.0 ps at FF, port skew 33.2 ps
+       (limit 47.2), worst data slew 295.5 ps (limit 320), clock slew
+       44.4 ps at TT (limit 60) at the fill ECO's ``u_fill.hold_count_q[0]``,
+       35 um from its leaf buffer, as on the fill ECO's top
+   * - bench, coverage, gatesim, crossings
+     - PASS (16 bench items, 24 gate-level items, 10 crossing items)
+   * - mutants, DRC, goals
+     - PASS: 30 of 30 mutants, control 17 of 20 (94, 98 and 102 survive,
+       as on the fill ECO's top); DRC as every top (101 of 504 windows);
+       ``cells_changed`` 6 against its bound of 6
+
+Flat timing of this revision (``make hold-off-checks``): setup +14.0 ps in
+func at SS, +421.6 ps in shift and capture, hold +6.4 ps at FF.
+``scripts/scan_shift.sh`` passes through every chain of the edited
+netlist (25 chains, and capture on each clock with the other domain's
+reset low), ``scripts/four_state.sh`` passes in the patched tree, the
+hand-off SDC check passes, and ``signoff run --release`` gave FAIL on rtl only (63 of 2,696 registers reported as differing, in the weights units; clean-2's make run of the same inputs proved them, see Open items).
+
+``runs/eco_hold_off_top_clean2.png`` (``make picture LEVEL=txf_top
+PICTURE_VARIANT=eco_hold_off PICTURE_BASE=eco_fill`` in clean-2's build)
+draws the 37 rerouted nets; the picture's script compares cells by name,
+so it marks the three renamed flops as added.
+
+=============================== ======================== ========================
+figure (clean-2)                fill ECO top             hold-off top
+=============================== ======================== ========================
+setup, func, SS                 +13.7 ps                 +14.0 ps
+hold, FF                        +7.0 ps                  +7.0 ps
+power, workload                 118.0 mW                 117.9 mW
+wire length                     311,177 um               311,523 um
+cells added, removed, resized   22, 0, 0                 0, 0, 0 (3 renamed)
+spares used                     0                        3 flops, 16 gates
+=============================== ======================== ========================
+
+In the working build, the same edit on run eco-fill4's top (run
+hold-off2) passed every check but ``rtl`` and the stale pending rows. Its
+``rtl`` check failed on 63 of 2,696 registers, all in the weights units and
+one front-end queue bit, under a machine loaded with about 16 threads on
+15 cores; an ``--only rtl`` run of the same inputs later passed, and so did
+clean-2's ``make signoff`` run. Clean-2's ``--release`` run then failed the
+same way on a lightly loaded machine, so load is not the cause. The check
+gives opposite verdicts on the same inputs; the cause inside it was not
+read (README, Open items).
+
+The first build
+---------------
+
+The sections below are run eco-hold-off, at commit 4ab6d9f on route-11's
+fill ECO top.
 
 The change
 ----------

@@ -65,6 +65,12 @@ the hold-off's sign-off began. Release 1.1 is therefore c67fdcb: its
 sources, flow and sign-off inputs are those that the resumed make ran,
 and later commits change only records.
 
+The resumed make ended at 01:27 UTC on 27 December with exit status 0
+(3 h 34 min; the first make had run 2 h 45 min). The resumed make's
+longest path was the ECO chain: the fill edit, the fill repair and the
+hold-off edit, each a full-die reroute, then the hold-off's sign-off and
+own checks.
+
 Result
 ------
 
@@ -79,7 +85,7 @@ The make's verdicts, from its two logs (``SIGNOFF`` lines as printed):
 ``txf_top``               eco_closure    first make: FAIL on the stale pending row only;
                                          resumed make: SIGNOFF PASS, 30 passed
 ``txf_top-eco``           eco_fill       SIGNOFF PASS, 31 passed
-``txf_top-hold-off``      eco_hold_off   running when this was written
+``txf_top-hold-off``      eco_hold_off   SIGNOFF PASS, 31 passed
 ========================= ============== ====================================================
 
 ::
@@ -89,6 +95,7 @@ The make's verdicts, from its two logs (``SIGNOFF`` lines as printed):
    SIGNOFF PASS txf_combine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS txf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS txf_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS txf_top-hold-off: 31 passed; not applicable: antenna, rebuilt, faults
 
 
 Main figures (sign-off's ``report.json`` of each run):
@@ -100,9 +107,14 @@ level            setup (SS)     hold         power      clock slew   other
 ``txf_combine``  +6.4 ps        +10.2 ps     15.5 mW    24.3 ps      55.8% utilization, IR 0.21%
 ``txf_top``      +12.3 ps       +7.0 ps      118.0 mW   28.5 ps      port skew 33.0 ps (47.2), worst slew 295.5 ps (320), IR 0.71%
 slice ECO        +204.9 ps      +6.9 ps      21.6 mW    52.3 ps      equiv 1,522/1,522, rtl 1,881/1,881
-fill ECO top     +13.7 ps       +7.0 ps      118.0 mW   28.5 ps      equiv 2,618/2,618, rtl 2,644/2,662
-hold-off top     running
+fill ECO top     +13.7 ps       +7.0 ps      118.0 mW   44.3 ps      equiv 2,618/2,618, rtl 2,644/2,662
+hold-off top     +14.0 ps       +7.0 ps      117.9 mW   44.4 ps      equiv 2,619/2,619, rtl 2,645/2,663
 ================ ============== ============ ========== ============ =============================
+
+The two ECO tops' clock slew of 44.3 ps at TT (limit 60) is at the clock
+pin of ``u_fill.hold_count_q[0]``, a register that the fill edit hangs on
+the claim register's leaf, 35.1 um from its buffer. The base top's worst
+is 28.5 ps.
 
 The same layouts as the working build
 -------------------------------------
@@ -117,7 +129,9 @@ buffers as run closure2 did on that base, and its sign-off figures equal
 closure2's (setup +12.3 ps, hold +7.0 ps, worst data slew 295.5 ps, port
 skew 33.0 ps). The fill ECO's sign-off figures equal those of run
 eco-fill4, the same two stages on closure2's top in the working build at
-four threads.
+four threads. Sign-off's ``record`` check compared each ECO top's figures
+with the rows of ``runs/signoff.csv`` that runs eco-fill4 and hold-off2
+wrote with ``--record``, and passed (within 2%).
 
 Hold classes of the top
 -----------------------
@@ -149,12 +163,15 @@ From the two make logs:
 - ``make floorplan-check`` on each final base layout: PASS at every level
   (spare groups 16, 12 and 24; farthest row 23.9, 28.9 and 29.0 um).
 - ``scripts/scan_shift.sh``: PASS on the base (25 chains at the top, and
-  each partition's 4) and on the ECO revision.
+  each partition's 4), on the ECO revision (25 chains at the top, chain 21
+  629 flops, and the slice's 4) and on the metal-only revision (25 chains).
 - Flat timing (``scripts/flat_timing.sh``): base setup +12.3 ps in func at
   SS, +489.8 ps in shift and capture, hold +6.8 ps at FF; ECO revision
-  setup +13.7 ps in func at SS, hold +6.6 ps at FF; metal-only revision not yet run.
-- ``scripts/four_state.sh``: PASS on the sources and in the ECO revision's patched copy.
-- ``scripts/handoff_sdc.sh``: PASS for every level of the base and ECO revisions.
+  setup +13.7 ps in func at SS, hold +6.6 ps at FF; metal-only revision setup +14.0 ps
+  in func at SS, +421.6 ps in shift and capture, hold +6.4 ps at FF.
+- ``scripts/four_state.sh``: PASS on the sources and in the patched copies
+  of the ECO and metal-only revisions.
+- ``scripts/handoff_sdc.sh``: PASS for every level of the three revisions.
 
 Release runs
 ------------
@@ -170,8 +187,23 @@ level                     ``--release``
 ``txf_slice-eco``         SIGNOFF PASS, 30 passed; control mutants 15 of 20 with its own bench
 ``txf_top``               SIGNOFF PASS, 30 passed
 ``txf_top-eco``           SIGNOFF PASS, 31 passed
-``txf_top-hold-off``      running
+``txf_top-hold-off``      FAIL on rtl only (63 of 2,696 registers reported as differing, in the weights units; clean-2's make run of the same inputs proved them, see Open items)
 ========================= ====================================================
+
+The metal-only top's release run failed on its rtl check alone::
+
+   fail registers: 63 of 2696 registers' next states differ from the RTL: u_front.u_level.u_weights_x.weight0[10], u_front.u_level.u_weights_x.weight0[11], ...
+   SIGNOFF FAIL txf_top-hold-off (not signed off): 30 passed; failed: rtl; not applicable: antenna, rebuilt, faults
+
+The same check on the same netlist and RTL passed in the make's run two
+hours earlier (2,645 of 2,663 registers, 18 on random cycles). It ran with
+a load of about 4 to 8 on 15 cores. The registers it names are in the
+weights units and one front-end queue bit, which the hold-off does not
+touch, and its report lists registers that synthesis merged under the
+other name (``u_front.third_q[8]`` only in the RTL against
+``u_front.second_q[8]`` in the netlist). The working build's run hold-off2
+failed the same way, and an ``--only rtl`` run of its inputs passed. The
+cause inside the check was not read; the README lists it as an open item.
 
 How each ECO was proved equivalent to its changed RTL
 ------------------------------------------------------
@@ -188,7 +220,9 @@ ECO                 equiv                rtl                      frozen
 rounding (slice)    1,522 of 1,522       1,881 of 1,881           ports, pins, outline, clock tree: 0 changes
 fill (top)          2,618 of 2,618       2,644 of 2,662, 18 on    ports, pins, outline, clock tree: 0 changes
                                          20,000 random cycles     beyond the 3 new registers that ``except`` lists
-hold-off (top)      running
+hold-off (top)      2,619 of 2,619       2,645 of 2,663, 18 on    ports, pins, outline, clock tree, placement,
+                                         20,000 random cycles     base layers: 0 changes beyond the 3 renamed
+                                                                  flops that ``except`` lists
 =================== ==================== ======================== =================================================
 
 Register counts are next states proved; each run also proves the outputs,

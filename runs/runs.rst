@@ -56,6 +56,8 @@ eco-fill3    cda1793   txf_top      sign-off        -42.7        -42.7      +6.9
 closure2     f4616bf   txf_top      sign-off        +12.3        0          +7.0   n/a      0     second closing stage on route-13, scratch configuration; 29 design checks pass, record fails (no row)
 eco-fill4    825d2de   txf_top      sign-off        +13.7        0          +7.0   n/a      0     fill ECO in two stages on closure2's top, 4 threads, with --record; only two stale pending rows fail
 hold-off2    825d2de   txf_top      sign-off        +14.0        0          +7.0   n/a      0     hold-off from 19 spares on eco-fill4, 4 threads, --record; rtl FAIL (63 of 2,696 weights registers), the rest only stale pending rows
+clean-2      c67fdcb   every level  make signoff    +12.3        0          +6.9   n/a      0     clean checkout of 825d2de, resumed at d1c70ef; SIGNOFF PASS at every level of the three revisions
+rel-3        c67fdcb   every level  --release       n/a          n/a        n/a    n/a      n/a   release runs on clean-2's build; SIGNOFF PASS on five levels, hold-off top FAIL (rtl, unstable verdict)
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make

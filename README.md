@@ -11,15 +11,16 @@ partition `txf_combine`.
 
 ![txf_top routed, run clean-2](runs/txf_top_routed.png)
 
-**Status: release 1.1 is commit c67fdcb. Its base and ECO revisions are
-signed off; the metal-only revision's sign-off was still running when
-this was written.** One `make signoff` from a clean checkout (run
-clean-2, `runs/release-1.1.rst`) built every level of the three
-revisions (base, ECO, metal-only), and gave SIGNOFF PASS at every level
-of the base and ECO revisions, with the project's own checks and
-hand-off views; `signoff run --release` passed on each of those levels.
-Every figure below names its run. Release 1.0 is commit 2201f28, the last
-layouts without spare cells (run clean-1, section Release 1.0).
+**Status: release 1.1 is commit c67fdcb. Its clean `make signoff` gave
+SIGNOFF PASS at every level of the three revisions; `signoff run
+--release` passed on five of the six levels and failed on the metal-only
+top's rtl check, which gave opposite verdicts on the same inputs (Open
+items).** One `make signoff` from a clean checkout (run clean-2,
+`runs/release-1.1.rst`) built every level of the base, ECO and metal-only
+revisions, and the project's own checks and hand-off views passed on each
+revision. Every figure below names its run. Release 1.0 is commit
+2201f28, the last layouts without spare cells (run clean-1, section
+Release 1.0).
 
 Release 1.1 adds spare groups to every level, rebuilds both functional
 ECOs on the new layouts and adds a metal-only ECO, a ring mode bit that
@@ -115,7 +116,7 @@ fill ECO's final database.
 
 | level | change | cells added / removed / resized / moved | sign-off (release 1.1) | run |
 |---|---|---|---|---|
-| `txf_top` (variant `eco_hold_off`) | ring bit 3 turns the fill hold off; its reset keeps the hold on | 0 / 0 / 0 / 0; 3 spare flops (groups 16 and 19) and 16 spare gates (groups 16, 19 and 20) wired, 2 existing pins moved, 37 nets rerouted | running in clean-2 at this commit; the working build's run hold-off2 of the same edit passed every check but rtl (see Open items) and stale pending rows | clean-2 |
+| `txf_top` (variant `eco_hold_off`) | ring bit 3 turns the fill hold off; its reset keeps the hold on | 0 / 0 / 0 / 0; 3 spare flops (groups 16 and 19) and 16 spare gates (groups 16, 19 and 20) wired, 2 existing pins moved, 37 nets rerouted | SIGNOFF PASS, 31 checks: frozen keeps ports, pins, outline, clock tree, placement and base layers (0 changes beyond the three renamed flops that `except` lists; `cells_changed` 6 against its bound of 6, each rename counted as one cell removed and one added), equiv 2,619 of 2,619 registers against the patched synthesis, rtl 2,645 of 2,663 against the patched RTL (the same 18 of `u_weights_x` on random cycles), setup +14.0 ps, hold +7.0 ps, 117.9 mW, control mutants 17/20 | clean-2 |
 
 The record is `runs/eco-hold-off.rst`, with the spares used, the wires
 changed, the equivalence results and a picture of the changed area.
@@ -125,8 +126,7 @@ changed, the equivalence results and a picture of the changed area.
 Release 1.1 is commit c67fdcb. It holds the sources, constraints, flow
 settings, spare placement, ECO patches and edits and sign-off
 configurations of the layouts below. One `make signoff` from a clean
-checkout (run clean-2) built them and signed them off (the metal-only
-revision's run was still going when this was written); it began at commit
+checkout (run clean-2) built them and signed them off; it began at commit
 825d2de and was resumed at d1c70ef after two faults that it found (a
 stale pending row and a name clash in the ECO stage), without rebuilding
 what had passed. The later commits change only records and
@@ -139,7 +139,7 @@ what had passed. The later commits change only records and
 | base | `txf_top` | `eco_closure` | SIGNOFF PASS, 30 checks (a first run failed only on a stale pending row) | SIGNOFF PASS |
 | ECO | `txf_slice` | `eco_rounding` | SIGNOFF PASS, 30 checks | SIGNOFF PASS (control mutants 15 of 20 with its own bench) |
 | ECO | `txf_top` | `eco_fill` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 passed |
-| metal-only | `txf_top` | `eco_hold_off` | running | running |
+| metal-only | `txf_top` | `eco_hold_off` | SIGNOFF PASS, 31 checks | FAIL on rtl only (63 of 2,696 registers reported as differing, in the weights units; clean-2's make run of the same inputs proved them, see Open items) |
 
 The `--release` runs wrote into folders outside `build/signoff`, so that
 a top's levels check reads each partition's run from `make signoff`. The
@@ -147,11 +147,11 @@ project's own checks, all in clean-2:
 
 | check | base | ECO revision | metal-only revision |
 |---|---|---|---|
-| flat timing (every mode, SS and FF) | setup +12.3 ps, hold +6.8 ps | setup +13.7 ps, hold +6.6 ps | not yet run |
-| scan shift and capture (`scripts/scan_shift.sh`) | PASS, 25 chains at the top | PASS, 25 chains at the top (chain 21 629 flops) and 4 in the slice | not yet run |
-| four-state reset (`scripts/four_state.sh`) | PASS | PASS in the patched copy | not yet run |
+| flat timing (every mode, SS and FF) | setup +12.3 ps, hold +6.8 ps | setup +13.7 ps, hold +6.6 ps | setup +14.0 ps, hold +6.4 ps |
+| scan shift and capture (`scripts/scan_shift.sh`) | PASS, 25 chains at the top | PASS, 25 chains at the top (chain 21 629 flops) and 4 in the slice | PASS, 25 chains at the top |
+| four-state reset (`scripts/four_state.sh`) | PASS | PASS in the patched copy | PASS in its patched copy |
 | floorplan, spares and scan targets (`make floorplan-check`) | PASS at every level | not run (the ECOs keep the floorplan) | not run |
-| hand-off SDCs (`scripts/handoff_sdc.sh`) | PASS at every level | PASS for the ECO slice and top | not yet run |
+| hand-off SDCs (`scripts/handoff_sdc.sh`) | PASS at every level | PASS for the ECO slice and top | PASS |
 
 Spare groups. Every level carries spare groups for metal-only changes,
 spread over its rows after the first placement (`flow/scripts/spare_cells.tcl`),
@@ -259,15 +259,21 @@ revisions, all in clean-1:
   stage changed only the threshold voltage of two cells (-38.8 ps to
   +13.6 ps on the claim path) and still rerouted the whole die, about half
   an hour at eight threads.
-- Sign-off's rtl check gave two verdicts on the same hold-off top in the
-  working build (run hold-off2): it failed with 63 of 2,696 registers,
-  all in the weights units and one front-end queue bit, under a machine
-  loaded with about 16 threads on 15 cores, and an `--only rtl` run of
-  the same inputs at a lighter load passed (18 points on random cycles,
-  as at every top). Its report named pairs of registers that synthesis
-  merges (for example `u_front.second_q[8]` in the netlist against
-  `u_front.third_q[8]` only in the RTL). The cause inside the check was
-  not read.
+- Sign-off's rtl check gives opposite verdicts on the same metal-only top.
+  It passed in clean-2's `make signoff` (2,645 of 2,663 registers, 18 on
+  random cycles, as at every top) and in an `--only rtl` run in the
+  working build; it failed in the working build's full run hold-off2 and
+  in clean-2's `--release` run, with 63 of 2,696 registers reported as
+  differing, all in the weights units and one front-end queue bit, which
+  the hold-off does not touch. The second failure ran on a lightly loaded
+  machine, so load is not the cause. The failing reports name pairs of
+  registers that synthesis merges (`u_front.second_q[8]` in the netlist
+  against `u_front.third_q[8]` only in the RTL). The netlist differs from
+  the fill ECO's, whose rtl check passes, only in the hold-off's spares and
+  pins. The cause inside the check was not read, no own check stands in
+  yet, and no pending row is listed, since a run where the check passes
+  would then fail on an empty row. This is a fault of the check (tool:
+  an unstable register match), not of the layout, as far as was read.
 - The flow's `.odb` files from global routing on can differ in their
   bytes between two builds whose route guides and DEF are equal, so they
   can't be compared by hash (clean-1 record). Route-10's record read the top's
@@ -344,6 +350,9 @@ Each flow run uses the thread count that the Makefile pins for its level
 or ECO (`THREADS_*`), the count of its signed-off run, at which the layout
 repeats exactly; `NUM_CORES` overrides them all, and the layouts may then
 differ. `SIGNOFF_JOBS` caps each sign-off run's cores. With `-j3` and four
-cores a sign-off run, clean-1 took 3 h 3 min on this machine's 15 cores.
+cores a sign-off run, clean-1 (release 1.0) took 3 h 3 min on this
+machine's 15 cores. Release 1.1 adds the two-stage fill ECO and the
+metal-only ECO; clean-2 took 2 h 45 min to its first stop and 3 h 34 min
+after it was resumed (`runs/release-1.1.rst`).
 `make signoff` builds the partitions first, since the top reads their views
 and GDS, and each partition's whole run must pass before the top's.
