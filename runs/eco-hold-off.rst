@@ -103,12 +103,9 @@ spares used                     0                        3 flops, 16 gates
 In the working build, the same edit on run eco-fill4's top (run
 hold-off2) passed every check but ``rtl`` and the stale pending rows. Its
 ``rtl`` check failed on 63 of 2,696 registers, all in the weights units and
-one front-end queue bit, under a machine loaded with about 16 threads on
-15 cores; an ``--only rtl`` run of the same inputs later passed, and so did
-clean-2's ``make signoff`` run. Clean-2's ``--release`` run then failed the
-same way on a lightly loaded machine, so load is not the cause. The check
-gives opposite verdicts on the same inputs; the cause inside it was not
-read (README, Open items).
+one front-end queue bit; an ``--only rtl`` run of the same inputs later
+passed. Clean-2's ``--release`` run failed the same way; that run and the
+check's opposite verdicts are in ``runs/release-1.1.rst`` (Release runs).
 
 The first build
 ---------------

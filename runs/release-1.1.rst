@@ -225,7 +225,9 @@ hold-off (top)      2,619 of 2,619       2,645 of 2,663, 18 on    ports, pins, o
                                                                   flops that ``except`` lists
 =================== ==================== ======================== =================================================
 
-Register counts are next states proved; each run also proves the outputs,
+Register counts are next states proved, from the runs inside ``make
+signoff`` (the hold-off top's ``--release`` run failed ``rtl``, above);
+each run also proves the outputs,
 clocks, resets and macro inputs. The 18 registers that rest on random
 cycles in every top are in ``u_front.u_level.u_weights_x``, which no ECO
 touches.

@@ -129,8 +129,8 @@ configurations of the layouts below. One `make signoff` from a clean
 checkout (run clean-2) built them and signed them off; it began at commit
 825d2de and was resumed at d1c70ef after two faults that it found (a
 stale pending row and a name clash in the ECO stage), without rebuilding
-what had passed. The later commits change only records and
-`signoff/pending`. The record is `runs/release-1.1.rst`.
+what had passed. The later commits change only records. The record is
+`runs/release-1.1.rst`.
 
 | revision | level | layout (variant) | clean-2: `make signoff` | clean-2: `signoff run --release` |
 |---|---|---|---|---|
@@ -253,12 +253,10 @@ revisions, all in clean-1:
   25 on the top), and a round that stops on a pin without an access point
   (DRT-1231) is run again from the start with that pin's net routed
   afresh, since a second round in the same session left spacing markers.
-- The fill ECO is made in two stages: its edit routes as `eco_fill_edit`,
-  and a second stage repairs on that layout's own extraction, since the
-  edit's stage sees its new nets without wires. In clean-2 the second
-  stage changed only the threshold voltage of two cells (-38.8 ps to
-  +13.6 ps on the claim path) and still rerouted the whole die, about half
-  an hour at eight threads.
+- The fill ECO's second stage (section ECO revision) reroutes the whole
+  die, about half an hour at eight threads, for what was in clean-2 only
+  the threshold voltage of two cells. It exists because the edit's own
+  stage sees its new nets without wires.
 - Sign-off's rtl check gives opposite verdicts on the same metal-only top.
   It passed in clean-2's `make signoff` (2,645 of 2,663 registers, 18 on
   random cycles, as at every top) and in an `--only rtl` run in the
@@ -268,9 +266,10 @@ revisions, all in clean-1:
   the hold-off does not touch. The second failure ran on a lightly loaded
   machine, so load is not the cause. The failing reports name pairs of
   registers that synthesis merges (`u_front.second_q[8]` in the netlist
-  against `u_front.third_q[8]` only in the RTL). The netlist differs from
-  the fill ECO's, whose rtl check passes, only in the hold-off's spares and
-  pins. The cause inside the check was not read, no own check stands in
+  against `u_front.third_q[8]` only in the RTL). In the working build, the
+  hold-off netlist's instance names equal the fill ECO's (whose rtl check
+  passes) but for the three renamed spares; their connections were not
+  compared. The cause inside the check was not read, no own check stands in
   yet, and no pending row is listed, since a run where the check passes
   would then fail on an empty row. This is a fault of the check (tool:
   an unstable register match), not of the layout, as far as was read.
