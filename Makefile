@@ -40,6 +40,7 @@ flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
+.PHONY: hold-classes
 .PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing eco-tree eco-checks handoff-eco
 .PHONY: eco-hold-off hold-off-checks handoff-hold-off
 
@@ -140,6 +141,22 @@ timing-report:
 		$(OPENROAD) -no_init -exit scripts/placed_timing.tcl > $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
 	grep -E "^(worst slack|tns|cells)" $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
 
+# Hold delay cells of a level's final layout by class: the tree repair's,
+# the global route's and the closing stage's alike, timed on the flow's own
+# extraction of that layout (scripts/hold_classes_final.tcl)
+HOLD_VARIANT ?= $(FINAL_$(LEVEL))
+HOLD_SLICE_VARIANT ?= base
+hold_results = $(BUILD_ROOT)/$(LEVEL)/results/asap7/$(LEVEL)/$(HOLD_VARIANT)
+hold_views = $(if $(filter txf_top,$(LEVEL)),$(foreach corner,slow fast,\
+	$(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/$(HOLD_SLICE_VARIANT)/txf_slice_$(corner).lib \
+	$(call results,txf_combine)/txf_combine_$(corner).lib))
+hold-classes:
+	HOLD_DB=$(hold_results)/6_final.odb HOLD_SDC=$(hold_results)/6_final.sdc HOLD_SPEF=$(hold_results)/6_final.spef \
+		HOLD_VIEWS='$(hold_views)' HOLD_CLASS_REPORT=$(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt \
+		$(OPENROAD) -no_init -exit scripts/hold_classes_final.tcl
+	grep -q '^total' $(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt
+	sed -n '/^class/,/^total/p' $(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt
+
 # Layout picture of a level's database, for runs/. With PICTURE_VARIANT, an
 # ECO variant's changed cells and rerouted nets against its base.
 PICTURE_BASE ?= base
@@ -230,6 +247,7 @@ signoff-eco-txf_top: eco-txf_top signoff-eco-txf_slice signoff-txf_combine
 # chain shift, four-state reset and flat timing of the whole hierarchy
 check-txf_slice check-txf_combine check-txf_top: check-%: final-%
 	$(MAKE) floorplan-check LEVEL=$* CHECK_DB=$(call final,$*)/6_final.odb
+	$(MAKE) hold-classes LEVEL=$*
 	scripts/scan_shift.sh $* $(foreach level,$(if $(filter txf_top,$*),$(LEVELS),$*),$(call final,$(level))/6_final.v)
 
 own-checks: $(foreach level,$(LEVELS),check-$(level))
@@ -251,6 +269,8 @@ eco-checks: signoff-eco-txf_top
 	scripts/scan_shift.sh txf_top $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v \
 		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_fill/6_final.v
 	cd $(ECO_TREE) && scripts/four_state.sh
+	$(MAKE) hold-classes LEVEL=txf_slice HOLD_VARIANT=eco_rounding
+	$(MAKE) hold-classes LEVEL=txf_top HOLD_VARIANT=eco_fill HOLD_SLICE_VARIANT=eco_rounding
 
 # The metal-only revision
 # The hold-off bit of the register ring on the ECO revision's top, made from
@@ -272,6 +292,7 @@ hold-off-checks: signoff-hold-off
 	scripts/scan_shift.sh txf_top $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v \
 		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_hold_off/6_final.v
 	cd $(HOLD_OFF_TREE) && scripts/four_state.sh
+	$(MAKE) hold-classes LEVEL=txf_top HOLD_VARIANT=eco_hold_off HOLD_SLICE_VARIANT=eco_rounding
 
 signoff: signoff-txf_top signoff-eco-txf_top signoff-hold-off own-checks eco-checks hold-off-checks
 signoff: handoff handoff-eco handoff-hold-off

@@ -75,12 +75,28 @@ if {[info exists ::env(HOLD_CLASS_REPORT)]} {
 # The post-tree hook sources this file twice in one session, just before and
 # just after the timing repair. The first call keeps each endpoint's class,
 # so the second knows it comes after the repair and appends to the report.
-set hold_class_after [info exists ::hold_classes::before]
+#
+# On a final layout (HOLD_CLASS_FINAL=1, scripts/hold_classes_final.tcl) it
+# runs once: every delay cell of the layout, the tree repair's and the
+# closing stage's alike (hold* from either repair, eco_delay* from the
+# closing edit), is classified from the paths through it as they are now.
+set hold_class_final [expr {[info exists ::env(HOLD_CLASS_FINAL)] && $::env(HOLD_CLASS_FINAL)}]
+set hold_class_after [expr {[info exists ::hold_classes::before] || $hold_class_final}]
 set hold_class_cells [get_cells -quiet hold*]
+if {$hold_class_final} {
+    set ::hold_classes::before [dict create]
+    # The closing edit also names the repeaters that it puts on far clock
+    # branches eco_delay*; those drive clock nets and are no hold cells.
+    foreach cell [get_cells -quiet eco_delay*] {
+        set output [[sta::sta_to_db_inst $cell] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
+        lappend hold_class_cells $cell
+    }
+}
 if {!$hold_class_after && [llength $hold_class_cells]} {
     error "hold_classes: [llength $hold_class_cells] hold* cells before the repair; source this just before it"
 }
-if {[catch {open $hold_class_report [expr {$hold_class_after ? "a" : "w"}]} hold_class_channel]} {
+if {[catch {open $hold_class_report [expr {$hold_class_after && !$hold_class_final ? "a" : "w"}]} hold_class_channel]} {
     error "hold_classes: cannot write $hold_class_report: $hold_class_channel"
 }
 
@@ -218,7 +234,13 @@ if {!$hold_class_after} {
         dict lappend hold_class_left $class [dict get $endpoint slack]
     }
 
-    puts $hold_class_channel "\nHold cells after repair (hold*, [llength $hold_class_cells] in the design)"
+    if {$hold_class_final} {
+        puts $hold_class_channel "Hold delay cells of the final layout ([current_design], mode $hold_class_mode):\
+            hold* and eco_delay*, [llength $hold_class_cells] in the design, each classified from its paths as they\
+            are now (the tree repair's and the closing stage's alike)"
+    } else {
+        puts $hold_class_channel "\nHold cells after repair (hold*, [llength $hold_class_cells] in the design)"
+    }
     puts $hold_class_channel "Mixed cells also feed endpoints of another class. Endpoints still under the\
         margin of $hold_class_margin ps, and their worst slack in ps.\n"
     puts $hold_class_channel [format "%-14s %7s %7s %10s %8s  %s" class cells mixed endpoints worst masters]
@@ -236,8 +258,10 @@ if {!$hold_class_after} {
             [::hold_classes::worst $left] [join $masters ", "]]
     }
     puts $hold_class_channel [format "%-14s %7d" total [llength $hold_class_cells]]
-    puts $hold_class_channel "\n$hold_class_later cells reach only endpoints that were not under the margin before\
-        the repair, and are classified from their paths after it."
+    if {!$hold_class_final} {
+        puts $hold_class_channel "\n$hold_class_later cells reach only endpoints that were not under the margin before\
+            the repair, and are classified from their paths after it."
+    }
     if {[llength $hold_class_lost]} {
         puts $hold_class_channel "Cells that reach no timed endpoint: [join $hold_class_lost {, }]"
     }

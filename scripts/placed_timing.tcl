@@ -6,25 +6,8 @@
 suppress_message STA 1212
 suppress_message STA 1140
 
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners slow fast
-foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        foreach {corner process} {slow SS fast FF} {
-            set file [glob $libraries/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]
-            read_liberty -corner $corner [lindex $file 0]
-        }
-    }
-}
-foreach corner {slow fast} {
-    read_liberty -corner $corner $libraries/fakeram7_256x32.lib
-}
-
-# Partition views, by corner
-foreach view [split $::env(TIMING_VIEWS)] {
-    if {[string match *_slow.lib $view]} { read_liberty -corner slow $view }
-    if {[string match *_fast.lib $view]} { read_liberty -corner fast $view }
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $::env(TIMING_VIEWS)
 
 read_db $::env(TIMING_DB)
 read_sdc $::env(TIMING_SDC)

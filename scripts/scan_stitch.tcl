@@ -10,6 +10,11 @@
 # A synchroniser's first stage (sync_first) is always followed by its own
 # second stage, so that it feeds nothing but that flop and never ends a
 # chain.
+#
+# The chains are first stitched by location, after the first placement.
+# With ::scan_order set to "tree", after the clock tree is built and before
+# the hold repair, they are stitched again in clock order (scan_order_tree
+# below) and the listing is written again.
 
 set block [ord::get_db_block]
 set design [$block getName]
@@ -37,8 +42,11 @@ proc port_net {block name} {
     return $net
 }
 
-# Drop a net that feeds nothing, and the tie cells and buffers that drove it
-proc remove_dead {net} {
+# Drop a net that feeds nothing, and the tie cells and buffers that drove it.
+# With gentle set (when the chains are stitched again after the tree), the
+# buffers that the placement's repair put on an old scan link go with it,
+# and a net that a flop or a marked cell drives stays.
+proc remove_dead {net {gentle 0}} {
     if {[llength [$net getBTerms]]} return
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} return
@@ -46,7 +54,9 @@ proc remove_dead {net} {
     set drivers {}
     foreach iterm [$net getITerms] { lappend drivers [$iterm getInst] }
     foreach inst $drivers {
-        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+        if {$gentle} {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} return
+        } elseif {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
             utl::error FLW 814 "scan: [$net getName] was driven by [$inst getName], not a tie or buffer"
         }
     }
@@ -57,21 +67,75 @@ proc remove_dead {net} {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
         }
         odb::dbInst_destroy $inst
-        foreach input $inputs { remove_dead $input }
+        foreach input $inputs { remove_dead $input $gentle }
     }
 }
 
 # Drive an output port from a net, in place of the constant that held it low
+# (or, when the chains are stitched again, the chain's old last flop)
 proc drive_port {block name net} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { utl::error FLW 813 "scan: port $name missing" }
     set old [$bterm getNet]
     if {$old eq $net} return
+    if {[scan_order] eq "tree" && $old ne "NULL"} {
+        # The port keeps its buffers: the first of them takes the new net
+        set first [port_buffer_chain $old]
+        if {$first ne ""} {
+            set input [$first findITerm A]
+            set previous [$input getNet]
+            if {$previous eq $net} return
+            $input disconnect
+            $input connect $net
+            if {$previous ne "NULL"} { remove_dead $previous 1 }
+            return
+        }
+    }
     if {$old ne "NULL"} {
         $bterm disconnect
-        remove_dead $old
+        remove_dead $old [expr {[scan_order] eq "tree"}]
     }
     $bterm connect $net
+}
+
+# The first of the buffers that drive a port's net one after another, each
+# the only load of the one before; "" if a buffer does not drive it
+proc port_buffer_chain {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+    set inst [$driver getInst]
+    while 1 {
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} break
+        set before [$input getFirstOutput]
+        if {$before eq "NULL" || ![string match BUF* [[[$before getInst] getMaster] getName]]} break
+        set loads 0
+        foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads != 1 || [llength [$input getBTerms]]} break
+        set inst [$before getInst]
+    }
+    return $inst
+}
+
+# The net that a scan_in port reaches past its own buffers: after the
+# placement's repair, the port drives an input buffer, and the chain's
+# first flop belongs behind it.
+proc port_in_net {block name} {
+    set net [port_net $block $name]
+    if {[scan_order] ne "tree"} { return $net }
+    while 1 {
+        set loads {}
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+proc scan_order {} {
+    expr {[info exists ::scan_order] ? $::scan_order : "place"}
 }
 
 proc output_net {block inst pin} {
@@ -126,6 +190,118 @@ foreach inst $scan_flops {
     dict lappend flops $root $inst
 }
 
+# Chains in clock order, after the tree
+#
+# The flops are grouped by the buffer that drives their clock pin, and a
+# chain visits its groups in order of non-increasing mean clock arrival at
+# the slow corner, so that every link between groups launches no earlier
+# than it captures and needs no hold delay; within a group, whose flops
+# share one leaf and so one arrival, the serpentine by location stands.
+# Both ends of a chain are its port registers (scan_in feeds the first,
+# the last drives scan_out), which the specification holds near the mean
+# clock arrival for their port budgets, so they are non-spare registers
+# within TXF_SCAN_END_SPREAD ps (20) of that mean, the nearest first; only
+# the two links next to them may then need a delay cell. The groups in
+# arrival order are cut into chains at the balanced flop count, one group
+# split across each cut, so that lengths keep within the floorplan check's
+# two flops. A synchroniser's two stages stay together. The stitcher only
+# orders: the hold repair that follows places every delay cell.
+proc scan_order_tree {block clock order count partners} {
+    set corner [expr {[info exists ::env(TXF_SCAN_CORNER)] ? $::env(TXF_SCAN_CORNER) : "slow"}]
+    set spread [expr {[info exists ::env(TXF_SCAN_END_SPREAD)] ? $::env(TXF_SCAN_END_SPREAD) : 20.0}]
+    set latency {}
+    set everyone {}
+    dict for {name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$name ne $clock} continue
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $corner]} continue
+            set time [expr {[dict get $corners $corner] * 1e12}]
+            dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] $time
+            lappend everyone $time
+        }
+    }
+    if {![llength $everyone]} {
+        utl::error FLW 819 "scan: no clock arrival on $clock at $corner; the tree must be built and timed first"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$everyone] / double([llength $everyone])}]
+
+    # Units by group, with each group's mean arrival
+    set groups {}
+    set unit_time {}
+    foreach unit $order {
+        set first [lindex $unit 0]
+        set name [$first getName]
+        if {![dict exists $latency $name]} {
+            utl::error FLW 820 "scan: $name on $clock has no clock arrival at $corner"
+        }
+        set driver [[[$first findITerm CLK] getNet] getFirstOutput]
+        set group [expr {$driver eq "NULL" ? "-" : [[$driver getInst] getName]}]
+        dict lappend groups $group $unit
+        dict set unit_time $name [dict get $latency $name]
+    }
+
+    # End registers: single, non-spare flops nearest the mean
+    set candidates {}
+    foreach unit $order {
+        set first [lindex $unit 0]
+        set name [$first getName]
+        if {[llength $unit] > 1 || [string match spare_* $name] || [string match *sync_* $name]} continue
+        lappend candidates [list [expr {abs([dict get $unit_time $name] - $mean)}] $name $unit]
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set ends {}
+    set taken {}
+    foreach candidate [lrange $candidates 0 [expr {2 * $count - 1}]] {
+        if {[lindex $candidate 0] > $spread} {
+            utl::warn FLW 821 "scan: end register [lindex $candidate 1] lies [format %.1f [lindex $candidate 0]] ps from the mean arrival on $clock, over $spread"
+        }
+        lappend ends [lindex $candidate 2]
+        dict set taken [lindex $candidate 1] 1
+    }
+    if {[llength $ends] < 2 * $count} {
+        utl::error FLW 822 "scan: $clock has [llength $ends] end registers for $count chains"
+    }
+
+    # Groups in order of non-increasing mean arrival, their units in the
+    # serpentine's order, the end registers left out
+    set ranked {}
+    dict for {group units} $groups {
+        set times [lmap unit $units { dict get $unit_time [[lindex $unit 0] getName] }]
+        lappend ranked [list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] $group]
+    }
+    set sequence {}
+    foreach pair [lsort -real -decreasing -index 0 $ranked] {
+        foreach unit [dict get $groups [lindex $pair 1]] {
+            if {[dict exists $taken [[lindex $unit 0] getName]]} continue
+            lappend sequence $unit
+        }
+    }
+
+    # Cut at the balanced count; each chain also takes its two ends
+    set total 0
+    foreach unit $order { incr total [llength $unit] }
+    set chains {}
+    set index 0
+    set done 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set target [expr {($total * ($chain + 1)) / $count}]
+        set units [list [lindex $ends [expr {2 * $chain}]]]
+        set length 2
+        while {$index < [llength $sequence] && ($chain == $count - 1 || $done + $length < $target)} {
+            lappend units [lindex $sequence $index]
+            incr length [llength [lindex $sequence $index]]
+            incr index
+        }
+        lappend units [lindex $ends [expr {2 * $chain + 1}]]
+        incr done $length
+        lappend chains $units
+        set head [dict get $unit_time [[lindex $units 1 0] getName]]
+        set tail [dict get $unit_time [[lindex $units end-1 0] getName]]
+        utl::info FLW 823 "scan: $clock chain $chain, $length flops, groups from [format %.1f $head] to [format %.1f $tail] ps, ends [[lindex $units 0 0] getName] and [[lindex $units end 0] getName] (mean [format %.1f $mean] ps)"
+    }
+    return $chains
+}
+
 set listing {}
 dict for {clock ports} [dict get $chain_plan $design] {
     if {![dict exists $flops $clock]} {
@@ -153,39 +329,52 @@ dict for {clock ports} [dict get $chain_plan $design] {
     set total 0
     foreach unit $order { incr total [llength $unit] }
     set count [llength $ports]
+    if {[scan_order] eq "tree"} {
+        set tree_chains [scan_order_tree $block $clock $order $count $partners]
+    }
     set index 0
     set done 0
+    set released {}
     for {set chain 0} {$chain < $count} {incr chain} {
-        set target [expr {($total * ($chain + 1)) / $count}]
-        set chain_units {}
-        set length 0
-        while {$index < [llength $order] && ($chain == $count - 1 || $done + $length < $target)} {
-            lappend chain_units [lindex $order $index]
-            incr length [llength [lindex $order $index]]
-            incr index
-        }
+        if {[scan_order] eq "tree"} {
+            set chain_units [lindex $tree_chains $chain]
+        } else {
+            set target [expr {($total * ($chain + 1)) / $count}]
+            set chain_units {}
+            set length 0
+            while {$index < [llength $order] && ($chain == $count - 1 || $done + $length < $target)} {
+                lappend chain_units [lindex $order $index]
+                incr length [llength [lindex $order $index]]
+                incr index
+            }
 
-        # A chain's end flops are port registers, held to the mean clock
-        # arrival, and a spare flop's clock is not balanced for that, so the
-        # nearest register takes its place at either end.
-        set registers {}
-        for {set position 0} {$position < [llength $chain_units]} {incr position} {
-            if {![string match spare_* [[lindex $chain_units $position 0] getName]]} { lappend registers $position }
-        }
-        if {[llength $registers] > 1} {
-            foreach {end position} [list 0 [lindex $registers 0] [expr {[llength $chain_units] - 1}] [lindex $registers end]] {
-                set unit [lindex $chain_units $position]
-                lset chain_units $position [lindex $chain_units $end]
-                lset chain_units $end $unit
+            # A chain's end flops are port registers, held to the mean clock
+            # arrival, and a spare flop's clock is not balanced for that, so the
+            # nearest register takes its place at either end.
+            set registers {}
+            for {set position 0} {$position < [llength $chain_units]} {incr position} {
+                if {![string match spare_* [[lindex $chain_units $position 0] getName]]} { lappend registers $position }
+            }
+            if {[llength $registers] > 1} {
+                foreach {end position} [list 0 [lindex $registers 0] [expr {[llength $chain_units] - 1}] [lindex $registers end]] {
+                    set unit [lindex $chain_units $position]
+                    lset chain_units $position [lindex $chain_units $end]
+                    lset chain_units $end $unit
+                }
             }
         }
         set members [concat {*}$chain_units]
         set port [lindex $ports $chain]
         set local [expr {$design eq "txf_top" ? $port : $chain}]
 
-        set previous [port_net $block "scan_in\[$local\]"]
+        set previous [port_in_net $block "scan_in\[$local\]"]
         foreach inst $members {
-            [$inst findITerm SI] connect $previous
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL" && [$si getNet] ne $previous} {
+                lappend released [[$si getNet] getName]
+                $si disconnect
+            }
+            $si connect $previous
             set previous [output_net $block $inst QN]
         }
         drive_port $block "scan_out\[$local\]" $previous
@@ -195,9 +384,16 @@ dict for {clock ports} [dict get $chain_plan $design] {
         foreach inst $members { lappend listing "  [$inst getName]" }
         utl::info FLW 817 "scan: chain $port on $clock, [llength $members] flops"
     }
+    if {[scan_order] eq "tree"} {
+        foreach name [lsort -unique $released] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} { remove_dead $net 1 }
+        }
+    }
 }
 
-# Partition chains pass through the top unchanged
+# Partition chains pass through the top unchanged; after the tree, only
+# their lines of the listing are written again
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "txf_slice" && [regexp {u_slice(\d)$} [$inst getName] -> slice]} {
@@ -209,6 +405,11 @@ foreach inst [$block getInsts] {
     }
     for {set chain 0} {$chain < 4} {incr chain} {
         set port [expr {$first + $chain}]
+        # Stitched by the placement already, through the port buffers since
+        if {[scan_order] eq "tree"} {
+            lappend listing "chain $port block [$inst getName] scan_in\[$chain\]"
+            continue
+        }
         set input [$inst findITerm "scan_in\[$chain\]"]
         set wanted [port_net $block "scan_in\[$port\]"]
         if {[$input getNet] ne $wanted} {

@@ -130,6 +130,33 @@ foreach net [$block getNets] {
 }
 utl::info FLW 872 "tree: $copies leaf copies, $moved leaves moved"
 
+# Where the level asks for it (its config.mk), the leaves and copies are
+# balanced to one arrival (leaf_balance.tcl) and the chains stitched again in
+# clock order (scripts/scan_stitch.tcl), both on the tree's propagated
+# latencies, before the SDC measures the mean arrival and before the hold
+# repair. The SDC is read only once, after them, since its port budgets
+# refer to a register by -reference_pin and OpenSTA can't replace those.
+set balance_leaves [expr {[info exists ::env(TXF_BALANCE_LEAVES)] && $::env(TXF_BALANCE_LEAVES)}]
+set tree_order [expr {[info exists ::env(TXF_SCAN_ORDER)] && $::env(TXF_SCAN_ORDER) eq "tree"}]
+if {$balance_leaves || $tree_order} {
+    source /opt/signoff/sdc.tcl
+    set_propagated_clock [all_clocks]
+}
+if {$balance_leaves} {
+    source [file join [file dirname [info script]] leaf_balance.tcl]
+    ::leaf_balance::run slow $::env(TXF_LEAF_TOLERANCE) $::env(TXF_LEAF_ROUNDS) $::env(TXF_LEAF_LEVELS) \
+        $::env(REPORTS_DIR)/4_leaf_balance.rpt
+}
+if {$tree_order} {
+    estimate_parasitics -placement
+    set ::scan_order tree
+    source [file join [file dirname [info script]] .. .. scripts scan_stitch.tcl]
+    # The new links are longer than the placement's: repair their slew and
+    # capacitance before the hold repair times them.
+    estimate_parasitics -placement
+    repair_design_helper
+}
+
 set ::clock_tree_built 1
 source $::env(TXF_SDC)
 estimate_parasitics -placement

@@ -21,3 +21,8 @@ export TXF_SPARE_GROUPS = 12
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 
+
+# Scan chains are stitched again after the tree, in clock order, before
+# the hold repair (scripts/scan_stitch.tcl, "Chains in clock order"): scan
+# links were a class of this level's hold cells.
+export TXF_SCAN_ORDER = tree

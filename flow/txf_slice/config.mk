@@ -24,3 +24,8 @@ export MAX_ROUTING_LAYER = M5
 
 # Spare groups for metal-only changes (specification, Spare cells)
 export TXF_SPARE_GROUPS = 16
+
+# Scan chains are stitched again after the tree, in clock order, before
+# the hold repair (scripts/scan_stitch.tcl, "Chains in clock order"): scan
+# links were a class of this level's hold cells.
+export TXF_SCAN_ORDER = tree

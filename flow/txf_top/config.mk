@@ -8,6 +8,8 @@ TXF_SLICE_VARIANT ?= base
 SLICE_VIEWS := $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/$(TXF_SLICE_VARIANT)
 COMBINE_VIEWS := $(BUILD_ROOT)/txf_combine/results/asap7/txf_combine/base
 export SYNTH_BLACKBOXES = txf_slice txf_combine
+# Every register keeps its own flip-flop and name (flow/scripts/keep_registers.tcl)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/keep_registers.tcl
 export ADDITIONAL_LEFS := $(wildcard $(SLICE_VIEWS)/txf_slice.lef $(COMBINE_VIEWS)/txf_combine.lef)
 export ADDITIONAL_SLOW_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_slow.lib $(COMBINE_VIEWS)/txf_combine_slow.lib)
 export ADDITIONAL_FAST_LIBS := $(wildcard $(SLICE_VIEWS)/txf_slice_fast.lib $(COMBINE_VIEWS)/txf_combine_fast.lib)
@@ -71,6 +73,22 @@ export MAX_ROUTING_LAYER = M7
 
 # Spare groups for metal-only changes (specification, Spare cells)
 export TXF_SPARE_GROUPS = 24
+
+# Clock tree
+# The tree is built on the clock wires that the routed top extracts
+# (flow/scripts/top_cts.tcl). Its leaves and leaf copies are then brought
+# to one arrival at the slow corner (flow/scripts/leaf_balance.tcl), and the
+# chains stitched again in clock order before the hold repair
+# (scripts/scan_stitch.tcl, "Chains in clock order").
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export TXF_CLOCK_WIRE_RC = 0.04253 0.1781
+export TXF_BALANCE_LEAVES = 1
+export TXF_LEAF_TOLERANCE = 5
+export TXF_LEAF_STAGE = 24
+export TXF_LEAF_ROUNDS = 8
+export TXF_LEAF_LEVELS = 3
+export TXF_LEAF_REPEAT = 70
+export TXF_SCAN_ORDER = tree
 
 # Timing repair
 # Repair leaves 30 ps of setup wherever it can, and hold repair keeps that
