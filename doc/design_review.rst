@@ -296,3 +296,91 @@ design, and H1 to H7 are what that reading showed.
      - The edit checks for both clocks' flops and for the whole gate list
        within reach before it changes anything.
      - the metal-only ECO's stage log
+
+Hold and clock recovery at the top
+----------------------------------
+
+The plan of release 1.2 stitches the chains again in clock order after the
+tree, balances the leaf copies, builds the tree on the routed top's own
+clock wire figures, and removes the cause of the ``rtl`` check's opposite
+verdicts on the metal-only top. C1 to C5 came from a reading of that plan
+before any of it was built, by one reader who had no part in it, with the
+requirements, the plan and the released design. The runs named below are
+listed in ``runs/runs.rst``; ``tree-1`` is the top's first build with the
+change and ``tree-p1`` the partitions'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Chains cut at group boundaries come out unbalanced: the top's four
+       ``clk`` chains hold about 625 flops each, and cutting at leaves of
+       tens of flops gives lengths such as 612 and 641, which the floorplan
+       check fails (more than two flops apart); the slice and combine
+       chains likewise.
+     - serious
+     - The groups in arrival order are cut at the balanced flop count, one
+       group split across each cut (``scripts/scan_stitch.tcl``, "Chains in
+       clock order").
+     - ``make floorplan-check`` on the tree stage and the final layout of
+       ``tree-1`` (633 flops on each ``clk`` chain) and of the partitions
+       in ``tree-p1``
+   * - C2
+     - Ordering by non-increasing arrival puts a chain's ends at the latest
+       and earliest leaves, but ``scan_in`` and ``scan_out`` are port
+       registers held within 47.2 ps of the mean arrival; route-11 failed
+       that with ``spare_00_00`` 83 ps late at the start of chain 0.
+     - serious
+     - Both ends are non-spare registers within 20 ps of the mean
+       (``TXF_SCAN_END_SPREAD``; the stage warns with FLW-0821 if none is
+       left that near), and the groups lie in order between them; the two
+       links next to the ends may take a delay cell.
+     - the tree stage's log (FLW-0823 names each chain's ends) and
+       sign-off's port skew on ``tree-1``
+   * - C3
+     - Calibrating the clock wires cannot reach the skew target while the
+       leaf copies are made after the tree and hang 30 um or more from
+       their leaf: skew read 82 ps without copies, 195 ps and 157 ps with
+       them, and the worst scan link is a spare flop on a copy.
+     - serious
+     - Every leaf and copy is tuned towards the mean arrival at SS before
+       the chains are stitched and the hold repaired
+       (``flow/scripts/leaf_balance.tcl``); far copies are fed from up to
+       three levels higher with repeaters. Skew is measured over all
+       registers, spare flops included.
+     - the tree stage's ``4_leaf_balance.rpt`` and sign-off's clock
+       figures on ``tree-1``
+   * - C4
+     - The hold-class report counts only the tree repair's ``hold*`` cells
+       and stops if one exists earlier, so cells placed by the stitcher
+       would stop the stage or escape the count, and the closing stage's
+       cells are never classified; a zero-skew link keeps only about 12 ps
+       at FF after OCV, so most group boundaries still take a cell.
+     - serious
+     - The stitcher only orders and the repair places every cell. The
+       report also runs on each final layout (``make hold-classes``,
+       ``scripts/hold_classes_final.tcl``), counting the global route's
+       and the closing stage's cells with the tree's; the scan-link target
+       is 150 cells.
+     - the tree stage's ``4_hold_classes.rpt`` and ``make hold-classes``
+       on the final layouts of ``tree-1``
+   * - C5
+     - A lock-step simulation standing in for the random part of the
+       ``rtl`` check would be the project's own test of a sign-off check,
+       and it cannot turn a failing verdict into a pass; the item was
+       listed nowhere as not signed off.
+     - serious
+     - No stand-in. The cause was read from the check's ``points.txt`` and
+       the netlist: registers of equal value that synthesis merged. Every
+       register now keeps its own flip-flop (``flow/scripts/keep_registers.tcl``),
+       and until repeated runs agree the metal-only revision is listed as
+       not signed off.
+     - three ``signoff run --only rtl`` runs and the full sign-off run on
+       ``tree-1``'s base top (``runs/tree-1.rst``); the ECO and metal-only
+       tops and the ``--release`` runs are not run yet

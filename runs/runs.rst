@@ -58,6 +58,9 @@ eco-fill4    825d2de   txf_top      sign-off        +13.7        0          +7.0
 hold-off2    825d2de   txf_top      sign-off        +14.0        0          +7.0   n/a      0     hold-off from 19 spares on eco-fill4, 4 threads, --record; rtl FAIL (63 of 2,696 weights registers), the rest only stale pending rows
 clean-2      c67fdcb   every level  make signoff    +12.3        0          +6.9   n/a      0     clean checkout of 825d2de, resumed at d1c70ef; SIGNOFF PASS at every level of the three revisions
 rel-3        c67fdcb   every level  --release       n/a          n/a        n/a    n/a      n/a   release runs on clean-2's build; SIGNOFF PASS on five levels, hold-off top FAIL (rtl, unstable verdict)
+tree-p1      8d769f8   txf_slice    sign-off        +185.5       0          +11.6  0        0     chains in clock order; 1,266 hold cells at the tree stage; SIGNOFF PASS (own build folder)
+tree-p1      8d769f8   txf_combine  sign-off        -40.8        -40.8      +12.2  0        0     chains in clock order; 2,091 hold cells at the tree stage; FAIL (slack, slew on 24 pins)
+tree-1       8d769f8   txf_top      sign-off        +9.9         0          +10.8  0        0     leaves tuned, chains in clock order; skew 61.1 ps, 1,236 hold cells; SIGNOFF PASS
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -96,5 +99,9 @@ clean-2's closed top, and ``eco_rounding_slice.png``,
 with each ECO's changed cells and rerouted nets, on release 1.0's layouts
 and route-11's hold-off top; ``eco_closure_top_clean2.png``,
 ``eco_fill_top_clean2.png`` (the nets of both fill stages) and
-``eco_hold_off_top_clean2.png`` show the same on clean-2's layouts. ``signoff.csv``
+``eco_hold_off_top_clean2.png`` show the same on clean-2's layouts;
+``txf_top_tree1_tree.png`` and ``txf_top_tree1_routed.png`` are tree-1's
+top at the tree stage and closed. Record tree-1 covers runs tree-1 and
+tree-p1 (the rtl check's cause, the tree stage, the hold classes and the
+partitions with chains in clock order). ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

@@ -22,7 +22,9 @@ export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 
 
-# Scan chains are stitched again after the tree, in clock order, before
-# the hold repair (scripts/scan_stitch.tcl, "Chains in clock order"): scan
-# links were a class of this level's hold cells.
-export TXF_SCAN_ORDER = tree
+# Scan chains stay in the placement's order here. Stitched again after the
+# tree in clock order (working run tree-p1), the combine's scan-link hold
+# cells fell from 1,551 to 117 at the tree stage, but its routed layout
+# missed setup by 40.8 ps at SS on a port input (rsum_data[71], behind six
+# hold buffers) and the slew limit on 24 pins by up to 7.8 ps, so the
+# change waits for a closing stage of its own (README, Open items).

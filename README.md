@@ -11,20 +11,83 @@ partition `txf_combine`.
 
 ![txf_top routed, run clean-2](runs/txf_top_routed.png)
 
-**Status: release 1.1 is commit c67fdcb. Its clean `make signoff` gave
-SIGNOFF PASS at every level of the three revisions; `signoff run
---release` passed on five of the six levels and failed on the metal-only
-top's rtl check, which gave opposite verdicts on the same inputs (Open
-items).** One `make signoff` from a clean checkout (run clean-2,
-`runs/release-1.1.rst`) built every level of the base, ECO and metal-only
-revisions, and the project's own checks and hand-off views passed on each
-revision. Every figure below names its run. Release 1.0 is commit
-2201f28, the last layouts without spare cells (run clean-1, section
-Release 1.0).
+**Status: release 1.1 (commit c67fdcb) is the last release, and its
+metal-only revision is not signed off.** Release 1.1's clean `make
+signoff` gave SIGNOFF PASS at every level of the three revisions, but its
+`signoff run --release` failed the metal-only top's rtl check, which gave
+opposite verdicts on the same inputs; `signoff/pending` lists that item.
+Release 1.2 is in progress (section Release 1.2 work): the top is built
+again with every register kept apart through synthesis, a tree balanced
+on the wires it gets and chains stitched in clock order after it. Working
+run tree-1 (commit 8d769f8) signs off the new base top with its registers'
+skew at 61.1 ps (157 ps in release 1.1) and 1,236 hold delay cells (2,176);
+three runs of the rtl check on it agree. The ECO and metal-only revisions,
+the partitions and the release run are not yet built again on it. One
+`make signoff` from a clean checkout (run clean-2,
+`runs/release-1.1.rst`) built every level of release 1.1, and every figure
+below names its run. Release 1.0 is commit 2201f28, the last layouts
+without spare cells (run clean-1, section Release 1.0).
 
 Release 1.1 adds spare groups to every level, rebuilds both functional
 ECOs on the new layouts and adds a metal-only ECO, a ring mode bit that
 turns the fill hold off, made from spare cells alone.
+
+## Release 1.2 work
+
+Release 1.2 removes the causes of release 1.1's hold cells at the top and
+of the rtl check's opposite verdicts (record `runs/tree-1.rst`).
+
+![txf_top closed, working run tree-1](runs/txf_top_tree1_routed.png)
+
+- **Registers kept apart.** Synthesis merged 24 register bits of equal
+  value into flops of other names, and the rtl check paired them in some
+  runs and not in others. It now marks every flip-flop `keep` before
+  optimisation (`flow/scripts/keep_registers.tcl`); only the 70 bits that
+  synthesis replaces by constants lack a flop of their own name.
+- **Tree on the wires it gets.** The top's tree is estimated with the
+  clock wire figures of clean-2's routed extraction (42.5 ohm and 0.178 fF
+  a micron), and every leaf and leaf copy is tuned towards the mean
+  register latency at SS before the hold repair
+  (`flow/scripts/leaf_balance.tcl`).
+- **Chains in clock order.** After the tree, the chains are stitched again
+  by leaf, in order of non-increasing arrival, ends near the mean arrival
+  and cut at the balanced count (`scripts/scan_stitch.tcl`); the repair
+  places every delay cell.
+- **Hold cells counted on final layouts.** `make hold-classes` classifies
+  every delay cell of a final layout, the global route's and the closing
+  stage's with the tree's (`scripts/hold_classes_final.tcl`).
+
+| figure (top) | release 1.1 (clean-2) | working run tree-1 | target |
+|---|---|---|---|
+| scan-link hold cells, tree stage / final | 1,380 / 1,426 | 86 / 96 | at most 150: met |
+| internal hold cells, tree stage / final | 195 / 280 | 404 / 532 | at most 100: missed |
+| port-input hold cells, tree stage / final | 438 / 469 | 478 / 605 | lowered only by placement and tree |
+| all hold cells, final layout | 2,176 | 1,236 | at most 700: missed |
+| skew of the registers, spares included, SS | 156.6 ps (`clk_ring`; `clk` 116.4) | 61.1 ps (`clk`; `clk_ring` 14.6) | at most 80 ps: met |
+| mean clock arrival of `clk` registers, SS | 522.0 ps | 530.8 ps | set by the partitions' insertion |
+| power, workload, with the partitions / the top's own | 118.0 / 16.1 mW | 118.1 / 16.2 mW (clock 5.8 against 5.6 mW) | lower: missed |
+| scan link length | 39.3 mm | 27.6 mm | |
+| global-route overflow | 0 | 0 | 0 |
+| row utilization, final | 86.1% | 85.9% | |
+| rtl check | failed once in four runs on the metal-only top | base top: 3 `--only rtl` runs and the full run pass, the same 22 points on random cycles | three runs agree on each revision |
+| sign-off of the base top | SIGNOFF PASS, setup +12.3 / hold +7.0 ps | SIGNOFF PASS (29 checks), setup +9.9 / hold +10.8 ps | PASS |
+
+The internal class grew because a balanced tree takes away the skew that
+kept short register-to-register moves hold-safe (`u_front.head_q` into
+`u_level.slots_d`, -24.8 ps at FF before the repair); the port-input class
+because the `beat_clk` leaves that load `fill_data` stay late (the tuning
+does not speed up a leaf of the tree). Five other tunings tried at the
+tree stage are in the record; none met both hold-cell targets and the
+skew target.
+
+The partitions were built again with chains in clock order (working run
+tree-p1, a build folder of their own): the slice's scan-link hold cells
+fell from 566 to 58 at the tree stage and it signed off (27 checks pass);
+the combine's fell from 1,551 to 117, but its routed layout missed setup
+by 40.8 ps at SS on a port input behind six hold buffers and the slew
+limit on 24 pins, so it keeps the placement's order for now. The slice
+takes the new order in the sources; the top of tree-1 still reads the
+partitions' release 1.1 views.
 
 ## Targets of the base revision
 
@@ -225,15 +288,23 @@ revisions, all in clean-1:
   read an unused bank, and show at the ports only where the interface
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
-- The leaf copies for far spare flops of the top's `clk_ring` trunk hang on
-  that long trunk, and their inputs need the closing edit's repeaters
-  (route-13: two). A tree that reached such flops through their own branch
-  would not.
-- The top's clock tree comes out faster once routed than the flow
-  estimates it, with the platform's clock wire resistance: on route-12's
-  top the registers' mean clock arrival at SS read 591 ps on the tree
-  stage's estimated wires (a scratch session) and 508 ps in sign-off. The
-  tree is balanced on the estimate.
+- The top's internal hold cells (532 on tree-1's final layout, target
+  100) and all its hold cells (1,236, target 700) miss the release 1.2
+  targets; the scan-link class (96, target 150) and the skew (61.1 ps,
+  target 80) meet theirs. Cause and the tunings tried: section Release 1.2
+  work and `runs/tree-1.rst`. These are working-run figures; no three
+  attempts on full layouts have been made yet.
+- The combine keeps the placement's chain order: built with chains in
+  clock order (tree-p1) it missed setup by 40.8 ps at SS on `rsum_data[71]`
+  behind six hold buffers, and the slew limit on 24 pins by up to 7.8 ps.
+- Release 1.2 is not built: tree-1's top reads release 1.1's partition
+  views, the slice's new chain order is signed off only in tree-p1's own
+  build folder, and the ECO and metal-only revisions have not been built
+  again on the new top.
+- The tree stage still reads the routed top slower than sign-off does:
+  tree-1's `clk` registers' mean arrival at SS was 552.6 ps on the tree
+  stage's estimate (with the extracted clock wire figures) and 530.8 ps
+  in sign-off. The tree is balanced on the estimate.
 - A partition input's slew has no limit in the views (`write_timing_model`
   writes no `max_transition`), so sign-off does not judge it at the top;
   route-10's database read up to 396 ps at slice fill inputs.
@@ -257,22 +328,16 @@ revisions, all in clean-1:
   die, about half an hour at eight threads, for what was in clean-2 only
   the threshold voltage of two cells. It exists because the edit's own
   stage sees its new nets without wires.
-- Sign-off's rtl check gives opposite verdicts on the same metal-only top.
-  It passed in clean-2's `make signoff` (2,645 of 2,663 registers, 18 on
-  random cycles, as at every top) and in an `--only rtl` run in the
-  working build; it failed in the working build's full run hold-off2 and
-  in clean-2's `--release` run, with 63 of 2,696 registers reported as
-  differing, all in the weights units and one front-end queue bit, which
-  the hold-off does not touch. The second failure ran on a lightly loaded
-  machine, so load is not the cause. The failing reports name pairs of
-  registers that synthesis merges (`u_front.second_q[8]` in the netlist
-  against `u_front.third_q[8]` only in the RTL). In the working build, the
-  hold-off netlist's instance names equal the fill ECO's (whose rtl check
-  passes) but for the three renamed spares; their connections were not
-  compared. The cause inside the check was not read, no own check stands in
-  yet, and no pending row is listed, since a run where the check passes
-  would then fail on an empty row. This is a fault of the check (tool:
-  an unstable register match), not of the layout, as far as was read.
+- The metal-only revision of release 1.1 is not signed off: sign-off's
+  rtl check gave opposite verdicts on its same inputs (passed in clean-2's
+  `make signoff`, failed in its `--release` run and in working run
+  hold-off2, 63 of 2,696 registers differing), and `signoff/pending` lists
+  the item. The cause, read from the check's `points.txt` against the
+  netlist: registers of equal value that synthesis merged, which the check
+  paired in some runs and not in others (`runs/tree-1.rst`). Synthesis
+  now keeps every register apart; on tree-1's base top three `--only rtl`
+  runs agree. The metal-only top has not been built again on it, so its
+  verdict is not yet known.
 - The flow's `.odb` files from global routing on can differ in their
   bytes between two builds whose route guides and DEF are equal, so they
   can't be compared by hash (clean-1 record). Route-10's record read the top's
