@@ -382,5 +382,5 @@ change and ``tree-p1`` the partitions'.
        and until repeated runs agree the metal-only revision is listed as
        not signed off.
      - three ``signoff run --only rtl`` runs and the full sign-off run on
-       ``tree-1``'s base top (``runs/tree-1.rst``); the ECO and metal-only
-       tops and the ``--release`` runs are not run yet
+       each of ``tree-1``'s base, fill ECO and metal-only tops
+       (``runs/tree-1.rst``); the ``--release`` runs are not run yet

@@ -61,6 +61,8 @@ rel-3        c67fdcb   every level  --release       n/a          n/a        n/a 
 tree-p1      8d769f8   txf_slice    sign-off        +185.5       0          +11.6  0        0     chains in clock order; 1,266 hold cells at the tree stage; SIGNOFF PASS (own build folder)
 tree-p1      8d769f8   txf_combine  sign-off        -40.8        -40.8      +12.2  0        0     chains in clock order; 2,091 hold cells at the tree stage; FAIL (slack, slew on 24 pins)
 tree-1       8d769f8   txf_top      sign-off        +9.9         0          +10.8  0        0     leaves tuned, chains in clock order; skew 61.1 ps, 1,236 hold cells; SIGNOFF PASS
+tree-1       8d769f8   top-eco      sign-off        +10.2        0          +9.6   0        0     fill ECO on tree-1's top; second stage mended nothing; SIGNOFF PASS
+tree-1       8d769f8   hold-off     sign-off        +10.0        0          +11.5  0        0     metal-only hold-off on tree-1's fill top; 3 spare flops, 16 gates; SIGNOFF PASS
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make

@@ -59,36 +59,36 @@ txf_top,wire_length_um,284402
 txf_top-eco,bench_cycles_per_1000_pixels,2000
 txf_top-eco,bench_latency_cycles,20
 txf_top-eco,bench_passes_per_level,1
-txf_top-eco,cell_area_um2,3087.64
+txf_top-eco,cell_area_um2,2984.29
 txf_top-eco,cells_added_or_moved,22
 txf_top-eco,core_area_um2,45594.8
 txf_top-eco,cycles_per_pass,1
 txf_top-eco,die_area_um2,47707.5
-txf_top-eco,excepted_endpoints,1272
+txf_top-eco,excepted_endpoints,1276
 txf_top-eco,exceptions,14
-txf_top-eco,hold_slack_ns,0.006952
+txf_top-eco,hold_slack_ns,0.009589
 txf_top-eco,max_delays_ns,0.9
 txf_top-eco,period_ns,0.943
-txf_top-eco,power_mw,118.001
-txf_top-eco,setup_slack_ns,0.013686
-txf_top-eco,synth_cells,16138
-txf_top-eco,timed_endpoints,19825
-txf_top-eco,wire_length_um,311177
+txf_top-eco,power_mw,118.158
+txf_top-eco,setup_slack_ns,0.010179
+txf_top-eco,synth_cells,16616
+txf_top-eco,timed_endpoints,19935
+txf_top-eco,wire_length_um,284692
 txf_top-hold-off,bench_cycles_per_1000_pixels,2000
 txf_top-hold-off,bench_latency_cycles,20
 txf_top-hold-off,bench_passes_per_level,1
-txf_top-hold-off,cell_area_um2,3087.64
+txf_top-hold-off,cell_area_um2,2984.29
 txf_top-hold-off,cells_changed,6
 txf_top-hold-off,core_area_um2,45594.8
 txf_top-hold-off,cycles_per_pass,1
 txf_top-hold-off,die_area_um2,47707.5
-txf_top-hold-off,excepted_endpoints,1278
+txf_top-hold-off,excepted_endpoints,1282
 txf_top-hold-off,exceptions,14
-txf_top-hold-off,hold_slack_ns,0.006952
+txf_top-hold-off,hold_slack_ns,0.011472
 txf_top-hold-off,max_delays_ns,0.9
 txf_top-hold-off,period_ns,0.943
-txf_top-hold-off,power_mw,117.869
-txf_top-hold-off,setup_slack_ns,0.014003
-txf_top-hold-off,synth_cells,16925
-txf_top-hold-off,timed_endpoints,19834
-txf_top-hold-off,wire_length_um,311523
+txf_top-hold-off,power_mw,118.027
+txf_top-hold-off,setup_slack_ns,0.010029
+txf_top-hold-off,synth_cells,17077
+txf_top-hold-off,timed_endpoints,19944
+txf_top-hold-off,wire_length_um,285014

@@ -23,8 +23,8 @@ inputs). The failing runs' reports, read against the netlist:
      note: 23 registers of the RTL have no partner: u_front.u_level.u_weights_y.sq3[15], u_front.u_level.u_weights_y.linear0_d[16], u_front.u_level.u_weights_y.linear0_d[8], u_front.u_level.u_weights_y.linear0_d[0], u_front.u_level.u_weights_y.extra_b[21] and 18 more
 
 - ``points.txt`` of that run: 59 ``unmatched``, 4 ``differs`` and 2
-  ``undecided`` registers, all weight registers of the two weights units
-  (``weight0``, ``weight2``, ``weight3``) but ``u_front.second_q[8]``, and
+  ``undecided`` registers, ``u_front.second_q[8]`` and 64 weight registers
+  of the two weights units (``weight0``, ``weight2``, ``weight3``), and
   23 ``only in the RTL`` registers: ``sq3[0]``, ``sq3[14]``, ``sq3[15]``,
   ``rows0[116]``, ``rows0[117]``, ``rows2[116]``, ``rows2[133]``,
   ``linear0_d[0]``, ``linear0_d[8]``, ``linear0_d[16]``, ``extra_a[21]``
@@ -42,15 +42,15 @@ The names that the check printed are aliases of registers: ``sq3`` is
 ``extra_a_d`` and ``extra_b_d``.
 
 **Which registers synthesis merged.** The RTL read by Yosys (``read_slang``,
-``proc``, ``flatten``, ``opt_clean``; partitions as black boxes) holds
-2,678 register bits outside the partitions; release 1.1's synthesis of the
-top (``1_2_yosys.v`` of clean-2) has 2,584 flip-flops. 94 RTL bits have no
+``proc``, ``flatten``, ``opt_clean``; the partitions' registers left out)
+holds 2,678 register bits; release 1.1's synthesis of the top
+(``1_2_yosys.v`` of clean-2) has 2,584 flip-flops. 94 RTL bits have no
 flip-flop of their own name:
 
-- 24 loaded the same value under the same clock as another register and
-  were merged into it (Yosys ``opt_merge``). With every register kept
-  (below), the flops that share an input and a clock show the pairs, in
-  each of the two weights units::
+- 24 were merged into another register that loads the same value under
+  the same clock (Yosys ``opt_merge``): they are the bits that come back
+  once every register is kept (below). In that netlist 20 groups of flops
+  share an input net and a clock, in each of the two weights units::
 
      square0_d[0]  = square2_d[0]
      square0_d[16] = square2_d[17] = square3_d[15]
@@ -63,14 +63,17 @@ flip-flop of their own name:
      cube_a_d[22] = cube_b_d[7] = cube_b_d[22] = extra_a_d[22] = extra_b_d[7] = extra_b_d[22]
        = fold_a_d[24] = fold_b_d[7] = fold_b_d[24] = linear2_d[25] = linear2_d[26]
 
-  The last group is the 18 registers that every run left undecided.
+  and two pairs of reset synchronisers' first stages, which take
+  different reset pins and were never merged. Release 1.1 had
+  merged two bits of the group of eleven in each unit and kept the other
+  nine apart: those are the 18 registers that every run left undecided.
 - 70 were replaced by constants (Yosys ``opt_dff``), among them
   ``linear0_d[0]`` and ``u_front.third_q[8]``, the level bit of the third
   queue entry, which is loaded only from port level 1 and so holds 1 once
   loaded.
 
-21 of the 23 partner-less registers of the failing runs are merged ones;
-``linear0_d[0]`` and ``third_q[8]`` are constants.
+20 of the 23 partner-less registers of the failing runs are merged ones;
+``linear0_d[0]`` of each unit and ``third_q[8]`` are constants.
 
 **What feeds the 63.** Each weight register of a weights unit loads a sum
 of the rows ``rows0``, ``rows2`` and ``rows3``, which read ``square*_d``,
@@ -326,6 +329,11 @@ locked copy and did not apply there).
      - 1,266 (58)
      - 3,366 (1,551)
      - 2,091 (117)
+   * - hold cells of the final layout (``make hold-classes``; scan links)
+     - 1,901 (622)
+     - 1,295 (69)
+     - 3,459 (1,612)
+     - 2,144 (153)
    * - sign-off
      - PASS
      - PASS, 27 checks
@@ -363,3 +371,59 @@ pins at up to 327.8 ps against 320 at SS. Neither is a scan path. The
 combine keeps the placement's order in the sources until a closing stage
 mends such misses; the slice takes the new order. Neither level's ECO or
 views were made from tree-p1, and the top of tree-1 did not read them.
+
+The ECO revisions on tree-1
+---------------------------
+
+Both were built by their own scripts, which work by query, on tree-1's
+closed top, with the rounding slices of the working build (release 1.1's
+sources and layouts of the slice, unchanged): ``make eco-tree``, then
+``make eco-txf_top -o final-txf_top -o eco-txf_slice`` and ``make
+eco-hold-off -o eco-txf_top``.
+
+**Fill ECO.** The edit added 3 registers, 17 gates and 2 delay cells
+beside ``u_fill.claim``, spliced into chain 20. Its first routing round
+stopped on one pin without an access point
+(``u_ring.u_segment.segment[17]/SI``, DRT-1231); the second round, with
+that net routed afresh as the stage provides, routed clean in 1,586 s.
+The edit's own final report read setup +11.2 ps and hold +7.3 ps, and the
+second stage (the flow's repair on the routed edit's extraction) found
+nothing to mend: 0 cells added, removed or resized, 0 nets rerouted,
+written at 41 s. On release 1.1's top the same stage had to mend the
+claim path (-38.8 ps to +13.6 ps).
+
+``signoff run signoff/txf_top_eco.toml -j 6 --record``: **SIGNOFF PASS,
+30 checks** (antenna, rebuilt and faults not applicable): setup +10.2 ps,
+hold +9.6 ps, skew 61.0 ps, port skew 26.7 ps, clock slew at TT 38.6 ps,
+power 118.16 mW; ``frozen`` passes with 22 cells added and none removed,
+resized or moved, and 208 nets rerouted. Three ``--only rtl`` runs (outs
+``rtl_eco_1`` to ``rtl_eco_3``) and the full run's ``rtl`` pass, each with
+the same 22 undecided points.
+
+**Metal-only ECO.** The edit wired 3 spare flops (renamed to
+``u_ring.u_segment.segment_hold_off``, ``u_ring.u_segment.mode_request[3]``
+and ``u_ring.u_core.mode[3]``) and 16 spare gates, and moved 2 pins; no
+cell was added, removed, resized or moved, and 37 nets were rerouted.
+Three ``--only rtl`` runs (outs ``rtl_hold_1`` to ``rtl_hold_3``) agree:
+all seven design items pass, with the same 22 undecided points, and the
+eighth item failed in each because ``signoff/pending`` still held release
+1.1's row for this check::
+
+   fail pending/registers: nothing fails under the pending row txf_top-hold-off:rtl:registers: remove the row
+
+The row was then removed.
+
+``signoff run signoff/txf_top_hold_off.toml -j 6 --record``, started after
+the row was removed: **SIGNOFF PASS, 30 checks** (antenna, rebuilt and
+faults not applicable): ``frozen`` passes its 7 items, ``base_layers`` and
+``clock_tree`` among them, with the three renamed spares as 3 cells
+removed and 3 added and none resized or moved; setup +10.0 ps, hold
++11.5 ps, skew 61.1 ps, port skew 26.6 ps, power 118.03 mW; its ``rtl``
+passes with the same 22 undecided points, the fourth run to agree. No
+``--release`` run was made on any of the three tops.
+
+Own checks on the ECO revisions: ``scripts/scan_shift.sh`` passes on the
+fill ECO's top (every chain shifts, both capture runs match); the flat
+timing, the four-state simulation and ``make hold-classes`` were not run
+on the ECO revisions, and nothing was run on the metal-only top but its
+sign-off and the three rtl runs.

@@ -15,14 +15,17 @@ partition `txf_combine`.
 metal-only revision is not signed off.** Release 1.1's clean `make
 signoff` gave SIGNOFF PASS at every level of the three revisions, but its
 `signoff run --release` failed the metal-only top's rtl check, which gave
-opposite verdicts on the same inputs; `signoff/pending` lists that item.
-Release 1.2 is in progress (section Release 1.2 work): the top is built
-again with every register kept apart through synthesis, a tree balanced
-on the wires it gets and chains stitched in clock order after it. Working
-run tree-1 (commit 8d769f8) signs off the new base top with its registers'
-skew at 61.1 ps (157 ps in release 1.1) and 1,236 hold delay cells (2,176);
-three runs of the rtl check on it agree. The ECO and metal-only revisions,
-the partitions and the release run are not yet built again on it. One
+opposite verdicts on the same inputs. Release 1.2 is in progress (section
+Release 1.2 work) and is not released: the top is built again with every
+register kept apart through synthesis, a tree balanced on the wires it
+gets and chains stitched in clock order after it. In working run tree-1
+(sources of commit 8d769f8) the new base top and its fill ECO give SIGNOFF
+PASS, and so does the metal-only top; three runs of the rtl check
+agree on each of the three tops. The top's register skew is 61.1 ps (157
+ps in release 1.1) and its final layout holds 1,236 hold delay cells
+(2,176). The partitions are not built again in the working build, and no
+release run (a clean `make signoff` and `--release` on every level) has
+been made, so the metal-only revision stays listed as not signed off. One
 `make signoff` from a clean checkout (run clean-2,
 `runs/release-1.1.rst`) built every level of release 1.1, and every figure
 below names its run. Release 1.0 is commit 2201f28, the last layouts
@@ -69,14 +72,17 @@ of the rtl check's opposite verdicts (record `runs/tree-1.rst`).
 | scan link length | 39.3 mm | 27.6 mm | |
 | global-route overflow | 0 | 0 | 0 |
 | row utilization, final | 86.1% | 85.9% | |
-| rtl check | failed once in four runs on the metal-only top | base top: 3 `--only rtl` runs and the full run pass, the same 22 points on random cycles | three runs agree on each revision |
+| rtl check | failed in two of four runs on the metal-only top | three `--only rtl` runs and the full run agree on each of the base, fill and metal-only tops: every design item passes, the same 22 points on random cycles | three runs agree on each revision: met in the working build |
 | sign-off of the base top | SIGNOFF PASS, setup +12.3 / hold +7.0 ps | SIGNOFF PASS (29 checks), setup +9.9 / hold +10.8 ps | PASS |
+| sign-off of the fill ECO top | SIGNOFF PASS, setup +13.7 / hold +7.0 ps | SIGNOFF PASS (30 checks), setup +10.2 / hold +9.6 ps; the fill's second stage found nothing to mend | PASS |
+| sign-off of the metal-only top | SIGNOFF PASS in `make signoff`, FAIL in `--release` (rtl) | SIGNOFF PASS (30 checks; frozen keeps base layers and clock tree), setup +10.0 / hold +11.5 ps; no `--release` run yet | PASS, and `--release` |
+| flat timing, scan shift (own checks) | pass | base: flat timing setup +6.5 / hold +6.9 ps, scan shift passes; fill ECO: scan shift passes | pass |
 
 The internal class grew because a balanced tree takes away the skew that
 kept short register-to-register moves hold-safe (`u_front.head_q` into
 `u_level.slots_d`, -24.8 ps at FF before the repair); the port-input class
 because the `beat_clk` leaves that load `fill_data` stay late (the tuning
-does not speed up a leaf of the tree). Five other tunings tried at the
+does not speed up a leaf of the tree). Six other tunings tried at the
 tree stage are in the record; none met both hold-cell targets and the
 skew target.
 
@@ -299,8 +305,10 @@ revisions, all in clean-1:
   behind six hold buffers, and the slew limit on 24 pins by up to 7.8 ps.
 - Release 1.2 is not built: tree-1's top reads release 1.1's partition
   views, the slice's new chain order is signed off only in tree-p1's own
-  build folder, and the ECO and metal-only revisions have not been built
-  again on the new top.
+  build folder, the rounding ECO has not been built on that slice, and no
+  clean `make signoff`, `--release` run or hand-off views exist for the
+  new sources. The flat timing, scan-shift and four-state checks ran on
+  tree-1's base (flat timing, scan shift) and fill ECO (scan shift) only.
 - The tree stage still reads the routed top slower than sign-off does:
   tree-1's `clk` registers' mean arrival at SS was 552.6 ps on the tree
   stage's estimate (with the extracted clock wire figures) and 530.8 ps
@@ -327,17 +335,20 @@ revisions, all in clean-1:
 - The fill ECO's second stage (section ECO revision) reroutes the whole
   die, about half an hour at eight threads, for what was in clean-2 only
   the threshold voltage of two cells. It exists because the edit's own
-  stage sees its new nets without wires.
+  stage sees its new nets without wires. On tree-1's top it found nothing
+  to mend and rerouted nothing (41 s); it is kept, since on release 1.1's
+  top the edit alone missed setup by 38.8 ps.
 - The metal-only revision of release 1.1 is not signed off: sign-off's
   rtl check gave opposite verdicts on its same inputs (passed in clean-2's
   `make signoff`, failed in its `--release` run and in working run
-  hold-off2, 63 of 2,696 registers differing), and `signoff/pending` lists
-  the item. The cause, read from the check's `points.txt` against the
-  netlist: registers of equal value that synthesis merged, which the check
-  paired in some runs and not in others (`runs/tree-1.rst`). Synthesis
-  now keeps every register apart; on tree-1's base top three `--only rtl`
-  runs agree. The metal-only top has not been built again on it, so its
-  verdict is not yet known.
+  hold-off2, 63 of 2,696 registers differing). The cause, read from the
+  check's `points.txt` against the netlist: registers of equal value that
+  synthesis merged, which the check paired in some runs and not in others
+  (`runs/tree-1.rst`). Synthesis now keeps every register apart, and on
+  tree-1's three tops three `--only rtl` runs each agree. The pending row
+  for the item was removed, since nothing fails under it on the rebuilt
+  metal-only top (sign-off stops a run on such a row). No `--release` run
+  has been made on the new tops.
 - The flow's `.odb` files from global routing on can differ in their
   bytes between two builds whose route guides and DEF are equal, so they
   can't be compared by hash (clean-1 record). Route-10's record read the top's
@@ -374,7 +385,7 @@ every cycle since commit 19877fe, which describes the RTL as it stands. The outl
 | `tests/` | model tests, generated cases, the four-state simulation |
 | `constraints/` | one SDC per level, modes func, shift and capture |
 | `flow/` | OpenROAD-flow-scripts settings per level and the project's hooks |
-| `scripts/` | scan insertion, floorplan and scan check, placed and flat timing, scan-shift and four-state simulation, layout picture |
+| `scripts/` | scan insertion and stitching, floorplan and scan check, hold classes, placed and flat timing, scan-shift and four-state simulation, layout picture |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs, records, pictures and sign-off figures (`signoff.csv`) |
 
@@ -394,6 +405,7 @@ Verilator 5, Icarus Verilog 13, KLayout and Python 3.11 with pytest.
     make views LEVEL=txf_slice ABSTRACT_SOURCE=6_final   # LEF and per-corner Liberty, one corner a session
     make final-txf_top                # the top to GDS, then its closing edit (variant eco_closure)
     make floorplan-check LEVEL=txf_top CHECK_DB=build/txf_top/results/asap7/txf_top/eco_closure/6_final.odb
+    make hold-classes LEVEL=txf_top   # hold delay cells of the final layout by class (HOLD_VARIANT=...)
     make flat-timing                  # flat timing of the hierarchy, every mode and corner
     scripts/scan_shift.sh txf_top SLICE.v COMBINE.v TOP.v   # shift and capture through all 25 chains
     scripts/four_state.sh             # no unknown control output after reset (Icarus)
