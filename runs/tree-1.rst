@@ -2,7 +2,9 @@ tree-1: hold and clock recovery at the top, and the rtl check's verdict
 =======================================================================
 
 Working runs of 27 December in the working build, at commit 8d769f8 unless
-named otherwise. Run tree-1 is the top built again from synthesis with the
+named otherwise. tree-1's tree stage ran before two procedures of the
+scan stitcher that remove dead nets were made one (the same steps, in
+8d769f8); every other input of its flow is 8d769f8's. Run tree-1 is the top built again from synthesis with the
 change; tree-p1 is the slice and the combine built again in a build folder
 of their own. The top of tree-1 reads the partitions' views of the working
 build (route-12's, identical to clean-2's), not tree-p1's: this record
