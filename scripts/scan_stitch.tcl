@@ -190,6 +190,28 @@ foreach inst $scan_flops {
     dict lappend flops $root $inst
 }
 
+# Units cut into count chains of balanced flop counts, in their order:
+# chain k ends once the flops so far, reserve more in each chain, reach
+# k+1 count-ths of total; the last takes the rest
+proc balanced_cut {units total count reserve} {
+    set chains {}
+    set index 0
+    set done 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set target [expr {($total * ($chain + 1)) / $count}]
+        set cut {}
+        set length $reserve
+        while {$index < [llength $units] && ($chain == $count - 1 || $done + $length < $target)} {
+            lappend cut [lindex $units $index]
+            incr length [llength [lindex $units $index]]
+            incr index
+        }
+        incr done $length
+        lappend chains $cut
+    }
+    return $chains
+}
+
 # Chains in clock order, after the tree
 #
 # The flops are grouped by the buffer that drives their clock pin, and a
@@ -206,7 +228,7 @@ foreach inst $scan_flops {
 # split across each cut, so that lengths keep within the floorplan check's
 # two flops. A synchroniser's two stages stay together. The stitcher only
 # orders: the hold repair that follows places every delay cell.
-proc scan_order_tree {block clock order count partners} {
+proc scan_order_tree {clock order count total} {
     set corner [expr {[info exists ::env(TXF_SCAN_CORNER)] ? $::env(TXF_SCAN_CORNER) : "slow"}]
     set spread [expr {[info exists ::env(TXF_SCAN_END_SPREAD)] ? $::env(TXF_SCAN_END_SPREAD) : 20.0}]
     set latency {}
@@ -277,27 +299,17 @@ proc scan_order_tree {block clock order count partners} {
         }
     }
 
-    # Cut at the balanced count; each chain also takes its two ends
-    set total 0
-    foreach unit $order { incr total [llength $unit] }
+    # Cut at the balanced count, the two ends of each chain counted in it
     set chains {}
-    set index 0
-    set done 0
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set target [expr {($total * ($chain + 1)) / $count}]
-        set units [list [lindex $ends [expr {2 * $chain}]]]
-        set length 2
-        while {$index < [llength $sequence] && ($chain == $count - 1 || $done + $length < $target)} {
-            lappend units [lindex $sequence $index]
-            incr length [llength [lindex $sequence $index]]
-            incr index
-        }
-        lappend units [lindex $ends [expr {2 * $chain + 1}]]
-        incr done $length
+    set chain 0
+    foreach middle [balanced_cut $sequence $total $count 2] {
+        set units [concat [list [lindex $ends [expr {2 * $chain}]]] $middle [list [lindex $ends [expr {2 * $chain + 1}]]]]
+        set length [llength [concat {*}$units]]
         lappend chains $units
         set head [dict get $unit_time [[lindex $units 1 0] getName]]
         set tail [dict get $unit_time [[lindex $units end-1 0] getName]]
         utl::info FLW 823 "scan: $clock chain $chain, $length flops, groups from [format %.1f $head] to [format %.1f $tail] ps, ends [[lindex $units 0 0] getName] and [[lindex $units end 0] getName] (mean [format %.1f $mean] ps)"
+        incr chain
     }
     return $chains
 }
@@ -330,23 +342,16 @@ dict for {clock ports} [dict get $chain_plan $design] {
     foreach unit $order { incr total [llength $unit] }
     set count [llength $ports]
     if {[scan_order] eq "tree"} {
-        set tree_chains [scan_order_tree $block $clock $order $count $partners]
+        set tree_chains [scan_order_tree $clock $order $count $total]
+    } else {
+        set place_chains [balanced_cut $order $total $count 0]
     }
-    set index 0
-    set done 0
     set released {}
     for {set chain 0} {$chain < $count} {incr chain} {
         if {[scan_order] eq "tree"} {
             set chain_units [lindex $tree_chains $chain]
         } else {
-            set target [expr {($total * ($chain + 1)) / $count}]
-            set chain_units {}
-            set length 0
-            while {$index < [llength $order] && ($chain == $count - 1 || $done + $length < $target)} {
-                lappend chain_units [lindex $order $index]
-                incr length [llength [lindex $order $index]]
-                incr index
-            }
+            set chain_units [lindex $place_chains $chain]
 
             # A chain's end flops are port registers, held to the mean clock
             # arrival, and a spare flop's clock is not balanced for that, so the
@@ -378,7 +383,6 @@ dict for {clock ports} [dict get $chain_plan $design] {
             set previous [output_net $block $inst QN]
         }
         drive_port $block "scan_out\[$local\]" $previous
-        incr done [llength $members]
 
         lappend listing "chain $port clock $clock length [llength $members] inverts [expr {[llength $members] % 2}]"
         foreach inst $members { lappend listing "  [$inst getName]" }

@@ -125,18 +125,6 @@ proc ::leaf_balance::net_above {net levels} {
     return $net
 }
 
-proc ::leaf_balance::place_between {inst net target} {
-    set driver [$net getFirstOutput]
-    lassign [$target getLocation] tx ty
-    if {$driver ne "NULL"} {
-        lassign [[$driver getInst] getLocation] dx dy
-        set tx [expr {($tx + $dx) / 2}]
-        set ty [expr {($ty + $dy) / 2}]
-    }
-    $inst setLocation $tx $ty
-    $inst setPlacementStatus PLACED
-}
-
 proc ::leaf_balance::new_buffer {name master} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
