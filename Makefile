@@ -25,6 +25,9 @@ THREADS_txf_top_eco_hold_off = 8
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
 # Cores of each sign-off run
 SIGNOFF_JOBS ?= 6
+# Further options of the sign-off runs that make signoff starts: with
+# SIGNOFF_FLAGS=--release the same runs apply the release bars
+SIGNOFF_FLAGS ?=
 
 # DFFHQx4 has no scan twin, so synthesis must not use it; the platform
 # overwrites DONT_USE_CELLS, so it goes on the flow's command line.
@@ -213,10 +216,10 @@ final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-txf_top: final-txf_top signoff-txf_slice signoff-txf_combine
-	signoff run signoff/txf_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/txf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The ECO revision
 # Both functional ECOs on the signed-off layouts: the rounding change edits
@@ -238,10 +241,10 @@ eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
-	signoff run signoff/txf_slice_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/txf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco-txf_top: eco-txf_top signoff-eco-txf_slice signoff-txf_combine
-	signoff run signoff/txf_top_eco.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/txf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The project's own checks on the routed levels: floorplan and scan targets,
 # chain shift, four-state reset and flat timing of the whole hierarchy
@@ -285,7 +288,7 @@ eco-hold-off: eco-txf_top
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_hold_off TXF_SLICE_VARIANT=eco_rounding
 
 signoff-hold-off: eco-hold-off signoff-eco-txf_slice signoff-txf_combine
-	signoff run signoff/txf_top_hold_off.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/txf_top_hold_off.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 hold-off-checks: signoff-hold-off
 	FLAT_TXF_TOP_VARIANT=eco_hold_off FLAT_TXF_SLICE_VARIANT=eco_rounding scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing_hold_off

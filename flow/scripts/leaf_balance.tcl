@@ -241,10 +241,11 @@ proc ::leaf_balance::act {name late} {
             lassign [$leaf getLocation] x y
             $delay setLocation $x $y
             $delay setPlacementStatus PLACED
+            # The state first, so that the next stage goes in above this one
             set series [linsert $series 0 $delay]
+            dict set state $name series $series
             lappend added [$delay getName]
         }
-        dict set state $name series $series
         return "delay stage[expr {$stages > 1 ? "s" : ""}] [join $added {, }]"
     }
     if {[llength $series] && [set done [resize [lindex $series 0] -1]] ne ""} { return $done }
