@@ -4,8 +4,11 @@
 # ~carry | next instead of carry & next, which puts half an LSB into the first
 # pass of a row. The AND gate in front of each of the four registers becomes
 # an OR gate of the same size, and its carry input moves from the inverter of
-# the carry register's QN to the hold buffer on QN. QN straight into the OR
-# gates left only 9 ps of hold at the fast corner before derating.
+# the carry register's QN to a buffer of QN: the hold buffer on QN where the
+# base has one (its scan link needed it in release 1.1's slice), else a
+# BUFx2 delay cell of the ECO's own (eco_delay_pin), which then drives the
+# four gates alone. QN straight into the OR gates left only 9 ps of hold at
+# the fast corner before derating.
 
 foreach helper {eco_find eco_pin_net eco_driver_of} {
     if {[info procs $helper] eq ""} {
@@ -28,10 +31,11 @@ foreach iterm [$carry_low getITerms] {
         lappend buffers $inst
     }
 }
-if {[llength $buffers] != 1} {
-    utl::error FLW 927 "rounding: [llength $buffers] buffers on the carry's QN, not 1"
+if {[llength $buffers] > 1} {
+    utl::error FLW 927 "rounding: [llength $buffers] buffers on the carry's QN, not 1 or none"
 }
-set carry_low_late [eco_pin_net [lindex $buffers 0] Y]
+# Empty until the first gate gets the ECO's own delay cell
+set carry_low_late [expr {[llength $buffers] ? [eco_pin_net [lindex $buffers 0] Y] : ""}]
 
 # Gate in front of each register's D pin
 set registers [eco_find {g_channel\[?\].u_channel.residual_in_q\[3\]$*}]
@@ -69,6 +73,12 @@ foreach register $registers {
     $gate swapMaster [[ord::get_db] findMaster OR2$size]
     set iterm [$gate findITerm $carry_pin]
     $iterm disconnect
-    $iterm connect $carry_low_late
+    if {$carry_low_late eq ""} {
+        $iterm connect $carry_low
+        set delay [eco_delay_pin [$gate getName] $carry_pin BUFx2_ASAP7_75t_R]
+        set carry_low_late [eco_pin_net $delay Y]
+    } else {
+        $iterm connect $carry_low_late
+    }
     puts "rounding: [$gate getName] now OR2$size, $carry_pin on [$carry_low_late getName], for [$register getName]"
 }
