@@ -20,7 +20,6 @@ THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
 THREADS_txf_top_eco_closure = 6
 THREADS_txf_top_eco_fill = 8
-THREADS_txf_top_eco_fill_edit = 8
 THREADS_txf_top_eco_hold_off = 8
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
 # Cores of each sign-off run
@@ -194,12 +193,14 @@ clean:
 # Route-11's top routed at -3.9 ps on one path, through a BUFx24 on 81 pins
 # whose wire to one gate took 130 ps; the global-route estimate had met it
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
-# sign-off did. The fill ECO gets the same repair in a second stage on its
-# routed edit (the variant eco_fill_edit): its gates are of the smallest
-# drive, and its claim path read -57.6 ps on route-12's top and -42.7 ps on
-# route-13's. A repair in the edit's own stage sees the new nets without
-# wires, and found nothing to mend on route-13 (+12.1 ps on the base's
-# extraction).
+# sign-off did. The fill ECO is its edit's stage alone: a second stage that
+# repaired the routed edit on its own extraction mended two gates on
+# release 1.1's top (-38.8 ps on its claim path), nothing on tree-1's, and
+# stopped on RSZ-0074 (a net whose global route reached one of its three
+# pins) on release 1.2's, whose edit read +6.1 ps of setup and +5.9 ps of
+# hold on its own extraction before it. A repair in the edit's own stage
+# would see the new nets without wires, so none runs there; sign-off
+# judges the edit's layout.
 ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
 FINAL_txf_slice = base
 FINAL_txf_combine = base
@@ -235,9 +236,7 @@ eco-txf_slice: final-txf_slice
 
 eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill_edit ECO_EDIT=$(CURDIR)/eco/fill/txf_top.tcl ECO_BASE=$(FINAL_txf_top) \
-		TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_EDIT= ECO_BASE=eco_fill_edit TXF_SLICE_VARIANT=eco_rounding $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) TXF_SLICE_VARIANT=eco_rounding
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
