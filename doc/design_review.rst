@@ -307,7 +307,9 @@ verdicts on the metal-only top. C1 to C5 came from a reading of that plan
 before any of it was built, by one reader who had no part in it, with the
 requirements, the plan and the released design. The runs named below are
 listed in ``runs/runs.rst``; ``tree-1`` is the top's first build with the
-change and ``tree-p1`` the partitions'.
+change, ``tree-p1`` the partitions', and ``clean-3`` release 1.2's
+``make signoff`` from a clean checkout, whose sign-off runs applied the
+release bars.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +332,8 @@ change and ``tree-p1`` the partitions'.
        clock order").
      - ``make floorplan-check`` on the tree stage and the final layout of
        ``tree-1`` (633 flops on each ``clk`` chain) and of the partitions
-       in ``tree-p1``
+       in ``tree-p1``, and on every final layout of ``clean-3`` (top 633,
+       633, 633, 633 and 112; slice 385, 385, 385 and 386)
    * - C2
      - Ordering by non-increasing arrival puts a chain's ends at the latest
        and earliest leaves, but ``scan_in`` and ``scan_out`` are port
@@ -342,7 +345,8 @@ change and ``tree-p1`` the partitions'.
        left that near), and the groups lie in order between them; the two
        links next to the ends may take a delay cell.
      - the tree stage's log (FLW-0823 names each chain's ends) and
-       sign-off's port skew on ``tree-1``
+       sign-off's port skew on ``tree-1`` and ``clean-3`` (26.3 and 25.6
+       ps, against 47.2)
    * - C3
      - Calibrating the clock wires cannot reach the skew target while the
        leaf copies are made after the tree and hang 30 um or more from
@@ -355,7 +359,7 @@ change and ``tree-p1`` the partitions'.
        three levels higher with repeaters. Skew is measured over all
        registers, spare flops included.
      - the tree stage's ``4_leaf_balance.rpt`` and sign-off's clock
-       figures on ``tree-1``
+       figures on ``tree-1`` and ``clean-3`` (skew 61.1 and 63.3 ps)
    * - C4
      - The hold-class report counts only the tree repair's ``hold*`` cells
        and stops if one exists earlier, so cells placed by the stitcher
@@ -369,7 +373,8 @@ change and ``tree-p1`` the partitions'.
        and the closing stage's cells with the tree's; the scan-link target
        is 150 cells.
      - the tree stage's ``4_hold_classes.rpt`` and ``make hold-classes``
-       on the final layouts of ``tree-1``
+       on the final layouts of ``tree-1`` and of every level and revision
+       of ``clean-3``
    * - C5
      - A lock-step simulation standing in for the random part of the
        ``rtl`` check would be the project's own test of a sign-off check,
@@ -383,4 +388,5 @@ change and ``tree-p1`` the partitions'.
        not signed off.
      - three ``signoff run --only rtl`` runs and the full sign-off run on
        each of ``tree-1``'s base, fill ECO and metal-only tops
-       (``runs/tree-1.rst``); the ``--release`` runs are not run yet
+       (``runs/tree-1.rst``); and the ``--release`` runs of ``clean-3`` on the base, fill ECO and
+       metal-only tops (PASS on the base and fill ECO tops; the metal-only top's run was still running when this row was written)

@@ -63,6 +63,13 @@ tree-p1      8d769f8   txf_combine  sign-off        -40.8        -40.8      +12.
 tree-1       8d769f8   txf_top      sign-off        +9.9         0          +10.8  0        0     leaves tuned, chains in clock order; skew 61.1 ps, 1,236 hold cells; SIGNOFF PASS
 tree-1       8d769f8   top-eco      sign-off        +10.2        0          +9.6   0        0     fill ECO on tree-1's top; second stage mended nothing; SIGNOFF PASS
 tree-1       8d769f8   hold-off     sign-off        +10.0        0          +11.5  0        0     metal-only hold-off on tree-1's fill top; 3 spare flops, 16 gates; SIGNOFF PASS
+rel12-w      4444d76   txf_slice    sign-off        +185.5       0          +11.6  0        0     chains in clock order, working build, --record; SIGNOFF PASS
+rel12-w      4444d76   slice-eco    sign-off        +184.7       0          +11.7  n/a      0     rounding ECO with a delay cell of its own on the carry; SIGNOFF PASS
+rel12-w      4444d76   txf_top      sign-off        +16.3        0          +5.4   0        0     top on the new slice's views; skew 63.3 ps, 1,132 hold cells; SIGNOFF PASS
+rel12-w      4444d76   top-eco      ECO stage       n/a          n/a        n/a    n/a      n/a   fill ECO's second stage stopped on RSZ-0074 after the edit routed clean
+rel12-w      b5d8f8e   top-eco      sign-off        +6.1         0          +5.4   n/a      0     fill ECO, the edit's stage alone; SIGNOFF PASS
+rel12-w      b5d8f8e   hold-off     sign-off        +6.2         0          +5.2   n/a      0     metal-only hold-off on the fill top; 3 spare flops, 16 gates; SIGNOFF PASS
+clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS on the slice, combine, rounding slice, base and fill tops (metal-only top still running at this row's first writing)
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -95,8 +102,9 @@ was proved equivalent to its changed RTL). The layout pictures are ``txf_top_pla
 ``txf_slice_placed.png`` and ``txf_combine_placed.png``, made by
 ``make picture`` from the place-2 partitions and the place-3 top, and
 ``txf_slice_routed.png`` and ``txf_combine_routed.png`` from route-12's
-partitions (clean-2's are identical to them), ``txf_top_routed.png`` from
-clean-2's closed top, and ``eco_rounding_slice.png``,
+partitions (clean-2's are identical to them; since release 1.2 the slice's
+picture is its slice with chains in clock order), ``txf_top_routed.png``
+from clean-2's closed top (until release 1.2), and ``eco_rounding_slice.png``,
 ``eco_closure_top.png``, ``eco_fill_top.png`` and ``eco_hold_off_top.png``
 with each ECO's changed cells and rerouted nets, on release 1.0's layouts
 and route-11's hold-off top; ``eco_closure_top_clean2.png``,
@@ -105,5 +113,10 @@ and route-11's hold-off top; ``eco_closure_top_clean2.png``,
 ``txf_top_tree1_tree.png`` and ``txf_top_tree1_routed.png`` are tree-1's
 top at the tree stage and closed. Record tree-1 covers runs tree-1 and
 tree-p1 (the rtl check's cause, the tree stage, the hold classes and the
-partitions with chains in clock order). ``signoff.csv``
+partitions with chains in clock order). Record release-1.2 covers runs
+rel12-w (release 1.2's layouts built and recorded in the working build)
+and clean-3 (its ``make signoff`` from a clean checkout, with the release
+bars), and the cause of the top's internal hold cells; since release 1.2,
+``txf_top_routed.png`` is its closed top, and ``txf_top_rel12_tree.png``
+its tree stage. ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
