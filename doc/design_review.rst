@@ -389,4 +389,4 @@ release bars.
      - three ``signoff run --only rtl`` runs and the full sign-off run on
        each of ``tree-1``'s base, fill ECO and metal-only tops
        (``runs/tree-1.rst``); and the ``--release`` runs of ``clean-3`` on the base, fill ECO and
-       metal-only tops (PASS on the base and fill ECO tops; the metal-only top's run was still running when this row was written)
+       metal-only tops SIGNOFF PASS on each

@@ -13,9 +13,11 @@ the same layouts' figures first.
 Sources
 -------
 
-Commit 4444d76 holds every source, constraint, flow setting, edit and
-sign-off configuration that the release's layouts were built from. Since
-tree-1 (commit 8d769f8) it changes:
+Commit b5d8f8e holds every source, constraint, flow setting, edit and
+sign-off configuration that the release's layouts were built from; the
+first part of the clean run ran at 4444d76, which differs from it only in
+the fill ECO's recipe (last item below). Since tree-1 (commit 8d769f8)
+they change:
 
 - ``flow/scripts/leaf_balance.tcl``: when one step adds two or three delay
   stages to a leaf, each enters the leaf's stage list as it is made, so
@@ -34,8 +36,10 @@ tree-1 (commit 8d769f8) it changes:
 - ``Makefile``: ``SIGNOFF_FLAGS`` is passed to every ``signoff run`` that
   ``make signoff`` starts, so that ``SIGNOFF_FLAGS=--release`` applies the
   release bars in the same runs.
+- ``Makefile`` (commit b5d8f8e): the fill ECO is its edit's stage alone
+  (section "The fill ECO in one stage").
 
-The later commits change only records: ``runs/signoff.csv`` (written by
+The later commits, up to f8e35ed, change only records: ``runs/signoff.csv`` (written by
 the working runs' ``--record``), ``signoff/pending`` rows of the project's
 own keys, which sign-off does not read as its items, and the documents.
 
@@ -49,7 +53,7 @@ A fresh clone of commit 4444d76 in ``/work``, with an empty build folder
 
 from 08:38 UTC on 27 December, at a niceness of 5. Each flow run used the
 thread count that the Makefile pins for it (slice 8, combine 6, top 8,
-closing stage 6, rounding ECO 4, fill edit 8, fill repair 8, hold-off 8).
+closing stage 6, rounding ECO 4, fill ECO 8, hold-off 8).
 Every ``signoff run`` that the make started was a ``--release`` run, so
 each level's release verdict is the make's own.
 
@@ -66,7 +70,11 @@ the clean run's sign-off of that level began:
 - the rounding slice's record (commit 4c0ac8a) was pulled at 09:37, before
   the clean run's rounding ECO had finished;
 - the top's record (commit ea86b0d) was pulled at 11:24, while the clean
-  run's top was in its closing stage.
+  run's top was in its closing stage;
+- the fill ECO top's record (commit 8c3e012) was pulled at 12:12, while the
+  clean run's fill ECO was being made;
+- the metal-only top's record (commit f8e35ed) was pulled at 13:19, while
+  the clean run's hold-off ECO was being routed.
 
 The fill ECO's second stage, a repair on the routed edit's own
 extraction, stopped in the working build at 11:04, after the edit had
@@ -77,8 +85,9 @@ routed cleanly::
 
 It had resized four gates of the front end's queue towards the stage's
 10 ps setup margin; before it, the edit's layout read +6.08 ps of setup
-and +5.89 ps of hold on its own extraction. The clean run would have
-stopped there too. Commit b5d8f8e makes the fill ECO its edit's stage
+and +5.89 ps of hold on its own extraction. The clean run, whose layouts
+had so far equalled the working build's, would have reached the same
+stage. Commit b5d8f8e makes the fill ECO its edit's stage
 alone, writing the variant ``eco_fill`` (section "The fill ECO in one
 stage" below). The first make was then stopped before it could start the
 fill ECO: its main process was stopped at 11:59, when the top's closing
@@ -96,7 +105,8 @@ was started again with every target that had passed marked old::
 The release is therefore a resumed run: the partitions, the rounding ECO
 and the closed top were built by the first make at 4444d76's sources, and
 the fill and hold-off ECOs, every top sign-off and the top's own checks by
-the resumed make at 1eb9086's. Between the two, the Makefile's fill ECO
+the resumed make at 1eb9086's (with the record commits 8c3e012 and f8e35ed
+pulled while it ran, as above). Between the two, the Makefile's fill ECO
 recipe, three rows of the project's own keys in ``signoff/pending`` and
 records changed; none of them is an input of what the first make built.
 
@@ -129,7 +139,7 @@ two HB4xp67 delay cells for the chain's hold. Its stage routed them with
 no violation, and the flow's extraction of that layout read +6.08 ps of
 setup and +5.89 ps of hold.
 
-Releases 1.0 and 1.1 followed the edit with a second stage, a repair on
+Release 1.1 followed the edit with a second stage, a repair on
 the routed edit's own extraction with margins of 10 ps for setup and 5 ps
 for hold, because the edit's stage sees its new nets without wires. In
 clean-2 it mended two gates by their threshold voltage (-38.8 ps to
@@ -320,3 +330,83 @@ gates. That changes the tree builder's structure at the top (its
 ``-clk_nets`` trunk and the balancing of gated branches, which the
 stock builder then no longer does), and was not attempted in release
 1.2.
+
+Own checks
+----------
+
+From the resumed make's log (the partitions' from the first make's). The
+first make ran from 08:38 to 12:02 (3 h 24 min, with five minutes
+stopped) and was ended on purpose with nothing in progress (status 137,
+from the kill); its only errors were the rounding ECO's first two
+routing attempts, each stopped on a pin without an access point
+(DRT-1231, on two scan-enable pins) and run again by the ECO target's
+retry loop with that pin's net, as in the working build.
+The resumed make ran from 12:02 to 15:04 (3 h 2 min) and ended with exit
+status 0.
+
+- ``make floorplan-check`` on each final base layout: PASS at every level
+  (utilization 49.0%, 55.8% and 85.9%; SLVT 0.3%, 0.3% and 1.8%; spare
+  groups 16, 12 and 24, farthest row 23.9, 28.9 and 29.0 um; top chains
+  633, 633, 633, 633 and 112 flops, slice chains 385, 385, 385 and 386,
+  combine 750, 750, 750 and 751).
+- ``make hold-classes`` on every final layout: slice 1,295 cells (port
+  inputs 1,003, scan links 69, internal 223), combine 3,459 (1,636, 1,612,
+  211), closed top 1,132 (310, 119, 703), rounding slice 1,296, fill ECO
+  top 1,134, metal-only top 1,134 (312, 121, 701).
+- ``scripts/scan_shift.sh``: PASS on the base (25 chains at the top, and
+  each partition's four), on the ECO revision (the rounding slice's four,
+  and 25 at the top, chain 20 now 636 flops), and on the metal-only revision (25 chains at the top).
+- Flat timing (``scripts/flat_timing.sh``): base setup +13.9 ps in func at
+  SS, +448.1 ps in shift and capture, hold +5.5 ps at FF; ECO revision
+  setup +4.0 ps in func at SS, hold +5.3 ps at FF; metal-only revision setup +4.1 ps in func at SS, +448.0 ps in shift and
+  capture, hold +5.0 ps at FF.
+- ``scripts/four_state.sh``: PASS on the sources and in the patched copy
+  of the ECO revision and of the metal-only revision.
+- ``scripts/handoff_sdc.sh``: PASS for every level of the base and ECO
+  revisions and for the metal-only top.
+
+Result
+------
+
+Every ``signoff run`` of clean-3 applied the release bars. The verdicts,
+as printed in the two make logs:
+
+========================= ============== ====================================================
+``signoff run``           layout         verdict (``--release``)
+========================= ============== ====================================================
+``txf_slice``             base           SIGNOFF PASS, 29 passed
+``txf_combine``           base           SIGNOFF PASS, 28 passed
+``txf_slice-eco``         eco_rounding   SIGNOFF PASS, 30 passed
+``txf_top``               eco_closure    SIGNOFF PASS, 30 passed
+``txf_top-eco``           eco_fill       SIGNOFF PASS, 31 passed
+``txf_top-hold-off``      eco_hold_off   SIGNOFF PASS, 31 passed
+========================= ============== ====================================================
+
+::
+
+   SIGNOFF PASS txf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txf_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS txf_combine: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS txf_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS txf_top-hold-off: 31 passed; not applicable: antenna, rebuilt, faults
+
+Main figures (sign-off's ``report.json`` of each run):
+
+================ ============== ============ ========== ============ =============================
+level            setup (SS)     hold         power      clock slew   other
+================ ============== ============ ========== ============ =============================
+``txf_slice``    +185.5 ps      +11.6 ps     21.5 mW    39.7 ps      49.0% utilization, IR 0.32%, skew 73.6 ps
+``txf_combine``  +6.4 ps        +10.2 ps     15.5 mW    24.3 ps      55.8% utilization, IR 0.21%
+``txf_top``      +16.3 ps       +5.4 ps      117.8 mW   45.2 ps      skew 63.3 ps, port skew 25.6 ps (47.2), worst slew 285.9 ps (320), IR 0.71%
+slice ECO        +184.7 ps      +11.7 ps     21.5 mW    39.7 ps      equiv 1,516/1,516, rtl 1,875/1,875
+fill ECO top     +6.1 ps        +5.4 ps      117.8 mW   47.1 ps      equiv 2,628/2,628, rtl 2,636/2,658
+hold-off top     +6.2 ps        +5.2 ps      117.7 mW   47.1 ps      equiv 2,630/2,630, rtl 2,638/2,660; frozen keeps every base item, 19 spares
+================ ============== ============ ========== ============ =============================
+
+The rtl check proves every register of each top but the same 22 of the
+weights units, which rest on 20,000 random cycles (no difference in 64
+runs); the check that failed release 1.1's metal-only top in its release
+run passes on all three tops here. The top control mutants caught
+are 16 of 20 on the base (92, 96, 100 and 108 survive, as before) and 17
+of 20 on the ECO tops.

@@ -69,7 +69,7 @@ rel12-w      4444d76   txf_top      sign-off        +16.3        0          +5.4
 rel12-w      4444d76   top-eco      ECO stage       n/a          n/a        n/a    n/a      n/a   fill ECO's second stage stopped on RSZ-0074 after the edit routed clean
 rel12-w      b5d8f8e   top-eco      sign-off        +6.1         0          +5.4   n/a      0     fill ECO, the edit's stage alone; SIGNOFF PASS
 rel12-w      b5d8f8e   hold-off     sign-off        +6.2         0          +5.2   n/a      0     metal-only hold-off on the fill top; 3 spare flops, 16 gates; SIGNOFF PASS
-clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS on the slice, combine, rounding slice, base and fill tops (metal-only top still running at this row's first writing)
+clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS at every level of the three revisions
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make

@@ -11,12 +11,15 @@ partition `txf_combine`.
 
 ![txf_top routed, release 1.2 (run rel12-w, the same layout as clean-3)](runs/txf_top_routed.png)
 
-**Status: release 1.2 is commit f8e35ed, built by one `make signoff`
-from a clean checkout whose sign-off runs applied the release bars (run
-clean-3, `runs/release-1.2.rst`). The make was stopped once, after the
-closed top, to take the fix of a fault that the working build had met in
-the fill ECO's second stage, and resumed; the record says what each part
-ran.** With the release bars, clean-3's sign-off runs gave SIGNOFF PASS on the slice, the combine, the rounding slice, the base top and the fill ECO top; the metal-only top's run and the last own checks were still running when this paragraph was written, and its working run (rel12-w) gave SIGNOFF PASS. The top's register skew is 63.3 ps
+**Status: release 1.2 is commit f8e35ed (later commits change only
+records), built by one `make signoff` from a clean checkout whose
+sign-off runs applied the release bars (run clean-3,
+`runs/release-1.2.rst`). The make was stopped once, after the closed
+top, to take the fix of a fault that the working build had met in the
+fill ECO's second stage, and resumed; the record says what each part
+ran.** Clean-3's sign-off runs gave SIGNOFF PASS at every level of the
+three revisions: the slice, the combine, the rounding slice, and the
+base, fill ECO and metal-only tops. The top's register skew is 63.3 ps
 (157 ps in release 1.1) and its scan-link hold cells 119 (1,426), both
 within the release's targets; its internal hold cells (703, target 100)
 and all its hold cells (1,132, target 700) miss them and are listed, as
@@ -67,7 +70,9 @@ working run that first built it, `runs/release-1.2.rst` for the release).
 | scan link length (`scripts/scan_wire_length.tcl`) | 39.3 mm | 28.4 mm | |
 | global-route overflow / hold cells added at global route | 0 / 186 | 0 / 107 | |
 | row utilization, final | 86.1% | 85.9% | |
-| sign-off of the base top | SIGNOFF PASS, setup +12.3 / hold +7.0 ps | SIGNOFF PASS (29 checks), setup +16.3 / hold +5.4 ps | PASS |
+| sign-off of the base top, with the release bars | SIGNOFF PASS, setup +12.3 / hold +7.0 ps | SIGNOFF PASS (30 checks), setup +16.3 / hold +5.4 ps | PASS |
+| sign-off of the fill ECO top, with the release bars | SIGNOFF PASS, setup +13.7 / hold +7.0 ps | SIGNOFF PASS (31 checks), setup +6.1 / hold +5.4 ps | PASS |
+| sign-off of the metal-only top, with the release bars | FAIL on rtl (its verdict flipped between runs) | SIGNOFF PASS (31 checks), setup +6.2 / hold +5.2 ps | PASS |
 
 Hold classes are those of the tree stage's report (`4_hold_classes.rpt`)
 and of `make hold-classes` on the final layout, which classifies each
@@ -85,9 +90,9 @@ domains can share only the first 90 to 100 ps of their clock paths, and
 the derating of the rest, less the reconvergence pessimism given back,
 cost the two worst moves read 36.1 and 32.8 ps of hold beyond their
 nominal skew. A common delay trunk ahead of the gates would remove it; it
-was not attempted, and the targets stand as missed, with three tunings of
-the tree stage tried (`runs/tree-1.rst`) and the rows `hold_cells:*` in
-`signoff/pending`.
+was not attempted, and the targets stand as missed, after the tunings of
+the tree stage that `runs/tree-1.rst` lists, with the rows `hold_cells:*`
+in `signoff/pending`.
 
 ## Targets of the base revision
 
@@ -149,7 +154,7 @@ top, with the base combine.
 
 The fill ECO is its edit's stage alone: `eco/fill/txf_top.tcl` edits the
 closed top and the stage routes it as the variant `eco_fill` (`make
-eco-txf_top`). Releases 1.0 and 1.1 added a second stage, a repair on the
+eco-txf_top`). Release 1.1 added a second stage, a repair on the
 routed edit's own extraction: in clean-2 the edit left the claim path at
 -38.8 ps and the repair took it to +13.6 ps by the threshold voltage of
 two of its gates. On tree-1's top it mended nothing, and on release 1.2's
@@ -161,9 +166,11 @@ edit that misses timing on a later top needs a repair stage again; on
 release 1.2 the edit's layout signs off as it is.
 
 On the ECO revision, flat timing of the hierarchy gives setup +4.0 ps in
-func at SS and hold +5.3 ps at FF, and the scan-shift simulation passes
-on the rounding slice and on the ECO top (25 chains, chain 20 now 636
-flops) (clean-3, `make eco-checks`). `make handoff` writes the views of every
+func at SS and hold +5.3 ps at FF, the scan-shift simulation passes on
+the rounding slice and on the ECO top (25 chains, chain 20 now 636
+flops), the four-state simulation passes on the patched sources, and the
+final layouts hold 1,296 hold delay cells in the rounding slice and 1,134
+in the ECO top (clean-3, `make eco-checks`). `make handoff` writes the views of every
 base level and `make handoff-eco` those of the ECO slice and top: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and a stand-alone
 SDC per mode, each SDC checked against the project's constraints
@@ -186,10 +193,14 @@ fill ECO's final database.
 
 | level | change | cells added / removed / resized / moved | sign-off (release 1.2) | run |
 |---|---|---|---|---|
-| `txf_top` (variant `eco_hold_off`) | ring bit 3 turns the fill hold off; its reset keeps the hold on | 0 / 0 / 0 / 0; 3 spare flops (groups 19 and 20) and 16 spare gates (groups 16, 19 and 20) wired, 2 existing pins moved, 36 nets rerouted | SIGNOFF PASS, 30 checks, in the working run rel12-w (clean-3's run with the release bars: see the status): frozen keeps ports, pins, outline, clock tree, placement and base layers (0 changes beyond the three renamed flops that `except` lists; `cells_changed` 6 against its bound of 6), equiv 2,630 of 2,630 registers against the patched synthesis, rtl 2,638 of 2,660 against the patched RTL (the same 22 of the weights units on random cycles), setup +6.2 ps, hold +5.2 ps, 117.7 mW, control mutants 17/20 | clean-3 |
+| `txf_top` (variant `eco_hold_off`) | ring bit 3 turns the fill hold off; its reset keeps the hold on | 0 / 0 / 0 / 0; 3 spare flops (groups 19 and 20) and 16 spare gates (groups 16, 19 and 20) wired, 2 existing pins moved, 36 nets rerouted | SIGNOFF PASS, 31 checks with the release bars: frozen keeps ports, pins, outline, clock tree, placement and base layers (0 changes beyond the three renamed flops that `except` lists; `cells_changed` 6 against its bound of 6), equiv 2,630 of 2,630 registers against the patched synthesis, rtl 2,638 of 2,660 against the patched RTL (the same 22 of the weights units on random cycles), setup +6.2 ps, hold +5.2 ps, 117.7 mW, skew 61.8 ps, control mutants 17/20 | clean-3 |
 
-The record is `runs/eco-hold-off.rst`, with the spares used, the wires
-changed, the equivalence results and a picture of the changed area.
+On the metal-only revision, flat timing of the hierarchy gives setup
++4.1 ps in func at SS and hold +5.0 ps at FF, the scan-shift simulation passes through all 25 chains, the four-state simulation passes on its patched sources, and the final layout holds 1,134 hold delay cells (clean-3, `make
+hold-off-checks`). The record is `runs/eco-hold-off.rst`, with the
+spares used, the wires changed, the equivalence results and a picture of
+the changed area, on release 1.1's layouts; release 1.2's build of it is
+in `runs/release-1.2.rst`.
 
 ## Release 1.1
 
@@ -420,6 +431,8 @@ differ. `SIGNOFF_JOBS` caps each sign-off run's cores. With `-j3` and four
 cores a sign-off run, clean-1 (release 1.0) took 3 h 3 min on this
 machine's 15 cores. Release 1.1 adds the two-stage fill ECO and the
 metal-only ECO; clean-2 took 2 h 45 min to its first stop and 3 h 34 min
-after it was resumed (`runs/release-1.1.rst`).
+after it was resumed (`runs/release-1.1.rst`). Release 1.2's clean-3
+took 3 h 24 min to the closed top (beside the working build's runs, at a
+niceness of 5) and 3 h 2 min after it was resumed (`runs/release-1.2.rst`).
 `make signoff` builds the partitions first, since the top reads their views
 and GDS, and each partition's whole run must pass before the top's.
