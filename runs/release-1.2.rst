@@ -90,9 +90,12 @@ had so far equalled the working build's, would have reached the same
 stage. Commit b5d8f8e makes the fill ECO its edit's stage
 alone, writing the variant ``eco_fill`` (section "The fill ECO in one
 stage" below). The first make was then stopped before it could start the
-fill ECO: its main process was stopped at 11:59, when the top's closing
-stage was writing its views, and ended (``SIGKILL``) at 12:02, once the
-views were written, so that no target was left half made. Commit
+fill ECO. Its main process, which only starts targets, was stopped for
+about two minutes at 11:10 while the fault was read and then continued;
+the flow it had started ran on meanwhile. It was stopped again at 11:59,
+when the top's closing stage was writing its views, and ended
+(``SIGKILL``) at 12:02, once the views were written, so that no target
+was left half made. Commit
 1eb9086 (the pending rows of the project's own keys and the top's
 picture, besides the records above) was pulled into the clone, and make
 was started again with every target that had passed marked old::
