@@ -388,5 +388,5 @@ release bars.
        not signed off.
      - three ``signoff run --only rtl`` runs and the full sign-off run on
        each of ``tree-1``'s base, fill ECO and metal-only tops
-       (``runs/tree-1.rst``); and the ``--release`` runs of ``clean-3`` on the base, fill ECO and
-       metal-only tops SIGNOFF PASS on each
+       (``runs/tree-1.rst``), and the ``--release`` runs of ``clean-3``
+       on the base, fill ECO and metal-only tops (SIGNOFF PASS on each)
