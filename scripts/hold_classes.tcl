@@ -1,67 +1,6 @@
 # Hold endpoints and the tree's hold repair cells by class
 
-namespace eval ::hold_classes {
-    variable classes {port_input scan_link synchroniser internal unclassified}
-}
-
-# Endpoints under the margin at any scene, as
-# {endpoint {slack SLACK start PIN pin PIN scenes {SCENE SLACK ...}}},
-# with the slack and start of the worst scene
-proc ::hold_classes::scan {margin} {
-    set found [dict create]
-    foreach scene [get_scenes *] {
-        # Every path end is read before any other query, since a pin query
-        # can free the paths behind them (a crash in PathExpanded otherwise).
-        set rows {}
-        foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
-                -group_path_count 1000000 -endpoint_path_count 1] {
-            lappend rows [list [get_property $path_end startpoint] [get_property $path_end endpoint] \
-                [get_property $path_end slack]]
-        }
-        foreach row $rows {
-            lassign $row start end slack
-            set name [get_full_name $end]
-            if {![dict exists $found $name] || $slack < [dict get $found $name slack]} {
-                dict set found $name slack $slack
-                dict set found $name start $start
-                dict set found $name pin $end
-            }
-            dict set found $name scenes $scene $slack
-        }
-    }
-    return $found
-}
-
-# Class of an endpoint from its worst path, taken in this order: launched
-# from an input port, a scan flop's SI pin, a flop of a synchroniser, register
-# to register. An output port or a path without a start stays unclassified.
-proc ::hold_classes::classify {start end} {
-    variable synchronisers
-    if {$start eq "" || $start eq "NULL" || [$end is_top_level_port]} {
-        return unclassified
-    }
-    if {[$start is_top_level_port]} {
-        return port_input
-    }
-    set instance [$end instance]
-    if {[get_property $end lib_pin_name] eq "SI" && [string match SDFH* [get_property $instance ref_name]]} {
-        return scan_link
-    }
-    set name [get_full_name $instance]
-    foreach prefix $synchronisers {
-        if {[string match "$prefix.*" $name]} {
-            return synchroniser
-        }
-    }
-    return internal
-}
-
-proc ::hold_classes::worst {values} {
-    if {![llength $values]} {
-        return -
-    }
-    return [format %.1f [tcl::mathfunc::min {*}$values]]
-}
+source [file join [file dirname [info script]] hold_classes_common.tcl]
 
 # Report
 if {[info exists ::env(HOLD_CLASS_REPORT)]} {
@@ -109,13 +48,7 @@ if {![llength [all_clocks]] || ![llength $hold_class_scenes]} {
     error "hold_classes: no clocks or no scenes, so hold can't be timed"
 }
 
-# Synchroniser instances, named after their first stage
-set ::hold_classes::synchronisers {}
-foreach cell [get_cells -quiet *sync_first*] {
-    set name [get_full_name $cell]
-    lappend ::hold_classes::synchronisers [string range $name 0 [expr {[string first .sync_first $name] - 1}]]
-}
-set ::hold_classes::synchronisers [lsort -unique $::hold_classes::synchronisers]
+::hold_classes::find_synchronisers
 
 set hold_class_endpoints [::hold_classes::scan $hold_class_margin]
 
@@ -235,7 +168,7 @@ if {!$hold_class_after} {
     }
 
     if {$hold_class_final} {
-        puts $hold_class_channel "Hold delay cells of the final layout ([current_design], mode $hold_class_mode):\
+        puts $hold_class_channel "Hold delay cells of the layout ([current_design], mode $hold_class_mode):\
             hold* and eco_delay*, [llength $hold_class_cells] in the design, each classified from its paths as they\
             are now (the tree repair's and the closing stage's alike)"
     } else {
