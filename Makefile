@@ -42,7 +42,7 @@ flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
-.PHONY: hold-classes
+.PHONY: hold-classes hold-endpoints
 .PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing eco-tree eco-checks handoff-eco
 .PHONY: eco-hold-off hold-off-checks handoff-hold-off
 
@@ -152,12 +152,20 @@ hold_results = $(BUILD_ROOT)/$(LEVEL)/results/asap7/$(LEVEL)/$(HOLD_VARIANT)
 hold_views = $(if $(filter txf_top,$(LEVEL)),$(foreach corner,slow fast,\
 	$(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/$(HOLD_SLICE_VARIANT)/txf_slice_$(corner).lib \
 	$(call results,txf_combine)/txf_combine_$(corner).lib))
+HOLD_CLASS_REPORT ?= $(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt
 hold-classes:
 	HOLD_DB=$(hold_results)/6_final.odb HOLD_SDC=$(hold_results)/6_final.sdc HOLD_SPEF=$(hold_results)/6_final.spef \
-		HOLD_VIEWS='$(hold_views)' HOLD_CLASS_REPORT=$(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt \
+		HOLD_VIEWS='$(hold_views)' HOLD_CLASS_REPORT=$(HOLD_CLASS_REPORT) \
 		$(OPENROAD) -no_init -exit scripts/hold_classes_final.tcl
-	grep -q '^total' $(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt
-	sed -n '/^class/,/^total/p' $(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt
+	grep -q '^total' $(HOLD_CLASS_REPORT)
+	sed -n '/^class/,/^total/p' $(HOLD_CLASS_REPORT)
+
+# Hold endpoints of a level's tree stage with its repair's cells taken out,
+# by class, port and pin at SS, TT and FF in every mode
+# (scripts/hold_endpoints.tcl)
+HOLD_ENDPOINTS ?= $(BUILD_ROOT)/hold_endpoints
+hold-endpoints:
+	scripts/hold_endpoints.sh -o $(HOLD_ENDPOINTS) $(LEVEL)
 
 # Layout picture of a level's database, for runs/. With PICTURE_VARIANT, an
 # ECO variant's changed cells and rerouted nets against its base.
@@ -256,8 +264,9 @@ own-checks: $(foreach level,$(LEVELS),check-$(level))
 	$(MAKE) flat-timing
 	scripts/four_state.sh
 
-# Flat timing of the whole hierarchy: every mode at both corners, with the
-# partitions' skew and insertion delay at their boundaries. It reads the
+# Flat timing of the whole hierarchy: every mode at SS, TT and FF, with the
+# partitions' skew and insertion delay at their boundaries and the minimum
+# arrival that each partition input pin is guaranteed. It reads the
 # final layouts as they stand, so own-checks runs it after the levels'
 # checks, whose prerequisites build them.
 flat-timing:
