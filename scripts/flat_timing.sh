@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Flat timing of the whole hierarchy in every mode at both corners, one sta session each
+# Flat timing of the whole hierarchy in every mode at SS, TT and FF, one sta session each
 #
-#   scripts/flat_timing.sh [-o FOLDER] [--placed] [--ideal] [--sdc FILE] [--timeout SECONDS]
+#   scripts/flat_timing.sh [-o FOLDER] [--placed] [--ideal] [--sdc FILE] [--timeout SECONDS] [--corners LIST]
 #
 # Each level is read from sign-off's own layout and extraction where that is
 # at least as new as the flow's final database, and from the flow's
@@ -19,6 +19,7 @@ placed=0
 ideal=0
 sdc=$root/constraints/txf_top.sdc
 limit=3600
+corners="slow typical fast"
 while [ $# -gt 0 ]; do
     case $1 in
         -o) out=$2; shift 2 ;;
@@ -26,7 +27,8 @@ while [ $# -gt 0 ]; do
         --ideal) ideal=1; shift ;;
         --sdc) sdc=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
         --timeout) limit=$2; shift 2 ;;
-        *) echo "usage: $0 [-o FOLDER] [--placed] [--ideal] [--sdc FILE] [--timeout SECONDS]" >&2; exit 2 ;;
+        --corners) corners=$2; shift 2 ;;
+        *) echo "usage: $0 [-o FOLDER] [--placed] [--ideal] [--sdc FILE] [--timeout SECONDS] [--corners LIST]" >&2; exit 2 ;;
     esac
 done
 : "${FLOW_HOME:=/opt/orfs/flow}"
@@ -35,7 +37,6 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 levels="txf_top txf_slice txf_combine"
 modes="func shift capture"
-corners="slow fast"
 
 # Placed netlists, without physical-only cells
 if [ $placed = 1 ]; then
@@ -71,11 +72,13 @@ sources() {
     local flow=$root/build/$level/results/asap7/$level/$variant
     local signoff=$root/build/signoff/$level
     local netlist spef origin
+    local process
+    process=$(case $corner in slow) echo SS ;; typical) echo TT ;; fast) echo FF ;; esac)
     if [ $placed = 1 ]; then
         netlist=$out/placed/$level.v spef=none origin=placed
-    elif [ -f "$signoff/layout/final.v" ] && [ -f "$signoff/parasitics/$corner.spef" ] \
+    elif [ -f "$signoff/layout/final.v" ] && [ -f "$signoff/parasitics/$process.spef" ] \
         && ! [ "$flow/6_final.odb" -nt "$signoff/layout/final.odb" ]; then
-        netlist=$signoff/layout/final.v spef=$signoff/parasitics/$corner.spef origin=signoff
+        netlist=$signoff/layout/final.v spef=$signoff/parasitics/$process.spef origin=signoff
     else
         netlist=$flow/6_final.v spef=$flow/6_final.spef origin=flow
     fi
@@ -162,6 +165,7 @@ failures=()
                     warnings=$(figure "$report" spef_warnings)
                     [ "$warnings" = 0 ] || failures+=("$session: ${warnings:-no count of} warnings reading the SPEFs")
                 fi
+                [ -n "$(figure "$report" boundary_class)" ] || failures+=("$session: no boundary figures")
                 for side in setup hold; do
                     slack=$(figure "$report" ${side}_wns)
                     if [ -z "$slack" ] || awk -v s="$slack" 'BEGIN { exit !(s < 0) }'; then
@@ -220,6 +224,25 @@ failures=()
     done
 
     echo
+    echo "Boundary minima: for each partition input pin crossed by a hold path, the earliest data arrival at its"
+    echo "first cells less the capture partition's mean late clock arrival, plus the smallest reconvergence credit"
+    echo "of its paths (what it could count as a -min input delay), in ps; by class and by port group. Every pin"
+    echo "is in FOLDER/MODE_CORNER/boundary.txt."
+    echo
+    printf '%-8s %-8s %-18s %-14s %6s %10s %9s %9s\n' mode corner class group pins "worst hold" "min low" "min high"
+    for kind in class group; do
+        for corner in $corners; do
+            for mode in $modes; do
+                report=$out/${mode}_$corner.rpt
+                [ -f "$report" ] || continue
+                sed -n "s/^flat: boundary_$kind //p" "$report" | sort | while read -r class group count slack low high; do
+                    printf '%-8s %-8s %-18s %-14s %6s %10s %9s %9s\n' $mode $corner $class "$group" $count $slack $low $high
+                done
+            done
+        done
+        echo
+    done
+
     for failure in "${failures[@]}"; do
         echo "FAIL $failure"
     done

@@ -32,7 +32,7 @@ figure sdc $sdc
 figure clocks [expr {$propagated ? "propagated" : "ideal"}]
 
 # Libraries of the corner, as the flow lists them
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set views {}
 foreach vt {L R SL} {
@@ -164,6 +164,9 @@ if {$propagated} {
     }
 }
 sta::set_analysis_type_cmd on_chip_variation
+# Only the clock path that launch and capture truly share is credited back
+sta::set_crpr_enabled 1
+figure crpr [sta::crpr_enabled] [sta::crpr_mode]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
@@ -389,6 +392,181 @@ foreach {instance module} $partitions {
                 spread [format %.1f $spread] offset [format %.1f $offset]
         }
     }
+}
+
+# Boundary minima
+#
+# For every input pin of a partition: the earliest data arrival at its first
+# cells inside (launch clock early, 5% OCV), the hold paths through it with
+# their worst slack, and the clock reconvergence credit of those paths. The
+# minimum that the driving side guarantees, counted from the capture
+# partition's mean late clock arrival at its registers (banks aside), is
+# arrival - mean + credit, with the smallest credit of the pin's paths. It is
+# what the partition could count as a -min input delay.
+proc late_mean {pins clock} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set found [arrivals $pin]
+        if {![dict exists $found $clock]} continue
+        set sum [expr {$sum + [lindex [dict get $found $clock] 1]}]
+        incr count
+    }
+    if {!$count} { error "no $clock registers to take a mean arrival from" }
+    return [expr {$sum / $count}]
+}
+
+# Earliest data arrival of any clock at a pin, in ps from the launch edge
+proc data_arrival {pin} {
+    set early {}
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge min]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[string match "*(clock*" [$path tag]]} continue
+                set time [sta::time_sta_ui [$path arrival]]
+                if {$early eq "" || $time < $early} { set early $time }
+            }
+            $paths finish
+        }
+    }
+    return $early
+}
+
+proc module_of {level} {
+    if {$level eq "top"} { return top }
+    return [string range [get_property [get_cells $level] ref_name] 4 end]
+}
+
+set boundary_pins {}
+set load_port {}
+set port_loads {}
+set partition_mean {}
+foreach {instance module} $partitions {
+    set registers {}
+    dict for {name pin} $clock_pins {
+        if {[level_of $name] ne $instance} continue
+        if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+        lappend registers $pin
+    }
+    dict set partition_mean $instance [late_mean $registers clk]
+    figure partition_mean $instance [format %.1f [dict get $partition_mean $instance]]
+
+    foreach pin [get_pins $instance/*] {
+        if {[$pin port_name] eq "clk" || [get_property $pin direction] ne "input"} continue
+        set name [get_full_name $pin]
+        lappend boundary_pins $pin
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+            set other [$connected next]
+            if {![$other is_leaf] || ![$other is_load]} continue
+            if {![string match $instance/* [get_full_name $other]]} continue
+            dict set load_port [get_full_name $other] $name
+            dict lappend port_loads $name $other
+        }
+        $connected finish
+    }
+}
+figure boundary_pins [llength $boundary_pins]
+
+# Path ends are read whole before any pin query (see the hold classes)
+set rows {}
+foreach end [find_timing_paths -path_delay min -through $boundary_pins -slack_max 1e6 \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+    set path [$end path]
+    set target [$end target_clk_path]
+    if {$target eq "NULL"} continue
+    lappend rows [list [ps [$end slack]] [sta::time_sta_ui [$end data_required_time]] [sta::time_sta_ui [$end margin]] \
+        [sta::time_sta_ui [$target arrival]] [get_full_name [$end pin]] [get_full_name [[$path start_path] pin]] \
+        [lmap pin [$path pins] {get_full_name $pin}]]
+}
+figure boundary_paths [llength $rows]
+if {![llength $rows]} { error "no hold path crosses a partition pin" }
+
+# The hold uncertainty and the credit of one path are read from its report,
+# and each path's credit follows from its required time.
+lassign [lindex [lsort -real -index 0 $rows] 0] slack required margin target endpoint start pins
+set port {}
+foreach name $pins {
+    if {[dict exists $load_port $name]} { set port [dict get $load_port $name] }
+}
+sta::redirect_string_begin
+report_checks -path_delay min -through [get_pins $port] -to [get_pins $endpoint] -format full_clock_expanded -digits 3
+set text [sta::redirect_string_end]
+if {![regexp {\n\s*(-?[\d.]+)\s+[-\d.]+\s+clock uncertainty} $text -> uncertainty]} {
+    puts $text
+    error "cannot read the hold uncertainty of the worst boundary path"
+}
+# A path without credit has no line for it
+set reported 0
+regexp {\n\s*(-?[\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism} $text -> reported
+set credit [expr {$target + $margin + $uncertainty - $required}]
+figure crpr_check $port $endpoint reported [format %.2f [expr {-$reported}]] computed [format %.2f $credit]
+if {abs($credit + $reported) > 0.05} { error "the reconvergence credit does not follow from the required time" }
+
+set ports {}
+foreach row $rows {
+    lassign $row slack required margin target endpoint start pins
+    set port {}
+    foreach name $pins {
+        if {[dict exists $load_port $name]} { set port [dict get $load_port $name] }
+    }
+    if {$port eq ""} continue
+    set capture [level_of $port]
+    if {[level_of $endpoint] ne $capture} continue
+    set launch [expr {[llength [get_ports -quiet $start]] ? "pin" : [module_of [level_of $start]]}]
+    set class ${launch}_to_[module_of $capture]
+    set credit [expr {$target + $margin + $uncertainty - $required}]
+    set delays [llength [lsort -unique [lmap name [lsearch -all -inline -regexp $pins {^(hold|eco_delay)[^/]*/}] {
+        lindex [split $name /] 0
+    }]]]
+    if {![dict exists $ports $port]} {
+        dict set ports $port [list $class $slack $credit 0 $start $delays]
+    }
+    lassign [dict get $ports $port] old_class old_slack old_credit count old_start old_delays
+    if {$slack < $old_slack} {
+        set old_class $class
+        set old_slack $slack
+        set old_start $start
+        set old_delays $delays
+    }
+    dict set ports $port [list $old_class $old_slack [expr {min($credit, $old_credit)}] [incr count] $old_start $old_delays]
+}
+
+# Per-pin table, and minima by class and port group
+set table [open $folder/boundary.txt w]
+puts $table "# mode $mode, corner $corner; ps; minimum = arrival - capture mean + credit"
+puts $table "# delays: the top's hold delay cells on the pin's worst path"
+puts $table [format "%-18s %-34s %8s %8s %8s %7s %8s %5s %6s  %s" class pin slack arrival mean credit minimum paths delays \
+    "worst start"]
+set groups {}
+dict for {port numbers} $ports {
+    lassign $numbers class slack credit count start delays
+    set arrival {}
+    foreach load [dict get $port_loads $port] {
+        set time [data_arrival $load]
+        if {$time ne "" && ($arrival eq "" || $time < $arrival)} { set arrival $time }
+    }
+    if {$arrival eq ""} { error "no data arrival at the loads of $port" }
+    set mean [dict get $partition_mean [level_of $port]]
+    set minimum [expr {$arrival - $mean + $credit}]
+    puts $table [format "%-18s %-34s %8.1f %8.1f %8.1f %7.1f %8.1f %5d %6d  %s" $class $port $slack $arrival $mean \
+        $credit $minimum $count $delays $start]
+    regsub {\[\d+\]$} [lindex [split $port /] end] {} bus
+    regsub {_.*$} $bus {_*} prefix
+    foreach key [list [list class $class all] [list group $class $prefix]] {
+        if {![dict exists $groups $key]} { dict set groups $key [list 0 $slack $minimum $minimum] }
+        lassign [dict get $groups $key] number low_slack low high
+        dict set groups $key [list [incr number] [expr {min($low_slack, $slack)}] \
+            [expr {min($low, $minimum)}] [expr {max($high, $minimum)}]]
+    }
+}
+close $table
+dict for {key numbers} $groups {
+    lassign $numbers number low_slack low high
+    figure boundary_[lindex $key 0] [lindex $key 1] [lindex $key 2] $number [format %.1f $low_slack] \
+        [format %.1f $low] [format %.1f $high]
 }
 
 # Worst paths in full
