@@ -218,6 +218,29 @@ of the combine's 1,636 (``rsum_data`` 14, ``pass_weight`` 5,
 ``pass_gates_on`` 5). At TT and SS the slice is covered on more pins
 still, so FF sets the figure.
 
+Delay cells in the partitions
+-----------------------------
+
+The partitions' repair places ``BUFx2`` only, since the flow's
+``DONT_USE`` pattern ``*xp*`` bars the platform's delay cells and only
+the top frees them (``TXF_HOLD_CELLS``). Two extra sessions of this run
+repeated the hold repair alone on the tree stage less its cells
+(``repair_timing -hold -hold_margin 15`` at SS and FF, nothing barred,
+the setup repair and margins of the flow left out), and the repair chose
+``HB4xp67`` almost throughout:
+
+============ ================================ ================================
+level        flow's repair (``BUFx2``)        hold repair with delay cells
+============ ================================ ================================
+txf_slice    1,266 cells, 92.3 um2            429 cells, 43.8 um2
+             (1,003 / 56 / 201)               (251 / 52 / 126)
+txf_combine  3,366 cells, 245.4 um2           1,752 cells, 178.8 um2
+             (1,636 / 1,504 / 166)            (573 / 1,049 / 130)
+============ ================================ ================================
+
+Both end with every endpoint at or over 15 ps. Their setup, slew and
+power were not checked.
+
 Failed and unchecked
 --------------------
 
