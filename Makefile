@@ -15,9 +15,10 @@ OPENROAD ?= openroad
 # that made it, so each level and ECO stage is pinned to the count of its
 # signed-off run; NUM_CORES on the command line overrides them all.
 THREADS_txf_slice = 8
-THREADS_txf_combine = 6
+THREADS_txf_combine = 4
 THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
+THREADS_txf_combine_eco_closure = 4
 THREADS_txf_top_eco_closure = 6
 THREADS_txf_top_eco_fill = 8
 THREADS_txf_top_eco_hold_off = 8
@@ -41,6 +42,12 @@ flow = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(call cores,$(1)) DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 
+# Final layout of each level: the base, or its closing stage (see below)
+FINAL_txf_slice = base
+FINAL_txf_combine = eco_closure
+FINAL_txf_top = eco_closure
+final = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(FINAL_$(1))
+
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
 .PHONY: hold-classes
 .PHONY: ci ci-deps model-test signoff handoff own-checks flat-timing eco-tree eco-checks handoff-eco
@@ -49,7 +56,7 @@ results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
 # Stages
 # The top reads each partition through its placed views.
 ifeq ($(LEVEL),txf_top)
-TOP_VIEWS = $(foreach p,$(PARTITIONS),$(call results,$(p))/$(p).lef)
+TOP_VIEWS = $(call results,txf_slice)/txf_slice.lef $(call final,txf_combine)/txf_combine.lef
 endif
 
 synth floorplan place cts grt route finish: $(TOP_VIEWS)
@@ -151,7 +158,7 @@ HOLD_SLICE_VARIANT ?= base
 hold_results = $(BUILD_ROOT)/$(LEVEL)/results/asap7/$(LEVEL)/$(HOLD_VARIANT)
 hold_views = $(if $(filter txf_top,$(LEVEL)),$(foreach corner,slow fast,\
 	$(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/$(HOLD_SLICE_VARIANT)/txf_slice_$(corner).lib \
-	$(call results,txf_combine)/txf_combine_$(corner).lib))
+	$(call final,txf_combine)/txf_combine_$(corner).lib))
 hold-classes:
 	HOLD_DB=$(hold_results)/6_final.odb HOLD_SDC=$(hold_results)/6_final.sdc HOLD_SPEF=$(hold_results)/6_final.spef \
 		HOLD_VIEWS='$(hold_views)' HOLD_CLASS_REPORT=$(BUILD_ROOT)/$(LEVEL)/hold_classes_$(HOLD_VARIANT).rpt \
@@ -202,14 +209,15 @@ clean:
 # would see the new nets without wires, so none runs there; sign-off
 # judges the edit's layout.
 ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
-FINAL_txf_slice = base
-FINAL_txf_combine = base
-FINAL_txf_top = eco_closure
-final = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(FINAL_$(1))
 
-final-txf_slice final-txf_combine: final-%:
-	$(MAKE) finish LEVEL=$*
-	$(MAKE) views LEVEL=$* ABSTRACT_SOURCE=6_final
+final-txf_slice:
+	$(MAKE) finish LEVEL=txf_slice
+	$(MAKE) views LEVEL=txf_slice ABSTRACT_SOURCE=6_final
+
+final-txf_combine:
+	$(MAKE) finish LEVEL=txf_combine
+	$(MAKE) eco LEVEL=txf_combine ECO=closure $(ROUTED_REPAIR)
+	$(MAKE) views LEVEL=txf_combine ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_combine)
 
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
@@ -261,12 +269,12 @@ own-checks: $(foreach level,$(LEVELS),check-$(level))
 # final layouts as they stand, so own-checks runs it after the levels'
 # checks, whose prerequisites build them.
 flat-timing:
-	FLAT_TXF_TOP_VARIANT=$(FINAL_txf_top) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
+	FLAT_TXF_TOP_VARIANT=$(FINAL_txf_top) FLAT_TXF_COMBINE_VARIANT=$(FINAL_txf_combine) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing
 
 # The ECO revision's own checks: scan shift on its netlists, flat timing of
 # its hierarchy, and the four-state simulation of its patched sources
 eco-checks: signoff-eco-txf_top
-	FLAT_TXF_TOP_VARIANT=eco_fill FLAT_TXF_SLICE_VARIANT=eco_rounding scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing_eco
+	FLAT_TXF_TOP_VARIANT=eco_fill FLAT_TXF_SLICE_VARIANT=eco_rounding FLAT_TXF_COMBINE_VARIANT=$(FINAL_txf_combine) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing_eco
 	scripts/scan_shift.sh txf_slice $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v
 	scripts/scan_shift.sh txf_top $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v \
 		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_fill/6_final.v
@@ -290,7 +298,7 @@ signoff-hold-off: eco-hold-off signoff-eco-txf_slice signoff-txf_combine
 	signoff run signoff/txf_top_hold_off.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 hold-off-checks: signoff-hold-off
-	FLAT_TXF_TOP_VARIANT=eco_hold_off FLAT_TXF_SLICE_VARIANT=eco_rounding scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing_hold_off
+	FLAT_TXF_TOP_VARIANT=eco_hold_off FLAT_TXF_SLICE_VARIANT=eco_rounding FLAT_TXF_COMBINE_VARIANT=$(FINAL_txf_combine) scripts/flat_timing.sh -o $(BUILD_ROOT)/flat_timing_hold_off
 	scripts/scan_shift.sh txf_top $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/eco_rounding/6_final.v \
 		$(call final,txf_combine)/6_final.v $(BUILD_ROOT)/txf_top/results/asap7/txf_top/eco_hold_off/6_final.v
 	cd $(HOLD_OFF_TREE) && scripts/four_state.sh
@@ -319,23 +327,23 @@ endef
 
 handoff-%: signoff-%
 	$(call copy_views,$*,$(FINAL_$*),$*,$(HANDOFF)/$*)
-	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(FINAL_$*) $* $(HANDOFF)/$*
+	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(FINAL_$*) -p txf_combine=$(FINAL_txf_combine) $* $(HANDOFF)/$*
 	ls $(HANDOFF)/$*
 
-# The ECO revision's views: the ECO slice and top, and the base combine
+# The ECO revision's views: the ECO slice and top, and the final combine
 handoff-eco: handoff-eco-txf_slice handoff-eco-txf_top handoff-txf_combine
 
 handoff-eco-txf_slice: VARIANT = eco_rounding
 handoff-eco-txf_top: VARIANT = eco_fill
 handoff-eco-txf_slice handoff-eco-txf_top: handoff-eco-%: signoff-eco-%
 	$(call copy_views,$*,$(VARIANT),$*-eco,$(HANDOFF)/eco/$*)
-	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(VARIANT) -s $*-eco -p txf_slice=eco_rounding $* $(HANDOFF)/eco/$*
+	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v $(VARIANT) -s $*-eco -p txf_slice=eco_rounding -p txf_combine=$(FINAL_txf_combine) $* $(HANDOFF)/eco/$*
 	ls $(HANDOFF)/eco/$*
 
 # The metal-only revision's top; its partitions are the ECO revision's
 handoff-hold-off: signoff-hold-off
 	$(call copy_views,txf_top,eco_hold_off,txf_top-hold-off,$(HANDOFF)/hold_off/txf_top)
-	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v eco_hold_off -s txf_top-hold-off -p txf_slice=eco_rounding \
+	scripts/handoff_sdc.sh -b $(BUILD_ROOT) -v eco_hold_off -s txf_top-hold-off -p txf_slice=eco_rounding -p txf_combine=$(FINAL_txf_combine) \
 		txf_top $(HANDOFF)/hold_off/txf_top
 	ls $(HANDOFF)/hold_off/txf_top
 

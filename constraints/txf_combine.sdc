@@ -61,6 +61,14 @@ if {![info exists ::env(TXF_VIEWS)]} {
 }
 set_load 5 $outputs
 
+# Input slew
+# The views time every input pin with the edge of the BUFx2 above, about
+# 25 ps at SS, and give the top only scalar setup and hold values. An edge of
+# 100 ps slows the port buffer behind the pin by about 22 ps at SS, and the
+# library's own limit there is 320 ps, so the top is held to 100 ps at
+# every input pin.
+set_max_transition 100 $inputs
+
 # Port budgets
 # Ports that meet a top register give the top 250 ps: its clock-to-output
 # (about 60 ps at SS), the 10 um channel and about 100 um of repeated wire.

@@ -15,16 +15,30 @@ export MAX_ROUTING_LAYER = M5
 export TXF_SPARE_GROUPS = 12
 
 # Design rules
-# Repair aims 15% inside the slew and capacitance limits. Placement and
-# global-route wire estimates ran short of the extracted ones: run route-3
-# left one 52-load net at 337 ps against the 320 ps limit at FF.
-export SLEW_MARGIN = 15
+# Repair aims 25% inside the slew limit and 15% inside the capacitance
+# limit. Placement and global-route wire estimates ran short of the
+# extracted ones: run route-3 left one 52-load net at 337 ps against the
+# 320 ps limit at FF, and run tree-p1 the 78-load select net of the output
+# buffer's read pointer at 328 ps at SS, which global routing had read at
+# 271 ps.
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
 
+# Scan order
+# Chains are stitched again after the tree, in clock order, before the hold
+# repair (scripts/scan_stitch.tcl, "Chains in clock order"). Stitched in
+# the placement's order, the scan links took 1,612 of release 1.2's 3,459
+# hold cells.
+export TXF_SCAN_ORDER = tree
 
-# Scan chains stay in the placement's order here. Stitched again after the
-# tree in clock order (working run tree-p1), the combine's scan-link hold
-# cells fell from 1,551 to 117 at the tree stage, but its routed layout
-# missed setup by 40.8 ps at SS on a port input (rsum_data[71], behind six
-# hold buffers) and the slew limit on 24 pins by up to 7.8 ps, so the
-# change waits for a closing stage of its own (README, Open items).
+# Hold repair
+# The row sums enter at the north ends of the west and east edges, and their
+# registers sit beside the pins; at -min 0 each needs about 60 ps of delay
+# at FF. Run tree-p1 gave them four to six BUFx2 each, which filled the
+# corner rows, and legalization carried cells up to 15.5 um away:
+# rsum_data[71] lost 98 ps of setup from the tree stage to global routing.
+# The platform's delay cells (HB*xp67), which its fractional-drive pattern
+# in DONT_USE_CELLS bars, are freed for that repair, so that one cell does
+# the work of several buffers. Repair keeps 20 ps of setup where it can.
+export TXF_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export SETUP_SLACK_MARGIN = 20
