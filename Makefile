@@ -207,7 +207,10 @@ clean:
 # pins) on release 1.2's, whose edit read +6.1 ps of setup and +5.9 ps of
 # hold on its own extraction before it. A repair in the edit's own stage
 # would see the new nets without wires, so none runs there; sign-off
-# judges the edit's layout.
+# judges the edit's layout. The combine's final layout is its own closing
+# stage, the same repair without an edit: its chains in clock order routed
+# at -40.8 ps in run tree-p1, and although run comb-2 came out at +15.4 ps,
+# setup, hold and slew are held there to the top's margins.
 ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
 
 final-txf_slice:
