@@ -185,7 +185,8 @@ release 1.2's row in ``runs/signoff.csv``::
    SIGNOFF FAIL txf_combine (not signed off): 26 passed; failed: record
 
 The same run with ``--record`` then wrote comb-2's figures into
-``runs/signoff.csv``. Its figures:
+``runs/signoff.csv`` and read ``SIGNOFF PASS txf_combine: 26 passed``.
+Its figures:
 
 ================================ ========================================================
 figure                           comb-2, sign-off

@@ -71,7 +71,7 @@ rel12-w      b5d8f8e   top-eco      sign-off        +6.1         0          +5.4
 rel12-w      b5d8f8e   hold-off     sign-off        +6.2         0          +5.2   n/a      0     metal-only hold-off on the fill top; 3 spare flops, 16 gates; SIGNOFF PASS
 clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS at every level of the three revisions
 comb-1       (scratch) txf_combine  clock tree      n/a          n/a        n/a    n/a      n/a   chains in clock order alone; tree stage equal to tree-p1's, 2,091 hold cells
-comb-2       b5054a8   txf_combine  sign-off        +15.0        0          +12.6  0        0     4,090 um2, 53.9%; delay cells for hold, 923 hold cells; closing stage changed nothing; record FAIL (moved figures), then --record
+comb-2       b5054a8   txf_combine  sign-off        +15.0        0          +12.6  0        0     4,090 um2, 53.9%; delay cells for hold, 923 hold cells; closing stage changed nothing; record FAIL on moved figures, then SIGNOFF PASS with --record
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make

@@ -2,18 +2,18 @@ name,figure,value
 txf_combine,bench_cycles_per_1000_pixels,2000
 txf_combine,bench_latency_cycles,20
 txf_combine,bench_passes_per_level,1
-txf_combine,cell_area_um2,4239.56
+txf_combine,cell_area_um2,4089.72
 txf_combine,core_area_um2,7652.75
 txf_combine,die_area_um2,7842.87
 txf_combine,excepted_endpoints,0
 txf_combine,exceptions,6
-txf_combine,hold_slack_ns,0.010205
+txf_combine,hold_slack_ns,0.012565
 txf_combine,period_ns,0.943
-txf_combine,power_mw,15.4641
-txf_combine,setup_slack_ns,0.006405
+txf_combine,power_mw,15.0733
+txf_combine,setup_slack_ns,0.01498
 txf_combine,synth_cells,25902
 txf_combine,timed_endpoints,18207
-txf_combine,wire_length_um,144584
+txf_combine,wire_length_um,149151
 txf_slice,cell_area_um2,1911.51
 txf_slice,core_area_um2,6865.43
 txf_slice,die_area_um2,7056.72
