@@ -39,14 +39,14 @@ setup slack           +69.5 ps   -28.6 ps     -40.1 ps
 ===================== ========== ============ ========
 
 The repair timed each cell where it put it, before legalization, so it
-saw 0.6 fF where the router later found 9 fF. None of the six cells is
-too many by itself: with its 5% OCV the bit needs them at FF.
+saw 0.6 fF where the router later found 9 fF. The six cells were not
+too many for hold: with the OCV, the bit needs about 65 ps at FF.
 
 **Slew on 24 pins.** All 24 are loads of one net, ``net2364``: the
 78-load select of the output buffer's read pointer
 (``u_buffer.read_pointer[1]`` through the placement buffer ``place2369``,
-a BUFx10). Global routing read it at 271 ps, inside the 15% margin of
-the 320 ps limit; routed it reached 328 ps.
+a BUFx10). Global routing read no pin of the design over 271 ps, inside
+the 15% margin of the 320 ps limit; routed, this net reached 328 ps.
 
 Fix
 ---
@@ -57,12 +57,13 @@ In the flow (``flow/txf_combine/config.mk``):
 - ``TXF_HOLD_CELLS``: the hold repair after the tree may use the
   platform's delay cells (HB1xp67 to HB4xp67), as the top's does. One
   HB4xp67 gives 42 to 74 ps at FF in 0.10 um2, where a BUFx2 gives 17 to
-  27 ps in 0.07 um2, so a row-sum bit takes one cell instead of four to
-  six, and the corners keep room for legalization.
+  27 ps in 0.07 um2 (loads of 1 to 8 fF), so a row-sum bit takes one or
+  two cells instead of four to six, and the corners keep room for
+  legalization.
 - ``SETUP_SLACK_MARGIN = 20``: repair keeps 20 ps of setup where it can,
   for what legalization and routing still take.
-- ``SLEW_MARGIN = 25`` (was 15): the read-pointer net ran 21% over its
-  global-route estimate.
+- ``SLEW_MARGIN = 25`` (was 15): the read-pointer net routed 21% over
+  the worst slew that global routing read.
 
 In the constraints (``constraints/txf_combine.sdc``), ``set_max_transition
 100`` on every input port but the clock. The views time each input with
@@ -70,7 +71,8 @@ the edge of the SDC's BUFx2, about 25 ps at SS, and give the top scalar
 setup and hold values; a 100 ps edge slows the port buffer behind the pin
 by about 22 ps at SS, and the library's limit there is 320 ps. Release
 1.2's closed top, read at SS on its own extraction, delivers more than
-100 ps at eight of the combine's 360 input pins, all controls:
+100 ps at eight of the combine's 359 input pins besides the clock, all
+controls:
 ``test_mode`` 345 ps, ``pass_gates_on`` 228, ``scan_en`` 184,
 ``scan_in[0]`` to ``[3]`` 153 to 178 and ``rst_n`` 126. Its data pins
 stay at or under 97 ps (``pass_weight[11]``); 23 pins are over 80 and 156

@@ -19,8 +19,8 @@ export TXF_SPARE_GROUPS = 12
 # limit. Placement and global-route wire estimates ran short of the
 # extracted ones: run route-3 left one 52-load net at 337 ps against the
 # 320 ps limit at FF, and run tree-p1 the 78-load select net of the output
-# buffer's read pointer at 328 ps at SS, which global routing had read at
-# 271 ps.
+# buffer's read pointer at 328 ps at SS, where global routing had read no
+# pin over 271 ps.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
 
