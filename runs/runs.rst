@@ -71,6 +71,8 @@ rel12-w      b5d8f8e   top-eco      sign-off        +6.1         0          +5.4
 rel12-w      b5d8f8e   hold-off     sign-off        +6.2         0          +5.2   n/a      0     metal-only hold-off on the fill top; 3 spare flops, 16 gates; SIGNOFF PASS
 clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS at every level of the three revisions
 measure-1    785dc32   every level  analysis        +13.9        0          +5.5   n/a      n/a   release 1.2's layouts (rel12-w): hold endpoints before repair, hold classes with the boundary class, flat timing at SS, TT and FF with boundary minima; PASS
+comb-1       (scratch) txf_combine  clock tree      n/a          n/a        n/a    n/a      n/a   chains in clock order alone; tree stage equal to tree-p1's, 2,091 hold cells
+comb-2       b5054a8   txf_combine  sign-off        +15.0        0          +12.6  0        0     4,090 um2, 53.9%; delay cells for hold, 923 hold cells; closing stage changed nothing; record FAIL on moved figures, then SIGNOFF PASS with --record
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -122,5 +124,7 @@ bars), and the cause of the top's internal hold cells; since release 1.2,
 its tree stage. Record measure-1.2 covers run measure-1 (release 1.2's
 hold endpoints before repair by class, port and pin at SS, TT and FF, and
 the minimum arrival that the flat hierarchy guarantees at each partition
-pin). ``signoff.csv``
+pin). Record combine-1.3 covers runs comb-1 and comb-2 (the combine's
+chains in clock order, the cause of tree-p1's misses, its hold cells by
+class and by port group, its closing stage and outline). ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
