@@ -47,6 +47,8 @@ FINAL_txf_slice = base
 FINAL_txf_combine = eco_closure
 FINAL_txf_top = eco_closure
 final = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/$(FINAL_$(1))
+# The top reads the combine's final views; CI's early check, its placed ones
+export TXF_COMBINE_VARIANT ?= $(FINAL_txf_combine)
 
 .PHONY: synth floorplan place cts grt route eco finish views netlist floorplan-check timing-report picture clean
 .PHONY: hold-classes hold-endpoints
@@ -381,8 +383,8 @@ early-txf_slice early-txf_combine: early-%:
 	signoff run signoff/$*.toml --early $(call results,$*)/3_place.odb
 
 early-txf_top: early-txf_slice early-txf_combine
-	$(MAKE) netlist LEVEL=txf_top NUM_CORES=4
-	signoff run signoff/txf_top.toml --early $(call results,txf_top)/1_2_yosys.v
+	$(MAKE) netlist LEVEL=txf_top NUM_CORES=4 TXF_COMBINE_VARIANT=base
+	signoff run signoff/txf_top.toml --early $(call results,txf_top)/1_2_yosys.v -D combine=base
 
 ci: model-test
 	$(MAKE) -k -j 6 $(foreach level,$(LEVELS),function-$(level) early-$(level))

@@ -4,7 +4,8 @@
 #   scripts/hold_endpoints.sh [-o FOLDER] [--variant NAME] LEVEL
 #
 # Reads build/LEVEL/results/asap7/LEVEL/VARIANT/4_cts.odb (variant base by
-# default) and, at the top, the partitions' views of the base variant at
+# default) and, at the top, the partitions' views (the combine's of
+# TXF_COMBINE_VARIANT, base by default; the slice's of the base) at
 # slow, typical and fast. Writes one table of endpoints and one log per mode,
 # and summary_LEVEL.txt. A missing input or a session that stops early fails.
 set -u
@@ -39,10 +40,9 @@ db=$(results "$level" "$variant")/4_cts.odb
 sdc=$root/constraints/$level.sdc
 views=""
 if [ "$level" = txf_top ]; then
-    for partition in txf_slice txf_combine; do
-        for corner in slow typical fast; do
-            views="$views $(results $partition base)/${partition}_$corner.lib"
-        done
+    for corner in slow typical fast; do
+        views="$views $(results txf_slice base)/txf_slice_$corner.lib"
+        views="$views $(results txf_combine "${TXF_COMBINE_VARIANT:-base}")/txf_combine_$corner.lib"
     done
 fi
 missing=""

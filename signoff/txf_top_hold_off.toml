@@ -5,6 +5,10 @@ name = "txf_top-hold-off"
 include = "signoff/txf_top.limits.toml"
 design = "designs/txf_top_hold_off.json"
 
+# The combine's final layout; CI's early check gives its placed views (-D combine=base)
+[vars]
+combine = "eco_closure"
+
 [files]
 synth = "build/txf_top/results/asap7/txf_top/eco_hold_off/1_2_yosys.v"
 odb = "build/txf_top/results/asap7/txf_top/eco_hold_off/6_final.odb"
@@ -38,9 +42,9 @@ lib = { slow = "build/txf_slice/results/asap7/txf_slice/eco_rounding/txf_slice_s
 
 [[macro]]
 name = "txf_combine"
-lef = "build/txf_combine/results/asap7/txf_combine/base/txf_combine.lef"
-gds = "build/txf_combine/results/asap7/txf_combine/base/6_final.gds"
-lib = { slow = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_slow.lib", fast = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_fast.lib", typical = "build/txf_combine/results/asap7/txf_combine/base/txf_combine_typical.lib" }
+lef = "build/txf_combine/results/asap7/txf_combine/$combine/txf_combine.lef"
+gds = "build/txf_combine/results/asap7/txf_combine/$combine/6_final.gds"
+lib = { slow = "build/txf_combine/results/asap7/txf_combine/$combine/txf_combine_slow.lib", fast = "build/txf_combine/results/asap7/txf_combine/$combine/txf_combine_fast.lib", typical = "build/txf_combine/results/asap7/txf_combine/$combine/txf_combine_typical.lib" }
 
 # Scan chains are stitched by the flow after global placement; the RTL has
 # the ports, with scan_out tied low, so they are compared in functional mode.

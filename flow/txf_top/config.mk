@@ -3,10 +3,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Partitions, as placed views from their own builds
 BUILD_ROOT ?= $(PROJECT_DIR)/build
-# The ECO revision holds the slices of the rounding ECO.
+# The ECO revision holds the slices of the rounding ECO. The combine's
+# final layout is its closing stage, which the project's Makefile names.
 TXF_SLICE_VARIANT ?= base
+TXF_COMBINE_VARIANT ?= base
 SLICE_VIEWS := $(BUILD_ROOT)/txf_slice/results/asap7/txf_slice/$(TXF_SLICE_VARIANT)
-COMBINE_VIEWS := $(BUILD_ROOT)/txf_combine/results/asap7/txf_combine/base
+COMBINE_VIEWS := $(BUILD_ROOT)/txf_combine/results/asap7/txf_combine/$(TXF_COMBINE_VARIANT)
 export SYNTH_BLACKBOXES = txf_slice txf_combine
 # Every register keeps its own flip-flop and name (flow/scripts/keep_registers.tcl)
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/keep_registers.tcl
