@@ -19,7 +19,8 @@ THREADS_txf_combine = 6
 THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
 THREADS_txf_top_eco_closure = 6
-THREADS_txf_top_eco_fill = 8
+THREADS_txf_top_eco_fill_edit = 8
+THREADS_txf_top_eco_fill = 4
 THREADS_txf_top_eco_hold_off = 8
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
 # Cores of each sign-off run
@@ -193,14 +194,16 @@ clean:
 # Route-11's top routed at -3.9 ps on one path, through a BUFx24 on 81 pins
 # whose wire to one gate took 130 ps; the global-route estimate had met it
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
-# sign-off did. The fill ECO is its edit's stage alone: a second stage that
-# repaired the routed edit on its own extraction mended two gates on
-# release 1.1's top (-38.8 ps on its claim path), nothing on tree-1's, and
-# stopped on RSZ-0074 (a net whose global route reached one of its three
-# pins) on release 1.2's, whose edit read +6.1 ps of setup and +5.9 ps of
-# hold on its own extraction before it. A repair in the edit's own stage
-# would see the new nets without wires, so none runs there; sign-off
-# judges the edit's layout.
+# sign-off did. The fill ECO gets the same repair in a stage of its own on
+# the routed edit (the variant eco_fill_edit), with the same margins, since
+# its claim path has read from -38.8 to +11.2 ps on earlier tops. A repair
+# in the edit's own stage would see the new nets without wires, so it reads
+# the edit's own extraction instead. The repair stage reroutes only the
+# nets of cells that the repair changed, so on an edit that meets the
+# margins it changes nothing, skips detailed routing and writes the layout
+# again, and its log says which. On release 1.2's top the repair stopped on
+# RSZ-0074 until it read the database's guides into the global router
+# before its first move (run fill-repair).
 ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
 FINAL_txf_slice = base
 FINAL_txf_combine = base
@@ -226,7 +229,9 @@ signoff-txf_top: final-txf_top signoff-txf_slice signoff-txf_combine
 # Both functional ECOs on the signed-off layouts: the rounding change edits
 # the routed slice, and the fill arbitration edits the routed top, which then
 # holds the ECO slices. Each is proved against the synthesis of the patched
-# sources that eco-tree writes, and the combine is unchanged.
+# sources that eco-tree writes, and the combine is unchanged. The fill
+# edit is routed as the variant eco_fill_edit, and the repair on its
+# extraction writes eco_fill.
 ECO_RTL = RTL_DIR=$(abspath $(ECO_TREE))/rtl
 eco-txf_slice: final-txf_slice
 	$(MAKE) eco-tree
@@ -236,7 +241,9 @@ eco-txf_slice: final-txf_slice
 
 eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_BASE=$(FINAL_txf_top) TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=fill_edit ECO_EDIT=$(CURDIR)/eco/fill/txf_top.tcl ECO_BASE=$(FINAL_txf_top) \
+		TXF_SLICE_VARIANT=eco_rounding
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_EDIT= ECO_BASE=eco_fill_edit TXF_SLICE_VARIANT=eco_rounding $(ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice

@@ -566,11 +566,42 @@ foreach inst [$block getInsts] {
 if {$repair} {
     source [file join [file dirname [info script]] clock_cells.tcl]
     clock_cells_untouchable 1
+
+    # The global router holds no routes after read_db, and nothing in the
+    # repair reads the database's guides into it. Buffer removal estimates
+    # from the routes of the buffer's nets, so on release 1.2's fill ECO it
+    # found an untouched net without one and stopped (RSZ-0074), and the
+    # repair's own reroutes saw none of the other nets' wiring. This call
+    # reads the guides of every net.
+    if {![grt::have_routes]} {
+        utl::error FLW 890 "eco: the database holds no global route guides"
+    }
+
+    set unrepaired [cell_states $block]
     repair_design_helper
     repair_timing_helper
     clock_cells_untouchable 0
     report_worst_slack -max
     report_worst_slack -min
+
+    # Cells that the repair changed
+    set repaired {}
+    dict for {name state} [cell_states $block] {
+        if {![dict exists $unrepaired $name]} {
+            lappend repaired "$name [lindex $state 0] added"
+        } elseif {[lindex [dict get $unrepaired $name] 0] ne [lindex $state 0]} {
+            lappend repaired "$name [lindex [dict get $unrepaired $name] 0] to [lindex $state 0]"
+        }
+    }
+    dict for {name state} $unrepaired {
+        if {[$block findInst $name] eq "NULL"} { lappend repaired "$name [lindex $state 0] removed" }
+    }
+    if {[llength $repaired]} {
+        utl::info FLW 867 "eco: repair changed [llength $repaired] cells"
+        foreach change $repaired { utl::info FLW 868 "eco: repair: $change" }
+    } else {
+        utl::info FLW 867 "eco: repair changed no cell"
+    }
 }
 
 # Legalization moves only new, resized and edited cells
@@ -745,6 +776,8 @@ if {[dict size $dirty]} {
     if {![string is integer -strict $violations] || $violations > 0} {
         utl::error FLW 870 "eco: detailed routing left '$violations' violations, see $report"
     }
+} else {
+    utl::info FLW 857 "eco: no net to reroute, so detailed routing is skipped"
 }
 
 set stream [open $::env(REPORTS_DIR)/6_eco_nets.txt w]
