@@ -196,7 +196,7 @@ clean:
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
 # sign-off did. The fill ECO gets the same repair in a stage of its own on
 # the routed edit (the variant eco_fill_edit), with the same margins, since
-# its claim path has read from -38.8 to +11.2 ps on earlier tops. A repair
+# its slack has read from -38.8 to +11.2 ps on earlier tops. A repair
 # in the edit's own stage would see the new nets without wires, so it reads
 # the edit's own extraction instead. The repair stage reroutes only the
 # nets of cells that the repair changed, so on an edit that meets the

@@ -70,6 +70,7 @@ rel12-w      4444d76   top-eco      ECO stage       n/a          n/a        n/a 
 rel12-w      b5d8f8e   top-eco      sign-off        +6.1         0          +5.4   n/a      0     fill ECO, the edit's stage alone; SIGNOFF PASS
 rel12-w      b5d8f8e   hold-off     sign-off        +6.2         0          +5.2   n/a      0     metal-only hold-off on the fill top; 3 spare flops, 16 gates; SIGNOFF PASS
 clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS at every level of the three revisions
+fill-repair  07b9af6   top-eco      sign-off        +10.9        0          +4.5   n/a      0     fill ECO's repair stage on rel12-w's edit, guides read before the repair; 3 buffers resized; record failed on one moved cell, then SIGNOFF PASS with --record
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -118,5 +119,6 @@ rel12-w (release 1.2's layouts built and recorded in the working build)
 and clean-3 (its ``make signoff`` from a clean checkout, with the release
 bars), and the cause of the top's internal hold cells; since release 1.2,
 ``txf_top_routed.png`` is its closed top, and ``txf_top_rel12_tree.png``
-its tree stage. ``signoff.csv``
+its tree stage. Record fill-repair covers run fill-repair (the fill ECO's
+repair stage on its routed edit, and the cause of RSZ-0074). ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
