@@ -73,6 +73,7 @@ clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2
 measure-1    785dc32   every level  analysis        +13.9        0          +5.5   n/a      n/a   release 1.2's layouts (rel12-w): hold endpoints before repair, hold classes with the boundary class, flat timing at SS, TT and FF with boundary minima; PASS
 comb-1       (scratch) txf_combine  clock tree      n/a          n/a        n/a    n/a      n/a   chains in clock order alone; tree stage equal to tree-p1's, 2,091 hold cells
 comb-2       b5054a8   txf_combine  sign-off        +15.0        0          +12.6  0        0     4,090 um2, 53.9%; delay cells for hold, 923 hold cells; closing stage changed nothing; record FAIL on moved figures, then SIGNOFF PASS with --record
+fill-repair  07b9af6   top-eco      sign-off        +10.9        0          +4.5   n/a      0     fill ECO's repair stage on rel12-w's edit, guides read before the repair; 3 buffers resized; record failed on one moved cell, then SIGNOFF PASS with --record
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -126,5 +127,7 @@ hold endpoints before repair by class, port and pin at SS, TT and FF, and
 the minimum arrival that the flat hierarchy guarantees at each partition
 pin). Record combine-1.3 covers runs comb-1 and comb-2 (the combine's
 chains in clock order, the cause of tree-p1's misses, its hold cells by
-class and by port group, its closing stage and outline). ``signoff.csv``
+class and by port group, its closing stage and outline). Record
+fill-repair covers run fill-repair (the fill ECO's repair stage on its
+routed edit, and the cause of RSZ-0074). ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
