@@ -138,7 +138,8 @@ utl::info FLW 872 "tree: $copies leaf copies, $moved leaves moved"
 # refer to a register by -reference_pin and OpenSTA can't replace those.
 set balance_leaves [expr {[info exists ::env(TXF_BALANCE_LEAVES)] && $::env(TXF_BALANCE_LEAVES)}]
 set tree_order [expr {[info exists ::env(TXF_SCAN_ORDER)] && $::env(TXF_SCAN_ORDER) eq "tree"}]
-if {$balance_leaves || $tree_order} {
+set clock_offsets [expr {[info exists ::env(TXF_CLOCK_OFFSETS)] && $::env(TXF_CLOCK_OFFSETS)}]
+if {$balance_leaves || $tree_order || $clock_offsets} {
     source /opt/signoff/sdc.tcl
     set_propagated_clock [all_clocks]
 }
@@ -146,6 +147,12 @@ if {$balance_leaves} {
     source [file join [file dirname [info script]] leaf_balance.tcl]
     ::leaf_balance::run slow $::env(TXF_LEAF_TOLERANCE) $::env(TXF_LEAF_ROUNDS) $::env(TXF_LEAF_LEVELS) \
         $::env(REPORTS_DIR)/4_leaf_balance.rpt
+}
+# Port registers and banks clocked apart from the mean, where the level
+# asks for it (slice_clock_offsets.tcl), ahead of the stitch in clock order
+if {$clock_offsets} {
+    source [file join [file dirname [info script]] slice_clock_offsets.tcl]
+    ::clock_offsets::run $::env(REPORTS_DIR)/4_clock_offsets.rpt
 }
 if {$tree_order} {
     estimate_parasitics -placement
@@ -176,4 +183,7 @@ if {[info exists ::env(TXF_HOLD_BUFFER_PERCENT)]} {
 }
 clock_cells_untouchable 0
 source $hold_classes
+if {$clock_offsets} {
+    ::clock_offsets::remove_unloaded
+}
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

@@ -29,3 +29,25 @@ export TXF_SPARE_GROUPS = 16
 # the hold repair (scripts/scan_stitch.tcl, "Chains in clock order"): scan
 # links were a class of this level's hold cells.
 export TXF_SCAN_ORDER = tree
+
+# Port registers and banks apart from the mean clock arrival
+# (flow/scripts/slice_clock_offsets.tcl), in ps at SS. Input registers aim
+# at 35 ps before the mean and row-sum registers at 30 after it, inside the
+# specification's port-skew window of 47.2 ps with room for the mean to
+# move at routing. The banks hold their inputs 55 ps after their clock and
+# read out 218 ps after it, so they are clocked well ahead of the stage-1
+# registers that write them.
+export TXF_CLOCK_OFFSETS = 1
+export TXF_PORT_ADVANCE = 35
+export TXF_PORT_WINDOW = 40
+export TXF_ROW_SUM_DELAY = 30
+export TXF_BANK_ADVANCE = 110
+export TXF_LEAF_STAGE = 30
+export TXF_OFFSET_SKIP = scan_en test_mode scan_in*
+export TXF_LATE_PORTS = rsum_valid rsum_data*
+
+# Hold repair
+# The platform bars its delay cells (HB*) with every *xp* cell. The top
+# frees them, and so does the slice: a port input needs about 45 ps of
+# delay at the repair's margin, which is four BUFx2 at FF or one HB cell.
+export TXF_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
