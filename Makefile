@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 # Threads of each flow run. A run repeats exactly only at the thread count
 # that made it, so each level and ECO stage is pinned to the count of its
 # signed-off run; NUM_CORES on the command line overrides them all.
-THREADS_txf_slice = 8
+THREADS_txf_slice = 4
 THREADS_txf_combine = 6
 THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
@@ -85,14 +85,18 @@ eco:
 # Partition views
 # The views are written from the SDC without port drivers (see the script),
 # and each corner's Liberty in a session of its own: with both loaded, the
-# fast view takes the slow clock-to-output and hides hold at the top.
+# fast view takes the slow clock-to-output and hides hold at the top. The
+# SDC's input slew limits then go onto the views' input pins.
 ABSTRACT_SOURCE ?= 3_place
+views_results = $(BUILD_ROOT)/$(LEVEL)/results/asap7/$(LEVEL)/$(or $(FLOW_VARIANT),base)
 views:
 	$(call flow,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl \
 		ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
 	for corner in slow fast typical; do \
 		$(call flow,$(LEVEL)) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_views CORNERS=$$corner || exit 1; \
 	done
+	tclsh flow/scripts/views_slew.tcl $(views_results)/$(ABSTRACT_SOURCE)_views.slew \
+		$(foreach corner,slow fast typical,$(views_results)/$(LEVEL)_$(corner).lib)
 
 define partition_views
 $(call results,$(1))/$(1).lef:

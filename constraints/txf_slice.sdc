@@ -63,6 +63,16 @@ if {![info exists ::env(TXF_VIEWS)]} {
 }
 set_load 5 $outputs
 
+# Input slew
+# Every input meets the slice's port buffer (BUFx2) next to its pin, whose
+# Liberty limit is 320 ps at every corner, so a partition pin is held to the
+# same limit as any cell input at the top. The views carry it on their input
+# pins. The views' arcs are written for an ideal input edge, so at 320 ps
+# the port buffer is up to 30 ps slower at SS than the views count: the
+# views are that much optimistic for setup, which only flat timing sees, and
+# pessimistic for hold.
+set_max_transition 320 $inputs
+
 # Port budgets
 # Every port but the row sums meets a top register. The top needs its
 # clock-to-output (about 60 ps at SS), the 10 um channel and about 100 um of
@@ -72,18 +82,29 @@ set_load 5 $outputs
 # combine's, and the remaining 713 ps after uncertainty shared equally, so
 # each side keeps 358 ps and the far side counts 555 ps.
 set outside [at_mean_arrival clk]
+set row_sums [get_ports {rsum_valid rsum_data[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 if {$mode in {shift capture}} {
     set_input_delay {*}$outside -max 4000 $inputs
     set_input_delay {*}$outside -min 0 $inputs
     set_output_delay {*}$outside -max 4000 $outputs
-    set_output_delay {*}$outside -min 0 $outputs
 } else {
     set_input_delay {*}$outside -max 250 $inputs
     set_input_delay {*}$outside -min 0 $inputs
-    set row_sums [get_ports {rsum_valid rsum_data[*]}]
     set_output_delay {*}$outside -max 555 $row_sums
-    set_output_delay {*}$outside -min 0 $row_sums
-    set scan_outputs [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -max 250 $scan_outputs
-    set_output_delay {*}$outside -min 0 $scan_outputs
 }
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Row-sum hold floor
+# The row-sum registers are clocked after the mean arrival (the flow's clock
+# offsets stage), so no row sum changes before the mean arrival plus the
+# hold uncertainty plus this floor, which the slice's own sign-off checks
+# and the combine counts, less its margin, as its -min input delay. The
+# registers drive the ports in every mode, so the floor holds in each. Tree
+# stage of run slice-1.3, least over the row-sum ports: 60.5 ps at FF,
+# 83.8 at TT and 123.1 at SS, in func and capture alike. 20 ps are kept
+# back, which also keeps the flow's hold repair (margin 15 ps) off these
+# ports.
+set row_sum_floor 40
+set_output_delay {*}$outside -min [expr {-$row_sum_floor}] $row_sums

@@ -17,9 +17,29 @@ set ::env(TXF_VIEWS) 1
 if {[string index $::env(ABSTRACT_SOURCE) 0] >= 4} {
     set ::clock_tree_built 1
 }
+
+# Slew limits that the SDC sets on ports, recorded as it is read: the views
+# carry them on their input pins (views_slew.tcl), since write_timing_model
+# leaves them out.
+set ::port_slew {}
+rename set_max_transition ::views_set_max_transition
+proc set_max_transition {args} {
+    foreach object [lindex $args end] {
+        if {[sta::object_type $object] eq "Port"} {
+            dict set ::port_slew [get_full_name $object] [lindex $args end-1]
+        }
+    }
+    uplevel 1 [list ::views_set_max_transition {*}$args]
+}
 source $::env(TXF_SDC)
 
 set stem $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE)_views
+set channel [open $stem.slew w]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $::port_slew $name]} { puts $channel "$name [dict get $::port_slew $name]" }
+}
+close $channel
 write_sdc -no_timestamp $stem.sdc
 file copy -force $source.odb $stem.odb
 if {[file exists $source.spef]} {
