@@ -22,10 +22,9 @@
 #     path (218 ps from the bank's clock to its data) bounds it.
 #
 # The builder's delay chains left without a load are removed after the
-# repair. Each step is
-# judged on the placement's estimated wires at the slow corner, and every
-# group's arrival against the mean at both corners goes to
-# REPORTS_DIR/4_clock_offsets.rpt.
+# repair. Each step is judged on the placement's estimated wires at the
+# slow corner, and every group's arrival against the mean at both corners
+# goes to REPORTS_DIR/4_clock_offsets.rpt.
 
 namespace eval ::clock_offsets {
     variable log {}

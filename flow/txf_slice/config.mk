@@ -36,7 +36,8 @@ export TXF_SCAN_ORDER = tree
 # specification's port-skew window of 47.2 ps with room for the mean to
 # move at routing. The banks hold their inputs 55 ps after their clock and
 # read out 218 ps after it, so they are clocked well ahead of the stage-1
-# registers that write them.
+# registers that write them. A BUFx4 delay stage on a leaf gives about
+# 30 ps at SS.
 export TXF_CLOCK_OFFSETS = 1
 export TXF_PORT_ADVANCE = 35
 export TXF_PORT_WINDOW = 40
