@@ -16,7 +16,8 @@
 #     window that a step may go.
 #   - row-sum registers late: the registers that drive TXF_LATE_PORTS get
 #     delay stages of their own on their leaf, up to TXF_ROW_SUM_DELAY ps
-#     after the mean at SS.
+#     after the mean at SS. An ungated leaf already past the window climbs
+#     first.
 #   - banks early: each bank's clock pin gets a buffer beside it, which
 #     climbs the tree to TXF_BANK_ADVANCE ps before the mean at SS. The read
 #     path (218 ps from the bank's clock to its data) bounds it.
@@ -365,13 +366,6 @@ proc ::clock_offsets::run {report} {
         set leaf [$block findInst $leaf]
         set pins {}
         foreach iterm $iterms { lappend pins [register_pin $iterm] }
-        # An ungated leaf stays as it is: its other registers would move
-        # with it, and a buffer of their own hangs too far from the trunk.
-        if {![behind_gate $leaf]} {
-            note "[llength $pins] row-sum registers of [$leaf getName] left on their ungated leaf"
-            lappend handles [list [$leaf getName] kept [lindex $iterms 0] $pins]
-            continue
-        }
         lappend handles [list [$leaf getName] late [lindex $iterms 0] $pins]
     }
 
@@ -399,6 +393,7 @@ proc ::clock_offsets::run {report} {
     measure
     set stages {}
     set trimmed {}
+    set climbed {}
     for {set round 1} {$round <= $rounds} {incr round} {
         set changed 0
         set slow_mean [dict get $mean slow]
@@ -432,6 +427,21 @@ proc ::clock_offsets::run {report} {
                 }
                 late {
                     set stage [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}]
+                    # Past the window on an ungated leaf (rsum_valid's, with
+                    # the other ungated registers late of the mean): the
+                    # whole leaf climbs once, and the row-sum registers come
+                    # back by delay stages of their own.
+                    set leaf [$block findInst $name]
+                    if {$at > $window && !$stage && ![dict exists $climbed $name] && ![behind_gate $leaf]} {
+                        set gain [climb_gain [$leaf findITerm A]]
+                        if {$gain ne ""} {
+                            set net [climb [$leaf findITerm A]]
+                            dict set climbed $name 1
+                            note "round $round: $name at [format %+.1f $at] ps, fed from $net ([format %.1f $gain] ps earlier)"
+                            incr changed
+                            continue
+                        }
+                    }
                     if {$at >= $delay - $::env(TXF_LEAF_STAGE) / 2.0 || $at + $::env(TXF_LEAF_STAGE) > $window || $stage >= 3} continue
                     set leaf [$block findInst $name]
                     set iterms {}
@@ -494,7 +504,7 @@ proc ::clock_offsets::run {report} {
                 set off [expr {[dict get $latency $pin $corner] - [dict get $mean $corner]}]
                 set low [expr {min($low, $off)}]
                 set high [expr {max($high, $off)}]
-                if {$kind in {early late kept}} { set worst [expr {max($worst, abs($off))}] }
+                if {$kind in {early late}} { set worst [expr {max($worst, abs($off))}] }
             }
             set was [expr {$was / [llength $pins] - [dict get $first_mean $corner]}]
             set now [expr {[group_arrival $pins $corner] - [dict get $mean $corner]}]
