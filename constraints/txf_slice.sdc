@@ -101,10 +101,8 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # offsets stage), so no row sum changes before the mean arrival plus the
 # hold uncertainty plus this floor, which the slice's own sign-off checks
 # and the combine counts, less its margin, as its -min input delay. The
-# registers drive the ports in every mode, so the floor holds in each. Tree
-# stage of run slice-1.3, least over the row-sum ports: 60.5 ps at FF,
-# 83.8 at TT and 123.1 at SS, in func and capture alike. 20 ps are kept
-# back, which also keeps the flow's hold repair (margin 15 ps) off these
-# ports.
+# registers drive the ports in every mode, so the floor holds in each.
+# Sign-off of run slice-1.3b measured at least 55.8 ps at FF, 77.9 at TT
+# and 114.3 at SS in every mode, and 40 ps keeps 15 ps of that back.
 set row_sum_floor 40
 set_output_delay {*}$outside -min [expr {-$row_sum_floor}] $row_sums

@@ -70,8 +70,10 @@ rel12-w      4444d76   top-eco      ECO stage       n/a          n/a        n/a 
 rel12-w      b5d8f8e   top-eco      sign-off        +6.1         0          +5.4   n/a      0     fill ECO, the edit's stage alone; SIGNOFF PASS
 rel12-w      b5d8f8e   hold-off     sign-off        +6.2         0          +5.2   n/a      0     metal-only hold-off on the fill top; 3 spare flops, 16 gates; SIGNOFF PASS
 clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS at every level of the three revisions
-slice-1.3    70a7638   txf_slice    sign-off        +105.8       0          +11.9  0        0     port registers and banks clocked apart from the mean, delay cells for hold; 386 / 431 hold cells, 48.2%; FAIL on record only
-slice-1.3    70a7638   txf_slice    sign-off        +105.8       0          +11.9  0        0     the same layout with --record; SIGNOFF PASS
+slice-1.3a   70a7638   txf_slice    sign-off        +105.8       0          +11.9  0        0     port registers and banks clocked apart from the mean, delay cells for hold; 386 / 431 hold cells, 48.2%; FAIL on record only
+slice-1.3a   70a7638   txf_slice    sign-off        +105.8       0          +11.9  0        0     the same layout with --record; SIGNOFF PASS
+slice-1.3b   c76d5a5   txf_slice    sign-off        +156.5       0          +9.4   0        0     rsum_valid's ungated leaf climbs; 391 / 441 hold cells, port skew 34.1 ps, 48.25%; FAIL on record only
+slice-1.3b   c76d5a5   txf_slice    sign-off        +156.5       0          +9.4   0        0     the same layout with --record; SIGNOFF PASS
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -120,8 +122,8 @@ rel12-w (release 1.2's layouts built and recorded in the working build)
 and clean-3 (its ``make signoff`` from a clean checkout, with the release
 bars), and the cause of the top's internal hold cells; since release 1.2,
 ``txf_top_routed.png`` is its closed top, and ``txf_top_rel12_tree.png``
-its tree stage. Record slice-1.3 covers the slice's hold cells removed at
-their causes (port registers and banks clocked apart from the mean), its
-row-sum hold floor, the input slew limit in its views and its outline.
-``signoff.csv``
+its tree stage. Record slice-1.3 covers runs slice-1.3a and slice-1.3b:
+the slice's hold cells removed at their causes (port registers and banks
+clocked apart from the mean), its row-sum hold floor, the input slew limit
+in its views and its outline. ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

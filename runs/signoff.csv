@@ -14,18 +14,18 @@ txf_combine,setup_slack_ns,0.006405
 txf_combine,synth_cells,25902
 txf_combine,timed_endpoints,18207
 txf_combine,wire_length_um,144584
-txf_slice,cell_area_um2,1856.68
+txf_slice,cell_area_um2,1858.02
 txf_slice,core_area_um2,6865.43
 txf_slice,die_area_um2,7056.72
 txf_slice,excepted_endpoints,0
 txf_slice,exceptions,6
-txf_slice,hold_slack_ns,0.011858
+txf_slice,hold_slack_ns,0.009407
 txf_slice,period_ns,0.943
-txf_slice,power_mw,21.3288
-txf_slice,setup_slack_ns,0.105782
+txf_slice,power_mw,21.3299
+txf_slice,setup_slack_ns,0.156476
 txf_slice,synth_cells,10442
 txf_slice,timed_endpoints,9909
-txf_slice,wire_length_um,86390.6
+txf_slice,wire_length_um,86442.4
 txf_slice-eco,cell_area_um2,1911.58
 txf_slice-eco,cells_added_or_moved,1
 txf_slice-eco,core_area_um2,6865.43
