@@ -74,6 +74,10 @@ measure-1    785dc32   every level  analysis        +13.9        0          +5.5
 comb-1       (scratch) txf_combine  clock tree      n/a          n/a        n/a    n/a      n/a   chains in clock order alone; tree stage equal to tree-p1's, 2,091 hold cells
 comb-2       b5054a8   txf_combine  sign-off        +15.0        0          +12.6  0        0     4,090 um2, 53.9%; delay cells for hold, 923 hold cells; closing stage changed nothing; record FAIL on moved figures, then SIGNOFF PASS with --record
 fill-repair  07b9af6   top-eco      sign-off        +10.9        0          +4.5   n/a      0     fill ECO's repair stage on rel12-w's edit, guides read before the repair; 3 buffers resized; record failed on one moved cell, then SIGNOFF PASS with --record
+slice-1.3a   70a7638   txf_slice    sign-off        +105.8       0          +11.9  0        0     port registers and banks clocked apart from the mean, delay cells for hold; 386 / 431 hold cells, 48.2%; FAIL on record only
+slice-1.3a   70a7638   txf_slice    sign-off        +105.8       0          +11.9  0        0     the same layout with --record; SIGNOFF PASS
+slice-1.3b   c76d5a5   txf_slice    sign-off        +156.5       0          +9.4   0        0     rsum_valid's ungated leaf climbs; 391 / 441 hold cells, port skew 34.1 ps, 48.25%; FAIL on record only
+slice-1.3b   c76d5a5   txf_slice    sign-off        +156.5       0          +9.4   0        0     the same layout with --record; SIGNOFF PASS
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -129,5 +133,9 @@ pin). Record combine-1.3 covers runs comb-1 and comb-2 (the combine's
 chains in clock order, the cause of tree-p1's misses, its hold cells by
 class and by port group, its closing stage and outline). Record
 fill-repair covers run fill-repair (the fill ECO's repair stage on its
-routed edit, and the cause of RSZ-0074). ``signoff.csv``
+routed edit, and the cause of RSZ-0074). Record slice-1.3 covers runs
+slice-1.3a and slice-1.3b (the slice's hold cells removed at their
+causes, with port registers and banks clocked apart from the mean, its
+row-sum hold floor, the input slew limit in its views and its outline).
+``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
