@@ -8,3 +8,11 @@
 lassign $::env(TXF_CLOCK_WIRE_RC) resistance capacitance
 set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 utl::info FLW 876 "tree: clock wires estimated at [expr {$resistance * 1000}] ohm and $capacitance fF a micron"
+
+# Clock trunks (clock_trunk.tcl): the builder gets only the nets below the
+# clock gates and the ungated groups, and the trunks are built after it
+# (top_post_cts.tcl).
+if {[info exists ::env(TXF_CLOCK_TRUNK)] && $::env(TXF_CLOCK_TRUNK) ne ""} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+    ::clock_trunk::prepare $::env(TXF_CLOCK_TRUNK)
+}

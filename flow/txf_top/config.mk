@@ -81,6 +81,7 @@ export TXF_SPARE_GROUPS = 24
 # chains stitched again in clock order before the hold repair
 # (scripts/scan_stitch.tcl, "Chains in clock order").
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export TXF_CLOCK_WIRE_RC = 0.04253 0.1781
 export TXF_BALANCE_LEAVES = 1
 export TXF_LEAF_TOLERANCE = 5
@@ -89,6 +90,19 @@ export TXF_LEAF_ROUNDS = 8
 export TXF_LEAF_LEVELS = 3
 export TXF_LEAF_REPEAT = 70
 export TXF_SCAN_ORDER = tree
+
+# The clock gates, partition pins and ungated register groups of each clock
+# hang on one delay chain from its port (flow/scripts/clock_trunk.tcl), so
+# that two gated domains part only at their gates. Release 1.2's builder
+# hung the 20 gates of clk behind 45 delay buffers whose chains parted at
+# the root's first or second buffer, and sign-off's 5% OCV on the unshared
+# parts cost its worst internal hold paths 33 to 36 ps (703 hold cells).
+export TXF_CLOCK_TRUNK = clk clk_ring
+export TXF_TRUNK_SPARES = spare_*
+export TXF_TRUNK_DRIVER = BUFx24_ASAP7_75t_L
+export TXF_TRUNK_STAGE = BUFx24_ASAP7_75t_L
+export TXF_TRUNK_REACH = 60
+export TXF_TRUNK_ROUNDS = 8
 
 # Timing repair
 # Repair leaves 30 ps of setup wherever it can, and hold repair keeps that
