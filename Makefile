@@ -16,9 +16,9 @@ OPENROAD ?= openroad
 # signed-off run; NUM_CORES on the command line overrides them all.
 THREADS_txf_slice = 8
 THREADS_txf_combine = 6
-THREADS_txf_top = 8
+THREADS_txf_top = 4
 THREADS_txf_slice_eco_rounding = 4
-THREADS_txf_top_eco_closure = 6
+THREADS_txf_top_eco_closure = 4
 THREADS_txf_top_eco_fill = 8
 THREADS_txf_top_eco_hold_off = 8
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)

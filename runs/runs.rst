@@ -70,6 +70,12 @@ rel12-w      4444d76   top-eco      ECO stage       n/a          n/a        n/a 
 rel12-w      b5d8f8e   top-eco      sign-off        +6.1         0          +5.4   n/a      0     fill ECO, the edit's stage alone; SIGNOFF PASS
 rel12-w      b5d8f8e   hold-off     sign-off        +6.2         0          +5.2   n/a      0     metal-only hold-off on the fill top; 3 spare flops, 16 gates; SIGNOFF PASS
 clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2   0        0     clean checkout of 4444d76, resumed at 1eb9086, every sign-off run with --release; SIGNOFF PASS at every level of the three revisions
+trunk-1      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   gates on a trunk of BUFx6f, taps at SS alone; 766 hold cells, 79 port inputs left at -34.1 ps
+trunk-2      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   BUFx24 trunk, FF target from the slices; 724 hold cells (internal 226)
+trunk-3      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   taps chosen again after legalization; 670 hold cells (internal 156)
+trunk-4      8efea5b   txf_top      global route    -5.98        -11.92     n/a    0        n/a   FF target from the top's own gates; 676 hold cells at the tree stage (internal 149), 113 more at global route
+trunk-5      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   fast-corner error weighted twice; skew 50.4 ps, 685 hold cells (internal 158)
+trunk-6      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   partitions tapped at SS alone; 692 hold cells (internal 175)
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -118,5 +124,7 @@ rel12-w (release 1.2's layouts built and recorded in the working build)
 and clean-3 (its ``make signoff`` from a clean checkout, with the release
 bars), and the cause of the top's internal hold cells; since release 1.2,
 ``txf_top_routed.png`` is its closed top, and ``txf_top_rel12_tree.png``
-its tree stage. ``signoff.csv``
+its tree stage. Record top-trunk covers runs trunk-1 to trunk-6 (the
+top's clock gates, partition pins and ungated registers on one delay
+trunk, at the tree stage and global route). ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
