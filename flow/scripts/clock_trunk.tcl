@@ -48,11 +48,14 @@ proc ::clock_trunk::centroid {points} {
     list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 }
 
+# The net takes a name of its own: a SPEF whose name map holds an instance
+# and a net of one name reads the net's nodes as that instance's pins and
+# drops them (STA-1652 on trunk-4's routed top).
 proc ::clock_trunk::new_buffer {name master x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} { utl::error FLW 880 "trunk: cannot create $name of $master" }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     $inst setLocation $x $y
@@ -107,7 +110,7 @@ proc ::clock_trunk::prepare {clocks} {
             [$root findITerm A] connect $net
             foreach iterm $members { move_pin $iterm [[$root findITerm Y] getNet] }
             lappend groups [$root getName]
-            lappend clock_nets ${clock}_$kind
+            lappend clock_nets ${clock}_${kind}_net
             utl::info FLW 884 "trunk: [llength $members] ungated $kind of $clock behind ${clock}_$kind"
         }
         foreach gate $gates { lappend clock_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName] }
