@@ -78,6 +78,12 @@ slice-1.3a   70a7638   txf_slice    sign-off        +105.8       0          +11.
 slice-1.3a   70a7638   txf_slice    sign-off        +105.8       0          +11.9  0        0     the same layout with --record; SIGNOFF PASS
 slice-1.3b   c76d5a5   txf_slice    sign-off        +156.5       0          +9.4   0        0     rsum_valid's ungated leaf climbs; 391 / 441 hold cells, port skew 34.1 ps, 48.25%; FAIL on record only
 slice-1.3b   c76d5a5   txf_slice    sign-off        +156.5       0          +9.4   0        0     the same layout with --record; SIGNOFF PASS
+trunk-1      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   gates on a trunk of BUFx6f, taps at SS alone; 766 hold cells, 79 port inputs left at -34.1 ps
+trunk-2      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   BUFx24 trunk, FF target from the slices; 724 hold cells (internal 226)
+trunk-3      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   taps chosen again after legalization; 670 hold cells (internal 156)
+trunk-4      8efea5b   txf_top      global route    -5.98        -11.92     n/a    0        n/a   FF target from the top's own gates; 676 hold cells at the tree stage (internal 149), 113 more at global route
+trunk-5      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   fast-corner error weighted twice; skew 50.4 ps, 685 hold cells (internal 158)
+trunk-6      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   partitions tapped at SS alone; 692 hold cells (internal 175)
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -137,5 +143,7 @@ routed edit, and the cause of RSZ-0074). Record slice-1.3 covers runs
 slice-1.3a and slice-1.3b (the slice's hold cells removed at their
 causes, with port registers and banks clocked apart from the mean, its
 row-sum hold floor, the input slew limit in its views and its outline).
-``signoff.csv``
+Record top-trunk covers runs trunk-1 to trunk-6 (the top's clock gates,
+partition pins and ungated registers on one delay trunk, at the tree
+stage and global route). ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
