@@ -1,27 +1,8 @@
-# Clock trunks: every clock gate, partition and ungated register group of a
-# clock hangs on one delay chain from its port
+# Clock trunks: each gate, partition branch and ungated group tapped from one delay chain
 #
-# Before the tree (prepare), the ungated registers of each clock in
-# TXF_CLOCK_TRUNK are gathered behind two buffers of their own, one for the
-# spare flops (TXF_TRUNK_SPARES) and one for the rest, and the tree builder
-# is asked for the trees below the clock gates and those two buffers only
-# (clock_tree_synthesis -clk_nets). The port's own net is left to this
-# script: without the list the builder would buffer it again, and it would
-# part every gated domain near the root with its own delay chains.
-#
-# After the tree (build), each clock gets a root buffer at its port, a
-# repeater every TXF_TRUNK_REACH um on the way to the centre of its clock
-# gates, and a chain of TXF_TRUNK_STAGE buffers there. Each sink (a clock
-# gate's clock pin, an ungated group's buffer, or a branch of repeaters to a
-# group of partition clock pins) is tapped from the stage at which the delay
-# below it brings its registers nearest to one target arrival at the slow
-# corner and to one at the fast corner.
-# Below a partition pin that delay is its view's insertion, taken as the
-# tree builder takes it (mean of the rise and fall max_clock_tree_path). The
-# target is the earliest that every sink can reach from the first stage at
-# the centre, so the sink with the longest delay below it (the partitions)
-# branches first and the others as late as their own delay allows. Two
-# gated domains then part only at the later of their taps.
+# The builder gets only the nets below the gates and the two ungated
+# groups' buffers (-clk_nets), since with the port's own net it would buffer
+# that again and part every gated domain near the root.
 
 namespace eval ::clock_trunk {
     variable plan {}

@@ -1,31 +1,10 @@
 # Port registers and banks clocked apart from the mean arrival
 #
-# The slice's port budgets count from the mean clock arrival of its
-# registers, so an input register clocked at the mean needs a hold cell or
-# two on every input bit, and the banks, which hold each input 55 ps after
-# their clock, need them on every pin that the stage-1 registers write.
-# After the tree, and before the chains are stitched in clock order and the
-# SDC measures the mean, the tree itself is changed (set_clock_latency is
-# ignored by the builder, and sign-off times the built tree):
-#
-#   - input registers early: a clock gate whose registers all take a port
-#     input is fed from the net above its own, one level at a time, and an
-#     input register on an ungated leaf moves to a buffer of its own that
-#     climbs the same way. TXF_PORT_ADVANCE is the aim in ps before the mean
-#     at SS, TXF_PORT_WINDOW the nearest to the edge of the port-skew
-#     window that a step may go.
-#   - row-sum registers late: the registers that drive TXF_LATE_PORTS get
-#     delay stages of their own on their leaf, up to TXF_ROW_SUM_DELAY ps
-#     after the mean at SS. An ungated leaf already past the window climbs
-#     first.
-#   - banks early: each bank's clock pin gets a buffer beside it, which
-#     climbs the tree to TXF_BANK_ADVANCE ps before the mean at SS. The read
-#     path (218 ps from the bank's clock to its data) bounds it.
-#
-# The builder's delay chains left without a load are removed after the
-# repair. Each step is judged on the placement's estimated wires at the
-# slow corner, and every group's arrival against the mean at both corners
-# goes to REPORTS_DIR/4_clock_offsets.rpt.
+# The builder ignores set_clock_latency and sign-off times the built tree,
+# so the tree itself is changed: gates and leaves climb to earlier nets, and
+# late registers get delay stages. Delay chains left without a load are
+# removed only after the hold repair, since destroying them earlier crashed
+# the later repair_design.
 
 namespace eval ::clock_offsets {
     variable log {}
