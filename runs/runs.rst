@@ -73,9 +73,10 @@ clean-3      f8e35ed   every level  make signoff    +6.1         0          +5.2
 trunk-1      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   gates on a trunk of BUFx6f, taps at SS alone; 766 hold cells, 79 port inputs left at -34.1 ps
 trunk-2      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   BUFx24 trunk, FF target from the slices; 724 hold cells (internal 226)
 trunk-3      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   taps chosen again after legalization; 670 hold cells (internal 156)
-trunk-4      8efea5b   txf_top      global route    -5.98        -11.92     n/a    0        n/a   FF target from the top's own gates; 676 hold cells at the tree stage (internal 149), 113 more at global route
+trunk-4      8efea5b   txf_top      final report    -5.45        -9.16      -9.72  0        0     676 hold cells at the tree stage (internal 149), 778 on the routed base (internal 428); closing stage stopped (RSZ-0074)
 trunk-5      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   fast-corner error weighted twice; skew 50.4 ps, 685 hold cells (internal 158)
 trunk-6      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   partitions tapped at SS alone; 692 hold cells (internal 175)
+trunk-7      94ee077   txf_top      final report    +4.64        0          +3.46  0        0     trunk nets named apart from their buffers; 778 hold cells on the routed base (internal 294, port 409); closing stage running
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -124,7 +125,7 @@ rel12-w (release 1.2's layouts built and recorded in the working build)
 and clean-3 (its ``make signoff`` from a clean checkout, with the release
 bars), and the cause of the top's internal hold cells; since release 1.2,
 ``txf_top_routed.png`` is its closed top, and ``txf_top_rel12_tree.png``
-its tree stage. Record top-trunk covers runs trunk-1 to trunk-6 (the
+its tree stage. Record top-trunk covers runs trunk-1 to trunk-7 (the
 top's clock gates, partition pins and ungated registers on one delay
-trunk, at the tree stage and global route). ``signoff.csv``
+trunk, at the tree stage, and trunk-4 and trunk-7 routed). ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

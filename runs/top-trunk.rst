@@ -7,8 +7,9 @@ their views). The top was synthesised, floorplanned and placed again at
 four threads; its ``3_place.odb`` is identical to clean-3's, so every
 figure below starts from the same placement as release 1.2. Runs trunk-1
 to trunk-6 are tree stages (``make cts``) with the scripts of this change
-at successive states; trunk-4 is commit 8efea5b and the one taken on to
-global route, detailed route and the closing stage.
+at successive states; trunk-4 is commit 8efea5b and was taken on to
+global route, detailed route and the closing stage, and trunk-7 is the
+same tree with its nets renamed (commit 94ee077), routed again.
 
 Cause
 -----
@@ -179,10 +180,75 @@ Trials
 Global route, detailed route and the closing stage
 --------------------------------------------------
 
-trunk-4 was taken on with ``make finish LEVEL=txf_top`` (four threads,
-``THREADS_txf_top``) and the closing stage ``make eco LEVEL=txf_top
-ECO=closure`` with the Makefile's ``ROUTED_REPAIR`` settings at four
-threads (``THREADS_txf_top_eco_closure``).
+trunk-4 was taken on with ``make finish LEVEL=txf_top`` at four threads
+(``THREADS_txf_top``). Detailed routing ended with no violations and
+287,043 um of wire (release 1.2: 287,826 um). The flow's final report
+read -5.45 ps of setup (``req_size_y0[1]``, a request port) and -9.72 ps
+of hold (``u_front.head_q[104]`` to ``u_issue.cmd_addr[126]``, queue to
+command gate), and ``make hold-classes LEVEL=txf_top HOLD_VARIANT=base``
+on that layout counted 778 hold cells:
+
+============== ====================== ======================
+class          release 1.2, final     trunk-4, base layout
+============== ====================== ======================
+port inputs    310                    274
+scan links     119                    75
+synchroniser   0                      1
+internal       703                    428
+total          1,132                  778
+============== ====================== ======================
+
+Both figures rest on a faulty extraction of the trunk. The trunk's nets
+carried their buffers' names, and the flow's SPEF then holds an instance
+and a net of one name in its name map, so every reader took the nets'
+nodes for pins of the instance and dropped them::
+
+   [WARNING STA-1652] .../6_final.spef line 78275, pin clk_trunk_12:137 not found.
+
+(over 1,000 times). Commit 94ee077 names each net apart from its buffer;
+the tree stage is identical with it (same hold-class and trunk reports).
+Run trunk-7 is that commit from the tree stage on.
+
+trunk-7 routed to the same layout (no violations, 287,043 um) and read
+without a warning. Its final report gives +4.64 ps of setup and +3.46 ps
+of hold, and ``make hold-classes LEVEL=txf_top HOLD_VARIANT=base`` on its
+base layout counts the same 778 cells, classified from the corrected
+extraction:
+
+============== ====================== ======================
+class          release 1.2, final     trunk-7, base layout
+============== ====================== ======================
+port inputs    310                    409
+scan links     119                    74
+synchroniser   0                      1
+internal       703                    294
+total          1,132                  778
+============== ====================== ======================
+
+Global routing added 113 cells to the tree stage's 676, and the final
+classification, which judges each cell by its paths on the routed
+layout, takes the internal class from 149 to 294 and the port inputs
+from 469 to 409, as it moved release 1.2's (port inputs 446 at the tree
+stage, 310 at the end; internal 492 and 703). Against the
+release's targets the internal class (at most 150) and the total (at
+most 700) are still missed on the routed top, though both fell, by 58%
+and 31%.
+
+trunk-4's closing stage (``make eco LEVEL=txf_top ECO=closure`` with the
+Makefile's ``ROUTED_REPAIR`` settings, four threads,
+``THREADS_txf_top_eco_closure``) upsized two slow repeaters and then
+stopped in its repair::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_16288_/Y' and net '_12444_' at grid (129675, 84645): found route to 1 pins, expected 2
+
+``_12444_`` is a signal net of three pins (a NOR2 in the west channel,
+the repair buffer beside it and a buffer 65 um away between the slices),
+not a clock net. It is the fault that stopped release 1.2's fill ECO in
+the same stage. On trunk-7's layout, whose extraction is read whole, the
+same stage passed its repair (one gate swapped for setup, five hold
+cells; +14.25 ps of setup and +5.85 ps of hold on its extraction) and was
+still in its detailed routing when this record was written; its
+``make hold-classes`` follows it. Sign-off was not run on either layout.
 
 Not checked
 -----------
