@@ -9,8 +9,8 @@
 # read at -1.5 ps. The edit reads the flow's own extraction of the routed
 # base, which gave the same four slew misses as sign-off on route-10, and
 # upsizes one drive step per round every buffer that drives
-#   - a cell pin over 90% of its slew limit (a partition's view sets none,
-#     so there the buffer's own output counts), or
+#   - a cell pin over 90% of the cells' slew limit (at partition pins the
+#     buffer's own output counts), or
 #   - the endpoint of a setup path with under 20 ps of slack, with an edge
 #     over 100 ps at that pin.
 # It stops after three rounds, and it stops the stage if more than 20
@@ -48,7 +48,12 @@ proc buffer_driver {pin} {
     return $inst
 }
 
-set limit [sta::max_slew_check_limit]
+# Every cell of the kit has a 320 ps slew limit (Liberty max_transition)
+# at every corner. A partition pin's limit comes from its view, and the
+# repair after this edit holds those pins to it: the design's tightest
+# limit, which sta::max_slew_check_limit gives, is the combine's 100 ps and
+# would flag every buffer over 90 ps.
+set limit 320
 set changed {}
 set rounds 0
 while {$rounds < 3} {
@@ -63,9 +68,9 @@ while {$rounds < 3} {
             dict set drivers [$inst getName] [format "slew %.0f ps at %s" $slew [get_full_name $pin]]
         }
     }
-    # and at a buffer's own output, where its loads are partition pins, which
-    # the views give no limit (route-13: place4042/Y at 323.6 ps at SS on
-    # the fill_data[15] pins of two slices)
+    # and at a buffer's own output, where its loads are partition pins
+    # (route-13: place4042/Y at 323.6 ps at SS on the fill_data[15] pins of
+    # two slices, before the views carried a limit)
     foreach pin [get_pins -filter "direction == output" *] {
         set slew [get_property $pin slew_max]
         if {$slew <= 0.9 * $limit} continue
