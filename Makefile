@@ -19,6 +19,7 @@ THREADS_txf_combine = 4
 THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
 THREADS_txf_combine_eco_closure = 4
+THREADS_txf_top_eco_closure_edit = 6
 THREADS_txf_top_eco_closure = 6
 THREADS_txf_top_eco_fill_edit = 8
 THREADS_txf_top_eco_fill = 4
@@ -208,10 +209,14 @@ clean:
 # views come from its routed database, so the top is built against them, and
 # each partition's whole run must pass before the top's (check levels).
 # The top's final layout is the flow's routed database after the closing
-# stage (the variant eco_closure): the edit eco/closure/txf_top.tcl upsizes
-# the buffers that the flow's own extraction finds slow, and the flow's
-# repair then runs once more on that extraction, with margins of its own:
-# setup to 10 ps, hold to 5, and slew and capacitance at their limits.
+# stages: the edit eco/closure/txf_top.tcl upsizes the buffers that the
+# flow's own extraction finds slow, and the flow's repair then runs once
+# more on that extraction, with margins of its own: setup to 10 ps, hold to
+# 5, and slew and capacitance at their limits (the variant
+# eco_closure_edit). The same repair then runs on that layout's own
+# extraction (eco_closure), since the nets that the edit changed are
+# routed anew: on run rel13-w1 an upsized port buffer lost its detour and
+# req_size_x1[4] came out at -14.5 ps of hold at FF.
 # Route-11's top routed at -3.9 ps on one path, through a BUFx24 on 81 pins
 # whose wire to one gate took 130 ps; the global-route estimate had met it
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
@@ -242,7 +247,8 @@ final-txf_combine:
 
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
-	$(MAKE) eco LEVEL=txf_top ECO=closure $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=closure_edit ECO_EDIT=$(CURDIR)/eco/closure/txf_top.tcl $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_EDIT= ECO_BASE=eco_closure_edit $(ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%

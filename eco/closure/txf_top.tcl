@@ -145,6 +145,38 @@ foreach pin [get_pins -filter "direction == input" *] {
 }
 utl::info FLW 949 "closure: $repeaters repeaters"
 
+# Partition pins over their views' slew limits
+#
+# The views carry each partition's input slew limit, which the cells' limit
+# above does not cover (run rel13-w1: u_combine/test_mode at 187 ps against
+# 100, behind the untouchable test_mode buffer). Each such pin gets a
+# repeater beside it, at most ten in all.
+set violators $::env(REPORTS_DIR)/6_closure_slew.rpt
+report_check_types -max_slew -violators > $violators
+set stream [open $violators]
+set report [read $stream]
+close $stream
+set partition_repeaters 0
+foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit_pin slew slack]} {
+        utl::error FLW 950 "closure: unread line in $violators: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+    if {[incr partition_repeaters] > 10} {
+        utl::error FLW 951 "closure: more than ten partition pins over their slew limits"
+    }
+    set repeater [eco_delay_pin [$inst getName] [[$iterm getMTerm] getName] BUFx4_ASAP7_75t_R]
+    set box [$iterm getBBox]
+    $repeater setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    utl::info FLW 952 [format "closure: %s beside %s (slew %s ps, limit %s)" [$repeater getName] $name $slew $limit_pin]
+}
+utl::info FLW 953 "closure: $partition_repeaters repeaters at partition pins"
+
 # Removal of the reset bypass in the test modes
 #
 # The flow times its own mode, in which test_mode is 0 and each reset
