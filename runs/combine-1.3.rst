@@ -1,7 +1,7 @@
 combine-1.3: the combine's chains in clock order, its hold cells and closing stage
 ==================================================================================
 
-Runs of 27 December on branch ``w-combine``, in a build folder of their
+Runs of 27 December in a build folder of their
 own, at four threads. Run comb-1 is the combine with ``TXF_SCAN_ORDER =
 tree`` alone, built to the tree stage; it repeats run tree-p1 exactly
 there (same hold report, same 2,091 cells), so tree-p1's global-route and

@@ -45,8 +45,8 @@ Equivalence
 -----------
 
 The ECO's sign-off proves the edited netlist against the flow's synthesis
-of the patched RTL (equiv) and against the patched RTL (rtl). In the
-helper's run on a scratch copy of the same edit, equiv proved 73 of 73
+of the patched RTL (equiv) and against the patched RTL (rtl). In a
+run on a scratch copy of the same edit, equiv proved 73 of 73
 outputs and 1,509 of 1,509 registers and rtl 1,868 of 1,868 registers,
 with nothing undecided; the base database against the patched synthesis
 fails on exactly the four ``residual_in_q[3]`` registers.

@@ -137,7 +137,7 @@ sign-off run took about 35 minutes at four jobs, 30 of them in drc.
 Not checked
 -----------
 
-The lock check had nothing to compare in this worktree (no lock folder
+The lock check had nothing to compare in this checkout (no lock folder
 beside it) and read N/A, where release 1.2's run passed it, hence 29
 checks against 30. The partitions were not signed off again. The top's
 levels check read the working build's latest sign-off runs of the rounding
