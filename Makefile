@@ -209,14 +209,16 @@ clean:
 # views come from its routed database, so the top is built against them, and
 # each partition's whole run must pass before the top's (check levels).
 # The top's final layout is the flow's routed database after the closing
-# stages: the edit eco/closure/txf_top.tcl upsizes the buffers that the
-# flow's own extraction finds slow, and the flow's repair then runs once
-# more on that extraction, with margins of its own: setup to 10 ps, hold to
-# 5, and slew and capacitance at their limits (the variant
-# eco_closure_edit). The same repair then runs on that layout's own
-# extraction (eco_closure), since the nets that the edit changed are
-# routed anew: on run rel13-w1 an upsized port buffer lost its detour and
-# req_size_x1[4] came out at -14.5 ps of hold at FF.
+# stages. The edit eco/closure/txf_top.tcl upsizes the buffers that the
+# flow's own extraction finds slow and puts repeaters where slew is still
+# over a limit (the variant eco_closure_edit). The flow's repair then runs
+# once more on that layout's own extraction, with margins of its own:
+# setup to 10 ps, hold to 5, and slew and capacitance at their limits
+# (eco_closure). The repair ran in the edit's own stage up to run rel13-w1,
+# on the base's wires, and missed what rerouting the edited nets changed:
+# an upsized port buffer lost its detour and req_size_x1[4] came out at
+# -14.5 ps of hold at FF. With a new net from the edit in the same session
+# it also found no guides to load (FLW-0890).
 # Route-11's top routed at -3.9 ps on one path, through a BUFx24 on 81 pins
 # whose wire to one gate took 130 ps; the global-route estimate had met it
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
@@ -247,7 +249,7 @@ final-txf_combine:
 
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
-	$(MAKE) eco LEVEL=txf_top ECO=closure_edit ECO_EDIT=$(CURDIR)/eco/closure/txf_top.tcl $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=closure_edit ECO_EDIT=$(CURDIR)/eco/closure/txf_top.tcl
 	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_EDIT= ECO_BASE=eco_closure_edit $(ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 

@@ -390,3 +390,106 @@ release bars.
        each of ``tree-1``'s base, fill ECO and metal-only tops
        (``runs/tree-1.rst``), and the ``--release`` runs of ``clean-3``
        on the base, fill ECO and metal-only tops (SIGNOFF PASS on each)
+
+Area and power recovery
+-----------------------
+
+The plan of release 1.3 removes the hold delay cells at their causes on
+every level (port registers and banks clocked apart from the mean, clock
+order in the combine's chains, the top's gates on one trunk, boundary
+budgets where a measurement shows them) and then draws the partitions'
+outlines again at the specification's utilization. D1 to D5 came from a
+reading of that plan before any of it was built, by one reader who had no
+part in it, with the requirements and the released design. The runs named
+below are listed in ``runs/runs.rst``: ``measure-1`` measured release 1.2,
+``slice-1.3b``, ``comb-2`` and ``trunk-4`` built each level's change on its
+own, ``fill-repair`` the fill ECO's repair on release 1.2's top, and
+``rel13-w1`` the levels together in the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - A boundary ``-min`` figure is worth about zero once a check proves
+       it: a top launch register gives 31 to 45 ps of clock-to-output at
+       FF, the top's registers that drive ``cmd_`` and ``fill_`` spread by
+       the top's skew, and 5% OCV on the unshared clock paths cost 33 to
+       36 ps on the top's pairs. A positive figure would fail in the top's
+       sign-off and the flat check, and the cells would come back.
+     - serious
+     - Every partition input keeps ``-min 0`` until the flat, derated
+       timing of the routed hierarchy (early launch, late capture, only the
+       shared clock path credited) shows a minimum for it on the hierarchy
+       as built. Hold is bought instead by clocking the slice's input
+       registers early and its row-sum registers late inside the port-skew
+       window, paid from its setup slack, and the partitions' clock pins
+       branch from the top's trunk. The slice guarantees a 40 ps floor at
+       its row sums by a negative ``-min`` output delay, which its own
+       sign-off checks. No input counts a credit yet: the top's trunk
+       changed the hierarchy after ``measure-1``, and its final
+       measurement is still to come.
+     - flat timing at SS, TT and FF with the boundary minima
+       (``measure-1``: ``rsum_data`` -2.8 ps at FF; ``rel13-w1``: -9.0 ps,
+       the slices' command and fill inputs 31.1 and 46.1 ps); sign-off of
+       ``slice-1.3b`` (port skew 34.1 ps against 47.2, row-sum floor
+       55.8 ps at FF against 40 set); hold-class reports
+   * - D2
+     - The targets can't be met by the stated fixes, and cells move
+       between levels: every slice input lands on a register before the
+       banks, so bank clocks reach only the internal class; the banks'
+       advance is bounded by read-path hold, not by the port-skew window;
+       delay put on the top's side of a slice net falls into the top's
+       internal class.
+     - serious
+     - Bank clocks aimed at the internal class, about 100 ps ahead of the
+       mean at SS and bounded by read-path hold; a boundary class in the
+       hold-class report (a top register or another partition to a
+       partition pin); targets from the measured need: slice at most 500,
+       combine 1,000, top internal 150, top 700, die 3,700.
+     - hold-class reports at every level, tree stage and final
+       (``slice-1.3b``: internal 223 to 127; ``rel13-w1``: boundary class 0
+       at the top, internal 422 and all 968 against 150 and 700, missed
+       and listed)
+   * - D3
+     - A budget pair holds in one mode only: the flow repairs hold in a
+       mode based on ``func``, so a figure in ``func`` alone leaves
+       ``capture`` short of cells, and in the test modes ``rst_n`` and
+       ``scan_in`` come straight from pins.
+     - serious
+     - Each figure is set per mode and port. The slice's row-sum floor
+       holds in ``func``, ``capture`` and ``shift``, since a register
+       drives those ports in every mode; ``rst_n``, ``scan_in``,
+       ``scan_out`` and the other pin-driven ports keep ``-min 0``.
+     - sign-off hold in every mode of ``slice-1.3b`` (the floor 114.3,
+       77.9 and 55.8 ps at SS, TT and FF in each mode); flat timing in
+       every mode
+   * - D4
+     - The ECO revisions are rebuilt on a restructured top with no repair
+       stage: the fill edit's slack ranged from -38.8 to +11.2 ps on
+       earlier tops, and the metal-only revision can't resize.
+     - serious
+     - The fill ECO's repair returns as a stage of its own on the routed
+       edit, with RSZ-0074 removed at its cause (the repair now reads the
+       database's guides into the global router before its first move).
+     - ``fill-repair`` on release 1.2's top (three buffers resized, setup
+       +6.1 to +10.9 ps, SIGNOFF PASS); the rounding slice on the new slice
+       (``rel13-w1``, SIGNOFF PASS); the fill and metal-only tops on the new
+       base are not built yet
+   * - D5
+     - The flat timing check ran at SS and FF only, while sign-off checks
+       hold at TT too.
+     - minor
+     - The flat check runs at SS, TT and FF.
+     - ``scripts/flat_timing.sh`` in ``measure-1`` (hold at TT +18.5 ps in
+       ``func``, +16.4 ps in the test modes)
+
+The reading also found sound the clock-order stitching in the combine,
+a common trunk as the fix for the top's internal class, the outline
+shrink against the locked die-area ceilings, and input slew limits carried
+in the views once each partition's SDC sets a value.

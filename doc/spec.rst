@@ -677,3 +677,11 @@ top     358.38 x 133.12   47,707.5
 The top is two slice widths, the combine, two 9.9 um channels and two 4 um
 strips of rows for the ports' buffers wide, inside a 2.16 um margin, and two
 slice heights and a channel high.
+
+Release 1.3 removed most of the hold delay cells and measured the
+utilization again on the final layouts, spares included: 48.3% in the
+slice and 53.9% in the combine (working run rel13-w1). Each is within one
+point of its target, so both outlines stand. The next smaller outlines on
+the row and track grid would put the slice at 52.0% (208 rows at 2:1) and
+the combine at 54.2% (323 rows, square), and the top's outline follows
+from the partitions' and stays as above.

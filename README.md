@@ -11,23 +11,78 @@ partition `txf_combine`.
 
 ![txf_top routed, release 1.2 (run rel12-w, the same layout as clean-3)](runs/txf_top_routed.png)
 
-**Status: release 1.2 is commit f8e35ed (later commits change only
-records), built by one `make signoff` from a clean checkout whose
-sign-off runs applied the release bars (run clean-3,
-`runs/release-1.2.rst`). The make was stopped once, after the closed
-top, to take the fix of a fault that the working build had met in the
-fill ECO's second stage, and resumed; the record says what each part
-ran.** Clean-3's sign-off runs gave SIGNOFF PASS at every level of the
-three revisions: the slice, the combine, the rounding slice, and the
-base, fill ECO and metal-only tops. The top's register skew is 63.3 ps
-(157 ps in release 1.1) and its scan-link hold cells 119 (1,426), both
-within the release's targets; its internal hold cells (703, target 100)
-and all its hold cells (1,132, target 700) miss them and are listed, as
-is the combine, which keeps the placement's chain order. The rtl check
-passes on all three tops, the metal-only one included. Release 1.1 is
-commit c67fdcb (run clean-2), whose metal-only revision is not signed
-off; release 1.0 is commit 2201f28 (run clean-1). Every figure below
-names its run.
+**Status: release 1.2 is commit f8e35ed (run clean-3, `runs/release-1.2.rst`)
+and is the signed-off release: one `make signoff` from a clean checkout,
+whose sign-off runs applied the release bars, gave SIGNOFF PASS at every
+level of the three revisions. It was stopped once after the closed top,
+to take the fix of a fault met in the fill ECO, and resumed; the record
+says what each part ran.** Release 1.3 (area and power recovery, section
+below) is under way and not released. Its levels were built together in
+the working build (run rel13-w1, `runs/rel13-w1.rst`; the top's flow at
+commit c75a0ef, its first closing stage at 2e5f22e): the slice, the
+combine and the rounding slice give SIGNOFF PASS there, and the hold delay cells over the die fall from 9,771 to
+3,655. Its top failed sign-off on one hold path and one slew pin, both
+made by its closing stage, which is now two stages; the top with them,
+the fill ECO and the metal-only revision are not yet built on the new
+base. Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
+revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
+Every figure below names its run.
+
+## Release 1.3, under way
+
+Release 1.2's final layouts held 9,771 hold delay cells, about one placed
+cell in ten. Release 1.3 removes them at their causes, measured first on
+release 1.2 (run measure-1, `runs/measure-1.2.rst`).
+
+- **Slice.** Its input registers are clocked before the mean arrival and
+  its row-sum registers after it, inside sign-off's 47.2 ps port-skew
+  window, and its banks about 100 ps ahead of the registers that write
+  them (`flow/scripts/slice_clock_offsets.tcl`, run slice-1.3b). The SDC
+  guarantees a 40 ps hold floor at the row sums in every mode.
+- **Combine.** Chains stitched in clock order, and a closing stage on its
+  routed database as its final layout (`eco_closure`, run comb-2).
+- **Top.** Every clock gate, the partition pins and the ungated registers
+  hang on one delay trunk from each clock port, so two gated domains part
+  only at their gates (`flow/scripts/clock_trunk.tcl`, run trunk-4); the
+  OCV that the internal pairs lose fell from 33.0 to 16.4 ps (median).
+- **Delay cells.** Every level's tree-stage hold repair uses the
+  platform's delay cells (HB*xp67), one of which does the work of up to
+  four BUFx2.
+- **Fill ECO repair.** The fill ECO repairs its routed edit again, in a
+  stage of its own, since the repair now loads the database's route guides
+  first (RSZ-0074 removed at its cause, run fill-repair).
+- **Input slew.** Each partition's SDC limits its input slew (slice
+  320 ps, combine 100 ps), and the views carry the limit on every input
+  pin, so the top's sign-off judges it.
+- **Checks.** The hold-class report has a boundary class (a top register
+  or another partition to a partition pin), `make hold-endpoints` lists
+  the endpoints before repair at SS, TT and FF, and the flat timing check
+  runs at SS, TT and FF and reports the least arrival at every partition
+  pin.
+
+| figure, final layouts | release 1.2 (clean-3) | rel13-w1 | target |
+|---|---|---|---|
+| hold cells, slice | 1,295 | 441 | at most 500: met |
+| hold cells, combine | 3,459 | 923 | at most 1,000: met |
+| hold cells, top, internal class | 703 | 422 | at most 150: missed |
+| hold cells, top, boundary class | counted as internal | 0 | reported |
+| hold cells, top, all classes | 1,132 | 968 | at most 700: missed |
+| hold cells over the die | 9,771 | 3,655 | at most 3,700: met |
+| utilization with spares, slice / combine | 49.0% / 55.8% | 48.3% / 53.9% | 48% / 54%, at most one point above: met, outlines kept |
+| top die area | 47,707.5 um2 | 47,707.5 um2 | smaller as the partitions shrink: they keep their outlines |
+| power, workload, whole / slice / combine / top's own | 117.76 / 21.53 / 15.46 / 16.17 mW | 115.95 / 21.33 / 15.07 / 15.56 mW | lower: met |
+| partition input slew | not judged | judged by the top's sign-off (one pin over, mended in the closing edit) | judged |
+| top register skew, SS | 63.3 ps | 104.6 ps | |
+| sign-off, slice / combine / rounding slice | PASS | PASS (29, 28, 29 checks) | PASS |
+| sign-off, top | PASS | FAIL: hold -14.5 ps on one port path, slew on `u_combine/test_mode` | PASS |
+
+The top's figures are those of its first closing stage, before the second
+one existed. The internal class grew at global route, whose repair placed
+214 BUFx2 there: the flow sets the platform's dont-use list again just
+before that repair, so the delay cells are barred there. The east slices
+sit about 30 ps before the west slices and the combine at FF, which keeps
+the row sums without a hold credit at the combine and widens the top's
+register skew.
 
 ## Release 1.2
 
@@ -53,9 +108,9 @@ working run that first built it, `runs/release-1.2.rst` for the release).
 - **Hold cells counted on final layouts.** `make hold-classes` classifies
   every delay cell of a final layout, the global route's and the closing
   stage's with the tree's (`scripts/hold_classes_final.tcl`).
-- **One fill ECO stage.** The fill ECO is its edit's stage alone; the
-  second stage, a repair on the routed edit's extraction, is dropped
-  (section ECO revision).
+- **One fill ECO stage.** The fill ECO was its edit's stage alone; the
+  second stage, a repair on the routed edit's extraction, was dropped
+  (release 1.3 brings it back, section ECO revision).
 
 | figure (top) | release 1.1 (clean-2) | release 1.2 (clean-3) | target |
 |---|---|---|---|
@@ -152,18 +207,17 @@ top, with the base combine.
 | `txf_slice` (variant `eco_rounding`) | the first pass of a row loads 8 into the residual register that feeds the existing compression, so the half LSB is added once per row | 1 / 0 / 4 (the four AND gates become OR gates; with the chains in clock order the carry register's QN has no hold buffer left, so the edit adds a BUFx2 delay cell, `eco_delay1`, in front of the four gates) | SIGNOFF PASS, 30 checks: equiv 1,516 of 1,516 registers against the patched synthesis, rtl 1,875 of 1,875 against the patched RTL, frozen ports, pins, outline and clock tree unchanged; setup +184.7 ps, hold +11.7 ps, 21.5 mW | clean-3 |
 | `txf_top` (variant `eco_fill`) | `fill_ready` held low for up to two cycles so that a split footprint's second pass issues back to back | 22 / 0 / 0 (3 registers on the intake's clock leaf and scan chain, 17 gates, 2 delay cells for the chain's hold) | SIGNOFF PASS, 31 checks with the release bars: equiv 2,628 of 2,628 registers against the patched synthesis, rtl 2,636 of 2,658 against the patched RTL (22 untouched registers of the weights units rest on random cycles, as in the base), frozen ports, pins, outline and clock tree unchanged; setup +6.1 ps, hold +5.4 ps, 117.8 mW, latency 20 cycles, control mutants 17/20 | clean-3 |
 
-The fill ECO is its edit's stage alone: `eco/fill/txf_top.tcl` edits the
-closed top and the stage routes it as the variant `eco_fill` (`make
-eco-txf_top`). Release 1.1 added a second stage, a repair on the
-routed edit's own extraction: in clean-2 the edit left the claim path at
--38.8 ps and the repair took it to +13.6 ps by the threshold voltage of
-two of its gates. On tree-1's top it mended nothing, and on release 1.2's
-it stopped on RSZ-0074 (a net whose global route reached one of its three
-pins) while it chased its 10 ps setup margin, the edit having read +6.1
-ps of setup and +5.9 ps of hold on its own extraction. The edit's stage
-does not size its gates on estimated wires of the changed nets, so an
-edit that misses timing on a later top needs a repair stage again; on
-release 1.2 the edit's layout signs off as it is.
+The fill ECO is built in two stages (`make eco-txf_top`).
+`eco/fill/txf_top.tcl` edits the closed top and the stage routes it as the
+variant `eco_fill_edit`; the flow's repair then runs on that layout's own
+extraction and writes `eco_fill`, rerouting only the nets of the cells it
+changes. Release 1.2 was built with the edit's stage alone, since the
+repair stopped there on RSZ-0074: buffer removal estimated from global
+routes that the router had never loaded from the database. The repair
+now loads them first. On release 1.2's top (run fill-repair,
+`runs/fill-repair.rst`) it resized three buffers and took setup from +6.1
+to +10.9 ps at sign-off (hold +5.4 to +4.5 ps), SIGNOFF PASS. The table
+above is release 1.2's, without that stage.
 
 On the ECO revision, flat timing of the hierarchy gives setup +4.0 ps in
 func at SS and hold +5.3 ps at FF, the scan-shift simulation passes on
@@ -306,26 +360,26 @@ revisions, all in clean-1:
   read an unused bank, and show at the ports only where the interface
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
-- The top's internal hold cells (703 on release 1.2's closed top, target
-  100) and all its hold cells (1,132, target 700) miss the release's
-  targets, and stand as rows of the project's own keys in
-  `signoff/pending`; the scan-link class (119, target 150) and the skew
-  (63.3 ps, target 80) meet theirs. The cause is the clock paths of two
-  gated domains, which part near the root, under sign-off's 5% OCV
-  (section Release 1.2); a common delay trunk ahead of the clock gates was
-  not attempted. The tree-stage tunings tried are in `runs/tree-1.rst`.
-- The combine keeps the placement's chain order, with 1,612 scan-link
-  hold cells on its final layout (a row in `signoff/pending`): built with
-  chains in clock order (tree-p1) it missed setup by 40.8 ps at SS on
-  `rsum_data[71]` behind six hold buffers, and the slew limit on 24 pins by
-  up to 7.8 ps. No closing stage was tried on it.
+- The top's internal hold cells and all its hold cells miss release 1.3's
+  targets (422 and 968 on rel13-w1's top after its first closing stage,
+  targets 150 and 700; release 1.2: 703 and 1,132), and stand as rows of
+  the project's own keys in `signoff/pending`. The trunk took the tree
+  stage's internal class to 183 cells, and the global route's repair added
+  214 BUFx2 to it, with the delay cells barred there. The next attempts are
+  the delay cells at global route, the east slices' trunk branch balanced at
+  FF as well as SS, and the top's input registers clocked early.
+- The east slices' registers sit about 30 ps before the west slices' and
+  the combine's at FF (flat timing of rel13-w1), which leaves the row sums
+  at -9.0 ps of least arrival at the combine and the top's register skew
+  at 104.6 ps (63.3 ps in release 1.2).
+- No partition input counts a `-min` credit yet. The flat timing of
+  rel13-w1 shows 31.1 ps at the slices' command inputs and 46.1 ps at their
+  fill inputs, but the hierarchy will change with the attempts above, so
+  the figures wait for its final measurement.
 - The tree stage still reads the routed top slower than sign-off does:
   release 1.2's `clk` registers' mean arrival at SS was 512.2 ps on the
   tree stage's estimate (with the extracted clock wire figures) and 488.8
   ps in sign-off. The tree is balanced on the estimate.
-- A partition input's slew has no limit in the views (`write_timing_model`
-  writes no `max_transition`), so sign-off does not judge it at the top;
-  route-10's database read up to 396 ps at slice fill inputs.
 - Top control mutants 92, 96, 100 and 108 survive (16 of 20 caught; the ECO
   top's 94, 98 and 102 are the same faults). A scratch simulation ran each
   beside the unmutated top in lock step and compared every output at every
@@ -342,10 +396,6 @@ revisions, all in clean-1:
   25 on the top), and a round that stops on a pin without an access point
   (DRT-1231) is run again from the start with that pin's net routed
   afresh, since a second round in the same session left spacing markers.
-- The fill ECO has no repair stage of its own any more (section ECO
-  revision): its edit signs off on release 1.2's top as it is, but an
-  edit that missed timing on another top would need one, and the second
-  stage that did that job stopped on RSZ-0074 on this top.
 - The metal-only revision of release 1.1 is not signed off: sign-off's
   rtl check gave opposite verdicts on its same inputs, from registers of
   equal value that synthesis merged (`runs/tree-1.rst`). Release 1.2's
