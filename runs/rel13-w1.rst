@@ -144,6 +144,15 @@ sums still have no minimum at the combine, although the slice guarantees
 55.8 ps after its own mean at FF: the east slices are clocked about 30 ps
 before the combine at FF. So no ``-min`` credit is set in this run.
 
+Trial grt-x1 repeated the top's global route in a scratch build from the
+same tree stage, with the delay cells freed for its repair
+(``flow/scripts/top_global_route.tcl`` wraps the flow's repair helper,
+commit after acd90d7), at four threads. Its repair placed 120 hold cells,
+all HB4xp67 but 11 BUFx2, in place of 238 (224 of them BUFx2), with the
+same setup after repair (-14.7 ps on ``res_ready`` at SS, as in
+rel13-w1) and no overflow; the top then held 848 hold cells after global
+route against rel13-w1's 966. rel13-w1's top was built before that change.
+
 A scratch trial on the slice (not committed) gave its inputs release 1.2's
 minima less 10 ps as ``-min`` delays in every mode, on top of the clock
 offsets: 370 hold cells in place of 441 (port inputs 172).

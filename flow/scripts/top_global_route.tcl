@@ -1,4 +1,4 @@
-# Before global routing: the legalizer's reach for repair buffers
+# Before global routing: the legalizer's reach, and the hold repair's delay cells
 #
 # The repairs in this stage legalize with the default reach (27 um), and a
 # buffer that repair_design puts on a wire across a slice can lie 60 um from
@@ -15,5 +15,17 @@ if {[info commands ::txf_detailed_placement] eq ""} {
             lappend args -max_displacement $::txf_reach
         }
         ::txf_detailed_placement {*}$args
+    }
+}
+
+# Hold repair with the delay cells
+# The stage sets the platform's dont-use list again just before its repair,
+# which bars the delay cells that the tree stage frees (214 BUFx2 on the
+# internal class of run rel13-w1), so the repair frees them first.
+if {[info exists ::env(TXF_HOLD_CELLS)] && [info commands ::txf_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::txf_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        unset_dont_use [get_lib_cells $::env(TXF_HOLD_CELLS)]
+        ::txf_repair_timing_helper {*}$args
     }
 }
