@@ -147,7 +147,7 @@ before the combine at FF. So no ``-min`` credit is set in this run.
 Trial grt-x1 repeated the top's global route in a scratch build from the
 same tree stage, with the delay cells freed for its repair
 (``flow/scripts/top_global_route.tcl`` wraps the flow's repair helper,
-commit after acd90d7), at four threads. Its repair placed 120 hold cells,
+commit 2512fd7), at four threads. Its repair placed 120 hold cells,
 all HB4xp67 but 11 BUFx2, in place of 238 (224 of them BUFx2), with the
 same setup after repair (-14.7 ps on ``res_ready`` at SS, as in
 rel13-w1) and no overflow; the top then held 848 hold cells after global
