@@ -454,7 +454,7 @@ own, ``fill-repair`` the fill ECO's repair on release 1.2's top, and
        combine 1,000, top internal 150, top 700, die 3,700.
      - hold-class reports at every level, tree stage and final
        (``slice-1.3b``: internal 223 to 127; ``rel13-w1``: boundary class 0
-       at the top, internal 422 and all 968 against 150 and 700, missed
+       at the top, internal 425 and all 969 against 150 and 700, missed
        and listed)
    * - D3
      - A budget pair holds in one mode only: the flow repairs hold in a
@@ -479,15 +479,17 @@ own, ``fill-repair`` the fill ECO's repair on release 1.2's top, and
        database's guides into the global router before its first move).
      - ``fill-repair`` on release 1.2's top (three buffers resized, setup
        +6.1 to +10.9 ps, SIGNOFF PASS); the rounding slice on the new slice
-       (``rel13-w1``, SIGNOFF PASS); the fill and metal-only tops on the new
-       base are not built yet
+       (``rel13-w1``, SIGNOFF PASS); the fill ECO on the new top
+       (``rel13-w1``: the edit met +14.1 / +6.1 ps, so the repair changed
+       nothing and skipped routing)
    * - D5
      - The flat timing check ran at SS and FF only, while sign-off checks
        hold at TT too.
      - minor
      - The flat check runs at SS, TT and FF.
      - ``scripts/flat_timing.sh`` in ``measure-1`` (hold at TT +18.5 ps in
-       ``func``, +16.4 ps in the test modes)
+       ``func``, +16.4 ps in the test modes) and ``rel13-w1`` (hold +22.7,
+       +21.7 and +8.0 ps at SS, TT and FF)
 
 The reading also found sound the clock-order stitching in the combine,
 a common trunk as the fix for the top's internal class, the outline

@@ -85,6 +85,14 @@ trunk-4      8efea5b   txf_top      final report    -5.45        -9.16      -9.7
 trunk-5      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   fast-corner error weighted twice; skew 50.4 ps, 685 hold cells (internal 158)
 trunk-6      (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   partitions tapped at SS alone; 692 hold cells (internal 175)
 trunk-7      94ee077   txf_top      final report    +4.64        0          +3.46  0        0     trunk nets named apart from their buffers; 778 hold cells on the routed base (internal 294, port 409); closing stage running
+rel13-w1     c75a0ef   txf_slice    sign-off        +156.5       0          +9.4   0        0     slice-1.3b's layout in the working build; 441 hold cells, 48.3%; SIGNOFF PASS
+rel13-w1     c75a0ef   txf_combine  sign-off        +15.0        0          +12.6  0        0     comb-2's layout, views with the 100 ps input slew limit; 923 hold cells, 53.9%; SIGNOFF PASS
+rel13-w1     c75a0ef   slice-eco    sign-off        +155.7       0          +9.5   n/a      0     rounding ECO on the new slice; 442 hold cells; SIGNOFF PASS with --record
+rel13-w1     2e5f22e   txf_top      sign-off        +13.5        0          -14.5  0        0     trunk top on the new partitions, edit and repair in one closing stage; 968 hold cells; FAIL on one hold path and u_combine/test_mode's slew
+grt-x1       2512fd7   txf_top      global route    -14.7        -1,086.6   n/a    0        n/a   delay cells freed for the global route's repair, from rel13-w1's tree stage; 120 hold cells in place of 238 (scratch)
+rel13-w1     acd90d7   txf_top      sign-off        +14.2        0          +8.0   0        0     closing edit and repair in two stages; 969 hold cells (internal 425), 115.95 mW, skew 105.0 ps; SIGNOFF PASS with --record
+rel13-w1     acd90d7   every level  flat timing     +14.2        0          +8.0   n/a      n/a   SS, TT and FF in every mode; rsum_* least arrival -9.0 ps at FF; PASS
+rel13-w1     acd90d7   top-eco      ECO stage       +14.1        0          +6.1   n/a      n/a   fill edit on the new top; its repair stage changed nothing and skipped routing
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -146,5 +154,8 @@ causes, with port registers and banks clocked apart from the mean, its
 row-sum hold floor, the input slew limit in its views and its outline).
 Record top-trunk covers runs trunk-1 to trunk-7 (the top's clock gates,
 partition pins and ungated registers on one delay trunk, at the tree
-stage, and trunk-4 and trunk-7 routed). ``signoff.csv``
+stage, and trunk-4 and trunk-7 routed). Record rel13-w1 covers the levels
+of release 1.3 built together in the working build, the top's closing
+stage in two, trial grt-x1 and the flat timing of the new hierarchy.
+``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

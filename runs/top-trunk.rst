@@ -65,25 +65,25 @@ Where each sink branches (trunk-4, tree stage after the leaf balance,
 estimated wires; latency of the gate's or the partition's clock pin, and
 the mean of the registers below it, in ps):
 
-================================ ===== ================ ================ ================
-sink                             stage SS               TT               FF
-================================ ===== ================ ================ ================
-slices (2 branches, 2 repeaters)     1 167.2 to 173.1   132.3 to 138.0   111.9 to 117.3
-combine (1 repeater)                 5 209.4            159.3            130.8
-``u_front.u_queue_gate``             6 244.9 / 491.0    194.1 / 380.8    165.8 / 316.7
-spare flops of ``clk`` (45)          8 273.4 / 486.7    n/a              172.2 / 325.0
-``u_front.u_level.u_decode_gate``    8 314.6 / 520.8    250.1 / 403.3    214.3 / 335.5
-``u_issue.u_command_gate``          10 318.4 / 490.2    240.7 / 372.2    197.1 / 305.5
-``u_fill.u_slot_gate``              10 318.0 / 498.1    240.4 / 376.4    196.8 / 307.9
-``u_fill.u_beat_gate``              11 348.6 / 508.0    262.8 / 384.5    214.7 / 315.2
-``u_front.u_level.u_words_gate``    11 347.2 / 482.1    261.4 / 361.3    213.3 / 293.3
-weights decode gates (x, y)         11 351.9 / 487.7    265.9 / 365.8    217.8 / 297.0
-ring core counter, snapshot         11 363.2 / 489.2    277.3 / 370.4    229.5 / 302.8
-map, map_x decode, map_y, weights   12 389.7 to 397.5   293.7 to 303.2   240.2 to 250.0
+==================================== ===== ================ ================ ================
+sink                                 stage SS               TT               FF
+==================================== ===== ================ ================ ================
+slices (2 branches, 2 repeaters)         1 167.2 to 173.1   132.3 to 138.0   111.9 to 117.3
+combine (1 repeater)                     5 209.4            159.3            130.8
+``u_front.u_queue_gate``                 6 244.9 / 491.0    194.1 / 380.8    165.8 / 316.7
+spare flops of ``clk`` (45)              8 273.4 / 486.7    n/a              172.2 / 325.0
+``u_front.u_level.u_decode_gate``        8 314.6 / 520.8    250.1 / 403.3    214.3 / 335.5
+``u_issue.u_command_gate``              10 318.4 / 490.2    240.7 / 372.2    197.1 / 305.5
+``u_fill.u_slot_gate``                  10 318.0 / 498.1    240.4 / 376.4    196.8 / 307.9
+``u_fill.u_beat_gate``                  11 348.6 / 508.0    262.8 / 384.5    214.7 / 315.2
+``u_front.u_level.u_words_gate``        11 347.2 / 482.1    261.4 / 361.3    213.3 / 293.3
+weights decode gates (x, y)             11 351.9 / 487.7    265.9 / 365.8    217.8 / 297.0
+ring core counter, snapshot             11 363.2 / 489.2    277.3 / 370.4    229.5 / 302.8
+map, map_x decode, map_y, weights       12 389.7 to 397.5   293.7 to 303.2   240.2 to 250.0
 map gates, ring mode gate
-other ungated ``clk`` registers     12 388.7 / 492.4    n/a              239.7 / 307.5
-map_x map gate, issue credit, pass  13 417.2 / 501.7    312.6 / 374.5    254.2 / 303.5
-================================ ===== ================ ================ ================
+other ungated ``clk`` registers         12 388.7 / 492.4    n/a              239.7 / 307.5
+map_x map gate, issue credit, pass      13 417.2 / 501.7    312.6 / 374.5    254.2 / 303.5
+==================================== ===== ================ ================ ================
 
 The two ungated groups' figures are the trunk report's, before the leaf
 balance; after it their 84 registers average 492.9, 379.0 and 314.2 ps at
@@ -144,7 +144,7 @@ figure                               release 1.2 (clean-3)  trunk-4
 skew of ``clk`` registers, SS,       54.5 ps                54.1 ps
 after the leaf balance (estimated)
 leaf balance: delay stages, feeders  116, 20                125, 30
-setup / hold (``make timing-report``) +19.81 / -4.75 ps     +27.84 / +0.47 ps
+setup / hold, ``timing-report``      +19.81 / -4.75 ps      +27.84 / +0.47 ps
 global route: hold cells added       107                    113
 global route: setup after repair     +27.8 ps               -6.0 ps (``res_ready``)
 global route: overflow, wire         0, 328,541 um          0, 327,821 um
@@ -181,7 +181,7 @@ Global route, detailed route and the closing stage
 --------------------------------------------------
 
 trunk-4 was taken on with ``make finish LEVEL=txf_top`` at four threads
-(``THREADS_txf_top``). Detailed routing ended with no violations and
+(``NUM_CORES=4``). Detailed routing ended with no violations and
 287,043 um of wire (release 1.2: 287,826 um). The flow's final report
 read -5.45 ps of setup (``req_size_y0[1]``, a request port) and -9.72 ps
 of hold (``u_front.head_q[104]`` to ``u_issue.cmd_addr[126]``, queue to
@@ -235,8 +235,7 @@ most 700) are still missed on the routed top, though both fell, by 58%
 and 31%.
 
 trunk-4's closing stage (``make eco LEVEL=txf_top ECO=closure`` with the
-Makefile's ``ROUTED_REPAIR`` settings, four threads,
-``THREADS_txf_top_eco_closure``) upsized two slow repeaters and then
+Makefile's ``ROUTED_REPAIR`` settings, four threads) upsized two slow repeaters and then
 stopped in its repair::
 
    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_16288_/Y' and net '_12444_' at grid (129675, 84645): found route to 1 pins, expected 2

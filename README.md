@@ -19,12 +19,13 @@ to take the fix of a fault met in the fill ECO, and resumed; the record
 says what each part ran.** Release 1.3 (area and power recovery, section
 below) is under way and not released. Its levels were built together in
 the working build (run rel13-w1, `runs/rel13-w1.rst`; the top's flow at
-commit c75a0ef, its first closing stage at 2e5f22e): the slice, the
-combine and the rounding slice give SIGNOFF PASS there, and the hold delay cells over the die fall from 9,771 to
-3,655. Its top failed sign-off on one hold path and one slew pin, both
-made by its closing stage, which is now two stages; the top with them,
-the fill ECO and the metal-only revision are not yet built on the new
-base. Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
+commit c75a0ef, its closing stages at acd90d7): the slice, the combine,
+the rounding slice and the top give SIGNOFF PASS there, the flat timing
+check passes at SS, TT and FF, and the hold delay cells over the die fall
+from 9,771 to 3,656. The top's internal class and its total still miss
+their targets. The fill ECO and the metal-only revision are being built
+on the new base, and no clean run of release 1.3 has been made.
+Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
 Every figure below names its run.
 
@@ -64,20 +65,25 @@ release 1.2 (run measure-1, `runs/measure-1.2.rst`).
 |---|---|---|---|
 | hold cells, slice | 1,295 | 441 | at most 500: met |
 | hold cells, combine | 3,459 | 923 | at most 1,000: met |
-| hold cells, top, internal class | 703 | 422 | at most 150: missed |
+| hold cells, top, internal class | 703 | 425 | at most 150: missed |
 | hold cells, top, boundary class | counted as internal | 0 | reported |
-| hold cells, top, all classes | 1,132 | 968 | at most 700: missed |
-| hold cells over the die | 9,771 | 3,655 | at most 3,700: met |
+| hold cells, top, all classes | 1,132 | 969 | at most 700: missed |
+| hold cells over the die | 9,771 | 3,656 | at most 3,700: met |
 | utilization with spares, slice / combine | 49.0% / 55.8% | 48.3% / 53.9% | 48% / 54%, at most one point above: met, outlines kept |
 | top die area | 47,707.5 um2 | 47,707.5 um2 | smaller as the partitions shrink: they keep their outlines |
 | power, workload, whole / slice / combine / top's own | 117.76 / 21.53 / 15.46 / 16.17 mW | 115.95 / 21.33 / 15.07 / 15.56 mW | lower: met |
-| partition input slew | not judged | judged by the top's sign-off (one pin over, mended in the closing edit) | judged |
-| top register skew, SS | 63.3 ps | 104.6 ps | |
-| sign-off, slice / combine / rounding slice | PASS | PASS (29, 28, 29 checks) | PASS |
-| sign-off, top | PASS | FAIL: hold -14.5 ps on one port path, slew on `u_combine/test_mode` | PASS |
+| partition input slew | not judged | judged by the top's sign-off: met, after the closing edit's repeater at `u_combine/test_mode` (187 ps against 100) | judged |
+| top register skew, SS | 63.3 ps | 105.0 ps | |
+| flat timing, setup at SS / hold at FF | +13.9 / +5.5 ps (SS and FF only) | +14.2 / +8.0 ps (SS, TT and FF) | slack >= 0 |
+| sign-off, slice / combine / rounding slice / top | PASS | PASS (29, 28, 29, 29 checks); top setup +14.2 ps, hold +8.0 ps | PASS |
 
-The top's figures are those of its first closing stage, before the second
-one existed. The internal class grew at global route, whose repair placed
+![txf_top routed, run rel13-w1](runs/txf_top_routed_rel13w1.png)
+
+The top's closing stage is now two stages: its first build, with the
+edit and the repair in one session, failed sign-off on one port path
+(-14.5 ps of hold at FF, from an upsized port buffer whose net lost its
+detour when routed again) and on the combine's `test_mode` pin (187 ps of
+slew against the view's 100 ps). The internal class grew at global route, whose repair placed
 214 BUFx2 there: the flow sets the platform's dont-use list again just
 before that repair, so the delay cells are barred there. The east slices
 sit about 30 ps before the west slices and the combine at FF, which keeps
@@ -361,17 +367,19 @@ revisions, all in clean-1:
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
 - The top's internal hold cells and all its hold cells miss release 1.3's
-  targets (422 and 968 on rel13-w1's top after its first closing stage,
-  targets 150 and 700; release 1.2: 703 and 1,132), and stand as rows of
+  targets (425 and 969 on rel13-w1's closed top, targets 150 and 700;
+  release 1.2: 703 and 1,132), and stand as rows of
   the project's own keys in `signoff/pending`. The trunk took the tree
   stage's internal class to 183 cells, and the global route's repair added
-  214 BUFx2 to it, with the delay cells barred there. The next attempts are
-  the delay cells at global route, the east slices' trunk branch balanced at
-  FF as well as SS, and the top's input registers clocked early.
+  214 BUFx2 to it, with the delay cells barred there. The delay cells at
+  global route (commit 2512fd7, trial grt-x1: 120 cells in place of 238,
+  not yet in a routed top), the east slices' trunk branch balanced at FF
+  as well as SS, and the top's input registers clocked early are the next
+  attempts.
 - The east slices' registers sit about 30 ps before the west slices' and
   the combine's at FF (flat timing of rel13-w1), which leaves the row sums
   at -9.0 ps of least arrival at the combine and the top's register skew
-  at 104.6 ps (63.3 ps in release 1.2).
+  at 105.0 ps (63.3 ps in release 1.2).
 - No partition input counts a `-min` credit yet. The flat timing of
   rel13-w1 shows 31.1 ps at the slices' command inputs and 46.1 ps at their
   fill inputs, but the hierarchy will change with the attempts above, so
