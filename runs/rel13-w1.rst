@@ -183,9 +183,17 @@ offsets: 370 hold cells in place of 441 (port inputs 172).
 Not run or open
 ---------------
 
-- The fill ECO top's sign-off, the metal-only revision and their own
-  checks were started at the end of the run; the README says what of
-  them landed.
+- The fill ECO top's first sign-off failed size, equiv and gatesim only,
+  on its synthesis netlist (``eco_fill/1_2_yosys.v``), which had been
+  removed by hand in the working build with a stale fill build; the other
+  27 checks passed (setup +14.1 ps, hold +7.8 ps, 115.98 mW). The
+  metal-only edit took 19 spares, with no cell added, removed, resized or
+  moved, and routed with 0 violations. Both tops' sign-offs were started
+  again at the end of the run and their verdicts are not recorded here.
+- Scan shift passed on the slice, the combine, the top and the rounding
+  slice, and the four-state simulation on the base sources; the ECO top's
+  scan shift, its flat timing and the metal-only revision's own checks
+  were not finished.
 - The internal class and the total at the top miss their targets. The
   global route's repair with the delay cells freed (trial grt-x1, in the
   code since commit 2512fd7, not in this top), the east slices' branch

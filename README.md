@@ -23,8 +23,13 @@ commit c75a0ef, its closing stages at acd90d7): the slice, the combine,
 the rounding slice and the top give SIGNOFF PASS there, the flat timing
 check passes at SS, TT and FF, and the hold delay cells over the die fall
 from 9,771 to 3,656. The top's internal class and its total still miss
-their targets. The fill ECO and the metal-only revision are being built
-on the new base, and no clean run of release 1.3 has been made.
+their targets. On the new base the fill ECO's edit met its margins, so
+its repair stage changed nothing, and the metal-only edit took 19 spares
+and routed clean. The fill ECO top's first sign-off failed only on a
+synthesis netlist removed by hand in the working build (27 other checks
+passed, setup +14.1 ps, hold +7.8 ps); its sign-off and the metal-only
+top's were run again at the end of the session and their verdicts are
+not recorded. No clean run of release 1.3 has been made.
 Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
 Every figure below names its run.
