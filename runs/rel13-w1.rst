@@ -188,12 +188,15 @@ Not run or open
   removed by hand in the working build with a stale fill build; the other
   27 checks passed (setup +14.1 ps, hold +7.8 ps, 115.98 mW). The
   metal-only edit took 19 spares, with no cell added, removed, resized or
-  moved, and routed with 0 violations. Both tops' sign-offs were started
-  again at the end of the run and their verdicts are not recorded here.
-- Scan shift passed on the slice, the combine, the top and the rounding
-  slice, and the four-state simulation on the base sources; the ECO top's
-  scan shift, its flat timing and the metal-only revision's own checks
-  were not finished.
+  moved, and routed with 0 violations. With the netlist written again,
+  the fill ECO top gave SIGNOFF PASS (30 checks, ``--record``); the
+  metal-only top's sign-off was still running when the session ended.
+- Scan shift passed on the slice, the combine, the top, the rounding
+  slice and the fill ECO top, and the four-state simulation on the base
+  and the ECO sources. The ECO revision's flat timing passes at SS, TT
+  and FF (setup +14.1 ps in ``func`` at SS, hold +7.8 ps at FF), and its
+  top holds 971 hold cells. The metal-only revision's own checks were not
+  run.
 - The internal class and the total at the top miss their targets. The
   global route's repair with the delay cells freed (trial grt-x1, in the
   code since commit 2512fd7, not in this top), the east slices' branch

@@ -59,21 +59,21 @@ txf_top,wire_length_um,283155
 txf_top-eco,bench_cycles_per_1000_pixels,2000
 txf_top-eco,bench_latency_cycles,20
 txf_top-eco,bench_passes_per_level,1
-txf_top-eco,cell_area_um2,2989.88
-txf_top-eco,cells_added_or_moved,23
+txf_top-eco,cell_area_um2,2959.42
+txf_top-eco,cells_added_or_moved,22
 txf_top-eco,core_area_um2,45594.8
 txf_top-eco,cycles_per_pass,1
 txf_top-eco,die_area_um2,47707.5
 txf_top-eco,excepted_endpoints,1276
 txf_top-eco,exceptions,14
-txf_top-eco,hold_slack_ns,0.004499
+txf_top-eco,hold_slack_ns,0.007795
 txf_top-eco,max_delays_ns,0.9
 txf_top-eco,period_ns,0.943
-txf_top-eco,power_mw,117.789
-txf_top-eco,setup_slack_ns,0.010855
+txf_top-eco,power_mw,115.983
+txf_top-eco,setup_slack_ns,0.014102
 txf_top-eco,synth_cells,16616
 txf_top-eco,timed_endpoints,19935
-txf_top-eco,wire_length_um,288094
+txf_top-eco,wire_length_um,283489
 txf_top-hold-off,bench_cycles_per_1000_pixels,2000
 txf_top-hold-off,bench_latency_cycles,20
 txf_top-hold-off,bench_passes_per_level,1

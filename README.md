@@ -26,10 +26,12 @@ from 9,771 to 3,656. The top's internal class and its total still miss
 their targets. On the new base the fill ECO's edit met its margins, so
 its repair stage changed nothing, and the metal-only edit took 19 spares
 and routed clean. The fill ECO top's first sign-off failed only on a
-synthesis netlist removed by hand in the working build (27 other checks
-passed, setup +14.1 ps, hold +7.8 ps); its sign-off and the metal-only
-top's were run again at the end of the session and their verdicts are
-not recorded. No clean run of release 1.3 has been made.
+synthesis netlist removed by hand in the working build; run again with
+the netlist written anew, it gave SIGNOFF PASS (30 checks, setup
++14.1 ps, hold +7.8 ps), and its flat timing, scan shift and four-state
+checks pass. The metal-only top's sign-off was still running at the end
+of the session, so its verdict is not recorded. No clean run of release
+1.3 has been made.
 Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
 Every figure below names its run.
