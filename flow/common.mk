@@ -31,6 +31,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYPICAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
+# The platform bars its delay cells (HB*xp67) with every fractional-drive
+# cell. Every level's hold repair frees them (flow/scripts/post_cts.tcl,
+# and the top's global route), since one does the work of up to four BUFx2.
+export TXF_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # Floorplan
 export MACRO_ROWS_HALO_X = 2

@@ -37,8 +37,6 @@ export TXF_SCAN_ORDER = tree
 # at FF. Run tree-p1 gave them four to six BUFx2 each, which filled the
 # corner rows, and legalization carried cells up to 15.5 um away:
 # rsum_data[71] lost 98 ps of setup from the tree stage to global routing.
-# The platform's delay cells (HB*xp67), which its fractional-drive pattern
-# in DONT_USE_CELLS bars, are freed for that repair, so that one cell does
-# the work of several buffers. Repair keeps 20 ps of setup where it can.
-export TXF_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# With the delay cells (flow/common.mk) one or two cells do it. Repair keeps
+# 20 ps of setup where it can.
 export SETUP_SLACK_MARGIN = 20

@@ -46,9 +46,3 @@ export TXF_BANK_ADVANCE = 110
 export TXF_LEAF_STAGE = 30
 export TXF_OFFSET_SKIP = scan_en test_mode scan_in*
 export TXF_LATE_PORTS = rsum_valid rsum_data*
-
-# Hold repair
-# The platform bars its delay cells (HB*) with every *xp* cell. The top
-# frees them, and so does the slice: a port input needs about 45 ps of
-# delay at the repair's margin, which is four BUFx2 at FF or one HB cell.
-export TXF_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*

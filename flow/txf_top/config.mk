@@ -117,10 +117,8 @@ export SETUP_SLACK_MARGIN = 30
 # Route-8 kept 4,329 hold buffers, and route-9 stopped at the default cap of
 # 20% of the instances (RSZ-0060 after 4,385). With the cap raised, route-10
 # inserted 4,354 and could no longer legalize them (DPL-0036), since the
-# top's rows stand at 85% before the repair. The platform's delay cells
-# (HB*xp67), which its fractional-drive pattern in DONT_USE_CELLS bars, are
-# freed for that repair, so that one cell does the work of several buffers.
-export TXF_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# top's rows stand at 85% before the repair. The delay cells (flow/common.mk)
+# took their place.
 export TXF_HOLD_BUFFER_PERCENT = 40
 
 # Design rules
