@@ -101,3 +101,23 @@ if {$mode in {shift capture}} {
     set_output_delay {*}$outside -max 250 $top_outputs
     set_output_delay {*}$outside -min 0 $top_outputs
 }
+
+# Pass hold credits
+# The top drives the pass fields from its registers in every mode, and flat
+# timing of the routed hierarchy (run rel13-w1) finds no change before these
+# figures plus 15 ps, after the mean arrival, at SS, TT and FF in each mode.
+# The views carry the hold requirement that follows, and the top's sign-off
+# checks it. The row sums keep -min 0, since the east slices are clocked up
+# to 30 ps before the combine at FF and their least arrival there is -9 ps.
+# res_ready comes from a top port with the specification's -min 0, and
+# rst_n, scan_in and the test controls keep -min 0 too.
+set hold_credits {
+    pass_weight[*]  20
+    pass_level      40
+    pass_last       45
+    pass_blend[*]   30
+    pass_gates_on   40
+}
+foreach {ports credit} $hold_credits {
+    set_input_delay {*}$outside -min $credit [get_ports $ports]
+}

@@ -96,6 +96,30 @@ if {$mode in {shift capture}} {
 }
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# Command and fill hold credits
+# The top drives these ports from its registers in every mode, and flat
+# timing of the routed hierarchy (run rel13-w1) finds no change at any of
+# the four slices before these figures plus 15 ps, after the mean arrival,
+# at SS, TT and FF in each mode. The slice's views carry the hold
+# requirement that follows, and the top's sign-off checks it. rst_n,
+# scan_in and the test controls keep -min 0.
+set hold_credits {
+    cmd_valid       75
+    cmd_read[*]     15
+    cmd_addr[*]     45
+    cmd_tap_bank[*] 65
+    cmd_weight[*]   45
+    cmd_format      70
+    cmd_carry       75
+    cmd_gates_on    80
+    fill_valid      65
+    fill_slot[*]    30
+    fill_data[*]    30
+}
+foreach {ports credit} $hold_credits {
+    set_input_delay {*}$outside -min $credit [get_ports $ports]
+}
+
 # Row-sum hold floor
 # The row-sum registers are clocked after the mean arrival (the flow's clock
 # offsets stage), so no row sum changes before the mean arrival plus the
