@@ -433,6 +433,57 @@ row sums, and takes a pass as present when ``rsum_valid`` is high. It sums
 the passes of a level, blends the two levels after the last pass of level 1,
 and puts the pixel into its output buffer.
 
+Hold budgets
+~~~~~~~~~~~~
+
+A partition counts the earliest change of an input from the mean clock
+arrival at its registers, and by default that change comes at the mean
+itself (``-min 0``). Where the top's registers drive a port, flat timing of
+the routed hierarchy measures how much later the change really comes, after
+OCV and with only the clock path that the two registers share credited. The
+receiving partition then counts that figure less 15 ps as its ``-min`` input
+delay, so it needs fewer hold cells. Its timing views carry the hold
+requirement that follows, and the top's sign-off checks it. The row sums go
+the other way: the slice guarantees a floor as a negative ``-min`` output
+delay, which its own sign-off checks. The figures hold in ``func``,
+``capture`` and ``shift`` alike, since the same registers drive the ports in
+every mode.
+
+================== ======= ============== ==============================================================
+ports              side    ``-min`` (ps)  reason
+================== ======= ============== ==============================================================
+``cmd_valid``      slice   75             least arrival 91.6 ps
+``cmd_read``       slice   15             least arrival 31.1 ps
+``cmd_addr``       slice   45             least arrival 63.4 ps
+``cmd_tap_bank``   slice   65             least arrival 83.3 ps
+``cmd_weight``     slice   45             least arrival 61.5 ps
+``cmd_format``     slice   70             least arrival 88.7 ps
+``cmd_carry``      slice   75             least arrival 94.9 ps
+``cmd_gates_on``   slice   80             least arrival 95.1 ps
+``fill_valid``     slice   65             least arrival 84.3 ps
+``fill_slot``      slice   30             least arrival 49.6 ps
+``fill_data``      slice   30             least arrival 46.1 ps
+``rsum_valid``,    slice   -40 (output)   row-sum registers clocked after the mean, at least 55.8 ps
+``rsum_data``                             measured at FF by the slice's sign-off
+``pass_weight``    combine 20             least arrival 37.7 ps
+``pass_level``     combine 40             least arrival 55.1 ps
+``pass_last``      combine 45             least arrival 64.0 ps
+``pass_blend``     combine 30             least arrival 48.2 ps
+``pass_gates_on``  combine 40             least arrival 57.3 ps
+``rsum_valid``,    combine 0              the east slices are clocked up to 30 ps before the combine at
+``rsum_data``                             FF, and the least arrival is -9.0 ps
+``res_ready``      combine 0              driven from the top's port, whose ``-min`` is 0
+``rst_n``          both    0              reset, asserted asynchronously
+``scan_in``,       both    0              driven by pins in the test modes
+``scan_en``,
+``test_mode``
+================== ======= ============== ==============================================================
+
+The least arrivals are those of run rel13-w1 (``scripts/flat_timing.sh``),
+the smallest over SS, TT and FF, the three modes and, for the slice, the
+four slices. Each is counted from the capturing partition's mean late clock
+arrival.
+
 Ring
 ~~~~
 
