@@ -189,8 +189,10 @@ Not run or open
   27 checks passed (setup +14.1 ps, hold +7.8 ps, 115.98 mW). The
   metal-only edit took 19 spares, with no cell added, removed, resized or
   moved, and routed with 0 violations. With the netlist written again,
-  the fill ECO top gave SIGNOFF PASS (30 checks, ``--record``); the
-  metal-only top's sign-off was still running when the session ended.
+  the fill ECO top gave SIGNOFF PASS (30 checks, ``--record``). The
+  metal-only top's sign-off, run again in the next session with
+  ``--record``, gave SIGNOFF PASS with 30 checks: setup +14.6 ps, hold
+  +8.1 ps, 115.85 mW, 2,959.4 um2 of the top's own cells.
 - Scan shift passed on the slice, the combine, the top, the rounding
   slice and the fill ECO top, and the four-state simulation on the base
   and the ECO sources. The ECO revision's flat timing passes at SS, TT
