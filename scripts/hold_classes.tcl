@@ -22,6 +22,17 @@ if {[info exists ::env(HOLD_CLASS_REPORT)]} {
 set hold_class_final [expr {[info exists ::env(HOLD_CLASS_FINAL)] && $::env(HOLD_CLASS_FINAL)}]
 set hold_class_after [expr {[info exists ::hold_classes::before] || $hold_class_final}]
 set hold_class_cells [get_cells -quiet hold*]
+# At global route the tree's cells are already in place; only the new ones
+# are classified.
+if {[info exists ::hold_classes::kept]} {
+    set hold_class_new {}
+    foreach cell $hold_class_cells {
+        if {![dict exists $::hold_classes::kept [get_full_name $cell]]} {
+            lappend hold_class_new $cell
+        }
+    }
+    set hold_class_cells $hold_class_new
+}
 if {$hold_class_final} {
     set ::hold_classes::before [dict create]
     # The closing edit also names the repeaters that it puts on far clock
@@ -172,7 +183,7 @@ if {!$hold_class_after} {
             hold* and eco_delay*, [llength $hold_class_cells] in the design, each classified from its paths as they\
             are now (the tree repair's and the closing stage's alike)"
     } else {
-        puts $hold_class_channel "\nHold cells after repair (hold*, [llength $hold_class_cells] in the design)"
+        puts $hold_class_channel "\nHold cells after repair (hold*, [llength $hold_class_cells] placed by it)"
     }
     puts $hold_class_channel "Mixed cells also feed endpoints of another class. Endpoints still under the\
         margin of $hold_class_margin ps, and their worst slack in ps.\n"

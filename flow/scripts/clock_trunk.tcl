@@ -503,3 +503,41 @@ proc ::clock_trunk::write_report {sinks owners report} {
     }
     close $channel
 }
+
+# Where each sink stands on the wires of a later stage, without the plan:
+# every clock gate and ungated group, and each partition's clock pin, with
+# the mean latency of the registers below it at both corners
+proc ::clock_trunk::survey {clocks report} {
+    set block [ord::get_db_block]
+    set owners {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ICG* [[$inst getMaster] getName]]} { dict set owners $name $name }
+        foreach clock $clocks {
+            if {$name in [list ${clock}_registers ${clock}_spares]} { dict set owners $name $name }
+        }
+    }
+    if {[catch {open $report w} channel]} { utl::error FLW 973 "trunk: cannot write $report: $channel" }
+    puts $channel "Clock trunk sinks: latencies in ps on this stage's wires, rising edge\n"
+    puts $channel [format "%-52s %8s %8s %9s %8s %8s %6s" sink "pin ss" "pin ff" "range ss" "mean ss" "mean ff" count]
+    set slow [below $owners slow]
+    set fast [below $owners fast]
+    foreach name [lsort [dict keys $slow]] {
+        set inst [$block findInst $name]
+        set pin "$name/[expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]"
+        set values [dict get $slow $name]
+        puts $channel [format "%-52s %8.1f %8.1f %9s %8.1f %8.1f %6d" $pin [arrival $pin slow] [arrival $pin fast] \
+            [format "%.0f-%.0f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] \
+            [mean $values] [mean [dict get $fast $name]] [llength $values]]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            puts $channel [format "%-52s %8.1f %8.1f" $pin [arrival $pin slow] [arrival $pin fast]]
+        }
+    }
+    close $channel
+}

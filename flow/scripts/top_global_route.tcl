@@ -22,10 +22,27 @@ if {[info commands ::txf_detailed_placement] eq ""} {
 # The stage sets the platform's dont-use list again just before its repair,
 # which bars the delay cells that the tree stage frees (214 BUFx2 on the
 # internal class of run rel13-w1), so the repair frees them first.
+set ::txf_hold_classes [file join [file dirname [info script]] .. .. scripts hold_classes.tcl]
+set ::txf_clock_trunk [file join [file dirname [info script]] clock_trunk.tcl]
 if {[info exists ::env(TXF_HOLD_CELLS)] && [info commands ::txf_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::txf_repair_timing_helper
     proc ::repair_timing_helper {args} {
         unset_dont_use [get_lib_cells $::env(TXF_HOLD_CELLS)]
+
+        # Endpoints by class before the repair, and its own cells after
+        set ::env(HOLD_CLASS_REPORT) $::env(REPORTS_DIR)/5_hold_classes.rpt
+        namespace eval ::hold_classes {}
+        set ::hold_classes::kept [dict create]
+        foreach cell [get_cells -quiet hold*] { dict set ::hold_classes::kept [get_full_name $cell] 1 }
+        uplevel #0 [list source $::txf_hold_classes]
+
+        # Trunk sinks on this stage's wires
+        if {[info exists ::env(TXF_CLOCK_TRUNK)] && $::env(TXF_CLOCK_TRUNK) ne ""} {
+            source /opt/signoff/sdc.tcl
+            source $::txf_clock_trunk
+            ::clock_trunk::survey $::env(TXF_CLOCK_TRUNK) $::env(REPORTS_DIR)/5_clock_trunk.rpt
+        }
         ::txf_repair_timing_helper {*}$args
+        uplevel #0 [list source $::txf_hold_classes]
     }
 }
