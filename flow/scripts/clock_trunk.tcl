@@ -541,3 +541,45 @@ proc ::clock_trunk::survey {clocks report} {
     }
     close $channel
 }
+
+# Sinks moved a whole number of stages earlier on their trunk, after the
+# leaf balance, which would otherwise pull their leaves back to the mean:
+# {sink stages ...}, a sink being a clock gate or an ungated group
+proc ::clock_trunk::advance {moves} {
+    set block [ord::get_db_block]
+    foreach {name count} $moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { utl::error FLW 974 "trunk: no sink $name to clock early" }
+        set tap [tap_of $inst]
+        if {![llength $tap]} { utl::error FLW 975 "trunk: $name is on no trunk stage" }
+        lassign $tap clock index pin
+        set earlier [$block findInst ${clock}_trunk_[expr {$index - $count}]]
+        if {$index - $count < 0 || $earlier eq "NULL"} {
+            utl::error FLW 975 "trunk: $name can't move $count stages before stage $index"
+        }
+        set sink_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        sta::find_timing -full_update
+        set before [arrival $sink_pin slow]
+        move_pin $pin [[$earlier findITerm Y] getNet]
+        estimate_parasitics -placement
+        sta::find_timing -full_update
+        utl::info FLW 976 "trunk: $name from stage $index to [expr {$index - $count}], its pin from\
+            [format %.1f $before] to [format %.1f [arrival $sink_pin slow]] ps at slow"
+    }
+}
+
+# The trunk stage that a sink hangs on, as {clock index pin}, the pin being
+# the one on the stage's net: the sink's own, or that of the first buffer
+# above it
+proc ::clock_trunk::tap_of {inst} {
+    set pin [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    while {1} {
+        set net [$pin getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} { return {} }
+        set stage [$driver getInst]
+        if {[regexp {^(.+)_trunk_([0-9]+)$} [$stage getName] -> clock index]} { return [list $clock $index $pin] }
+        set pin [$stage findITerm A]
+        if {$pin eq "NULL"} { return {} }
+    }
+}

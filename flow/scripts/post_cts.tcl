@@ -148,6 +148,10 @@ if {$balance_leaves} {
     ::leaf_balance::run slow $::env(TXF_LEAF_TOLERANCE) $::env(TXF_LEAF_ROUNDS) $::env(TXF_LEAF_LEVELS) \
         $::env(REPORTS_DIR)/4_leaf_balance.rpt
 }
+# Clock trunk sinks clocked early, where the level asks for it
+if {[info exists ::env(TXF_TRUNK_EARLY)] && $::env(TXF_TRUNK_EARLY) ne ""} {
+    ::clock_trunk::advance $::env(TXF_TRUNK_EARLY)
+}
 # Port registers and banks clocked apart from the mean, where the level
 # asks for it (slice_clock_offsets.tcl), ahead of the stitch in clock order
 if {$clock_offsets} {

@@ -106,6 +106,15 @@ export TXF_TRUNK_STAGE = BUFx24_ASAP7_75t_L
 export TXF_TRUNK_REACH = 60
 export TXF_TRUNK_ROUNDS = 8
 
+# The fill slot and command gates hang one stage before the tap that the
+# trunk chose for them, once the leaves are balanced. Their registers take
+# plain copies from those of the fill beat and words gates, so on one
+# arrival a copy had only clock-to-output against the OCV of the two trees:
+# these two pairs of gates held 139 of the 183 internal endpoints under the
+# repair's margin at the tree stage of run rel13-w1, where every path into
+# the two gates' registers had 127 ps of setup slack or more.
+export TXF_TRUNK_EARLY = u_issue.u_command_gate.u_icg 1 u_fill.u_slot_gate.u_icg 1
+
 # Timing repair
 # Repair leaves 30 ps of setup wherever it can, and hold repair keeps that
 # much on the paths it buffers. Run route-5 routed at -23.8 ps, on a control
