@@ -93,6 +93,13 @@ grt-x1       2512fd7   txf_top      global route    -14.7        -1,086.6   n/a 
 rel13-w1     acd90d7   txf_top      sign-off        +14.2        0          +8.0   0        0     closing edit and repair in two stages; 969 hold cells (internal 425), 115.95 mW, skew 105.0 ps; SIGNOFF PASS with --record
 rel13-w1     acd90d7   every level  flat timing     +14.2        0          +8.0   n/a      n/a   SS, TT and FF in every mode; rsum_* least arrival -9.0 ps at FF; PASS
 rel13-w1     acd90d7   top-eco      ECO stage       +14.1        0          +6.1   n/a      n/a   fill edit on the new top; its repair stage changed nothing and skipped routing
+internal-0   2512fd7   txf_top      global route    -14.7        -17.4      n/a    0        n/a   rel13-w1's tree stage again, with the global route's class and trunk reports; 120 hold cells (internal 96), 860 after global route
+internal-1   (scratch) txf_top      global route    -10.8        -41.9      n/a    0        n/a   queue and decode gates behind repeaters; tree internal 219 cells, global route 123 (internal 94); withdrawn
+internal-2   (scratch) txf_top      clock tree      n/a          n/a        n/a    n/a      n/a   leaf copies before the taps; span 97.6 ps, 780 hold cells (internal 214); withdrawn
+internal-3   (scratch) txf_top      global route    n/a          n/a        n/a    n/a      n/a   internal-1 with the early taps, tree internal 105 cells; stopped in the design repair (DPL-0036, wire6363)
+internal-4   (scratch) txf_top      global route    -9.7         -10.2      n/a    0        n/a   slot and command gates a stage early: tree 642 hold cells (internal 78), global route 160 (internal 134), 802 after global route
+internal-4   (scratch) txf_top      global route    -31.0        -68.3      n/a    0        n/a   the same tree, taps chosen again on the global route's wires: 175 hold cells, 111 on port inputs; withdrawn
+internal-5   901fb26   txf_top      global route    -9.7         -10.2      n/a    0        n/a   internal-4's early taps as committed; the same tree and global route databases as internal-4
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -157,5 +164,9 @@ partition pins and ungated registers on one delay trunk, at the tree
 stage, and trunk-4 and trunk-7 routed). Record rel13-w1 covers the levels
 of release 1.3 built together in the working build, the top's closing
 stage in two, trial grt-x1 and the flat timing of the new hierarchy.
+Record top-internal covers runs internal-0 to internal-5 (the top's
+internal hold class at the tree stage and global route, its causes by
+pair of clock gates and by trunk stage, and the slot and command gates
+tapped a stage early).
 ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
