@@ -139,14 +139,30 @@ before (134 against 96). Its worst internal endpoints are again pairs of a
 shallow and a deep tap, the queue's ``head_q`` to the ``u_map_y`` decode
 gate's registers (-29.3 ps at SS); with fewer cells from the tree stage's
 repair, fewer such pairs reach the global route with room to spare. The
-134 were not measured by pair of gates. Both stages together place 212 internal
-cells against 279, and the top holds 802 cells after global route against
-860. The port-input endpoint that the tree repair left at -16.9 ps
-(``u_front.head_q[79]`` from ``req_slots0[64]``, whose register sits 77 ps
-after the port budget's reference register at FF) was met at global route
-(three port-input endpoints left, worst +6.5 ps). The register span grows
-by the two gates' offset by design; neither gate's registers are on a port
-path.
+same pairs measurement on internal-5's tree stage, in a session of its own
+that routed it globally with the flow's layer settings but without the
+stage's design repair, finds the beat to slot and words to command pairs
+gone at global route (none and one endpoint under the margin at FF) and
+these instead:
+
+============================================== ========= ==========
+launch gate to capture gate (FF)               endpoints worst (ps)
+============================================== ========= ==========
+``u_queue_gate`` to ``u_map_y.u_decode_gate``         58      -28.2
+``u_decode_gate`` to ``u_map_gate``                   44      -16.4
+``u_map_gate`` to ``u_words_gate``                    13       +9.3
+``u_queue_gate`` to ``u_decode_gate``                 11      -20.0
+``u_queue_gate`` to ``u_map_x.u_decode_gate``         10       -7.0
+others                                                12
+============================================== ========= ==========
+
+Both stages together place 212 internal cells against 279, and the top
+holds 802 cells after global route against 860. The port-input endpoint
+that the tree repair left at -16.9 ps (``u_front.head_q[79]`` from
+``req_slots0[64]``, whose register sits 77 ps after the port budget's
+reference register at FF) was met at global route (three port-input
+endpoints left, worst +6.5 ps). The register span grows by the two gates'
+offset by design; neither gate's registers are on a port path.
 
 Trials
 ------
