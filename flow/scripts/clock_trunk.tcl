@@ -503,3 +503,83 @@ proc ::clock_trunk::write_report {sinks owners report} {
     }
     close $channel
 }
+
+# Where each sink stands on the wires of a later stage, without the plan:
+# every clock gate and ungated group, and each partition's clock pin, with
+# the mean latency of the registers below it at both corners
+proc ::clock_trunk::survey {clocks report} {
+    set block [ord::get_db_block]
+    set owners {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ICG* [[$inst getMaster] getName]]} { dict set owners $name $name }
+        foreach clock $clocks {
+            if {$name in [list ${clock}_registers ${clock}_spares]} { dict set owners $name $name }
+        }
+    }
+    if {[catch {open $report w} channel]} { utl::error FLW 973 "trunk: cannot write $report: $channel" }
+    puts $channel "Clock trunk sinks: latencies in ps on this stage's wires, rising edge\n"
+    puts $channel [format "%-52s %8s %8s %9s %8s %8s %6s" sink "pin ss" "pin ff" "range ss" "mean ss" "mean ff" count]
+    set slow [below $owners slow]
+    set fast [below $owners fast]
+    foreach name [lsort [dict keys $slow]] {
+        set inst [$block findInst $name]
+        set pin "$name/[expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]"
+        set values [dict get $slow $name]
+        puts $channel [format "%-52s %8.1f %8.1f %9s %8.1f %8.1f %6d" $pin [arrival $pin slow] [arrival $pin fast] \
+            [format "%.0f-%.0f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]] \
+            [mean $values] [mean [dict get $fast $name]] [llength $values]]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            puts $channel [format "%-52s %8.1f %8.1f" $pin [arrival $pin slow] [arrival $pin fast]]
+        }
+    }
+    close $channel
+}
+
+# Sinks moved a whole number of stages earlier on their trunk, after the
+# leaf balance, which would otherwise pull their leaves back to the mean:
+# {sink stages ...}, a sink being a clock gate or an ungated group
+proc ::clock_trunk::advance {moves} {
+    set block [ord::get_db_block]
+    foreach {name count} $moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { utl::error FLW 974 "trunk: no sink $name to clock early" }
+        set tap [tap_of $inst]
+        if {![llength $tap]} { utl::error FLW 975 "trunk: $name is on no trunk stage" }
+        lassign $tap clock index pin
+        set earlier [$block findInst ${clock}_trunk_[expr {$index - $count}]]
+        if {$index - $count < 0 || $earlier eq "NULL"} {
+            utl::error FLW 975 "trunk: $name can't move $count stages before stage $index"
+        }
+        set sink_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        sta::find_timing -full_update
+        set before [arrival $sink_pin slow]
+        move_pin $pin [[$earlier findITerm Y] getNet]
+        estimate_parasitics -placement
+        sta::find_timing -full_update
+        utl::info FLW 976 "trunk: $name from stage $index to [expr {$index - $count}], its pin from\
+            [format %.1f $before] to [format %.1f [arrival $sink_pin slow]] ps at slow"
+    }
+}
+
+# The trunk stage that a sink hangs on, as {clock index pin}, the pin being
+# the one on the stage's net: the sink's own, or that of the first buffer
+# above it
+proc ::clock_trunk::tap_of {inst} {
+    set pin [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    while {1} {
+        set net [$pin getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} { return {} }
+        set stage [$driver getInst]
+        if {[regexp {^(.+)_trunk_([0-9]+)$} [$stage getName] -> clock index]} { return [list $clock $index $pin] }
+        set pin [$stage findITerm A]
+        if {$pin eq "NULL"} { return {} }
+    }
+}
