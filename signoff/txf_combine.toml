@@ -31,6 +31,59 @@ sdc = ["constraints/txf_combine.sdc"]
 name = "capture"
 sdc = ["constraints/txf_combine.sdc"]
 
+# Hold credits of the inputs that the top drives from its registers, from
+# flat timing of the routed hierarchy (Lucuma-TXF interface, Hold budgets).
+# Driver and load come from the entries below.
+[[timing.port]]
+name = "pass_weight*"
+modes = ["func"]
+input_ns = [0.020, 0.25]
+
+[[timing.port]]
+name = "pass_weight*"
+modes = ["shift", "capture"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "pass_level"
+modes = ["func"]
+input_ns = [0.040, 0.25]
+
+[[timing.port]]
+name = "pass_level"
+modes = ["shift", "capture"]
+input_ns = [0.040, 4.0]
+
+[[timing.port]]
+name = "pass_last"
+modes = ["func"]
+input_ns = [0.045, 0.25]
+
+[[timing.port]]
+name = "pass_last"
+modes = ["shift", "capture"]
+input_ns = [0.045, 4.0]
+
+[[timing.port]]
+name = "pass_blend*"
+modes = ["func"]
+input_ns = [0.030, 0.25]
+
+[[timing.port]]
+name = "pass_blend*"
+modes = ["shift", "capture"]
+input_ns = [0.030, 4.0]
+
+[[timing.port]]
+name = "pass_gates_on"
+modes = ["func"]
+input_ns = [0.040, 0.25]
+
+[[timing.port]]
+name = "pass_gates_on"
+modes = ["shift", "capture"]
+input_ns = [0.040, 4.0]
+
 # Partition budgets from the top floorplan: a flight across one channel
 # leaves 250 ps to the top side, and a slice-to-combine flight 200 ps.
 [[timing.port]]

@@ -70,6 +70,15 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {360 140}
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
+# The global placer's last timing-driven round repairs the design and keeps
+# its buffers, then spreads the cells again. In run rel13-w2 that round
+# swapped 1,870 buffers for 1,327 at an overflow of 0.19, and the wire
+# length grew from 221k to 263k um without the placer's divergence check
+# reverting it, so the placement stage then buffered 343 slew violations and
+# a repeater over a slice could not be legalized at global route. The rounds
+# now only weight the nets, and the placement stage's own repair buffers the
+# spread placement.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 export MAX_ROUTING_LAYER = M7
 
