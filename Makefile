@@ -154,7 +154,7 @@ netlist:
 STAGE ?= 3_place
 timing-report:
 	TIMING_DB=$(call results,$(LEVEL))/$(STAGE).odb TIMING_SDC=$(call results,$(LEVEL))/$(STAGE).sdc \
-		TIMING_VIEWS='$(if $(filter txf_top,$(LEVEL)),$(foreach p,$(PARTITIONS),$(call results,$(p))/$(p)_slow.lib $(call results,$(p))/$(p)_fast.lib))' \
+		TIMING_VIEWS='$(if $(filter txf_top,$(LEVEL)),$(foreach p,$(PARTITIONS),$(call final,$(p))/$(p)_slow.lib $(call final,$(p))/$(p)_fast.lib))' \
 		$(OPENROAD) -no_init -exit scripts/placed_timing.tcl > $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
 	grep -E "^(worst slack|tns|cells)" $(BUILD_ROOT)/$(LEVEL)/$(STAGE)_timing.rpt
 

@@ -70,15 +70,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_detail_place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {360 140}
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
-# The global placer's last timing-driven round repairs the design and keeps
-# its buffers, then spreads the cells again. In run rel13-w2 that round
-# swapped 1,870 buffers for 1,327 at an overflow of 0.19, and the wire
-# length grew from 221k to 263k um without the placer's divergence check
-# reverting it, so the placement stage then buffered 343 slew violations and
-# a repeater over a slice could not be legalized at global route. The rounds
-# now only weight the nets, and the placement stage's own repair buffers the
-# spread placement.
-export GPL_KEEP_OVERFLOW = 0
+# The global placer repairs the design in one timing-driven round, early at
+# an overflow of 0.64, and keeps its buffers. Its default second round, at
+# 0.19, swapped about 1,870 buffers for 1,330 in a placement that had nearly
+# spread, and the placer diverged: in run rel13-w1 its check reverted the
+# placement, in rel13-w2 it did not, and the wire grew from 221k to 263k um,
+# the placement stage buffered 343 slew violations and a repeater over a
+# slice could not be legalized at global route. With no buffers kept at all,
+# the placement stage chained 28 buffers on one enable net and setup missed
+# by 100 ps at global route.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 export MAX_ROUTING_LAYER = M7
 
