@@ -2,30 +2,30 @@ name,figure,value
 txf_combine,bench_cycles_per_1000_pixels,2000
 txf_combine,bench_latency_cycles,20
 txf_combine,bench_passes_per_level,1
-txf_combine,cell_area_um2,4089.72
+txf_combine,cell_area_um2,4083.89
 txf_combine,core_area_um2,7652.75
 txf_combine,die_area_um2,7842.87
 txf_combine,excepted_endpoints,0
 txf_combine,exceptions,6
-txf_combine,hold_slack_ns,0.012565
+txf_combine,hold_slack_ns,0.011947
 txf_combine,period_ns,0.943
-txf_combine,power_mw,15.0733
-txf_combine,setup_slack_ns,0.01498
+txf_combine,power_mw,15.0569
+txf_combine,setup_slack_ns,0.011684
 txf_combine,synth_cells,25902
 txf_combine,timed_endpoints,18207
-txf_combine,wire_length_um,149151
-txf_slice,cell_area_um2,1858.02
+txf_combine,wire_length_um,148920
+txf_slice,cell_area_um2,1846.31
 txf_slice,core_area_um2,6865.43
 txf_slice,die_area_um2,7056.72
 txf_slice,excepted_endpoints,0
 txf_slice,exceptions,6
-txf_slice,hold_slack_ns,0.009407
+txf_slice,hold_slack_ns,0.012043
 txf_slice,period_ns,0.943
-txf_slice,power_mw,21.3299
-txf_slice,setup_slack_ns,0.156476
+txf_slice,power_mw,21.3054
+txf_slice,setup_slack_ns,0.150235
 txf_slice,synth_cells,10442
 txf_slice,timed_endpoints,9909
-txf_slice,wire_length_um,86442.4
+txf_slice,wire_length_um,86345
 txf_slice-eco,cell_area_um2,1858.09
 txf_slice-eco,cells_added_or_moved,1
 txf_slice-eco,core_area_um2,6865.43

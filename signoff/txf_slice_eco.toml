@@ -50,6 +50,119 @@ sdc = ["constraints/txf_slice.sdc"]
 name = "capture"
 sdc = ["constraints/txf_slice.sdc"]
 
+# Hold credits of the inputs that the top drives from its registers, from
+# flat timing of the routed hierarchy (Lucuma-TXF interface, Hold budgets).
+# Driver and load come from the entries below.
+[[timing.port]]
+name = "cmd_valid"
+modes = ["func"]
+input_ns = [0.075, 0.25]
+
+[[timing.port]]
+name = "cmd_valid"
+modes = ["shift", "capture"]
+input_ns = [0.075, 4.0]
+
+[[timing.port]]
+name = "cmd_read*"
+modes = ["func"]
+input_ns = [0.015, 0.25]
+
+[[timing.port]]
+name = "cmd_read*"
+modes = ["shift", "capture"]
+input_ns = [0.015, 4.0]
+
+[[timing.port]]
+name = "cmd_addr*"
+modes = ["func"]
+input_ns = [0.045, 0.25]
+
+[[timing.port]]
+name = "cmd_addr*"
+modes = ["shift", "capture"]
+input_ns = [0.045, 4.0]
+
+[[timing.port]]
+name = "cmd_tap_bank*"
+modes = ["func"]
+input_ns = [0.065, 0.25]
+
+[[timing.port]]
+name = "cmd_tap_bank*"
+modes = ["shift", "capture"]
+input_ns = [0.065, 4.0]
+
+[[timing.port]]
+name = "cmd_weight*"
+modes = ["func"]
+input_ns = [0.045, 0.25]
+
+[[timing.port]]
+name = "cmd_weight*"
+modes = ["shift", "capture"]
+input_ns = [0.045, 4.0]
+
+[[timing.port]]
+name = "cmd_format"
+modes = ["func"]
+input_ns = [0.070, 0.25]
+
+[[timing.port]]
+name = "cmd_format"
+modes = ["shift", "capture"]
+input_ns = [0.070, 4.0]
+
+[[timing.port]]
+name = "cmd_carry"
+modes = ["func"]
+input_ns = [0.075, 0.25]
+
+[[timing.port]]
+name = "cmd_carry"
+modes = ["shift", "capture"]
+input_ns = [0.075, 4.0]
+
+[[timing.port]]
+name = "cmd_gates_on"
+modes = ["func"]
+input_ns = [0.080, 0.25]
+
+[[timing.port]]
+name = "cmd_gates_on"
+modes = ["shift", "capture"]
+input_ns = [0.080, 4.0]
+
+[[timing.port]]
+name = "fill_valid"
+modes = ["func"]
+input_ns = [0.065, 0.25]
+
+[[timing.port]]
+name = "fill_valid"
+modes = ["shift", "capture"]
+input_ns = [0.065, 4.0]
+
+[[timing.port]]
+name = "fill_slot*"
+modes = ["func"]
+input_ns = [0.030, 0.25]
+
+[[timing.port]]
+name = "fill_slot*"
+modes = ["shift", "capture"]
+input_ns = [0.030, 4.0]
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["func"]
+input_ns = [0.030, 0.25]
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["shift", "capture"]
+input_ns = [0.030, 4.0]
+
 # Partition budgets from the top floorplan: a flight across one channel
 # leaves 250 ps to the top side, and a slice-to-combine flight 200 ps.
 [[timing.port]]
