@@ -18,12 +18,16 @@ proc ::clock_offsets::note {text} {
 }
 
 # {pin {corner ps}} of every register and bank clock pin, and {corner mean}
-# over the registers alone, as the SDC counts it
+# over the registers alone, as the SDC counts it; the same mean for each
+# clock apart, since each clock's port budgets count from its own
 proc ::clock_offsets::measure {{estimate 1}} {
     variable latency
     variable mean
+    variable clock_mean
+    variable clock_of
     if {$estimate} { estimate_parasitics -placement }
     set latency {}
+    set clock_of {}
     set sums {}
     set counts {}
     dict for {clock pins} [::clock_arrival::latencies] {
@@ -31,17 +35,30 @@ proc ::clock_offsets::measure {{estimate 1}} {
             set inst [sta::sta_to_db_inst [$pin instance]]
             set macro [[$inst getMaster] isBlock]
             set name "[$inst getName]/[get_property $pin lib_pin_name]"
+            dict set clock_of $name $clock
             dict for {corner time} $corners {
                 set time [expr {$time * 1e12}]
                 dict set latency $name $corner $time
                 if {$macro} continue
-                dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
-                dict incr counts $corner
+                foreach key [list all $clock] {
+                    dict set sums $key $corner [expr {[dict exists $sums $key $corner] ? [dict get $sums $key $corner] + $time : $time}]
+                    dict incr counts $key,$corner
+                }
             }
         }
     }
-    set mean {}
-    dict for {corner sum} $sums { dict set mean $corner [expr {$sum / [dict get $counts $corner]}] }
+    set clock_mean {}
+    dict for {key corners} $sums {
+        dict for {corner sum} $corners { dict set clock_mean $key $corner [expr {$sum / [dict get $counts $key,$corner]}] }
+    }
+    set mean [dict get $clock_mean all]
+}
+
+# Mean arrival of the clock of a group's first pin
+proc ::clock_offsets::group_mean {pins corner} {
+    variable clock_mean
+    variable clock_of
+    dict get $clock_mean [dict get $clock_of [lindex $pins 0]] $corner
 }
 
 proc ::clock_offsets::group_arrival {pins corner} {
@@ -146,11 +163,60 @@ proc ::clock_offsets::upper_buffer {net} {
 }
 
 # One climb of a handle's input pin to the net above; the gain in ps at
-# the slow corner, or "" where there is no net above
-proc ::clock_offsets::climb_gain {input} {
+# the corner, or "" where there is no net above. The gain is the delay of
+# the buffer passed over: the wire to the pin stays much as it was, since
+# a trunk's stages stand together (the wire to a gate across the top is
+# up to 50 ps at SS).
+proc ::clock_offsets::climb_gain {input {corner slow}} {
     set upper [upper_buffer [$input getNet]]
     if {$upper eq ""} { return "" }
-    expr {[pin_arrival $input slow] - [pin_arrival [$upper findITerm A] slow]}
+    expr {[pin_arrival [$upper findITerm Y] $corner] - [pin_arrival [$upper findITerm A] $corner]}
+}
+
+# Whether a group can be clocked earlier by the gain (ps at FF). On the
+# paths that its registers launch it may take under the hold repair's
+# margin (TXF_OFFSET_HOLD) at most a tenth as many endpoints as it has
+# registers, counting those already under it that would fall past what one
+# delay cell mends (30 ps below zero): a few cells moved to the next stage
+# buy one off every input. Scan links and registers that move early
+# themselves are left out, since the chains are stitched again after this
+# stage. Without the setting every move is taken. The SDC read at this stage
+# counts the output budgets from the clock's source, not yet from the mean
+# arrival, so a path to a port is corrected by the early arrival of the
+# register that the SDC will take as reference. Setup is not judged here:
+# the repair that follows mends most of what this stage's estimate shows
+# (the queue gate's enable read -262 ps before it in trial ports-3).
+proc ::clock_offsets::room {pins fast_gain moving} {
+    variable reason
+    set reason ""
+    if {![info exists ::env(TXF_OFFSET_HOLD)]} { return 1 }
+    set cells [lmap pin $pins { get_cells [file dirname $pin] }]
+    set clocks [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+    set clock [dict get $::clock_offsets::clock_of [lindex $pins 0]]
+    set reference [lindex [at_mean_arrival $clock] end]
+    set vertex [lindex [$reference vertices] 0]
+    set fast_reference [expr {[dict get [::clock_arrival::edges $vertex rise min] [list $clock fast rise]] * 1e12}]
+    set margin $::env(TXF_OFFSET_HOLD)
+    set pushed {}
+    foreach path [find_timing_paths -from $clocks -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin + $fast_gain + $fast_reference}]] {
+        set end [get_property $path endpoint]
+        set hold [get_property $path slack]
+        if {[$end is_top_level_port]} {
+            set hold [expr {$hold - $fast_reference}]
+        } elseif {[get_property $end lib_pin_name] eq "SI" || [dict exists $moving "[get_full_name [$end instance]]/CLK"]} {
+            continue
+        }
+        set after [expr {$hold - $fast_gain}]
+        if {($hold >= $margin && $after < $margin) || ($hold < $margin && $after < -30)} {
+            lappend pushed [list $hold [get_full_name $end]]
+        }
+    }
+    if {[llength $pushed]} {
+        lassign [lindex [lsort -real -index 0 $pushed] 0] hold end
+        set reason "[llength $pushed] endpoints pushed at FF, worst [format %.1f $hold] ps at $end"
+    }
+    expr {[llength $pushed] <= [llength $pins] / 10}
 }
 
 proc ::clock_offsets::climb {input} {
@@ -233,6 +299,7 @@ proc ::clock_offsets::row_sum_registers {} {
     set block [ord::get_db_block]
     set late {}
     set nets {}
+    if {![info exists ::env(TXF_LATE_PORTS)] || $::env(TXF_LATE_PORTS) eq ""} { return {} }
     foreach port [get_ports $::env(TXF_LATE_PORTS)] {
         lappend nets [[$block findBTerm [get_full_name $port]] getNet]
     }
@@ -256,18 +323,21 @@ proc ::clock_offsets::row_sum_registers {} {
 proc ::clock_offsets::run {report} {
     variable latency
     variable mean
+    variable clock_mean
     variable log
     variable left
+    variable reason
     set log {}
     set left {}
     set block [ord::get_db_block]
     set advance $::env(TXF_PORT_ADVANCE)
     set window $::env(TXF_PORT_WINDOW)
-    set delay $::env(TXF_ROW_SUM_DELAY)
-    set bank_advance $::env(TXF_BANK_ADVANCE)
+    set delay [expr {[info exists ::env(TXF_ROW_SUM_DELAY)] ? $::env(TXF_ROW_SUM_DELAY) : 0}]
+    set banks [expr {[info exists ::env(TXF_BANK_ADVANCE)] && $::env(TXF_BANK_ADVANCE) ne ""}]
+    set bank_advance [expr {$banks ? $::env(TXF_BANK_ADVANCE) : 0}]
     set rounds 8
     measure
-    set first_mean $mean
+    set first_mean $clock_mean
     set first_latency $latency
 
     set early [input_registers]
@@ -277,7 +347,9 @@ proc ::clock_offsets::run {report} {
     # Handles: {name kind input-iterm pins}
     set handles {}
 
-    # Clock gates whose registers all take a port input
+    # Clock gates whose registers all take a port input, or all but the
+    # share TXF_OFFSET_OTHERS of them
+    set share [expr {[info exists ::env(TXF_OFFSET_OTHERS)] ? $::env(TXF_OFFSET_OTHERS) : 0}]
     set gated {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -287,7 +359,8 @@ proc ::clock_offsets::run {report} {
         foreach pin $pins {
             if {![dict exists $early $pin]} { incr others }
         }
-        if {$others} continue
+        if {$others > $share * [llength $pins]} continue
+        if {$others} { note "[$inst getName] moves [llength $pins] registers, $others of them no port reaches" }
         lappend handles [list [$inst getName] early [$inst findITerm CLK] $pins]
         foreach pin $pins { dict set gated $pin 1 }
     }
@@ -315,7 +388,7 @@ proc ::clock_offsets::run {report} {
         set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
         set net [$iterm getNet]
         set driver [[$net getFirstOutput] getInst]
-        if {[string match ICG* [[$driver getMaster] getName]]} continue
+        if {[string match ICG* [[$driver getMaster] getName]] || [behind_gate $driver]} continue
         dict lappend leaves [$driver getName] $iterm
     }
     set count 0
@@ -351,6 +424,7 @@ proc ::clock_offsets::run {report} {
     # Banks, each behind a buffer beside its clock pin
     set count 0
     foreach inst [$block getInsts] {
+        if {!$banks} break
         if {![[$inst getMaster] isBlock]} continue
         set clock ""
         foreach iterm [$inst getITerms] {
@@ -368,17 +442,26 @@ proc ::clock_offsets::run {report} {
         incr count
     }
 
+    # Registers that move early, which the room for each move leaves out
+    set moving {}
+    foreach handle $handles {
+        lassign $handle name kind input pins
+        if {$kind in {early follow}} {
+            foreach pin $pins { dict set moving [get_full_name [get_pins $pin]] 1 }
+        }
+    }
+
     # Rounds: each handle takes at most one step, then all are measured again
     measure
     set stages {}
     set trimmed {}
     set climbed {}
+    set held {}
     for {set round 1} {$round <= $rounds} {incr round} {
         set changed 0
-        set slow_mean [dict get $mean slow]
         foreach handle $handles {
             lassign $handle name kind input pins
-            set at [expr {[group_arrival $pins slow] - $slow_mean}]
+            set at [expr {[group_arrival $pins slow] - [group_mean $pins slow]}]
             switch $kind {
                 early - follow - bank {
                     set target [expr {$kind eq "bank" ? -$bank_advance : -$advance}]
@@ -400,8 +483,14 @@ proc ::clock_offsets::run {report} {
                     if {$at - $target <= 0 || [dict exists $trimmed $name]} continue
                     set gain [climb_gain $input]
                     if {$gain eq "" || abs($at - $gain - $target) >= abs($at - $target)} continue
+                    if {[dict exists $held $name]} continue
+                    if {![room $pins [climb_gain $input fast] $moving]} {
+                        dict set held $name 1
+                        note "round $round: $name stays at [format %+.1f $at] ps, $reason"
+                        continue
+                    }
                     set net [climb $input]
-                    note "round $round: $name at [format %+.1f $at] ps, fed from $net ([format %.1f $gain] ps earlier)"
+                    note "round $round: $name at [format %+.1f $at] ps, fed from $net ([format %.1f $gain] ps earlier[expr {$reason eq "" ? "" : "; $reason"}])"
                     incr changed
                 }
                 late {
@@ -465,9 +554,12 @@ proc ::clock_offsets::run {report} {
     if {[catch {open $report w} channel]} { error "clock_offsets: cannot write $report: $channel" }
     puts $channel "Clock arrival of port registers and banks against the mean arrival of the registers,\
         in ps on the placement's estimated wires\n"
-    puts $channel [format "%-12s %9s %9s" corner "mean was" "mean now"]
-    dict for {corner value} $mean {
-        puts $channel [format "%-12s %9.1f %9.1f" $corner [dict get $first_mean $corner] $value]
+    puts $channel [format "%-12s %-12s %9s %9s" clock corner "mean was" "mean now"]
+    dict for {clock corners} $clock_mean {
+        if {$clock eq "all"} continue
+        dict for {corner value} $corners {
+            puts $channel [format "%-12s %-12s %9.1f %9.1f" $clock $corner [dict get $first_mean $clock $corner] $value]
+        }
     }
     puts $channel "\n[format "%-34s %-6s %5s %8s %8s %8s %8s %8s %8s" group kind pins "slow was" "now" low high "fast was" now]"
     set worst 0.0
@@ -478,15 +570,17 @@ proc ::clock_offsets::run {report} {
             set was 0.0
             set low 1e9
             set high -1e9
+            set clock_now [group_mean $pins $corner]
+            set clock_was [dict get $first_mean [dict get $::clock_offsets::clock_of [lindex $pins 0]] $corner]
             foreach pin $pins {
                 set was [expr {$was + [dict get $first_latency $pin $corner]}]
-                set off [expr {[dict get $latency $pin $corner] - [dict get $mean $corner]}]
+                set off [expr {[dict get $latency $pin $corner] - $clock_now}]
                 set low [expr {min($low, $off)}]
                 set high [expr {max($high, $off)}]
                 if {$kind in {early late}} { set worst [expr {max($worst, abs($off))}] }
             }
-            set was [expr {$was / [llength $pins] - [dict get $first_mean $corner]}]
-            set now [expr {[group_arrival $pins $corner] - [dict get $mean $corner]}]
+            set was [expr {$was / [llength $pins] - $clock_was}]
+            set now [expr {[group_arrival $pins $corner] - $clock_now}]
             if {$corner eq "slow"} {
                 append line [format " %+8.1f %+8.1f %+8.1f %+8.1f" $was $now $low $high]
             } else {

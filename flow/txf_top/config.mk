@@ -106,6 +106,25 @@ export TXF_TRUNK_STAGE = BUFx24_ASAP7_75t_L
 export TXF_TRUNK_REACH = 60
 export TXF_TRUNK_ROUNDS = 8
 
+# Port registers clocked early
+# Sign-off counts every input budget from the mean clock arrival, and times
+# the reference register's clock early and the capturing register's late
+# with no common path credited: over the top's 500 ps of insertion that
+# costs a register at the mean about 50 ps of hold at SS and 32 at FF. The
+# gates of the request queue and of the fill beat registers climb the trunk
+# towards 35 ps before the mean, inside the specification's port-skew window
+# of 47.2 ps, and the gate of the registers that copy the beat follows
+# (flow/scripts/slice_clock_offsets.tcl). The queue's gate also clocks the
+# two level bits, which no port reaches, so a gate may hold 1% of such
+# registers. A move may push at most a tenth as many launched endpoints as
+# the group has registers under the hold repair's margin.
+export TXF_CLOCK_OFFSETS = 1
+export TXF_PORT_ADVANCE = 35
+export TXF_PORT_WINDOW = 40
+export TXF_OFFSET_OTHERS = 0.01
+export TXF_OFFSET_HOLD = 15
+export TXF_OFFSET_SKIP = scan_en test_mode scan_in* rst_n rst_ring_n ring_*
+
 # Timing repair
 # Repair leaves 30 ps of setup wherever it can, and hold repair keeps that
 # much on the paths it buffers. Run route-5 routed at -23.8 ps, on a control
