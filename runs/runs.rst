@@ -93,6 +93,12 @@ grt-x1       2512fd7   txf_top      global route    -14.7        -1,086.6   n/a 
 rel13-w1     acd90d7   txf_top      sign-off        +14.2        0          +8.0   0        0     closing edit and repair in two stages; 969 hold cells (internal 425), 115.95 mW, skew 105.0 ps; SIGNOFF PASS with --record
 rel13-w1     acd90d7   every level  flat timing     +14.2        0          +8.0   n/a      n/a   SS, TT and FF in every mode; rsum_* least arrival -9.0 ps at FF; PASS
 rel13-w1     acd90d7   top-eco      ECO stage       +14.1        0          +6.1   n/a      n/a   fill edit on the new top; its repair stage changed nothing and skipped routing
+ports-1      (scratch) txf_top      clock tree      +30.4        0          n/a    n/a      n/a   port-input gates early, 10 ps setup kept before the repair: only the beat's copies moved; 633 hold cells (port 495, internal 81)
+ports-2      (scratch) txf_top      clock tree      +30.4        0          n/a    n/a      n/a   fill beat gate early, copies 63 ps ahead; 530 hold cells (port 389), register skew 123.8 ps
+ports-3      (scratch) txf_top      clock tree      +31.0        0          n/a    n/a      n/a   queue gate too, no setup check; 474 hold cells (port 303), copies 92 ps ahead, register skew 157.1 ps
+ports-4      93da420   txf_top      global route    +4.4         0          n/a    0        n/a   queue and beat gates early, copies with them; 545 hold cells at the tree stage (port 295, internal 194), 727 after global route
+ports-5      93da420   txf_top      global route    n/a          n/a        n/a    n/a      n/a   ports-4 without the queue; 599 hold cells at the tree stage (port 390); stopped: DPL-0036 on 20 repeaters
+slice-check  93da420   txf_slice    clock tree      n/a          n/a        n/a    n/a      n/a   the changed offsets stage on the slice: 4_1_cts.odb as slice-1.3b's, 391 hold cells
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -156,6 +162,9 @@ Record top-trunk covers runs trunk-1 to trunk-7 (the top's clock gates,
 partition pins and ungated registers on one delay trunk, at the tree
 stage, and trunk-4 and trunk-7 routed). Record rel13-w1 covers the levels
 of release 1.3 built together in the working build, the top's closing
-stage in two, trial grt-x1 and the flat timing of the new hierarchy.
+stage in two, trial grt-x1 and the flat timing of the new hierarchy. Record
+top-ports covers runs ports-1 to ports-5 and slice-check (the top's
+request queue and fill beat registers clocked early on the trunk, at the
+tree stage and global route).
 ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

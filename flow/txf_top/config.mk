@@ -109,7 +109,7 @@ export TXF_TRUNK_ROUNDS = 8
 # Port registers clocked early
 # Sign-off counts every input budget from the mean clock arrival, and times
 # the reference register's clock early and the capturing register's late
-# with no common path credited: over the top's 500 ps of insertion that
+# with no common path credited. Over the top's 500 ps of insertion that
 # costs a register at the mean about 50 ps of hold at SS and 32 at FF. The
 # gates of the request queue and of the fill beat registers climb the trunk
 # towards 35 ps before the mean, inside the specification's port-skew window
@@ -117,7 +117,8 @@ export TXF_TRUNK_ROUNDS = 8
 # (flow/scripts/slice_clock_offsets.tcl). The queue's gate also clocks the
 # two level bits, which no port reaches, so a gate may hold 1% of such
 # registers. A move may push at most a tenth as many launched endpoints as
-# the group has registers under the hold repair's margin.
+# the group has registers under the hold repair's margin. The resets, the
+# test controls and the ring's ports (2 ns budgets on clk_ring) stay out.
 export TXF_CLOCK_OFFSETS = 1
 export TXF_PORT_ADVANCE = 35
 export TXF_PORT_WINDOW = 40
