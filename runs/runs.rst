@@ -96,7 +96,7 @@ rel13-w1     acd90d7   top-eco      ECO stage       +14.1        0          +6.1
 ports-1      (scratch) txf_top      clock tree      +30.4        0          n/a    n/a      n/a   port-input gates early, 10 ps setup kept before the repair: only the beat's copies moved; 633 hold cells (port 495, internal 81)
 ports-2      (scratch) txf_top      clock tree      +30.4        0          n/a    n/a      n/a   fill beat gate early, copies 63 ps ahead; 530 hold cells (port 389), register skew 123.8 ps
 ports-3      (scratch) txf_top      clock tree      +31.0        0          n/a    n/a      n/a   queue gate too, no setup check; 474 hold cells (port 303), copies 92 ps ahead, register skew 157.1 ps
-ports-4      93da420   txf_top      global route    +4.4         0          n/a    0        n/a   queue and beat gates early, copies with them; 545 hold cells at the tree stage (port 295, internal 194), 727 after global route
+ports-4      93da420   txf_top      final report    -31.48       -55.40     +7.47  0        0     queue and beat gates early, copies with them; 545 hold cells at the tree stage (port 295), 727 after global route and routed (port 196, internal 461); setup miss on the issue loop into the queue
 ports-5      93da420   txf_top      global route    n/a          n/a        n/a    n/a      n/a   ports-4 without the queue; 599 hold cells at the tree stage (port 390); stopped: DPL-0036 on 20 repeaters
 slice-check  93da420   txf_slice    clock tree      n/a          n/a        n/a    n/a      n/a   the changed offsets stage on the slice: 4_1_cts.odb as slice-1.3b's, 391 hold cells
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================

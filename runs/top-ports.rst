@@ -48,10 +48,9 @@ gate (trunk stage)          registers against the mean  worst hold before under 
 
 All 138 beat registers take ``fill_*``, and 486 of the queue's 488 take
 ``req_*``; the other two are the level bits of ``head_q`` and
-``second_q``, which no port reaches. The queue's tree is 210 ps deep at
-SS below its gate and mostly wire, which the corners share, so its
-registers sit 13 ps after the mean at FF while on time at SS, and FF
-binds there. In rel13-w1 one HB4xp67 sufficed for an endpoint down to
+``second_q``, which no port reaches. The queue's registers sit 210 ps
+below their gate at SS, and 13 ps after the mean at FF while on time at
+SS, so FF binds there. In rel13-w1 one HB4xp67 sufficed for an endpoint down to
 about -48 ps at SS and -39 ps at FF, so most of these took two.
 ``fill_valid``'s register (``u_fill.claim``) is the one ungated input
 register under the margin.
@@ -124,6 +123,8 @@ repair, same session (ps)          from ``req_base_y0``) ``[117]``)
 mean ``clk`` arrival, SS / FF      507.6 / 317.3         496.0 / 309.3
 port skew, SS / FF (ps)            -14.1 / +33.5         -39.2 / -23.5
 register skew, SS / FF (ps)        70.4 / 69.6           101.0 / 85.2
+the same without the three gates'  70.4 / 69.6           68.6 / 66.0
+registers and the port leaves
 ================================== ===================== =====================
 
 Global route (``make grt``; the cells classified by
@@ -157,6 +158,39 @@ route: 239 fewer cells than rel13-w1 and 121 fewer than grt-x1. The
 session's worst hold (-19.3 ps at FF, at the port input
 ``u_front.head_q[85]``) is on the placement's wires, which the global
 route's repair does not use; rel13-w1's read -23.6 ps the same way.
+
+Detailed route
+--------------
+
+ports-4 was then routed and finished (``make route`` and ``make finish``,
+four threads; 42 minutes of detailed routing, 0 violations, 282,022 um of
+wire against rel13-w1's 283,146), without the closing stages. ``make
+hold-classes LEVEL=txf_top HOLD_VARIANT=base`` on each base layout:
+
+================================== ===================== =====================
+figure, routed base layout         rel13-w1              ports-4
+================================== ===================== =====================
+hold cells, port inputs            465                   196
+hold cells, scan links             77                    70
+hold cells, internal               424                   461
+hold cells, all                    966                   727
+final report, setup / hold (ps)    +13.87 / n/a          -31.48 / +7.47
+================================== ===================== =====================
+
+The routed ports-4 misses setup by 31.5 ps (TNS -55.4 ps) on the issue
+loop into the queue, whose registers now capture 28 ps earlier::
+
+   548.71 ^ u_issue.y_pass_q$_SDFFE_PN0P_/CLK
+  1359.41 v u_front.second_q[78]$_DFFE_PP_/D          issue decision through the queue's select
+  1353.46 ^ u_front.second_q[78]$_DFFE_PP_/CLK        behind u_front.u_queue_gate.u_icg_trim
+   -31.48   slack (VIOLATED)
+
+The tree stage's repair read +30.7 ps and the global route's +4.4 ps
+(two endpoints left under its margin), so the estimates hid it. This is
+the cost of the queue's move: ports-5 keeps the beat's move without it,
+but its global route stopped (below), so that setting is not measured
+past the tree stage. The closing stage (``eco_closure``) was not run on
+this layout.
 
 Trials
 ------
@@ -203,12 +237,13 @@ Trials
 Not checked
 -----------
 
-Nothing was routed in detail, so sign-off's port skew, register skew and
-clock slew at TT, the final hold classes (``make hold-classes``), flat
-timing and power were not measured on these trees. Port skew reached
+Only ports-4 was routed, without its closing stages, and sign-off was
+not run, so sign-off's port skew, register skew and clock slew at TT,
+flat timing and power were not measured. Port skew reached
 39.2 ps at SS on estimated wires, 8 ps inside the window; rel13-w1's
 sign-off read 32.1 ps where its tree stage read 33.5. The register skew
-grows by the offsets, as in the slice. The clock trunk
+grows by the offsets, as in the slice, while that of the registers that
+stay is no worse (68.6 ps at SS against 70.4). The clock trunk
 (``flow/scripts/clock_trunk.tcl``) is unchanged.
 
 The slice's tree stage was run again with the changed stage (run
