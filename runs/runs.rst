@@ -100,6 +100,12 @@ internal-3   (scratch) txf_top      global route    n/a          n/a        n/a 
 internal-4   (scratch) txf_top      global route    -9.7         -10.2      n/a    0        n/a   slot and command gates a stage early: tree 642 hold cells (internal 78), global route 160 (internal 134), 802 after global route
 internal-4   (scratch) txf_top      global route    -31.0        -68.3      n/a    0        n/a   the same tree, taps chosen again on the global route's wires: 175 hold cells, 111 on port inputs; withdrawn
 internal-5   901fb26   txf_top      global route    -9.7         -10.2      n/a    0        n/a   internal-4's early taps as committed; the same tree and global route databases as internal-4
+ports-1      (scratch) txf_top      clock tree      +30.4        0          n/a    n/a      n/a   port-input gates early, 10 ps setup kept before the repair: only the beat's copies moved; 633 hold cells (port 495, internal 81)
+ports-2      (scratch) txf_top      clock tree      +30.4        0          n/a    n/a      n/a   fill beat gate early, copies 63 ps ahead; 530 hold cells (port 389), register skew 123.8 ps
+ports-3      (scratch) txf_top      clock tree      +31.0        0          n/a    n/a      n/a   queue gate too, no setup check; 474 hold cells (port 303), copies 92 ps ahead, register skew 157.1 ps
+ports-4      93da420   txf_top      final report    -31.48       -55.40     +7.47  0        0     queue and beat gates early, copies with them; 545 hold cells at the tree stage (port 295), 727 after global route and routed (port 196, internal 461); setup miss on the issue loop into the queue
+ports-5      93da420   txf_top      global route    n/a          n/a        n/a    n/a      n/a   ports-4 without the queue; 599 hold cells at the tree stage (port 390); stopped: DPL-0036 on 20 repeaters
+slice-check  93da420   txf_slice    clock tree      n/a          n/a        n/a    n/a      n/a   the changed offsets stage on the slice: 4_1_cts.odb as slice-1.3b's, 391 hold cells
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -167,6 +173,9 @@ stage in two, trial grt-x1 and the flat timing of the new hierarchy.
 Record top-internal covers runs internal-0 to internal-5 (the top's
 internal hold class at the tree stage and global route, its causes by
 pair of clock gates and by trunk stage, and the slot and command gates
-tapped a stage early).
+tapped a stage early). Record top-ports covers runs ports-1 to ports-5 and
+slice-check (the top's request queue and fill beat registers clocked early
+on the trunk, at the tree stage and global route, a change that was not
+taken, since ports-4 missed setup by 31.5 ps).
 ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.
