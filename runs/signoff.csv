@@ -26,19 +26,19 @@ txf_slice,setup_slack_ns,0.150235
 txf_slice,synth_cells,10442
 txf_slice,timed_endpoints,9909
 txf_slice,wire_length_um,86345
-txf_slice-eco,cell_area_um2,1858.09
+txf_slice-eco,cell_area_um2,1846.38
 txf_slice-eco,cells_added_or_moved,1
 txf_slice-eco,core_area_um2,6865.43
 txf_slice-eco,die_area_um2,7056.72
 txf_slice-eco,excepted_endpoints,0
 txf_slice-eco,exceptions,6
-txf_slice-eco,hold_slack_ns,0.009482
+txf_slice-eco,hold_slack_ns,0.012046
 txf_slice-eco,period_ns,0.943
-txf_slice-eco,power_mw,21.3353
-txf_slice-eco,setup_slack_ns,0.155672
+txf_slice-eco,power_mw,21.3116
+txf_slice-eco,setup_slack_ns,0.149332
 txf_slice-eco,synth_cells,10292
 txf_slice-eco,timed_endpoints,9909
-txf_slice-eco,wire_length_um,86473.9
+txf_slice-eco,wire_length_um,86372.5
 txf_top,bench_cycles_per_1000_pixels,2000
 txf_top,bench_latency_cycles,20
 txf_top,bench_passes_per_level,1
