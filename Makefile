@@ -237,6 +237,10 @@ clean:
 # tree-p1, and although run comb-2 came out at +15.4 ps, setup, hold and
 # slew are held there to the top's margins.
 ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
+# The top's routed repairs keep 10 ps of hold: in run rel13-w2 two hold
+# buffers that its closing repair put on a request port, timed with
+# estimated wires at +5 ps, came out at -0.3 ps in sign-off once routed.
+TOP_ROUTED_REPAIR = $(ROUTED_REPAIR) HOLD_SLACK_MARGIN=10
 
 final-txf_slice:
 	$(MAKE) finish LEVEL=txf_slice
@@ -250,7 +254,7 @@ final-txf_combine:
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
 	$(MAKE) eco LEVEL=txf_top ECO=closure_edit ECO_EDIT=$(CURDIR)/eco/closure/txf_top.tcl
-	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_EDIT= ECO_BASE=eco_closure_edit $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_EDIT= ECO_BASE=eco_closure_edit $(TOP_ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%
@@ -277,7 +281,7 @@ eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
 	$(MAKE) eco LEVEL=txf_top ECO=fill_edit ECO_EDIT=$(CURDIR)/eco/fill/txf_top.tcl ECO_BASE=$(FINAL_txf_top) \
 		TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_EDIT= ECO_BASE=eco_fill_edit TXF_SLICE_VARIANT=eco_rounding $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_EDIT= ECO_BASE=eco_fill_edit TXF_SLICE_VARIANT=eco_rounding $(TOP_ROUTED_REPAIR)
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice

@@ -526,6 +526,18 @@ if {$repair} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
+    # The layout's SDC keeps the reference register that the tree stage
+    # took for the mean clock arrival. Where the level asks for it, the
+    # port budgets count from the mean on this extraction instead, as in
+    # sign-off, and the loads are read again under the new constraints.
+    if {[env_var_equals TXF_ECO_MEAN 1]} {
+        set ::clock_tree_built 1
+        source $::env(TXF_SDC)
+        set_propagated_clock [all_clocks]
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+    }
     report_worst_slack -max
     report_worst_slack -min
 }

@@ -140,6 +140,14 @@ export SETUP_SLACK_MARGIN = 30
 # took their place.
 export TXF_HOLD_BUFFER_PERCENT = 40
 
+# The routed-database repairs time the port budgets from the mean clock
+# arrival on the layout's own extraction (flow/scripts/eco.tcl), not from
+# the reference register that the tree stage took, which no longer stands
+# at the mean once the trunk's taps are wired: in run rel13-w2 the closing
+# repair read +10.6 ps of setup where sign-off read -77.1 ps, on request
+# ports into the queue's registers.
+export TXF_ECO_MEAN = 1
+
 # Design rules
 # Repair aims 35% inside the slew and capacitance limits. The broadcast nets
 # from the front end to all four slices routed well over their estimates:
