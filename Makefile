@@ -20,8 +20,10 @@ THREADS_txf_top = 8
 THREADS_txf_slice_eco_rounding = 4
 THREADS_txf_combine_eco_closure = 4
 THREADS_txf_top_eco_closure_edit = 6
+THREADS_txf_top_eco_closure_repair = 6
 THREADS_txf_top_eco_closure = 6
 THREADS_txf_top_eco_fill_edit = 8
+THREADS_txf_top_eco_fill_repair = 4
 THREADS_txf_top_eco_fill = 4
 THREADS_txf_top_eco_hold_off = 8
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
@@ -214,7 +216,11 @@ clean:
 # over a limit (the variant eco_closure_edit). The flow's repair then runs
 # once more on that layout's own extraction, with margins of its own:
 # setup to 10 ps, hold to 5, and slew and capacitance at their limits
-# (eco_closure). The repair ran in the edit's own stage up to run rel13-w1,
+# (eco_closure_repair). A last stage buffers each endpoint pin still under
+# 3 ps of hold on the repaired layout's own extraction
+# (eco/closure/txf_top_hold.tcl, eco_closure), since the repair times the
+# buffers it adds with estimated wires. The repair ran in the edit's own
+# stage up to run rel13-w1,
 # on the base's wires, and missed what rerouting the edited nets changed:
 # an upsized port buffer lost its detour and req_size_x1[4] came out at
 # -14.5 ps of hold at FF. With a new net from the edit in the same session
@@ -223,7 +229,8 @@ clean:
 # whose wire to one gate took 130 ps; the global-route estimate had met it
 # by the flow's 30 ps margin, and the flow's own final extraction read it as
 # sign-off did. The fill ECO gets the same repair in a stage of its own on
-# the routed edit (the variant eco_fill_edit), with the same margins, since
+# the routed edit (eco_fill_repair, then the hold stage as eco_fill), with
+# the same margins, since
 # its slack has read from -38.8 to +11.2 ps on earlier tops. A repair
 # in the edit's own stage would see the new nets without wires, so it reads
 # the edit's own extraction instead. The repair stage reroutes only the
@@ -237,10 +244,6 @@ clean:
 # tree-p1, and although run comb-2 came out at +15.4 ps, setup, hold and
 # slew are held there to the top's margins.
 ROUTED_REPAIR = ECO_REPAIR=1 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5 SLEW_MARGIN=0 CAP_MARGIN=0
-# The top's routed repairs keep 10 ps of hold: in run rel13-w2 two hold
-# buffers that its closing repair put on a request port, timed with
-# estimated wires at +5 ps, came out at -0.3 ps in sign-off once routed.
-TOP_ROUTED_REPAIR = $(ROUTED_REPAIR) HOLD_SLACK_MARGIN=10
 
 final-txf_slice:
 	$(MAKE) finish LEVEL=txf_slice
@@ -254,7 +257,8 @@ final-txf_combine:
 final-txf_top: final-txf_slice final-txf_combine
 	$(MAKE) finish LEVEL=txf_top
 	$(MAKE) eco LEVEL=txf_top ECO=closure_edit ECO_EDIT=$(CURDIR)/eco/closure/txf_top.tcl
-	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_EDIT= ECO_BASE=eco_closure_edit $(TOP_ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=closure_repair ECO_EDIT= ECO_BASE=eco_closure_edit $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=closure ECO_EDIT=$(CURDIR)/eco/closure/txf_top_hold.tcl ECO_BASE=eco_closure_repair
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=$(FINAL_txf_top)
 
 signoff-txf_slice signoff-txf_combine: signoff-%: final-%
@@ -268,8 +272,8 @@ signoff-txf_top: final-txf_top signoff-txf_slice signoff-txf_combine
 # the routed slice, and the fill arbitration edits the routed top, which then
 # holds the ECO slices. Each is proved against the synthesis of the patched
 # sources that eco-tree writes, and the combine is unchanged. The fill
-# edit is routed as the variant eco_fill_edit, and the repair on its
-# extraction writes eco_fill.
+# edit is routed as the variant eco_fill_edit, the repair on its
+# extraction as eco_fill_repair, and the hold stage on that writes eco_fill.
 ECO_RTL = RTL_DIR=$(abspath $(ECO_TREE))/rtl
 eco-txf_slice: final-txf_slice
 	$(MAKE) eco-tree
@@ -281,7 +285,9 @@ eco-txf_top: final-txf_top eco-txf_slice
 	$(MAKE) synth LEVEL=txf_top FLOW_VARIANT=eco_fill $(ECO_RTL) TXF_SLICE_VARIANT=eco_rounding
 	$(MAKE) eco LEVEL=txf_top ECO=fill_edit ECO_EDIT=$(CURDIR)/eco/fill/txf_top.tcl ECO_BASE=$(FINAL_txf_top) \
 		TXF_SLICE_VARIANT=eco_rounding
-	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_EDIT= ECO_BASE=eco_fill_edit TXF_SLICE_VARIANT=eco_rounding $(TOP_ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=fill_repair ECO_EDIT= ECO_BASE=eco_fill_edit TXF_SLICE_VARIANT=eco_rounding $(ROUTED_REPAIR)
+	$(MAKE) eco LEVEL=txf_top ECO=fill ECO_EDIT=$(CURDIR)/eco/closure/txf_top_hold.tcl ECO_BASE=eco_fill_repair \
+		TXF_SLICE_VARIANT=eco_rounding
 	$(MAKE) views LEVEL=txf_top ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco_fill TXF_SLICE_VARIANT=eco_rounding
 
 signoff-eco-txf_slice: eco-txf_slice signoff-txf_slice
