@@ -404,7 +404,7 @@ part in it, with the requirements and the released design. The runs named
 below are listed in ``runs/runs.rst``: ``measure-1`` measured release 1.2,
 ``slice-1.3b``, ``comb-2`` and ``trunk-4`` built each level's change on its
 own, ``fill-repair`` the fill ECO's repair on release 1.2's top, and
-``rel13-w1`` the levels together in the working build.
+``rel13-w1`` and ``rel13-w2`` the levels together in the working build.
 
 .. list-table::
    :header-rows: 1
@@ -431,14 +431,17 @@ own, ``fill-repair`` the fill ECO's repair on release 1.2's top, and
        window, paid from its setup slack, and the partitions' clock pins
        branch from the top's trunk. The slice guarantees a 40 ps floor at
        its row sums by a negative ``-min`` output delay, which its own
-       sign-off checks. No input counts a credit yet: the top's trunk
-       changed the hierarchy after ``measure-1``, and its final
-       measurement is still to come.
+       sign-off checks. From ``rel13-w2`` the slice's command and fill
+       inputs and the combine's pass inputs count the least arrival that
+       flat timing of ``rel13-w1`` found, less 15 ps; the partitions'
+       views carry the hold requirement that follows, which the top's
+       sign-off checks. The row sums keep ``-min 0``.
      - flat timing at SS, TT and FF with the boundary minima
        (``measure-1``: ``rsum_data`` -2.8 ps at FF; ``rel13-w1``: -9.0 ps,
        the slices' command and fill inputs 31.1 and 46.1 ps); sign-off of
        ``slice-1.3b`` (port skew 34.1 ps against 47.2, row-sum floor
-       55.8 ps at FF against 40 set); hold-class reports
+       55.8 ps at FF against 40 set); sign-off of the slice, the combine
+       and the top of ``rel13-w2``; hold-class reports
    * - D2
      - The targets can't be met by the stated fixes, and cells move
        between levels: every slice input lands on a register before the
@@ -454,8 +457,9 @@ own, ``fill-repair`` the fill ECO's repair on release 1.2's top, and
        combine 1,000, top internal 150, top 700, die 3,700.
      - hold-class reports at every level, tree stage and final
        (``slice-1.3b``: internal 223 to 127; ``rel13-w1``: boundary class 0
-       at the top, internal 425 and all 969 against 150 and 700, missed
-       and listed)
+       at the top, internal 425 and all 969; ``rel13-w2``: boundary 2,
+       internal 100 against 150, met, and all 741 against 700, missed and
+       listed)
    * - D3
      - A budget pair holds in one mode only: the flow repairs hold in a
        mode based on ``func``, so a figure in ``func`` alone leaves
@@ -467,8 +471,9 @@ own, ``fill-repair`` the fill ECO's repair on release 1.2's top, and
        drives those ports in every mode; ``rst_n``, ``scan_in``,
        ``scan_out`` and the other pin-driven ports keep ``-min 0``.
      - sign-off hold in every mode of ``slice-1.3b`` (the floor 114.3,
-       77.9 and 55.8 ps at SS, TT and FF in each mode); flat timing in
-       every mode
+       77.9 and 55.8 ps at SS, TT and FF in each mode); the hold credits of
+       ``rel13-w2`` set alike in ``func``, ``capture`` and ``shift`` from
+       the least arrival over all three; flat timing in every mode
    * - D4
      - The ECO revisions are rebuilt on a restructured top with no repair
        stage: the fill edit's slack ranged from -38.8 to +11.2 ps on

@@ -106,6 +106,17 @@ ports-3      (scratch) txf_top      clock tree      +31.0        0          n/a 
 ports-4      93da420   txf_top      final report    -31.48       -55.40     +7.47  0        0     queue and beat gates early, copies with them; 545 hold cells at the tree stage (port 295), 727 after global route and routed (port 196, internal 461); setup miss on the issue loop into the queue
 ports-5      93da420   txf_top      global route    n/a          n/a        n/a    n/a      n/a   ports-4 without the queue; 599 hold cells at the tree stage (port 390); stopped: DPL-0036 on 20 repeaters
 slice-check  93da420   txf_slice    clock tree      n/a          n/a        n/a    n/a      n/a   the changed offsets stage on the slice: 4_1_cts.odb as slice-1.3b's, 391 hold cells
+rel13-w1     acd90d7   hold-off     sign-off        +14.6        0          +8.1   n/a      0     metal-only top on rel13-w1's fill ECO top; SIGNOFF PASS with --record; its flat timing, scan shift and four-state checks pass
+rel13-w2     836754a   txf_slice    sign-off        +150.2       0          +12.0  0        0     hold credits at the command and fill inputs; 324 hold cells, 48.1%; SIGNOFF PASS with --record (first run FAIL on the port budgets of the config)
+rel13-w2     836754a   txf_combine  sign-off        +11.7        0          +11.9  0        0     hold credits at the pass inputs; 866 hold cells, 53.8%; SIGNOFF PASS with --record
+rel13-w2     836754a   slice-eco    sign-off        +149.3       0          +12.0  n/a      0     rounding ECO on the new slice; 325 hold cells; SIGNOFF PASS with --record
+rel13-w2     852c892   txf_top      global route    n/a          n/a        n/a    n/a      n/a   first placement diverged (263k um HPWL); stopped on DPL-0036 in the global route's design repair
+rel13-w2     4942fb9   txf_top      global route    -100.8       -1,413.2   n/a    0        n/a   no placement buffers kept; 28-buffer chains on enable nets; stopped in detailed routing
+rel13-w2     73a51e3   txf_top      global route    +30.1        0          n/a    0        n/a   one timing-driven placement round; tree 574 hold cells (internal 74), global route 70 more
+rel13-w2     73a51e3   txf_top      sign-off        -77.1        -563       -1.2   0        0     closing repair on the layout's SDC; FAIL (not recorded)
+rel13-w2     547ded3   txf_top      sign-off        met          0          -0.3   0        0     closing repair with the budgets from the mean; FAIL on one hold endpoint (not recorded)
+rel13-w2     547ded3   txf_top      sign-off        -65.3        -264.4     -1.1   0        0     the same with a 10 ps hold margin; FAIL (not recorded)
+rel13-w2     85e1071   txf_top      slack only      +4.95        0          +3.4   n/a      n/a   closing stages edit, repair, hold stage (one endpoint buffered); sign-off's slack check alone
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -176,6 +187,8 @@ pair of clock gates and by trunk stage, and the slot and command gates
 tapped a stage early). Record top-ports covers runs ports-1 to ports-5 and
 slice-check (the top's request queue and fill beat registers clocked early
 on the trunk, at the tree stage and global route, a change that was not
-taken, since ports-4 missed setup by 31.5 ps).
+taken, since ports-4 missed setup by 31.5 ps). Record rel13-w2 covers
+the levels built again with the partitions' hold credits, the top's
+placement tries and its closing stages in three.
 ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

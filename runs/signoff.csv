@@ -42,20 +42,20 @@ txf_slice-eco,wire_length_um,86372.5
 txf_top,bench_cycles_per_1000_pixels,2000
 txf_top,bench_latency_cycles,20
 txf_top,bench_passes_per_level,1
-txf_top,cell_area_um2,2956.72
+txf_top,cell_area_um2,3086.51
 txf_top,core_area_um2,45594.8
 txf_top,cycles_per_pass,1
 txf_top,die_area_um2,47707.5
 txf_top,excepted_endpoints,1276
 txf_top,exceptions,14
-txf_top,hold_slack_ns,0.008008
+txf_top,hold_slack_ns,0.003403
 txf_top,max_delays_ns,0.9
 txf_top,period_ns,0.943
-txf_top,power_mw,115.954
-txf_top,setup_slack_ns,0.014196
+txf_top,power_mw,116.324
+txf_top,setup_slack_ns,0.00495
 txf_top,synth_cells,16769
 txf_top,timed_endpoints,19917
-txf_top,wire_length_um,283155
+txf_top,wire_length_um,298503
 txf_top-eco,bench_cycles_per_1000_pixels,2000
 txf_top-eco,bench_latency_cycles,20
 txf_top-eco,bench_passes_per_level,1

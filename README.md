@@ -17,21 +17,15 @@ whose sign-off runs applied the release bars, gave SIGNOFF PASS at every
 level of the three revisions. It was stopped once after the closed top,
 to take the fix of a fault met in the fill ECO, and resumed; the record
 says what each part ran.** Release 1.3 (area and power recovery, section
-below) is under way and not released. Its levels were built together in
-the working build (run rel13-w1, `runs/rel13-w1.rst`; the top's flow at
-commit c75a0ef, its closing stages at acd90d7): the slice, the combine,
-the rounding slice and the top give SIGNOFF PASS there, the flat timing
-check passes at SS, TT and FF, and the hold delay cells over the die fall
-from 9,771 to 3,656. The top's internal class and its total still miss
-their targets. On the new base the fill ECO's edit met its margins, so
-its repair stage changed nothing, and the metal-only edit took 19 spares
-and routed clean. The fill ECO top's first sign-off failed only on a
-synthesis netlist removed by hand in the working build; run again with
-the netlist written anew, it gave SIGNOFF PASS (30 checks, setup
-+14.1 ps, hold +7.8 ps), and its flat timing, scan shift and four-state
-checks pass. The metal-only top's sign-off was still running at the end
-of the session, so its verdict is not recorded. No clean run of release
-1.3 has been made.
+below) is under way and not released. Its levels were built together
+again in the working build as run rel13-w2 (`runs/rel13-w2.rst`, flow at
+commit 85e1071): the slice, the combine, the rounding slice and the top
+give SIGNOFF PASS there (`--record`), and the hold delay cells over the
+die fall from 9,771 to 2,903. The top's internal class meets its target;
+its total (741 against 700) is still missed and listed. The fill ECO and
+metal-only revisions were being built again on rel13-w2's top when these
+records were committed; their last sign-offs, both SIGNOFF PASS, are on
+rel13-w1's top. No clean run of release 1.3 has been made.
 Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
 Every figure below names its run.
@@ -40,22 +34,36 @@ Every figure below names its run.
 
 Release 1.2's final layouts held 9,771 hold delay cells, about one placed
 cell in ten. Release 1.3 removes them at their causes, measured first on
-release 1.2 (run measure-1, `runs/measure-1.2.rst`).
+release 1.2 (run measure-1, `runs/measure-1.2.rst`). Run rel13-w2
+(`runs/rel13-w2.rst`) is the latest build of all its levels together.
 
 - **Slice.** Its input registers are clocked before the mean arrival and
   its row-sum registers after it, inside sign-off's 47.2 ps port-skew
   window, and its banks about 100 ps ahead of the registers that write
   them (`flow/scripts/slice_clock_offsets.tcl`, run slice-1.3b). The SDC
   guarantees a 40 ps hold floor at the row sums in every mode.
+- **Hold credits.** The slice's command and fill inputs and the combine's
+  pass inputs count the least arrival that flat timing of rel13-w1 found
+  at each port group, less 15 ps, as their `-min` input delay in every
+  mode (*Lucuma-TXF interface*, Hold budgets). The row sums, `res_ready`,
+  resets and scan and test pins keep `-min 0`.
 - **Combine.** Chains stitched in clock order, and a closing stage on its
   routed database as its final layout (`eco_closure`, run comb-2).
 - **Top.** Every clock gate, the partition pins and the ungated registers
   hang on one delay trunk from each clock port, so two gated domains part
-  only at their gates (`flow/scripts/clock_trunk.tcl`, run trunk-4); the
-  OCV that the internal pairs lose fell from 33.0 to 16.4 ps (median).
-- **Delay cells.** Every level's tree-stage hold repair uses the
-  platform's delay cells (HB*xp67), one of which does the work of up to
-  four BUFx2.
+  only at their gates (`flow/scripts/clock_trunk.tcl`, run trunk-4). The
+  fill slot and command gates hang a stage early, since their registers
+  copy the beat and words gates' without logic (run internal-5). The
+  global placer runs one timing-driven round, early, since its second
+  round diverged (rel13-w2).
+- **Delay cells.** The tree stage's and the top's global route's hold
+  repairs use the platform's delay cells (HB*xp67), one of which does the
+  work of up to four BUFx2.
+- **Closing stages of the top.** The edit, then the repair on the edit's
+  extraction with the port budgets taken from the mean on it, then a stage
+  that buffers each endpoint pin still under 3 ps of hold on the repair's
+  own extraction (`eco/closure/txf_top_hold.tcl`). The fill ECO ends the
+  same way.
 - **Fill ECO repair.** The fill ECO repairs its routed edit again, in a
   stage of its own, since the repair now loads the database's route guides
   first (RSZ-0074 removed at its cause, run fill-repair).
@@ -68,34 +76,32 @@ release 1.2 (run measure-1, `runs/measure-1.2.rst`).
   runs at SS, TT and FF and reports the least arrival at every partition
   pin.
 
-| figure, final layouts | release 1.2 (clean-3) | rel13-w1 | target |
-|---|---|---|---|
-| hold cells, slice | 1,295 | 441 | at most 500: met |
-| hold cells, combine | 3,459 | 923 | at most 1,000: met |
-| hold cells, top, internal class | 703 | 425 | at most 150: missed |
-| hold cells, top, boundary class | counted as internal | 0 | reported |
-| hold cells, top, all classes | 1,132 | 969 | at most 700: missed |
-| hold cells over the die | 9,771 | 3,656 | at most 3,700: met |
-| utilization with spares, slice / combine | 49.0% / 55.8% | 48.3% / 53.9% | 48% / 54%, at most one point above: met, outlines kept |
-| top die area | 47,707.5 um2 | 47,707.5 um2 | smaller as the partitions shrink: they keep their outlines |
-| power, workload, whole / slice / combine / top's own | 117.76 / 21.53 / 15.46 / 16.17 mW | 115.95 / 21.33 / 15.07 / 15.56 mW | lower: met |
-| partition input slew | not judged | judged by the top's sign-off: met, after the closing edit's repeater at `u_combine/test_mode` (187 ps against 100) | judged |
-| top register skew, SS | 63.3 ps | 105.0 ps | |
-| flat timing, setup at SS / hold at FF | +13.9 / +5.5 ps (SS and FF only) | +14.2 / +8.0 ps (SS, TT and FF) | slack >= 0 |
-| sign-off, slice / combine / rounding slice / top | PASS | PASS (29, 28, 29, 29 checks); top setup +14.2 ps, hold +8.0 ps | PASS |
+| figure, final layouts | release 1.2 (clean-3) | rel13-w1 | rel13-w2 | target |
+|---|---|---|---|---|
+| hold cells, slice | 1,295 | 441 | 324 | at most 500: met |
+| hold cells, combine | 3,459 | 923 | 866 | at most 1,000: met |
+| hold cells, top, internal class | 703 | 425 | 100 | at most 150: met |
+| hold cells, top, boundary class | counted as internal | 0 | 2 (repeaters at slice pins) | reported |
+| hold cells, top, all classes | 1,132 | 969 | 741 | at most 700: missed |
+| hold cells over the die | 9,771 | 3,656 | 2,903 | at most 3,700: met |
+| utilization with spares, slice / combine | 49.0% / 55.8% | 48.3% / 53.9% | 48.1% / 53.8% | 48% / 54%, at most one point above: met, outlines kept |
+| top die area | 47,707.5 um2 | 47,707.5 um2 | 47,707.5 um2 | smaller as the partitions shrink: they keep their outlines |
+| power, workload, whole / slice / combine / top's own | 117.76 / 21.53 / 15.46 / 16.17 mW | 115.95 / 21.33 / 15.07 / 15.56 mW | 116.32 / 21.31 / 15.06 / 16.04 mW | lower: met |
+| partition input slew | not judged | judged by the top's sign-off | judged; three repeaters at pins over their limit | judged |
+| top register skew, SS | 63.3 ps | 105.0 ps | 87.9 ps | |
+| flat timing, setup at SS / hold at FF | +13.9 / +5.5 ps (SS and FF only) | +14.2 / +8.0 ps (SS, TT and FF) | +5.0 / +3.4 ps (SS, TT and FF) | slack >= 0 |
+| sign-off, slice / combine / rounding slice / top | PASS | PASS (29, 28, 29, 29 checks) | PASS (28, 27, 29, 29 checks); top setup +4.9 ps, hold +3.4 ps | PASS |
 
-![txf_top routed, run rel13-w1](runs/txf_top_routed_rel13w1.png)
+![txf_top routed, run rel13-w2](runs/txf_top_routed_rel13w2.png)
 
-The top's closing stage is now two stages: its first build, with the
-edit and the repair in one session, failed sign-off on one port path
-(-14.5 ps of hold at FF, from an upsized port buffer whose net lost its
-detour when routed again) and on the combine's `test_mode` pin (187 ps of
-slew against the view's 100 ps). The internal class grew at global route, whose repair placed
-214 BUFx2 there: the flow sets the platform's dont-use list again just
-before that repair, so the delay cells are barred there. The east slices
-sit about 30 ps before the west slices and the combine at FF, which keeps
-the row sums without a hold credit at the combine and widens the top's
-register skew.
+The top's closing repair first timed its port budgets from the reference
+register that the tree stage had taken, which no longer stood at the mean
+once the trunk was wired, and it put hold buffers on request ports that
+had no setup room: sign-off read -77.1 ps there. It also times the buffers
+it adds with estimated wires, so one endpoint came out 0.3 ps short. Both
+are mended in the closing stages above (rel13-w2). The fill ECO and
+metal-only revisions on rel13-w2's top were still being built when this
+was written; their last sign-offs are on rel13-w1's top.
 
 ## Release 1.2
 
@@ -373,24 +379,40 @@ revisions, all in clean-1:
   read an unused bank, and show at the ports only where the interface
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
-- The top's internal hold cells and all its hold cells miss release 1.3's
-  targets (425 and 969 on rel13-w1's closed top, targets 150 and 700;
-  release 1.2: 703 and 1,132), and stand as rows of
-  the project's own keys in `signoff/pending`. The trunk took the tree
-  stage's internal class to 183 cells, and the global route's repair added
-  214 BUFx2 to it, with the delay cells barred there. The delay cells at
-  global route (commit 2512fd7, trial grt-x1: 120 cells in place of 238,
-  not yet in a routed top), the east slices' trunk branch balanced at FF
-  as well as SS, and the top's input registers clocked early are the next
-  attempts.
+- The top's hold cells over all classes miss release 1.3's target: 741 on
+  rel13-w2's closed top against 700 (rel13-w1: 969, release 1.2: 1,132),
+  after three attempts (the clock trunk, rel13-w1; the delay cells at
+  global route with the early slot and command taps and the partitions'
+  hold credits, rel13-w2; the queue and beat gates clocked early, run
+  ports-4, withdrawn for a 31.5 ps setup miss). It stands as a row of the
+  project's own key in `signoff/pending`. The port-input class (566 cells)
+  limits it: the top's port budgets are the specification's, counted from
+  the mean clock arrival, the queue's and the fill beat's registers
+  capture near the mean with sign-off's OCV on about 500 ps of insertion,
+  and the routed queue gate sits early at SS and late at FF, where the
+  closing repair adds BUFx2 (102 of them).
 - The east slices' registers sit about 30 ps before the west slices' and
   the combine's at FF (flat timing of rel13-w1), which leaves the row sums
-  at -9.0 ps of least arrival at the combine and the top's register skew
-  at 105.0 ps (63.3 ps in release 1.2).
-- No partition input counts a `-min` credit yet. The flat timing of
-  rel13-w1 shows 31.1 ps at the slices' command inputs and 46.1 ps at their
-  fill inputs, but the hierarchy will change with the attempts above, so
-  the figures wait for its final measurement.
+  at -9.0 ps of least arrival at the combine, so they take no hold credit
+  there, and widens the top's register skew.
+- The flow's own final report and the hold-class report time the top's
+  port budgets from the reference register that the tree stage took, as
+  the layout's SDC keeps it; only the routed repair and the hold stage
+  read the SDC again on the extraction. Their port figures at the top are
+  therefore not sign-off's (rel13-w2's base read -30.4 ps of hold at FF).
+- The hold credits at the partition inputs rest on rel13-w1's
+  hierarchy. On rel13-w2's, flat timing finds less than the credit at
+  some pins (`cmd_addr` 21.9 ps against 45, `fill_data` 17.7 against
+  30, `pass_level` 31.9 against 40, least arrival after the capturing
+  partition's mean), while hold passes everywhere in the flat check (+3.4
+  ps at FF) and the top's sign-off meets every view's hold arc. No
+  constraint of the top holds its arrival at a pin to the credit; the
+  views' arcs and the flat check are what cover it.
+- A buffer that a routed repair adds is timed without its wire, so a hold
+  buffer put on a long wire can cost setup that the repair does not see
+  (-65.3 ps on a request port in one of rel13-w2's tries). The hold stage
+  mends hold misses at the endpoint pins; the setup side rests on the
+  repair's 10 ps margin.
 - The tree stage still reads the routed top slower than sign-off does:
   release 1.2's `clk` registers' mean arrival at SS was 512.2 ps on the
   tree stage's estimate (with the extracted clock wire figures) and 488.8
