@@ -231,8 +231,7 @@ Flat timing and the hold credits
 ``make flat-timing`` on the hierarchy of slice, combine and closed top
 passes in every mode at SS, TT and FF: setup +5.0 ps in ``func`` at SS,
 hold +23.7, +19.0 and +3.4 ps at SS, TT and FF. Scan shift through all 25
-chains of the whole hierarchy shifts every chain; its capture run and the
-four-state simulation were still running when this was written.
+chains of the whole hierarchy and the four-state simulation pass.
 
 The least arrival at each credited port group, after the capturing
 partition's mean late arrival, is lower on this hierarchy than on

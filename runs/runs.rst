@@ -117,6 +117,8 @@ rel13-w2     73a51e3   txf_top      sign-off        -77.1        -563       -1.2
 rel13-w2     547ded3   txf_top      sign-off        met          0          -0.3   0        0     closing repair with the budgets from the mean; FAIL on one hold endpoint (not recorded)
 rel13-w2     547ded3   txf_top      sign-off        -65.3        -264.4     -1.1   0        0     the same with a 10 ps hold margin; FAIL (not recorded)
 rel13-w2     85e1071   txf_top      slack only      +4.95        0          +3.4   n/a      n/a   closing stages edit, repair, hold stage (one endpoint buffered); sign-off's slack check alone
+rel13-w2     85e1071   txf_top      sign-off        +4.9         0          +3.4   0        0     the same layout; 741 hold cells (internal 100), 116.32 mW, skew 87.9 ps; SIGNOFF PASS with --record
+rel13-w2     85e1071   every level  flat timing     +5.0         0          +3.4   n/a      n/a   SS, TT and FF in every mode; credited pins below their credit at some groups; PASS; scan shift and four-state PASS
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
