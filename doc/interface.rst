@@ -482,7 +482,11 @@ ports              side    ``-min`` (ps)  reason
 The least arrivals are those of run rel13-w1 (``scripts/flat_timing.sh``),
 the smallest over SS, TT and FF, the three modes and, for the slice, the
 four slices. Each is counted from the capturing partition's mean late clock
-arrival.
+arrival. The top built against these budgets (run rel13-w2) delivers less
+than the credit at some groups, down to 21.9 ps at ``cmd_addr``. Hold there
+is met because the views' arcs ask less than the credit, the slices' input
+registers being clocked ahead of their mean, and no constraint of the top
+holds its arrival to the credit itself.
 
 Ring
 ~~~~
