@@ -267,10 +267,36 @@ pin to the credit, and the top built against the new views put no delay
 on those paths (its boundary class holds only the two slew repeaters).
 The credits are listed as an open item; the row sums now read +9.7 ps.
 
+Fill ECO on the new top
+-----------------------
+
+The fill ECO ran on the closed top in its three stages: the edit (22
+cells added, routed), the repair on the edit's extraction with the port
+budgets from the mean (5 cells resized, 1 hold buffer, the repair's own
+view -2.79 ps of setup before and +10.45 ps after), and the hold stage,
+which found no endpoint under 3 ps and skipped routing::
+
+   [INFO FLW-0979] closure: 0 hold endpoints given a buffer
+   [INFO FLW-0857] eco: no net to reroute, so detailed routing is skipped
+
+Its sign-off failed one check, with the others passed::
+
+   fail setup/func/SS: -0.017067 ns (at least 0), req_slots0[28] to u_front.second_q[43]$_DFFE_PP_/D; 1 of 6539 endpoints miss
+
+An own STA session on the flow's extractions, with the SDC read as
+sign-off reads it, gives +4.9 ps on the edit and -16.5 ps after the
+repair. The repair swapped the port buffer ``input364`` from BUFx2 (SLVT)
+to BUFx3 (LVT) and so loaded the delay cell ``hold5127`` in front of it,
+whose delay grew from 108.1 to 136.4 ps. The repair read +10.45 ps, which
+fits a repair that re-times each net it touches without its wire, as with
+the nets of the buffers it adds; that reading was not checked inside the
+repair's session. The hold stage mends only hold. A repair that keeps
+the extraction for the nets it does not touch and estimates those it
+touches from their global routes is the next step; it was not built in
+this session. The metal-only revision was built on this fill ECO top, and
+its sign-off is not recorded here.
+
 Not run or open
 ---------------
-
-- The fill ECO and metal-only revisions on this top were being built
-  when this record was written.
 - ``make handoff`` was not run on these layouts.
 - The east slices' trunk branch was not balanced at FF.

@@ -22,10 +22,11 @@ again in the working build as run rel13-w2 (`runs/rel13-w2.rst`, flow at
 commit 85e1071): the slice, the combine, the rounding slice and the top
 give SIGNOFF PASS there (`--record`), and the hold delay cells over the
 die fall from 9,771 to 2,903. The top's internal class meets its target;
-its total (741 against 700) is still missed and listed. The fill ECO and
-metal-only revisions were being built again on rel13-w2's top when these
-records were committed; their last sign-offs, both SIGNOFF PASS, are on
-rel13-w1's top. No clean run of release 1.3 has been made.
+its total (741 against 700) is still missed and listed. The fill ECO
+built again on rel13-w2's top fails sign-off on one request port path
+(setup -17.1 ps at SS, after its repair resized a port buffer), so the
+ECO revisions' last sign-offs, both SIGNOFF PASS, stay those on rel13-w1's
+top. No clean run of release 1.3 has been made.
 Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
 Every figure below names its run.
@@ -99,9 +100,10 @@ register that the tree stage had taken, which no longer stood at the mean
 once the trunk was wired, and it put hold buffers on request ports that
 had no setup room: sign-off read -77.1 ps there. It also times the buffers
 it adds with estimated wires, so one endpoint came out 0.3 ps short. Both
-are mended in the closing stages above (rel13-w2). The fill ECO and
-metal-only revisions on rel13-w2's top were still being built when this
-was written; their last sign-offs are on rel13-w1's top.
+are mended in the closing stages above (rel13-w2). The fill ECO on
+rel13-w2's top still fails sign-off by 17.1 ps of setup on one request
+port: its repair resized the port buffer behind a delay cell and read the
+path at +10.45 ps, where the routed layout reads -16.5 ps.
 
 ## Release 1.2
 
@@ -412,7 +414,10 @@ revisions, all in clean-1:
   buffer put on a long wire can cost setup that the repair does not see
   (-65.3 ps on a request port in one of rel13-w2's tries). The hold stage
   mends hold misses at the endpoint pins; the setup side rests on the
-  repair's 10 ps margin.
+  repair's 10 ps margin, which the fill ECO of rel13-w2 did not keep
+  (-17.1 ps in sign-off after a resized port buffer loaded a delay cell).
+  A repair that keeps the extraction for untouched nets and estimates the
+  touched ones from their global routes is the next step.
 - The tree stage still reads the routed top slower than sign-off does:
   release 1.2's `clk` registers' mean arrival at SS was 512.2 ps on the
   tree stage's estimate (with the extracted clock wire figures) and 488.8
