@@ -298,5 +298,8 @@ its sign-off is not recorded here.
 
 Not run or open
 ---------------
-- ``make handoff`` was not run on these layouts.
+- ``make handoff`` ran for the slice, the combine, the top and the
+  rounding slice of this run, each on its signed-off layout (the
+  stand-alone SDC check passes on each); it was not run for the fill ECO
+  or metal-only tops.
 - The east slices' trunk branch was not balanced at FF.
