@@ -286,15 +286,16 @@ Its sign-off failed one check, with the others passed::
 An own STA session on the flow's extractions, with the SDC read as
 sign-off reads it, gives +4.9 ps on the edit and -16.5 ps after the
 repair. The repair swapped the port buffer ``input364`` from BUFx2 (SLVT)
-to BUFx3 (LVT) and so loaded the delay cell ``hold5127`` in front of it,
-whose delay grew from 108.1 to 136.4 ps. The repair read +10.45 ps, which
-fits a repair that re-times each net it touches without its wire, as with
-the nets of the buffers it adds; that reading was not checked inside the
-repair's session. The hold stage mends only hold. A repair that keeps
-the extraction for the nets it does not touch and estimates those it
-touches from their global routes is the next step; it was not built in
-this session. The metal-only revision was built on this fill ECO top, and
-its sign-off is not recorded here.
+to BUFx3 (LVT). On the edit's wires that swap alone reads +9.8 ps in the
+same session, close to the repair's own +10.45 ps. The loss came with the
+rerouting of the resized cell's nets: the net from the delay cell
+``hold5127`` to ``input364`` carried 0.83 fF on the edit and 3.36 fF once
+routed again, and the delay cell's delay grew from 108.1 to 136.4 ps. The
+hold stage mends only hold, so nothing after the repair looked at setup
+on the new wires. A last stage that also reads setup on the repair's own
+extraction, and undoes or mends a change that lost setup, is the next
+step; it was not built in this session. The metal-only revision was built
+on this fill ECO top, and its sign-off is not recorded here.
 
 Not run or open
 ---------------

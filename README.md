@@ -103,7 +103,8 @@ it adds with estimated wires, so one endpoint came out 0.3 ps short. Both
 are mended in the closing stages above (rel13-w2). The fill ECO on
 rel13-w2's top still fails sign-off by 17.1 ps of setup on one request
 port: its repair resized the port buffer behind a delay cell and read the
-path at +10.45 ps, where the routed layout reads -16.5 ps.
+path at +10.45 ps, and the net between the two, routed again, grew from
+0.83 to 3.36 fF (-16.5 ps on the routed layout).
 
 ## Release 1.2
 
@@ -415,9 +416,9 @@ revisions, all in clean-1:
   (-65.3 ps on a request port in one of rel13-w2's tries). The hold stage
   mends hold misses at the endpoint pins; the setup side rests on the
   repair's 10 ps margin, which the fill ECO of rel13-w2 did not keep
-  (-17.1 ps in sign-off after a resized port buffer loaded a delay cell).
-  A repair that keeps the extraction for untouched nets and estimates the
-  touched ones from their global routes is the next step.
+  (-17.1 ps in sign-off, where a net that the repair's resize had it
+  route again grew from 0.83 to 3.36 fF). A last stage that also reads
+  setup on the repair's own extraction is the next step.
 - The tree stage still reads the routed top slower than sign-off does:
   release 1.2's `clk` registers' mean arrival at SS was 512.2 ps on the
   tree stage's estimate (with the extracted clock wire figures) and 488.8
