@@ -218,8 +218,8 @@ clean:
 # setup to 10 ps, hold to 5, and slew and capacitance at their limits
 # (eco_closure_repair). A last stage buffers each endpoint pin still under
 # 3 ps of hold on the repaired layout's own extraction
-# (eco/closure/txf_top_hold.tcl, eco_closure), since the repair times the
-# buffers it adds with estimated wires. The repair ran in the edit's own
+# (eco/closure/txf_top_hold.tcl, eco_closure), since the repair can't see
+# how the nets that it changes will be routed. The repair ran in the edit's own
 # stage up to run rel13-w1,
 # on the base's wires, and missed what rerouting the edited nets changed:
 # an upsized port buffer lost its detour and req_size_x1[4] came out at

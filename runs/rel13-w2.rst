@@ -170,11 +170,11 @@ the capturing queue register sits at 472.8 ps. The repair therefore saw
 setup room on request ports that was not there and put hold buffers on
 them. With the SDC read again on the extraction (``TXF_ECO_MEAN``, commit
 547ded3), an own STA session on the repair's base reproduced sign-off's
-clock figures within 0.2 ps. Second, a buffer that the repair puts on an
-extracted net drives a new net without parasitics: ``hold5789``, a BUFx2 put
-between two repeaters of ``req_size_x0[2]``, came out at 123.5 ps at SS once
-routed, which is where the third try lost 65 ps. Timing every net on its
-global route instead read the extraction's hold misses away.
+clock figures within 0.2 ps. Second, the repair can't see how the nets
+that it changes will be routed: ``hold5789``, a BUFx2 put between two
+repeaters of ``req_size_x0[2]``, came out at 123.5 ps at SS once routed,
+which is where the third try lost 65 ps. Timing every net on its global
+route instead read the extraction's hold misses away.
 
 The closing stages are now three (commit 85e1071): the edit
 (``eco_closure_edit``), the repair on the edit's extraction with the port

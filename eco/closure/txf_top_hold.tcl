@@ -1,8 +1,8 @@
 # Hold misses left on the routed repair's own extraction
 #
-# The repair times the buffers that it adds with estimated wires, and on
-# the top of run rel13-w2 two of them on a request port came out 5 ps short
-# once routed (-0.3 ps in sign-off at FF). This stage reads the repaired
+# The repair can't see how the nets that it changes will be routed, and on
+# the top of run rel13-w2 two of its hold buffers on a request port came
+# out 5 ps short once routed (-0.3 ps in sign-off at FF). This stage reads the repaired
 # layout's extraction, takes the port budgets again from the mean clock
 # arrival on it, and puts a buffer on the pin of each endpoint still under
 # the floor. That buffer drives the endpoint alone, so no wire is missed.

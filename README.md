@@ -98,8 +98,9 @@ release 1.2 (run measure-1, `runs/measure-1.2.rst`). Run rel13-w2
 The top's closing repair first timed its port budgets from the reference
 register that the tree stage had taken, which no longer stood at the mean
 once the trunk was wired, and it put hold buffers on request ports that
-had no setup room: sign-off read -77.1 ps there. It also times the buffers
-it adds with estimated wires, so one endpoint came out 0.3 ps short. Both
+had no setup room: sign-off read -77.1 ps there. It also can't see how
+the nets that it changes will be routed, so one endpoint came out 0.3 ps
+short. Both
 are mended in the closing stages above (rel13-w2). The fill ECO on
 rel13-w2's top still fails sign-off by 17.1 ps of setup on one request
 port: its repair resized the port buffer behind a delay cell and read the
@@ -411,8 +412,8 @@ revisions, all in clean-1:
   ps at FF) and the top's sign-off meets every view's hold arc. No
   constraint of the top holds its arrival at a pin to the credit; the
   views' arcs and the flat check are what cover it.
-- A buffer that a routed repair adds is timed without its wire, so a hold
-  buffer put on a long wire can cost setup that the repair does not see
+- A routed repair can't see how the nets that it changes will be routed,
+  so a buffer that it adds or resizes can lose setup or hold once routed
   (-65.3 ps on a request port in one of rel13-w2's tries). The hold stage
   mends hold misses at the endpoint pins; the setup side rests on the
   repair's 10 ps margin, which the fill ECO of rel13-w2 did not keep
