@@ -294,8 +294,16 @@ routed again, and the delay cell's delay grew from 108.1 to 136.4 ps. The
 hold stage mends only hold, so nothing after the repair looked at setup
 on the new wires. A last stage that also reads setup on the repair's own
 extraction, and undoes or mends a change that lost setup, is the next
-step; it was not built in this session. The metal-only revision was built
-on this fill ECO top, and its sign-off is not recorded here.
+step; it was not built in this session.
+
+The metal-only revision on this fill ECO top wired 3 spare flops and 16
+spare gates, with no cell added, removed, resized or moved::
+
+   [INFO FLW-0972] hold off: 3 spare flops and 16 spare gates wired, 2 pins moved
+
+Its sign-off failed the same one path (-17.2 ps of setup) with the other
+29 checks passed. Neither failing run's figures were kept in
+``runs/signoff.csv``.
 
 Not run or open
 ---------------

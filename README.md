@@ -26,7 +26,8 @@ its total (741 against 700) is still missed and listed. The fill ECO
 built again on rel13-w2's top fails sign-off on one request port path
 (setup -17.1 ps at SS, after its repair resized a port buffer), so the
 ECO revisions' last sign-offs, both SIGNOFF PASS, stay those on rel13-w1's
-top. No clean run of release 1.3 has been made.
+top. The metal-only top built on it fails the same path, with its other
+29 checks passed. No clean run of release 1.3 has been made.
 Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
 Every figure below names its run.
