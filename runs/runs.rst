@@ -119,8 +119,8 @@ rel13-w2     547ded3   txf_top      sign-off        -65.3        -264.4     -1.1
 rel13-w2     85e1071   txf_top      slack only      +4.95        0          +3.4   n/a      n/a   closing stages edit, repair, hold stage (one endpoint buffered); sign-off's slack check alone
 rel13-w2     85e1071   txf_top      sign-off        +4.9         0          +3.4   0        0     the same layout; 741 hold cells (internal 100), 116.32 mW, skew 87.9 ps; SIGNOFF PASS with --record
 rel13-w2     85e1071   every level  flat timing     +5.0         0          +3.4   n/a      n/a   SS, TT and FF in every mode; credited pins below their credit at some groups; PASS; scan shift and four-state PASS
-rel13-w2     fa2c5f6   top-eco      sign-off        -17.1        -17.1      met    0        0     fill ECO on the new top; its repair's resized port buffer rerouted at 3.36 fF; FAIL on one request port (not recorded)
-rel13-w2     fa2c5f6   hold-off     sign-off        -17.2        -17.2      met    0        0     metal-only top on that fill ECO top, 19 spares wired; FAIL on the same path (not recorded)
+rel13-w2     85e1071   top-eco      sign-off        -17.1        -17.1      met    0        0     fill ECO on the new top; its repair's resized port buffer rerouted at 3.36 fF; FAIL on one request port (not recorded)
+rel13-w2     85e1071   hold-off     sign-off        -17.2        -17.2      met    0        0     metal-only top on that fill ECO top, 19 spares wired; FAIL on the same path (not recorded)
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
