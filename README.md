@@ -101,8 +101,8 @@ register that the tree stage had taken, which no longer stood at the mean
 once the trunk was wired, and it put hold buffers on request ports that
 had no setup room: sign-off read -77.1 ps there. It also can't see how
 the nets that it changes will be routed, so one endpoint came out 0.3 ps
-short. Both
-are mended in the closing stages above (rel13-w2). The fill ECO on
+short. Both are mended in the closing stages above (rel13-w2). The fill
+ECO on
 rel13-w2's top still fails sign-off by 17.1 ps of setup on one request
 port: its repair resized the port buffer behind a delay cell and read the
 path at +10.45 ps, and the net between the two, routed again, grew from
