@@ -7,16 +7,7 @@
 # arrival on it, and puts a buffer on the pin of each endpoint still under
 # the floor. That buffer drives the endpoint alone, so no wire is missed.
 
-set spef [file join $::env(RESULTS_DIR) .. $::base 6_final.spef]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-source $::env(TXF_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
+eco_read_extraction 1
 
 # Endpoints under the floor, in ps
 set floor 3

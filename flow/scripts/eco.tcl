@@ -519,18 +519,17 @@ proc eco_rename {inst name} {
     }
 }
 
-# Parasitics and repair
-set repair [env_var_equals ECO_REPAIR 1]
-if {$repair} {
-    set spef $::env(RESULTS_DIR)/../$base/6_final.spef
+# The base's extraction at every corner. The layout's SDC keeps the
+# reference register that the tree stage took for the mean clock arrival;
+# with mean set, the port budgets count from the mean on this extraction
+# instead, as in sign-off, and the loads are read again under the new
+# constraints. Edit scripts call this too.
+proc eco_read_extraction {mean} {
+    set spef $::env(RESULTS_DIR)/../$::base/6_final.spef
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
-    # The layout's SDC keeps the reference register that the tree stage
-    # took for the mean clock arrival. Where the level asks for it, the
-    # port budgets count from the mean on this extraction instead, as in
-    # sign-off, and the loads are read again under the new constraints.
-    if {[env_var_equals TXF_ECO_MEAN 1]} {
+    if {$mean} {
         set ::clock_tree_built 1
         source $::env(TXF_SDC)
         set_propagated_clock [all_clocks]
@@ -538,6 +537,12 @@ if {$repair} {
             read_spef -corner $corner $spef
         }
     }
+}
+
+# Parasitics and repair
+set repair [env_var_equals ECO_REPAIR 1]
+if {$repair} {
+    eco_read_extraction [env_var_equals TXF_ECO_MEAN 1]
     report_worst_slack -max
     report_worst_slack -min
 }
