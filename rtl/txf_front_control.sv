@@ -4,9 +4,11 @@
 // high when two entries are free, which gives one request every two cycles with req_valid held high.
 // A stage loads whenever the next one is empty or loads too.
 // With the clock gates forced on the decode and map registers load on every edge, so the front end then
-// admits a level only into an empty pipeline and moves it on at every edge; the queue and the words
-// registers keep their contents through their own enables. The forced mode starts only once the decode
-// and map stages have drained, and new levels wait for that.
+// admits a level only when decode and map are empty and the words stage is empty or issues its level at
+// the same edge, and moves it on at every edge; the queue and the words registers keep their contents
+// through their own enables. In that mode req_ready rises only when the queue, decode and map will be
+// empty, so that an accepted request never waits behind another. The forced mode starts only once the
+// decode and map stages have drained, and new levels wait for that.
 module txf_front_control (
   input  logic clk,
   input  logic rst_n,
@@ -65,10 +67,11 @@ module txf_front_control (
   assign load_map_gated = decode_valid_q && map_free;
   assign load_decode_gated = head_valid_q && (!decode_valid_q || load_map_gated) && !switching;
 
-  // Loads while the gates are forced on: one level in flight
+  // Loads while the gates are forced on: one level in decode or map, the next one entering decode at the edge
+  // at which the words stage's level is taken
   logic load_decode_forced;
 
-  assign load_decode_forced = head_valid_q && !decode_valid_q && !map_valid_q && !words_valid_q;
+  assign load_decode_forced = head_valid_q && !decode_valid_q && !map_valid_q && words_free;
 
   assign load_words = gates_on_q ? map_valid_q : load_words_gated;
   assign load_map = gates_on_q ? decode_valid_q : load_map_gated;
@@ -109,7 +112,8 @@ module txf_front_control (
       words_valid_q <= 1'b0;
       gates_on_q <= 1'b0;
     end else begin
-      ready_q <= (entries <= 3'd1);
+      // With the gates forced on, decode's next level is load_decode and map's is decode's
+      ready_q <= gates_on_q ? (entries == 3'd0 && !load_decode && !decode_valid_q) : (entries <= 3'd1);
       head_valid_q <= (entries >= 3'd1);
       second_valid_q <= (entries >= 3'd2);
       third_valid_q <= (entries >= 3'd3);
