@@ -216,10 +216,11 @@ clean:
 # over a limit (the variant eco_closure_edit). The flow's repair then runs
 # once more on that layout's own extraction, with margins of its own:
 # setup to 10 ps, hold to 5, and slew and capacitance at their limits
-# (eco_closure_repair). A last stage buffers each endpoint pin still under
-# 3 ps of hold on the repaired layout's own extraction
-# (eco/closure/txf_top_hold.tcl, eco_closure), since the repair can't see
-# how the nets that it changes will be routed. The repair ran in the edit's own
+# (eco_closure_repair). A last stage reads the repaired layout's own
+# extraction, swaps the cells of paths still under 5 ps of setup to their
+# SLVT flavour, which needs no new wire, and buffers each endpoint pin
+# still under 3 ps of hold (eco/closure/txf_top_hold.tcl, eco_closure),
+# since the repair can't see how the nets that it changes will be routed. The repair ran in the edit's own
 # stage up to run rel13-w1,
 # on the base's wires, and missed what rerouting the edited nets changed:
 # an upsized port buffer lost its detour and req_size_x1[4] came out at

@@ -32,9 +32,11 @@ switch $mode {
         set_case_analysis 1 [get_ports scan_en]
     }
     capture {
-        # Scan capture: reset bypass on, functional path selected
+        # Scan capture: reset bypass on. scan_en is left free, so that its
+        # own paths to the scan flops and clock gates are timed against the
+        # test budget in this mode; the shift paths that this also times
+        # meet the same checks as in shift.
         set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
     }
     flow {
         # Functional reset path; scan_en stays free for hold repair on shift paths

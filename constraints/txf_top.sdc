@@ -35,17 +35,15 @@ switch $mode {
         set_case_analysis 1 [get_ports scan_en]
     }
     capture {
-        # Scan capture: reset bypass on, functional path selected
+        # Scan capture: reset bypass on. scan_en is left free, so that its
+        # own paths to the scan flops and clock gates are timed against the
+        # test budget in this mode; the shift paths that this also times
+        # meet the same checks as in shift.
         set_case_analysis 1 [get_ports test_mode]
-        set_case_analysis 0 [get_ports scan_en]
     }
     flow {
         # Functional reset path; scan_en stays free for hold repair on shift paths
         set_case_analysis 0 [get_ports test_mode]
-        # scan_en only changes between test cycles of 10 ns, and the shift and
-        # capture modes time it, so the flow leaves its own fanout untimed at
-        # the functional period rather than buffer it for that.
-        set_false_path -from [get_ports scan_en]
     }
     default {
         error "unknown mode $mode"
@@ -118,6 +116,24 @@ if {$test} {
     port_budget $others $core_side 500
     port_budget $ring $ring_side 2000
     port_budget $ring_scan $ring_side 500
+}
+
+# Scan enable
+# scan_en reaches the SE pin of every scan flop and clock gate, the ring's
+# among them, and changes only between test cycles. In capture it is free
+# and has the test budget from each clock's mean arrival. In the flow it
+# keeps the same hold requirement, which does not depend on the period.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$ring_side -max [expr {$test ? 4000 : 500}] -add_delay $scan_enable
+set_input_delay {*}$ring_side -min 0 -add_delay $scan_enable
+# Each clock's figure times only that clock's registers, since the tester
+# sets scan_en against both clocks alike
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
+set_false_path -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]
+if {$mode eq "flow"} {
+    # Setup is timed in capture, at the test period, rather than buffered
+    # for the functional period here
+    set_false_path -setup -from $scan_enable
 }
 
 # Clock crossings

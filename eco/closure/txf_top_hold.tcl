@@ -1,15 +1,46 @@
-# Hold misses left on the routed repair's own extraction
+# Setup and hold misses left on the routed repair's own extraction
 #
-# The repair can't see how the nets that it changes will be routed, and on
-# the top of run rel13-w2 two of its hold buffers on a request port came
-# out 5 ps short once routed (-0.3 ps in sign-off at FF). This stage reads the repaired
-# layout's extraction, takes the port budgets again from the mean clock
-# arrival on it, and puts a buffer on the pin of each endpoint still under
-# the floor. That buffer drives the endpoint alone, so no wire is missed.
+# The repair can't see how the nets that it changes will be routed. On the
+# top of run rel13-w2 two of its hold buffers on a request port came out
+# 5 ps short once routed (-0.3 ps in sign-off at FF), and on the fill ECO
+# built on it a port buffer that the repair had upsized was rerouted with
+# four times the wire, which left a request path at -17.1 ps of setup.
+# This stage reads the repaired layout's extraction, takes the port
+# budgets again from the mean clock arrival on it, and swaps the cells on
+# paths under the setup floor to a faster Vt flavour. It then puts a
+# buffer on the pin of each endpoint still under the hold floor. That
+# buffer drives the endpoint alone, so no wire is missed.
 
 eco_read_extraction 1
 
-# Endpoints under the floor, in ps
+# Setup: combinational cells on each path under the floor go to their SLVT
+# flavour, which keeps every pin and wire, so the result is what sign-off
+# will read. Registers, clock cells and cells with little hold slack at
+# their output keep theirs; two rounds, since a swap moves the worst path.
+set setup_floor 5
+set hold_kept 20
+set swapped {}
+foreach round {1 2} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_floor] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || ![regexp {_ASAP7_75t_(R|L)$} $master]
+                || [get_property $pin slack_min] < $hold_kept} continue
+            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+            eco_flavour [$inst getName] SL
+            lappend swapped [$inst getName]
+        }
+    }
+}
+utl::info FLW 982 "closure: [llength $swapped] cells on paths under $setup_floor ps of setup swapped to SLVT"
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold endpoints under the floor, in ps
 set floor 3
 set setup_needed 45
 set ends {}

@@ -105,6 +105,9 @@ foreach net [$block getNets] {
 #                                        repeater; the new net takes the
 #                                        old one's type, and the cell is
 #                                        returned
+#   eco_flavour INSTANCE FLAVOUR         the cell's master in another Vt flavour
+#                                        (SL, L or R), which keeps its size and
+#                                        pins, so its nets keep their wires
 # A metal-only change takes spare cells (flow/scripts/spare_cells.tcl):
 #   eco_spare PATTERN NEAR               the unused spare whose master matches
 #                                        PATTERN nearest instance NEAR, with its
@@ -458,6 +461,47 @@ proc eco_delay_pin {name pin master} {
 }
 set eco_delay_count 0
 
+# Masters of one size whose pins have the same shapes, such as a cell's Vt
+# flavours: a swap between them needs no new wire
+proc eco_pin_shapes {mterm} {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL"} { set layer [$layer getName] }
+            lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+proc eco_same_pins {old new} {
+    set old [[ord::get_db] findMaster $old]
+    set new [[ord::get_db] findMaster $new]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]
+        || [llength [$old getMTerms]] != [llength [$new getMTerms]]} {
+        return 0
+    }
+    foreach mterm [$old getMTerms] {
+        set other [$new findMTerm [$mterm getName]]
+        if {$other eq "NULL" || [eco_pin_shapes $mterm] ne [eco_pin_shapes $other]} { return 0 }
+    }
+    return 1
+}
+
+proc eco_flavour {name flavour} {
+    set inst [eco_instance $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem]} {
+        utl::error FLW 980 "eco: $name ($master) has no Vt flavour in its name"
+    }
+    set other [[ord::get_db] findMaster $stem$flavour]
+    if {$other eq "NULL" || ![eco_same_pins $master $stem$flavour]} {
+        utl::error FLW 981 "eco: $stem$flavour is no flavour of $master with the same pins"
+    }
+    $inst swapMaster $other
+    return $inst
+}
+
 # An unused spare: every data input on a tie and no output load but the
 # scan chain's
 proc eco_spare_unused {inst} {
@@ -680,6 +724,7 @@ dict for {name state} [cell_states $block] {
 set added 0
 set removed 0
 set resized 0
+set swapped 0
 set moved 0
 set changed_cells {}
 dict for {name state} $cells_after {
@@ -689,7 +734,10 @@ dict for {name state} $cells_after {
         continue
     }
     lassign [dict get $cells_before $name] master location orient
-    if {[lindex $state 0] ne $master} {
+    if {[lindex $state 0] ne $master && [lrange $state 1 2] eq [list $location $orient]
+        && [eco_same_pins $master [lindex $state 0]]} {
+        incr swapped
+    } elseif {[lindex $state 0] ne $master} {
         incr resized
         lappend changed_cells $name
     } elseif {[lrange $state 1 2] ne [list $location $orient]} {
@@ -700,8 +748,8 @@ dict for {name state} $cells_after {
 dict for {name state} $cells_before {
     if {![dict exists $cells_after $name]} { incr removed }
 }
-if {$metal && $added + $removed + $resized + $moved} {
-    utl::error FLW 882 "eco: a metal-only change added $added, removed $removed, resized $resized and moved $moved cells"
+if {$metal && $added + $removed + $resized + $swapped + $moved} {
+    utl::error FLW 882 "eco: a metal-only change added $added, removed $removed, resized $resized, swapped $swapped and moved $moved cells"
 }
 
 # Nets to reroute: new pins, or a cell that is new, resized or moved
@@ -738,7 +786,7 @@ foreach name [dict keys $dirty] {
         utl::error FLW 864 "eco: global routing left $name without guides"
     }
 }
-utl::info FLW 866 "eco: cells added $added, removed $removed, resized $resized, moved $moved; [dict size $dirty] nets to reroute"
+utl::info FLW 866 "eco: cells added $added, removed $removed, resized $resized, swapped $swapped, moved $moved; [dict size $dirty] nets to reroute"
 
 # Detailed routing
 #
@@ -826,12 +874,12 @@ dict for {name wiring} $wires_before {
     if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $wiring} { incr rewired }
 }
 
-foreach count {added removed resized moved rerouted rewired} {
+foreach count {added removed resized swapped moved rerouted rewired} {
     if {![info exists $count] || ![string is integer -strict [set $count]]} {
         utl::error FLW 865 "eco: count of $count unreadable"
     }
 }
-utl::info FLW 883 "eco: cells added $added, removed $removed, resized $resized, moved $moved, spares taken [llength $eco_spares]; nets rerouted $rerouted, and the router changed the wires of $rewired others"
+utl::info FLW 883 "eco: cells added $added, removed $removed, resized $resized, swapped $swapped, moved $moved, spares taken [llength $eco_spares]; nets rerouted $rerouted, and the router changed the wires of $rewired others"
 
 # Fill and write
 if {!$metal} { filler_placement $::env(FILL_CELLS) }
