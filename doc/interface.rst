@@ -124,7 +124,10 @@ after it loads if the next stage can take the request, so acceptances are at
 least two edges apart. A stream of one-pass requests with ``req_valid`` held
 high is accepted at every second edge, which matches the issue rate, and no
 request waits behind another. Extra passes, fill beats and a lack of credits
-back the front end up, and ``req_ready`` then stays low for longer.
+back the front end up, and ``req_ready`` then stays low for longer. With mode
+bit 0 set, ``req_ready`` rises only once every level that the front end holds
+has reached the issue stage, so the same stream is accepted at every seventh
+edge.
 
 Fills
 ~~~~~
@@ -160,7 +163,10 @@ takes an issue cycle between the accepting edge and the pixel's last pass,
 and a credit is free at issue. The limit under the same conditions is 22,
 and the shader's return queue is sized to it. Conflicts and fills add to
 the latency, one cycle for each extra pass or fill beat that goes through
-issue after the accepting edge and ahead of the pixel's last pass.
+issue after the accepting edge and ahead of the pixel's last pass. With mode
+bit 0 set, L is 22 for a request whose levels take one pass, from rest and in
+a stream of such requests, when no fill beat takes an issue cycle and a credit
+is free at issue.
 
 The filter issues one pass per cycle. A pixel whose levels take one pass
 each takes two cycles, so a stream of such requests returns 1,000 pixels in
@@ -241,17 +247,17 @@ The ring is a 99-bit shift segment on ``clk_ring``, from ``ring_in`` to
 mode field and four stall counters, through a capture and an update
 operation.
 
-===== ========= ============================================================ =====
-bits  name      meaning                                                      reset
-===== ========= ============================================================ =====
-0     gates on  force every clock gate on (results unchanged, quarter rate)  0
-1     count     counters enabled                                             0
-2     hold zero counters held at zero                                        0
-26:3  counter 0 cycles in which a fill beat takes the issue cycle            0
-50:27 counter 1 passes issued beyond the first of a level                    0
-74:51 counter 2 cycles in which the first pass of a pixel waits for a credit 0
-98:75 counter 3 cycles with ``res_valid`` high and ``res_ready`` low         0
-===== ========= ============================================================ =====
+===== ========= ========================================================================== =====
+bits  name      meaning                                                                    reset
+===== ========= ========================================================================== =====
+0     gates on  force every clock gate on (results unchanged, one request in seven cycles) 0
+1     count     counters enabled                                                           0
+2     hold zero counters held at zero                                                      0
+26:3  counter 0 cycles in which a fill beat takes the issue cycle                          0
+50:27 counter 1 passes issued beyond the first of a level                                  0
+74:51 counter 2 cycles in which the first pass of a pixel waits for a credit               0
+98:75 counter 3 cycles with ``res_valid`` high and ``res_ready`` low                       0
+===== ========= ========================================================================== =====
 
 Bits 2:0 of the segment are staged for an update, and the mode field itself
 is held in the core. Bits 98:3 show the last snapshot, or what was shifted

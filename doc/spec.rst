@@ -358,10 +358,18 @@ empty, so the extra edges change nothing.
 
 Forcing the gates on changes no result. Registers that must hold a value keep
 it by their own enables, with one exception: the top's decode and map stages
-cannot hold a level with their gates forced on, so in that mode the front end
-lets one level through at a time. A level then takes four cycles, so a
-request of two one-pass levels takes eight, a quarter of the normal rate.
-Switching into the mode waits until those stages are empty.
+cannot hold a level with their gates forced on. In that mode the front end
+keeps at most one level in them, and the next level enters decode at the edge
+at which the level ahead issues its last pass, or at once if none is ahead. A
+level of one, two or four passes then takes three, four or six cycles before
+the next level can issue, against one, two or four in normal operation.
+``req_ready`` rises only when the level queue, decode and map will be empty,
+so that an accepted request does not wait behind another.
+A stream of one-pass requests with ``req_valid`` held high is then accepted
+at every seventh edge. A request accepted at edge n issues its levels at
+n + 4 and n + 7, and its pixel comes at n + 22, which meets the latency limit
+with no cycle to spare. Switching into the mode waits until decode and map
+are empty.
 
 Floorplan
 ---------

@@ -13,10 +13,10 @@ index 6faa20c..24ad37a 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f6bcebb..dd507a1 100644
+index 9240446..69bc279 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -129,17 +129,49 @@ back the front end up, and ``req_ready`` then stays low for longer.
+@@ -132,17 +132,49 @@ edge.
  Fills
  ~~~~~
  
@@ -77,7 +77,7 @@ index f6bcebb..dd507a1 100644
  
  Results
  ~~~~~~~
-@@ -204,12 +236,21 @@ bank, texel or register.
+@@ -210,12 +242,21 @@ bank, texel or register.
         pixel
       - Forbidden. A slot is refilled only after the pixel of the last
         request naming it has been accepted on ``res_``, and the filter does
@@ -104,7 +104,7 @@ index f6bcebb..dd507a1 100644
     * - A beat and a read for one bank at different slots
       - The beat takes the whole issue cycle of its slice, so a write and a
         read never reach one bank in the same cycle. Results are unchanged.
-@@ -472,8 +513,10 @@ Chip integration provides the following.
+@@ -545,8 +586,10 @@ Chip integration provides the following.
    it. The filter checks neither rule. After a core reset the address and
    tag stage should treat every slot as empty, or at least every slot that
    had a beat accepted in the six edges before the reset.
@@ -118,10 +118,10 @@ index f6bcebb..dd507a1 100644
    is sized for the latency limit of 22 cycles.
  - Ring master. It gives no input at the four ``clk_ring`` edges after each
 diff --git a/doc/spec.rst b/doc/spec.rst
-index b16bf98..68c30b8 100644
+index 878ff87..b0e34ba 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -208,7 +208,8 @@ The issue stage decides in one cycle whether a pass goes out. A pass is
+@@ -211,7 +211,8 @@ The issue stage decides in one cycle whether a pass goes out. A pass is
  issued when all of these hold:
  
  - the front end has a decoded request with passes left;
@@ -131,7 +131,7 @@ index b16bf98..68c30b8 100644
  - for the first pass of a pixel, a credit is available.
  
  The top holds ``CREDITS`` = 12 credits after reset, takes one at the first
-@@ -220,15 +221,30 @@ Fills
+@@ -223,15 +224,30 @@ Fills
  ~~~~~
  
  A fill beat is row r of one line: its four texels are written into slice r,
