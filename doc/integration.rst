@@ -199,21 +199,27 @@ reference edge stands about 471 ps after the edge at the ``clk`` pin and
 its 425 ps budget, arrives at most about 896 ps after the edge at the
 block's ``clk`` pin.
 
-============================= ============ ========================================== ==========================
-ports                         clock        ``func``                                   ``shift`` and ``capture``
-============================= ============ ========================================== ==========================
-``req_``, ``fill_``, ``res_`` ``clk``      the interface's budget                     4 ns
-``ring_``                     ``clk_ring`` the interface's budget                     4 ns
-``scan_in``, ``scan_out``     by chain     cut, since they carry no function          4 ns
-``scan_en``, ``test_mode``    ``clk``      held by case analysis                      held by case analysis
-``rst_n``, ``rst_ring_n``     own domain   0 from the clock source, bounded at 900 ps 4 ns, like any other input
-============================= ============ ========================================== ==========================
+============================= ===================== ========================================== ====================================================
+ports                         clock                 ``func``                                   ``shift`` and ``capture``
+============================= ===================== ========================================== ====================================================
+``req_``, ``fill_``, ``res_`` ``clk``               the interface's budget                     4 ns
+``ring_``                     ``clk_ring``          the interface's budget                     4 ns
+``scan_in``, ``scan_out``     by chain              cut, since they carry no function          4 ns
+``scan_en``                   ``clk``, ``clk_ring`` 0 by case analysis                         1 by case analysis in ``shift``, 4 ns in ``capture``
+``test_mode``                 static                0 by case analysis                         1 by case analysis
+``rst_n``, ``rst_ring_n``     own domain            0 from the clock source, bounded at 900 ps 4 ns, like any other input
+============================= ===================== ========================================== ====================================================
 
 In ``func`` a reset counts from its clock's source rather than from the
 tree, since no clock edge launches it, and its paths are bounded at 900 ps
 with ``set_max_delay -ignore_clock_latency`` and their hold check cut. The
 two clocks are asynchronous, and every crossing between them is bounded the
 same way. The reasons stand as comments in each hand-off SDC.
+
+``scan_en`` is left free in ``capture``, so that its paths to the SE pins of
+the scan flops and clock gates, in the partitions too, are timed. Its input
+delay counts from the mean arrival of ``clk`` at the core's registers and of
+``clk_ring`` at the ring's.
 
 The partitions' own SDCs count from each partition's own mean arrival, with
 figures derived in their constraints: 250 ps for the top's side of every
