@@ -157,16 +157,18 @@ Latency and rate
 ----------------
 
 Latency L is counted in ``clk`` cycles. A request accepted at edge n has its
-pixel on ``res_`` (``res_valid`` high with its data) at edge n + L. The
-pipeline is designed for L = 20 when both levels take one pass, no fill beat
-takes an issue cycle between the accepting edge and the pixel's last pass,
-and a credit is free at issue. The limit under the same conditions is 22,
-and the shader's return queue is sized to it. Conflicts and fills add to
-the latency, one cycle for each extra pass or fill beat that goes through
-issue after the accepting edge and ahead of the pixel's last pass. With mode
-bit 0 set, L is 22 for a request whose levels take one pass, from rest and in
-a stream of such requests, when no fill beat takes an issue cycle and a credit
-is free at issue.
+pixel on ``res_`` (``res_valid`` high with its data) at edge n + L. The limit
+is 22 cycles for a request whose levels take one pass, when no fill beat
+takes an issue cycle between the accepting edge and the pixel's last pass
+and a credit is free at issue. The shader's return queue is sized to it.
+
+With mode bit 0 clear, the request's level 0 can issue from edge n + 4 on.
+L is then 20, plus one for each issue cycle from edge n + 4 up to the
+pixel's last pass that goes to an extra pass of the request, a fill beat or
+a pass of an earlier request, or that waits for a credit. A beat that issues
+before edge n + 4 adds nothing. With mode bit 0 set, L is 22 for a request
+whose levels take one pass, from rest and in a stream of such requests, when
+no fill beat takes an issue cycle and a credit is free at issue.
 
 The filter issues one pass per cycle. A pixel whose levels take one pass
 each takes two cycles, so a stream of such requests returns 1,000 pixels in
@@ -214,8 +216,9 @@ bank, texel or register.
        not specified and its pixel is undefined. It still returns one pixel,
        in order, and other requests are not affected.
    * - A fill beat and a request accepted at the same edge, on other slots
-     - Both are accepted. The beat takes the next issue cycle, which delays
-       the request's passes by one cycle and changes no result.
+     - Both are accepted. The beat takes an issue cycle before the
+       request's level 0 can issue, so it delays nothing and changes no
+       result.
    * - A beat and a read for one bank at different slots
      - The beat takes the whole issue cycle of its slice, so a write and a
        read never reach one bank in the same cycle. Results are unchanged.

@@ -13,7 +13,7 @@ index 6faa20c..24ad37a 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 9240446..69bc279 100644
+index d5d7d21..8533720 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -132,17 +132,49 @@ edge.
@@ -77,7 +77,7 @@ index 9240446..69bc279 100644
  
  Results
  ~~~~~~~
-@@ -210,12 +242,21 @@ bank, texel or register.
+@@ -212,9 +244,17 @@ bank, texel or register.
         pixel
       - Forbidden. A slot is refilled only after the pixel of the last
         request naming it has been accepted on ``res_``, and the filter does
@@ -96,15 +96,9 @@ index 9240446..69bc279 100644
 +       level of two passes reads no new word. The last pass of a four-pass
 +       level may come after the beat and read the new words.
     * - A fill beat and a request accepted at the same edge, on other slots
--     - Both are accepted. The beat takes the next issue cycle, which delays
--       the request's passes by one cycle and changes no result.
-+     - Both are accepted. The beat takes an issue cycle ahead of the
-+       request's first pass, which delays the request's passes by one cycle
-+       and changes no result.
-    * - A beat and a read for one bank at different slots
-      - The beat takes the whole issue cycle of its slice, so a write and a
-        read never reach one bank in the same cycle. Results are unchanged.
-@@ -545,8 +586,10 @@ Chip integration provides the following.
+      - Both are accepted. The beat takes an issue cycle before the
+        request's level 0 can issue, so it delays nothing and changes no
+@@ -548,8 +588,10 @@ Chip integration provides the following.
    it. The filter checks neither rule. After a core reset the address and
    tag stage should treat every slot as empty, or at least every slot that
    had a beat accepted in the six edges before the reset.
