@@ -250,17 +250,17 @@ The ring is a 99-bit shift segment on ``clk_ring``, from ``ring_in`` to
 mode field and four stall counters, through a capture and an update
 operation.
 
-===== ========= ========================================================================== =====
-bits  name      meaning                                                                    reset
-===== ========= ========================================================================== =====
-0     gates on  force every clock gate on (results unchanged, one request in seven cycles) 0
-1     count     counters enabled                                                           0
-2     hold zero counters held at zero                                                      0
-26:3  counter 0 cycles in which a fill beat takes the issue cycle                          0
-50:27 counter 1 passes issued beyond the first of a level                                  0
-74:51 counter 2 cycles in which the first pass of a pixel waits for a credit               0
-98:75 counter 3 cycles with ``res_valid`` high and ``res_ready`` low                       0
-===== ========= ========================================================================== =====
+===== ========= =================================================================================================== =====
+bits  name      meaning                                                                                             reset
+===== ========= =================================================================================================== =====
+0     gates on  force every clock gate on (results unchanged, one request in seven cycles)                          0
+1     count     counters enabled                                                                                    0
+2     hold zero counters held at zero                                                                               0
+26:3  counter 0 cycles in which a fill beat takes the issue cycle                                                   0
+50:27 counter 1 passes issued beyond the first of a level                                                           0
+74:51 counter 2 cycles in which the first pass of a pixel waits for a credit and no fill beat takes the issue cycle 0
+98:75 counter 3 cycles with ``res_valid`` high and ``res_ready`` low                                                0
+===== ========= =================================================================================================== =====
 
 Bits 2:0 of the segment are staged for an update, and the mode field itself
 is held in the core. Bits 98:3 show the last snapshot, or what was shifted
@@ -503,9 +503,9 @@ Ring
 ``txf_ring`` is a module of the top, not a partition. It holds the segment,
 the handshakes, the mode field and the counters.
 
-====================== ===== === ============ ==================================================================================
+====================== ===== === ============ ===============================================================================================
 port                   width dir clock        meaning
-====================== ===== === ============ ==================================================================================
+====================== ===== === ============ ===============================================================================================
 ``clk``                1     in               core clock
 ``rst_n``              1     in  ``clk``      core reset as synchronised in the core domain
 ``clk_ring``           1     in               ring clock
@@ -518,10 +518,10 @@ port                   width dir clock        meaning
 ``ring_update``        1     in  ``clk_ring`` the top's ``ring_update``
 ``count_fill_claim``   1     in  ``clk``      a fill beat takes the issue cycle (counter 0)
 ``count_extra_pass``   1     in  ``clk``      a pass beyond the first of its level is issued (counter 1)
-``count_credit_wait``  1     in  ``clk``      the first pass of a pixel waits for a credit (counter 2)
+``count_credit_wait``  1     in  ``clk``      the first pass of a pixel waits for a credit and no fill beat takes the issue cycle (counter 2)
 ``count_result_stall`` 1     in  ``clk``      ``res_valid`` is high and ``res_ready`` low (counter 3)
 ``gates_on``           1     out ``clk``      mode bit 0, to the top's clock gates and to ``cmd_gates_on`` and ``pass_gates_on``
-====================== ===== === ============ ==================================================================================
+====================== ===== === ============ ===============================================================================================
 
 Each ``count_`` input adds one to its counter in every cycle in which it is
 high while counting is enabled.

@@ -291,17 +291,17 @@ Register ring
 The ring is a 99-bit shift segment on ``clk_ring``, from ``ring_in`` to
 ``ring_out``. ``ring_out`` is bit 98.
 
-=========== =============================================================
+=========== ==============================================================================================================
 bits        field
-=========== =============================================================
+=========== ==============================================================================================================
 0           force every clock gate on
 1           counters enabled
 2           counters held at zero
 26:3        counter 0: cycles in which a fill beat claims the issue slot
 50:27       counter 1: passes issued beyond the first of a level
-74:51       counter 2: cycles in which the first pass of a pixel waits for a credit
+74:51       counter 2: cycles in which the first pass of a pixel waits for a credit and no fill beat takes the issue cycle
 98:75       counter 3: cycles with ``res_valid`` high and ``res_ready`` low
-=========== =============================================================
+=========== ==============================================================================================================
 
 Counters are 24-bit, saturating, in the core domain. At a ``clk_ring``
 rising edge, with the ring side idle and out of reset:

@@ -13,7 +13,7 @@ index 6faa20c..24ad37a 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index d5d7d21..8533720 100644
+index a7ff933..a2922c2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -132,17 +132,49 @@ edge.
@@ -112,7 +112,7 @@ index d5d7d21..8533720 100644
    is sized for the latency limit of 22 cycles.
  - Ring master. It gives no input at the four ``clk_ring`` edges after each
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 878ff87..b0e34ba 100644
+index 1a6d1d6..6c5e69c 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -211,7 +211,8 @@ The issue stage decides in one cycle whether a pass goes out. A pass is
