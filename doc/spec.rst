@@ -117,7 +117,7 @@ mode                code  wrapped coordinate                           base rang
 repeat              0     t mod n                                      [0, n)
 mirrored repeat     1     m = t mod 2n; m if m < n, else 2n - 1 - m    [0, 2n)
 clamp to edge       2     min(max(t, 0), n - 1)                        [-2, n]
-(reserved)          3     as clamp to edge
+(reserved)          3     as clamp to edge                             [-2, n]
 =================== ===== ============================================ ========================
 
 mod is the mathematical remainder (0 to n - 1). A base outside its range

@@ -112,7 +112,7 @@ index a7ff933..a2922c2 100644
    is sized for the latency limit of 22 cycles.
  - Ring master. It gives no input at the four ``clk_ring`` edges after each
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 1a6d1d6..6c5e69c 100644
+index 7c47d65..a0cc43f 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -211,7 +211,8 @@ The issue stage decides in one cycle whether a pass goes out. A pass is
