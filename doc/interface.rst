@@ -310,11 +310,12 @@ Resets
 ``rst_n`` and ``rst_ring_n`` are asserted asynchronously and released
 through two-stage synchronisers in the top. Each reset is also synchronised
 into the other domain. Either may be asserted at any time, alone or with the
-other. Both clocks must run while either reset is low. Each reset must stay
-low for at least 20 ns in ``func`` (four ``clk_ring`` periods), and for at
-least four periods of each running clock in ``shift`` and ``capture``
-(40 ns). That covers the synchronisers of both domains, the partitions'
-reset registers and both halves of each ring handshake.
+other. Both clocks must run while either reset is low. Outside reset either
+clock may stop, and a capture or update then completes once both run. Each
+reset must stay low for at least 20 ns in ``func`` (four ``clk_ring``
+periods), and for at least four periods of each running clock in ``shift``
+and ``capture`` (40 ns). That covers the synchronisers of both domains, the
+partitions' reset registers and both halves of each ring handshake.
 
 ============================= ============================================================ =================================
 state                         core reset alone (``rst_n``)                                 ring reset alone (``rst_ring_n``)
@@ -534,7 +535,8 @@ Chip integration provides the following.
 - Clocks. ``clk`` at 0.943 ns in ``func`` enters at the middle of the north
   edge, and ``clk_ring`` at 5.0 ns, asynchronous to it, at the south edge.
   Both run at 10 ns in ``shift`` and ``capture``, and both must run while
-  either reset is low.
+  either reset is low. Outside reset either clock may stop, and a capture or
+  update then completes once both run.
 - Resets. ``rst_n`` and ``rst_ring_n`` may be asserted at any time, and must
   stay low for at least 20 ns in ``func`` and 40 ns in the test modes. They
   need no synchronisation outside the block.

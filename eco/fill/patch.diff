@@ -13,7 +13,7 @@ index 6faa20c..24ad37a 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a7ff933..a2922c2 100644
+index b5a564b..ebc14ea 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -132,17 +132,49 @@ edge.
@@ -98,7 +98,7 @@ index a7ff933..a2922c2 100644
     * - A fill beat and a request accepted at the same edge, on other slots
       - Both are accepted. The beat takes an issue cycle before the
         request's level 0 can issue, so it delays nothing and changes no
-@@ -548,8 +588,10 @@ Chip integration provides the following.
+@@ -550,8 +590,10 @@ Chip integration provides the following.
    it. The filter checks neither rule. After a core reset the address and
    tag stage should treat every slot as empty, or at least every slot that
    had a beat accepted in the six edges before the reset.
