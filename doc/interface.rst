@@ -124,7 +124,10 @@ after it loads if the next stage can take the request, so acceptances are at
 least two edges apart. A stream of one-pass requests with ``req_valid`` held
 high is accepted at every second edge, which matches the issue rate, and no
 request waits behind another. Extra passes, fill beats and a lack of credits
-back the front end up, and ``req_ready`` then stays low for longer.
+back the front end up, and ``req_ready`` then stays low for longer. With mode
+bit 0 set, ``req_ready`` rises only once every level that the front end holds
+has reached the issue stage, so the same stream is accepted at every seventh
+edge.
 
 Fills
 ~~~~~
@@ -154,13 +157,18 @@ Latency and rate
 ----------------
 
 Latency L is counted in ``clk`` cycles. A request accepted at edge n has its
-pixel on ``res_`` (``res_valid`` high with its data) at edge n + L. The
-pipeline is designed for L = 20 when both levels take one pass, no fill beat
-takes an issue cycle between the accepting edge and the pixel's last pass,
-and a credit is free at issue. The limit under the same conditions is 22,
-and the shader's return queue is sized to it. Conflicts and fills add to
-the latency, one cycle for each extra pass or fill beat that goes through
-issue after the accepting edge and ahead of the pixel's last pass.
+pixel on ``res_`` (``res_valid`` high with its data) at edge n + L. The limit
+is 22 cycles for a request whose levels take one pass, when no fill beat
+takes an issue cycle between the accepting edge and the pixel's last pass
+and a credit is free at issue. The shader's return queue is sized to it.
+
+With mode bit 0 clear, the request's level 0 can issue from edge n + 4 on.
+L is then 20, plus one for each issue cycle from edge n + 4 up to the
+pixel's last pass that goes to an extra pass of the request, a fill beat or
+a pass of an earlier request, or that waits for a credit. A beat that issues
+before edge n + 4 adds nothing. With mode bit 0 set, L is 22 for a request
+whose levels take one pass, from rest and in a stream of such requests, when
+no fill beat takes an issue cycle and a credit is free at issue.
 
 The filter issues one pass per cycle. A pixel whose levels take one pass
 each takes two cycles, so a stream of such requests returns 1,000 pixels in
@@ -208,8 +216,9 @@ bank, texel or register.
        not specified and its pixel is undefined. It still returns one pixel,
        in order, and other requests are not affected.
    * - A fill beat and a request accepted at the same edge, on other slots
-     - Both are accepted. The beat takes the next issue cycle, which delays
-       the request's passes by one cycle and changes no result.
+     - Both are accepted. The beat takes an issue cycle before the
+       request's level 0 can issue, so it delays nothing and changes no
+       result.
    * - A beat and a read for one bank at different slots
      - The beat takes the whole issue cycle of its slice, so a write and a
        read never reach one bank in the same cycle. Results are unchanged.
@@ -241,17 +250,17 @@ The ring is a 99-bit shift segment on ``clk_ring``, from ``ring_in`` to
 mode field and four stall counters, through a capture and an update
 operation.
 
-===== ========= ============================================================ =====
-bits  name      meaning                                                      reset
-===== ========= ============================================================ =====
-0     gates on  force every clock gate on (results unchanged, quarter rate)  0
-1     count     counters enabled                                             0
-2     hold zero counters held at zero                                        0
-26:3  counter 0 cycles in which a fill beat takes the issue cycle            0
-50:27 counter 1 passes issued beyond the first of a level                    0
-74:51 counter 2 cycles in which the first pass of a pixel waits for a credit 0
-98:75 counter 3 cycles with ``res_valid`` high and ``res_ready`` low         0
-===== ========= ============================================================ =====
+===== ========= =================================================================================================== =====
+bits  name      meaning                                                                                             reset
+===== ========= =================================================================================================== =====
+0     gates on  force every clock gate on (results unchanged, one request in seven cycles)                          0
+1     count     counters enabled                                                                                    0
+2     hold zero counters held at zero                                                                               0
+26:3  counter 0 cycles in which a fill beat takes the issue cycle                                                   0
+50:27 counter 1 passes issued beyond the first of a level                                                           0
+74:51 counter 2 cycles in which the first pass of a pixel waits for a credit and no fill beat takes the issue cycle 0
+98:75 counter 3 cycles with ``res_valid`` high and ``res_ready`` low                                                0
+===== ========= =================================================================================================== =====
 
 Bits 2:0 of the segment are staged for an update, and the mode field itself
 is held in the core. Bits 98:3 show the last snapshot, or what was shifted
@@ -301,11 +310,12 @@ Resets
 ``rst_n`` and ``rst_ring_n`` are asserted asynchronously and released
 through two-stage synchronisers in the top. Each reset is also synchronised
 into the other domain. Either may be asserted at any time, alone or with the
-other. Both clocks must run while either reset is low. Each reset must stay
-low for at least 20 ns in ``func`` (four ``clk_ring`` periods), and for at
-least four periods of each running clock in ``shift`` and ``capture``
-(40 ns). That covers the synchronisers of both domains, the partitions'
-reset registers and both halves of each ring handshake.
+other. Both clocks must run while either reset is low. Outside reset either
+clock may stop, and a capture or update then completes once both run. Each
+reset must stay low for at least 20 ns in ``func`` (four ``clk_ring``
+periods), and for at least four periods of each running clock in ``shift``
+and ``capture`` (40 ns). That covers the synchronisers of both domains, the
+partitions' reset registers and both halves of each ring handshake.
 
 ============================= ============================================================ =================================
 state                         core reset alone (``rst_n``)                                 ring reset alone (``rst_ring_n``)
@@ -494,9 +504,9 @@ Ring
 ``txf_ring`` is a module of the top, not a partition. It holds the segment,
 the handshakes, the mode field and the counters.
 
-====================== ===== === ============ ==================================================================================
+====================== ===== === ============ ===============================================================================================
 port                   width dir clock        meaning
-====================== ===== === ============ ==================================================================================
+====================== ===== === ============ ===============================================================================================
 ``clk``                1     in               core clock
 ``rst_n``              1     in  ``clk``      core reset as synchronised in the core domain
 ``clk_ring``           1     in               ring clock
@@ -509,10 +519,10 @@ port                   width dir clock        meaning
 ``ring_update``        1     in  ``clk_ring`` the top's ``ring_update``
 ``count_fill_claim``   1     in  ``clk``      a fill beat takes the issue cycle (counter 0)
 ``count_extra_pass``   1     in  ``clk``      a pass beyond the first of its level is issued (counter 1)
-``count_credit_wait``  1     in  ``clk``      the first pass of a pixel waits for a credit (counter 2)
+``count_credit_wait``  1     in  ``clk``      the first pass of a pixel waits for a credit and no fill beat takes the issue cycle (counter 2)
 ``count_result_stall`` 1     in  ``clk``      ``res_valid`` is high and ``res_ready`` low (counter 3)
 ``gates_on``           1     out ``clk``      mode bit 0, to the top's clock gates and to ``cmd_gates_on`` and ``pass_gates_on``
-====================== ===== === ============ ==================================================================================
+====================== ===== === ============ ===============================================================================================
 
 Each ``count_`` input adds one to its counter in every cycle in which it is
 high while counting is enabled.
@@ -525,7 +535,8 @@ Chip integration provides the following.
 - Clocks. ``clk`` at 0.943 ns in ``func`` enters at the middle of the north
   edge, and ``clk_ring`` at 5.0 ns, asynchronous to it, at the south edge.
   Both run at 10 ns in ``shift`` and ``capture``, and both must run while
-  either reset is low.
+  either reset is low. Outside reset either clock may stop, and a capture or
+  update then completes once both run.
 - Resets. ``rst_n`` and ``rst_ring_n`` may be asserted at any time, and must
   stay low for at least 20 ns in ``func`` and 40 ns in the test modes. They
   need no synchronisation outside the block.

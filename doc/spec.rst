@@ -117,7 +117,7 @@ mode                code  wrapped coordinate                           base rang
 repeat              0     t mod n                                      [0, n)
 mirrored repeat     1     m = t mod 2n; m if m < n, else 2n - 1 - m    [0, 2n)
 clamp to edge       2     min(max(t, 0), n - 1)                        [-2, n]
-(reserved)          3     as clamp to edge
+(reserved)          3     as clamp to edge                             [-2, n]
 =================== ===== ============================================ ========================
 
 mod is the mathematical remainder (0 to n - 1). A base outside its range
@@ -291,17 +291,17 @@ Register ring
 The ring is a 99-bit shift segment on ``clk_ring``, from ``ring_in`` to
 ``ring_out``. ``ring_out`` is bit 98.
 
-=========== =============================================================
+=========== ==============================================================================================================
 bits        field
-=========== =============================================================
+=========== ==============================================================================================================
 0           force every clock gate on
 1           counters enabled
 2           counters held at zero
 26:3        counter 0: cycles in which a fill beat claims the issue slot
 50:27       counter 1: passes issued beyond the first of a level
-74:51       counter 2: cycles in which the first pass of a pixel waits for a credit
+74:51       counter 2: cycles in which the first pass of a pixel waits for a credit and no fill beat takes the issue cycle
 98:75       counter 3: cycles with ``res_valid`` high and ``res_ready`` low
-=========== =============================================================
+=========== ==============================================================================================================
 
 Counters are 24-bit, saturating, in the core domain. At a ``clk_ring``
 rising edge, with the ring side idle and out of reset:
@@ -358,10 +358,18 @@ empty, so the extra edges change nothing.
 
 Forcing the gates on changes no result. Registers that must hold a value keep
 it by their own enables, with one exception: the top's decode and map stages
-cannot hold a level with their gates forced on, so in that mode the front end
-lets one level through at a time. A level then takes four cycles, so a
-request of two one-pass levels takes eight, a quarter of the normal rate.
-Switching into the mode waits until those stages are empty.
+cannot hold a level with their gates forced on. In that mode the front end
+keeps at most one level in them, and the next level enters decode at the edge
+at which the level ahead issues its last pass, or at once if none is ahead. A
+level of one, two or four passes then takes three, four or six cycles before
+the next level can issue, against one, two or four in normal operation.
+``req_ready`` rises only when the level queue, decode and map will be empty,
+so that an accepted request does not wait behind another.
+A stream of one-pass requests with ``req_valid`` held high is then accepted
+at every seventh edge. A request accepted at edge n issues its levels at
+n + 4 and n + 7, and its pixel comes at n + 22, which meets the latency limit
+with no cycle to spare. Switching into the mode waits until decode and map
+are empty.
 
 Floorplan
 ---------
