@@ -50,7 +50,7 @@ receiver needs before the next edge. Each interface's figure applies in both
 directions, so ``req_ready`` has 425 ps of output delay. The earliest change
 of an input is at the edge itself. Budgets assume a BUFx2 driver and a 5 fF
 load at every pin. In ``shift`` and ``capture`` every port has 4 ns against
-the 10 ns clocks.
+the 10 ns clocks, and ``scan_en`` counts it from both clocks.
 
 Scan chains 0 to 23 are on ``clk`` and chain 24 is on ``clk_ring``. Chain
 4k + j is chain j of ``u_slice``\ k for k = 0 to 3, chains 16 to 19 are those
@@ -159,8 +159,8 @@ Latency and rate
 Latency L is counted in ``clk`` cycles. A request accepted at edge n has its
 pixel on ``res_`` (``res_valid`` high with its data) at edge n + L. The limit
 is 22 cycles for a request whose levels take one pass, when no fill beat
-takes an issue cycle between the accepting edge and the pixel's last pass
-and a credit is free at issue. The shader's return queue is sized to it.
+and no extra pass of an earlier request takes an issue cycle between the
+accepting edge and the pixel's last pass, and a credit is free at issue. The shader's return queue is sized to it.
 
 With mode bit 0 clear, the request's level 0 can issue from edge n + 4 on.
 L is then 20, plus one for each issue cycle from edge n + 4 up to the

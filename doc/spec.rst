@@ -196,9 +196,10 @@ pass accumulation and level blend, clamp, pack   combine    3
 output register                                  combine    1
 ================================================ ========== ========
 
-A pixel whose two levels take one pass each is presented on ``res_`` at
-most 20 cycles after the edge that accepts its request, against the limit of
-22. The combine delays the ``pass_`` fields by ``SLICE_DEPTH`` cycles, so that
+In normal operation, a pixel whose two levels take one pass each, with no
+earlier pass or fill beat left to issue, is presented on ``res_`` 20 cycles
+after the edge that accepts its request, against the limit of 22. With the
+clock gates forced on it takes 22 (Scan and clock gating). The combine delays the ``pass_`` fields by ``SLICE_DEPTH`` cycles, so that
 they meet the row sums of the same pass.
 
 Issue
@@ -585,8 +586,9 @@ level 1, one cycle behind, completes the pixel                              19
 ``res_valid`` seen high with the pixel                                      20
 =========================================================================== ====
 
-The design gives 20 cycles against the limit of 22. The 2 cycles to spare
-can take a register added on a long wire during closure.
+The design gives 20 cycles against the limit of 22. With the clock gates
+forced on the same request takes 22, so a register added to the pipeline
+during closure would break the limit in that mode.
 
 Credit loop
 ~~~~~~~~~~~
