@@ -119,20 +119,23 @@ if {$test} {
 }
 
 # Scan enable
-# scan_en reaches the SE pin of every scan flop and clock gate, the ring's
-# among them, and changes only between test cycles. In capture it is free
-# and has the test budget from each clock's mean arrival. In the flow it
-# keeps the same hold requirement, which does not depend on the period.
+# scan_en reaches the SE pin of every scan flop and clock gate, and changes
+# only between test cycles. In capture it is free and has the test budget
+# from clk's mean arrival, like the other core inputs. The ring's registers
+# on clk_ring take it too, and there clk's figure would be a crossing, which
+# needs a bound of 900 ps that no 4 ns input meets, so their SE pins are
+# held at 0 in capture. The flow times their hold against clk_ring's mean
+# arrival instead, and leaves the setup of every SE path to capture rather
+# than buffer it for the functional period.
 set scan_enable [get_ports scan_en]
-set_input_delay {*}$ring_side -max [expr {$test ? 4000 : 500}] -add_delay $scan_enable
-set_input_delay {*}$ring_side -min 0 -add_delay $scan_enable
-# Each clock's figure times only that clock's registers, since the tester
-# sets scan_en against both clocks alike
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
-set_false_path -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]
+if {$mode eq "capture"} {
+    # Ring registers' scan enables, constant through the capture pulses
+    set_case_analysis 0 [get_pins {u_ring.*/SE}]
+}
 if {$mode eq "flow"} {
-    # Setup is timed in capture, at the test period, rather than buffered
-    # for the functional period here
+    set_input_delay {*}$ring_side -max 500 -add_delay $scan_enable
+    set_input_delay {*}$ring_side -min 0 -add_delay $scan_enable
+    # Setup is timed in capture, at the test period
     set_false_path -setup -from $scan_enable
 }
 
