@@ -50,7 +50,7 @@ receiver needs before the next edge. Each interface's figure applies in both
 directions, so ``req_ready`` has 425 ps of output delay. The earliest change
 of an input is at the edge itself. Budgets assume a BUFx2 driver and a 5 fF
 load at every pin. In ``shift`` and ``capture`` every port has 4 ns against
-the 10 ns clocks, and ``scan_en`` counts it from both clocks.
+the 10 ns clocks.
 
 Scan chains 0 to 23 are on ``clk`` and chain 24 is on ``clk_ring``. Chain
 4k + j is chain j of ``u_slice``\ k for k = 0 to 3, chains 16 to 19 are those
