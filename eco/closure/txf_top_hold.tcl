@@ -21,19 +21,28 @@ set setup_floor 5
 set hold_kept 20
 set swapped {}
 foreach round {1 2} {
+    # Pins first, then their checks and the swaps: any other timing query
+    # frees the paths that find_timing_paths gave
+    set pins {}
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_floor] {
         foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            set master [[$inst getMaster] getName]
-            if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || ![regexp {_ASAP7_75t_(R|L)$} $master]
-                || [get_property $pin slack_min] < $hold_kept} continue
-            set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
-            eco_flavour [$inst getName] SL
-            lappend swapped [$inst getName]
+            lappend pins [get_property $point pin]
         }
+    }
+    set cells {}
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || ![regexp {_ASAP7_75t_(R|L)$} $master]
+            || [get_property $pin slack_min] < $hold_kept} continue
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+        dict set cells [$inst getName] 1
+    }
+    foreach name [dict keys $cells] {
+        eco_flavour $name SL
+        lappend swapped $name
     }
 }
 utl::info FLW 982 "closure: [llength $swapped] cells on paths under $setup_floor ps of setup swapped to SLVT"
