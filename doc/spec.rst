@@ -662,12 +662,19 @@ opens on ``ready`` (run route-4). Every later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its
 commit.
 
-One change has been made since. In the test modes each domain's
+Two changes have been made since. In the test modes each domain's
 synchroniser of the other domain's reset now takes its own domain's reset
 pin (``txf_reset_sync`` has a ``test_rst_n`` input). Before it, the bypass
 handed each raw reset pin to the other domain, where a 4 ns test-mode input
 budget met the 0.9 ns bound of a crossing: recovery missed by 4.16 ns and
 setup by 4.61 ns in shift and capture (run route-8).
+
+The second is in the front end's forced-gates mode (Scan and clock
+gating). The next level enters decode at the edge at which the words
+stage's level is taken, and ``req_ready`` rises only when the queue,
+decode and map will be empty. Its reason is the top-level testbench's
+modes run, which holds a stream with the gates forced on to the latency
+limit of 22 cycles and failed at 23 before the change.
 
 The functional changes planned after the freeze (the rounding change of the
 slice and the fill arbitration of the top) come with their own specification

@@ -459,15 +459,14 @@ revisions, all in clean-1:
 The RTL is frozen at commit 3b9aff1 (specification, RTL freeze). Two
 changes followed. With route-8's report as its reason, in the test modes
 each domain's synchroniser of the other's reset takes its own domain's
-reset pin (commit 666ec27). With a failing testbench run as its reason,
-the front end's forced-gates mode (ring mode bit 0) admits the next level
-into decode at the edge at which the words stage's level issues, and
-raises `req_ready` only when the queue, decode and map will be empty
-(commit 544b8e9). Before it, a request of two one-pass levels took 23
-cycles from rest and up to 29 in a stream in that mode, against the
-requirements' 22, and the modes run of the top-level testbench failed;
-after it every pixel of that run's gates-on stream takes at most 22. The slice's interface section has defined `rsum_data` in
-every cycle since commit 19877fe, which describes the RTL as it stands. The outlines are the specification's goals.
+reset pin (commit 666ec27). With the top-level testbench's modes run as
+its reason, which holds a stream with the clock gates forced on (ring mode
+bit 0) to the latency limit of 22 cycles and failed at 23, the front end
+in that mode admits the next level into decode at the edge at which the
+words stage's level is taken, and raises `req_ready` only when the queue,
+decode and map will be empty (commit 544b8e9). The slice's interface
+section has defined `rsum_data` in every cycle since commit 19877fe, which
+describes the RTL as it stands. The outlines are the specification's goals.
 
 | level | outline (um) | die area (um2) |
 |---|---|---|
