@@ -6,38 +6,38 @@ txf_combine,cell_area_um2,4083.89
 txf_combine,core_area_um2,7652.75
 txf_combine,die_area_um2,7842.87
 txf_combine,excepted_endpoints,0
-txf_combine,exceptions,6
+txf_combine,exceptions,5
 txf_combine,hold_slack_ns,0.011947
 txf_combine,period_ns,0.943
 txf_combine,power_mw,15.0569
 txf_combine,setup_slack_ns,0.011684
 txf_combine,synth_cells,25902
-txf_combine,timed_endpoints,18207
+txf_combine,timed_endpoints,21229
 txf_combine,wire_length_um,148920
 txf_slice,cell_area_um2,1846.31
 txf_slice,core_area_um2,6865.43
 txf_slice,die_area_um2,7056.72
 txf_slice,excepted_endpoints,0
-txf_slice,exceptions,6
+txf_slice,exceptions,5
 txf_slice,hold_slack_ns,0.012043
 txf_slice,period_ns,0.943
 txf_slice,power_mw,21.3054
 txf_slice,setup_slack_ns,0.150235
 txf_slice,synth_cells,10442
-txf_slice,timed_endpoints,9909
+txf_slice,timed_endpoints,11458
 txf_slice,wire_length_um,86345
 txf_slice-eco,cell_area_um2,1846.38
 txf_slice-eco,cells_added_or_moved,1
 txf_slice-eco,core_area_um2,6865.43
 txf_slice-eco,die_area_um2,7056.72
 txf_slice-eco,excepted_endpoints,0
-txf_slice-eco,exceptions,6
+txf_slice-eco,exceptions,5
 txf_slice-eco,hold_slack_ns,0.012046
 txf_slice-eco,period_ns,0.943
 txf_slice-eco,power_mw,21.3116
 txf_slice-eco,setup_slack_ns,0.149332
 txf_slice-eco,synth_cells,10292
-txf_slice-eco,timed_endpoints,9909
+txf_slice-eco,timed_endpoints,11458
 txf_slice-eco,wire_length_um,86372.5
 txf_top,bench_cycles_per_1000_pixels,2000
 txf_top,bench_latency_cycles,20
