@@ -80,6 +80,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 # the placement stage chained 28 buffers on one enable net and setup missed
 # by 100 ps at global route.
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
+# No routability rounds. In run rel13-w3 the placer's congestion estimate
+# flagged 2.8% of its tiles, each of its inflation rounds read more
+# congestion than the first, and after four of them it went back to its
+# snapshot at 0.60 overflow; without them it ends at iteration 415 with
+# the same wire (254.7k against 253.7k um). Global route uses at most 38%
+# of any layer, with no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 export MAX_ROUTING_LAYER = M7
 
