@@ -16,16 +16,16 @@ OPENROAD ?= openroad
 # signed-off run; NUM_CORES on the command line overrides them all.
 THREADS_txf_slice = 4
 THREADS_txf_combine = 4
-THREADS_txf_top = 8
+THREADS_txf_top = 12
 THREADS_txf_slice_eco_rounding = 4
 THREADS_txf_combine_eco_closure = 4
-THREADS_txf_top_eco_closure_edit = 6
-THREADS_txf_top_eco_closure_repair = 6
-THREADS_txf_top_eco_closure = 6
-THREADS_txf_top_eco_fill_edit = 8
-THREADS_txf_top_eco_fill_repair = 4
-THREADS_txf_top_eco_fill = 4
-THREADS_txf_top_eco_hold_off = 8
+THREADS_txf_top_eco_closure_edit = 12
+THREADS_txf_top_eco_closure_repair = 12
+THREADS_txf_top_eco_closure = 12
+THREADS_txf_top_eco_fill_edit = 12
+THREADS_txf_top_eco_fill_repair = 12
+THREADS_txf_top_eco_fill = 12
+THREADS_txf_top_eco_hold_off = 12
 cores = $(or $(NUM_CORES),$(THREADS_$(1)),6)
 # Cores of each sign-off run
 SIGNOFF_JOBS ?= 6

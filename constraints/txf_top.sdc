@@ -121,16 +121,21 @@ if {$test} {
 # Scan enable
 # scan_en reaches the SE pin of every scan flop and clock gate, and changes
 # only between test cycles. In capture it is free and has the test budget
-# from clk's mean arrival, like the other core inputs. The ring's registers
-# on clk_ring take it too, and there clk's figure would be a crossing, which
-# needs a bound of 900 ps that no 4 ns input meets, so their SE pins are
-# held at 0 in capture. The flow times their hold against clk_ring's mean
-# arrival instead, and leaves the setup of every SE path to capture rather
-# than buffer it for the functional period.
+# from each clock's mean arrival: from clk's for the core's registers and
+# gates, from clk_ring's for the ring's registers (chain 24), so that every
+# SE pin is timed against its own clock's 4 ns. The two cross pairs are cut:
+# the tester sets scan_en once for both clocks, and the other clock's edges,
+# asynchronous to the capturing one, set no budget at an SE pin. In the flow
+# the ring's SE pins get the same ring-side input for hold repair, and the
+# setup of every SE path is left to capture rather than buffered for the
+# functional period.
 set scan_enable [get_ports scan_en]
 if {$mode eq "capture"} {
-    # Ring registers' scan enables, constant through the capture pulses
-    set_case_analysis 0 [get_pins {u_ring.*/SE}]
+    set_input_delay {*}$ring_side -max 4000 -add_delay $scan_enable
+    set_input_delay {*}$ring_side -min 0 -add_delay $scan_enable
+    # Each SE pin against its own clock's budget only
+    set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks clk_ring]
+    set_false_path -from [get_clocks clk_ring] -through $scan_enable -to [get_clocks clk]
 }
 if {$mode eq "flow"} {
     set_input_delay {*}$ring_side -max 500 -add_delay $scan_enable

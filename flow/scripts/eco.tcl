@@ -786,7 +786,22 @@ foreach name [dict keys $dirty] {
         utl::error FLW 864 "eco: global routing left $name without guides"
     }
 }
-utl::info FLW 866 "eco: cells added $added, removed $removed, resized $resized, swapped $swapped, moved $moved; [dict size $dirty] nets to reroute"
+# A net that the stage left without wires is routed too: in run rel13-w3
+# the top's hold stage swapped nine cells, had no net to reroute, skipped
+# detailed routing, and the check after it then found a net without wires.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} continue
+    if {[$net getWire] eq "NULL" && ![dict exists $dirty [$net getName]]} {
+        utl::info FLW 886 "eco: [$net getName] has no wires, so it is routed too"
+        dict set dirty [$net getName] 1
+        incr unrouted
+        if {[llength [$net getGuides]] == 0} {
+            utl::error FLW 864 "eco: global routing left [$net getName] without guides"
+        }
+    }
+}
+utl::info FLW 866 "eco: cells added $added, removed $removed, resized $resized, swapped $swapped, moved $moved; [dict size $dirty] nets to reroute, $unrouted of them found without wires"
 
 # Detailed routing
 #
@@ -858,7 +873,7 @@ foreach name [dict keys $dirty] {
     }
     incr rerouted
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
     utl::error FLW 875 "eco: nets left unrouted"
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
