@@ -205,7 +205,7 @@ ports                         clock                 ``func``                    
 ``req_``, ``fill_``, ``res_`` ``clk``               the interface's budget                     4 ns
 ``ring_``                     ``clk_ring``          the interface's budget                     4 ns
 ``scan_in``, ``scan_out``     by chain              cut, since they carry no function          4 ns
-``scan_en``                   ``clk``               0 by case analysis                         1 by case analysis in ``shift``, 4 ns in ``capture``
+``scan_en``                   both                  0 by case analysis                         1 by case analysis in ``shift``, 4 ns in ``capture``
 ``test_mode``                 static                0 by case analysis                         1 by case analysis
 ``rst_n``, ``rst_ring_n``     own domain            0 from the clock source, bounded at 900 ps 4 ns, like any other input
 ============================= ===================== ========================================== ====================================================
@@ -217,12 +217,17 @@ two clocks are asynchronous, and every crossing between them is bounded the
 same way. The reasons stand as comments in each hand-off SDC.
 
 ``scan_en`` is left free in ``capture``, so that its paths to the SE pins of
-the scan flops and clock gates on ``clk``, in the partitions too, are timed.
-The ring's registers on ``clk_ring`` take it as well, but there ``clk``'s
-4 ns would be a crossing, whose bound of 900 ps no 4 ns input can meet, so
-their SE pins are held at 0 in ``capture`` and the transition of
-``scan_en`` at them is timed in no sign-off mode. The flow repairs their
-hold against the mean arrival of ``clk_ring``.
+the scan flops and clock gates are timed. It has the test budget of 4 ns
+from each clock's mean arrival: the registers and gates on ``clk``, in the
+partitions too, are timed against ``clk``'s, and the ring's registers on
+``clk_ring`` (chain 24 and the ring's clock gates) against ``clk_ring``'s.
+The port's two cross pairs, ``clk``'s budget at a ``clk_ring`` SE pin and
+the reverse, are cut with ``set_false_path``, since the tester sets
+``scan_en`` once for both clocks and the other, asynchronous clock's edges
+set no budget there. Sign-off's constrained check asks for a 900 ps bound on
+those pairs instead, which no 4 ns input can meet, and stands open with its
+reason; the project's flat timing check shows that every SE pin of the ring
+is timed from ``clk_ring`` in ``capture``.
 
 The partitions' own SDCs count from each partition's own mean arrival, with
 figures derived in their constraints: 250 ps for the top's side of every

@@ -127,7 +127,9 @@ request waits behind another. Extra passes, fill beats and a lack of credits
 back the front end up, and ``req_ready`` then stays low for longer. With mode
 bit 0 set, ``req_ready`` rises only once every level that the front end holds
 has reached the issue stage, so the same stream is accepted at every seventh
-edge.
+edge. When the bit is set, ``req_ready`` stays low from the next cycle until
+the front end has moved every level that it holds out of its queue, decode
+and map stages, which it does as with the bit clear.
 
 Fills
 ~~~~~

@@ -351,11 +351,14 @@ bit 0 forces every gate on; it reaches the partitions as ``cmd_gates_on`` and
 ``pass_gates_on``.
 
 The front end's level queue is the one group whose gate does not follow its
-loads exactly. Its gate opens whenever the queue can take a request, rather
-than on the accepting edge alone, because ``req_valid`` arrives late at the
-far edge of the die and a gate's clock pin stands about 260 ps ahead of its
-registers in the top's tree. The entries take the port only when they are
-empty, so the extra edges change nothing.
+loads exactly. Its gate opens whenever the queue can take a request or a
+level waits at its head, rather than on the accepting edge and the head's
+move alone, because ``req_valid`` arrives late at the far edge of the die,
+the issue stage's decision to take the words stage's level comes late too,
+and a gate's clock pin stands about 260 ps ahead of its registers in the
+top's tree. The entries take the port only when they are empty and keep
+their contents through their own selects otherwise, so the extra edges
+change nothing.
 
 Forcing the gates on changes no result. Registers that must hold a value keep
 it by their own enables, with one exception: the top's decode and map stages
@@ -369,8 +372,12 @@ so that an accepted request does not wait behind another.
 A stream of one-pass requests with ``req_valid`` held high is then accepted
 at every seventh edge. A request accepted at edge n issues its levels at
 n + 4 and n + 7, and its pixel comes at n + 22, which meets the latency limit
-with no cycle to spare. Switching into the mode waits until decode and map
-are empty.
+with no cycle to spare. When mode bit 0 is set, ``req_ready`` stays low and
+the front end moves the levels that it holds on under the normal rules until
+the level queue, decode and map are empty; the mode then starts. A request
+accepted before the switch therefore issues as in normal operation, and the
+first one accepted after it as from rest, so the latency limit holds across
+the switch. Clearing the bit takes effect at the next edge.
 
 Floorplan
 ---------
@@ -662,7 +669,7 @@ opens on ``ready`` (run route-4). Every later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, given in its
 commit.
 
-Two changes have been made since. In the test modes each domain's
+Four changes have been made since. In the test modes each domain's
 synchroniser of the other domain's reset now takes its own domain's reset
 pin (``txf_reset_sync`` has a ``test_rst_n`` input). Before it, the bypass
 handed each raw reset pin to the other domain, where a 4 ns test-mode input
@@ -675,6 +682,22 @@ stage's level is taken, and ``req_ready`` rises only when the queue,
 decode and map will be empty. Its reason is the top-level testbench's
 modes run, which holds a stream with the gates forced on to the latency
 limit of 22 cycles and failed at 23 before the change.
+
+The third is in the switch into that mode. ``req_ready`` is held low while
+the switch waits, the levels already held move on under the normal rules,
+and the mode starts once the queue, decode and map are empty. Its reason is
+the same run, which now also sets and clears mode bit 0 twelve times amid a
+stream; a request accepted during the switch took 27 cycles before the
+change.
+
+The fourth is for timing. The level queue's gate opens on ``ready`` or on a
+level at the head (a superset of its loads), and decode's load is written as
+a term of registers and a term with the issue stage's ``take``, so that
+``take`` stands one gate from decode's and the queue's selects. Its reason is
+the routed top of run rel13-w3, which missed setup by 49.6 ps at the queue
+gate's enable and by 24.5 ps at a head register's select, both behind
+``take``. The cycle-level behaviour is unchanged: the two forms of decode's
+load were compared over all their inputs.
 
 The functional changes planned after the freeze (the rounding change of the
 slice and the fill arbitration of the top) come with their own specification
