@@ -226,8 +226,9 @@ the reverse, are cut with ``set_false_path``, since the tester sets
 ``scan_en`` once for both clocks and the other, asynchronous clock's edges
 set no budget there. Sign-off's constrained check asks for a 900 ps bound on
 those pairs instead, which no 4 ns input can meet, and stands open with its
-reason; the project's flat timing check shows that every SE pin of the ring
-is timed from ``clk_ring`` in ``capture``.
+reason; the project's flat timing check shows in ``capture`` that every SE
+pin's worst path from ``scan_en`` is launched and captured by one clock,
+and that those on ``clk_ring`` are among them.
 
 The partitions' own SDCs count from each partition's own mean arrival, with
 figures derived in their constraints: 250 ps for the top's side of every

@@ -2,6 +2,7 @@
 # Flat timing of the whole hierarchy in every mode at SS, TT and FF, one sta session each
 #
 #   scripts/flat_timing.sh [-o FOLDER] [--placed] [--ideal] [--sdc FILE] [--timeout SECONDS] [--corners LIST]
+#                          [--modes LIST]
 #
 # Each level is read from sign-off's own layout and extraction where that is
 # at least as new as the flow's final database, and from the flow's
@@ -20,6 +21,7 @@ ideal=0
 sdc=$root/constraints/txf_top.sdc
 limit=3600
 corners="slow typical fast"
+modes="func shift capture"
 while [ $# -gt 0 ]; do
     case $1 in
         -o) out=$2; shift 2 ;;
@@ -28,7 +30,8 @@ while [ $# -gt 0 ]; do
         --sdc) sdc=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
         --timeout) limit=$2; shift 2 ;;
         --corners) corners=$2; shift 2 ;;
-        *) echo "usage: $0 [-o FOLDER] [--placed] [--ideal] [--sdc FILE] [--timeout SECONDS] [--corners LIST]" >&2; exit 2 ;;
+        --modes) modes=$2; shift 2 ;;
+        *) echo "usage: $0 [-o FOLDER] [--placed] [--ideal] [--sdc FILE] [--timeout SECONDS] [--corners LIST] [--modes LIST]" >&2; exit 2 ;;
     esac
 done
 : "${FLOW_HOME:=/opt/orfs/flow}"
@@ -36,7 +39,6 @@ export FLOW_HOME
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 levels="txf_top txf_slice txf_combine"
-modes="func shift capture"
 
 # Placed netlists, without physical-only cells
 if [ $placed = 1 ]; then
@@ -166,12 +168,23 @@ failures=()
                     [ "$warnings" = 0 ] || failures+=("$session: ${warnings:-no count of} warnings reading the SPEFs")
                 fi
                 [ -n "$(figure "$report" boundary_class)" ] || failures+=("$session: no boundary figures")
-                for side in setup hold; do
-                    slack=$(figure "$report" ${side}_wns)
-                    if [ -z "$slack" ] || awk -v s="$slack" 'BEGIN { exit !(s < 0) }'; then
-                        failures+=("$session: $side slack ${slack:-missing}")
+                if [ $mode = capture ]; then
+                    pins=$(figure "$report" se_pins)
+                    if [ -z "$pins" ] || [ "$pins" = 0 ]; then
+                        failures+=("$session: ${pins:-no count of} SE pins")
                     fi
-                done
+                    for side in setup hold; do
+                        read -r core ring other worst <<< "$(figure "$report" se_$side)"
+                        if [ -z "$ring" ] || [ "$ring" = 0 ] || [ "$other" != 0 ] \
+                            || [ $(( ${core:-0} + ring )) != "${pins:-x}" ]; then
+                            failures+=("$session: scan_en $side timed at ${core:-no} SE pins from clk and ${ring:-no} from clk_ring of ${pins:-no}, ${other:-no count of} on another clock pair")
+                        elif awk -v s="$worst" 'BEGIN { exit !(s == "none" || s < 0) }'; then
+                            failures+=("$session: scan_en $side slack at the SE pins on clk_ring $worst")
+                        else
+                            echo "$session: scan_en $side at $pins SE pins, each from its own clock: $core on clk, $ring on clk_ring (worst $worst ps)"
+                        fi
+                    done
+                fi
             fi
         done
     done

@@ -246,6 +246,48 @@ foreach {side word} {max setup min hold} {
     }
 }
 
+# scan_en at every SE pin in capture. The SDC times each SE pin against its
+# own clock's test budget and cuts the port's two cross pairs, which
+# sign-off's constrained check does not accept; this stands in for it. Every
+# SE pin (scan flops and clock gates, the partitions', the ring's and the
+# spares' alike) must have its worst setup and hold path from scan_en
+# launched by the clock that captures it, and the pins on clk_ring must be
+# among them. Figures: se_pins COUNT, and se_setup and se_hold with the pins
+# timed on clk, on clk_ring, on another pair, and the worst slack on
+# clk_ring. The pins are gathered before any path is searched, since a
+# search's results are freed by the next timing query.
+if {$mode eq "capture"} {
+    set se_pins [get_pins -hierarchical */SE]
+    set count [llength $se_pins]
+    figure se_pins $count
+    foreach {side word} {max setup min hold} {
+        set timed [dict create clk 0 clk_ring 0]
+        set other 0
+        set worst ""
+        if {$count} {
+            set ends [find_timing_paths -through [get_ports scan_en] -to $se_pins -path_delay $side \
+                -group_path_count [expr {4 * $count}] -endpoint_path_count 1 -sort_by_slack]
+            foreach end $ends {
+                set launch [get_property $end startpoint_clock]
+                set capture [get_property $end endpoint_clock]
+                set launch [expr {$launch eq "" ? "none" : [get_name $launch]}]
+                set capture [expr {$capture eq "" ? "none" : [get_name $capture]}]
+                if {$launch eq $capture && [dict exists $timed $capture]} {
+                    dict incr timed $capture
+                    if {$capture eq "clk_ring"} {
+                        set slack [ps [$end slack]]
+                        if {$worst eq "" || $slack < $worst} { set worst $slack }
+                    }
+                } else {
+                    incr other
+                }
+            }
+        }
+        figure se_$word [dict get $timed clk] [dict get $timed clk_ring] $other \
+            [expr {$worst eq "" ? "none" : $worst}]
+    }
+}
+
 # Clock arrival at a pin for each clock: {clock {early late}} in ps
 #
 # An ideal clock's path still carries the delay of the unbuffered network,
