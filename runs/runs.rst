@@ -121,6 +121,11 @@ rel13-w2     85e1071   txf_top      sign-off        +4.9         0          +3.4
 rel13-w2     85e1071   every level  flat timing     +5.0         0          +3.4   n/a      n/a   SS, TT and FF in every mode; credited pins below their credit at some groups; PASS; scan shift and four-state PASS
 rel13-w2     85e1071   top-eco      sign-off        -17.1        -17.1      met    0        0     fill ECO on the new top; its repair's resized port buffer rerouted at 3.36 fF; FAIL on one request port (not recorded)
 rel13-w2     85e1071   hold-off     sign-off        -17.2        -17.2      met    0        0     metal-only top on that fill ECO top, 19 spares wired; FAIL on the same path (not recorded)
+rel13-w3     b2e186c   txf_slice    sign-off        +150.2       0          +12.0  0        0     scan_en timed in capture; 324 hold cells; SIGNOFF PASS with --record
+rel13-w3     b2e186c   slice-eco    sign-off        +149.3       0          +12.0  n/a      0     325 hold cells; SIGNOFF PASS with --record
+rel13-w3     b2e186c   txf_combine  sign-off        +11.7        0          +11.9  0        0     scan_en timed in capture; 866 hold cells; SIGNOFF PASS with --record
+rel13-w3     ff2c40a   txf_top      global route    -9.3         n/a        n/a    0        n/a   no routability rounds in placement (the first try stopped on DPL-0036); 108 hold cells added
+rel13-w3     ff2c40a   txf_top      closing stages  -50.3        -74.9      +10.7  n/a      0     routed -49.6 ps at the queue gate's enable behind take; repair to -41.3; hold stage stopped (FLW 875); not signed off
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -193,6 +198,9 @@ slice-check (the top's request queue and fill beat registers clocked early
 on the trunk, at the tree stage and global route, a change that was not
 taken, since ports-4 missed setup by 31.5 ps). Record rel13-w2 covers
 the levels built again with the partitions' hold credits, the top's
-placement tries and its closing stages in three.
+placement tries and its closing stages in three. Record rel13-w3 covers
+the forced-gates change, scan_en in capture, the partitions built and
+signed off again, and the top's placement, routing and closing stages,
+which missed setup behind ``take``.
 ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

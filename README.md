@@ -456,7 +456,7 @@ revisions, all in clean-1:
 
 ## RTL freeze
 
-The RTL is frozen at commit 3b9aff1 (specification, RTL freeze). Two
+The RTL is frozen at commit 3b9aff1 (specification, RTL freeze). Four
 changes followed. With route-8's report as its reason, in the test modes
 each domain's synchroniser of the other's reset takes its own domain's
 reset pin (commit 666ec27). With the top-level testbench's modes run as
@@ -464,7 +464,16 @@ its reason, which holds a stream with the clock gates forced on (ring mode
 bit 0) to the latency limit of 22 cycles and failed at 23, the front end
 in that mode admits the next level into decode at the edge at which the
 words stage's level is taken, and raises `req_ready` only when the queue,
-decode and map will be empty (commit 544b8e9). The slice's interface
+decode and map will be empty (commit 544b8e9). With the same run as its
+reason, which now also sets and clears that mode bit twelve times amid a
+stream and found a latency of 27 across a switch, `req_ready` is held low
+while the switch waits and the mode starts once the queue, decode and map
+are empty; and with run rel13-w3's routed top as its reason (setup -49.6
+ps at the level queue's gate enable and -24.5 ps at a head select, both
+behind the issue stage's `take`), the queue's gate opens on `ready` or a
+level at the head, and decode's load takes `take` last (commit e5ca021;
+cycle behaviour unchanged, the two forms of the load compared over all
+inputs). The slice's interface
 section has defined `rsum_data` in every cycle since commit 19877fe, which
 describes the RTL as it stands. The outlines are the specification's goals.
 
@@ -496,8 +505,9 @@ describes the RTL as it stands. The outlines are the specification's goals.
 The project needs the installed `signoff` command (its sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts (`$FLOW_HOME`)
 with its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA,
-Verilator 5, Icarus Verilog 13, KLayout and Python 3.11 with pytest.
-`.ci/run` installs pytest.
+Verilator 5, Icarus Verilog 13, KLayout and Python 3.11 with pytest;
+`make picture` needs Pillow for `/usr/bin/python3` (Debian's
+`python3-pil`). `.ci/run` installs pytest.
 
 ## Use
 
