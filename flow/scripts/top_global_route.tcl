@@ -18,6 +18,27 @@ if {[info commands ::txf_detailed_placement] eq ""} {
     }
 }
 
+# repair_design legalizes its buffers inside its own run, with the default
+# reach and not through the wrapper above, and stops on DPL-0036 when a wire
+# buffer lands over a slice (three cells in rel13-w4's first global route;
+# six in rel13-w3's first placement). Its buffers then stand where it put
+# them, so the stage legalizes them with the die's reach and runs the
+# repair again on the legal placement.
+if {[info commands ::txf_repair_design_helper] eq ""} {
+    rename ::repair_design_helper ::txf_repair_design_helper
+    proc ::repair_design_helper {args} {
+        for {set round 1} {1} {incr round} {
+            if {![catch {::txf_repair_design_helper {*}$args} message options]} { return }
+            if {$message ne "DPL-0036" || $round == 3} {
+                return -options $options $message
+            }
+            utl::warn FLW 987 "grt: repair_design's own legalization stopped on $message (round $round);\
+                legalizing with the die's reach and repairing again"
+            ::detailed_placement
+        }
+    }
+}
+
 # Hold repair with the delay cells
 # The stage sets the platform's dont-use list again just before its repair,
 # which bars the delay cells that the tree stage frees (214 BUFx2 on the
