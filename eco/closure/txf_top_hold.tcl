@@ -13,6 +13,34 @@
 
 eco_read_extraction 1
 
+# Slew: a cell pin within 5% of the cells' 320 ps limit at SS gets a BUFx4
+# halfway from its driver's pin, and drives nothing else on that net. The
+# closing edit upsizes buffers and repeats only behind the largest one, so
+# on rel13-w4's top sign-off still found _23075_/A at 332.9 ps (a BUFx5
+# 90 um away) and place3562/A at 327.2 ps (behind u_slice0/scan_out[1],
+# 190 um of wire from a partition pin). Partition pins keep the closing
+# edit's repeaters against their views' limits. At most ten.
+set slew_limit 320
+set slew_repeaters 0
+foreach pin [get_pins -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= 0.95 * $slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set driver [eco_driver_of [$iterm getNet]]
+    if {$driver eq ""} continue
+    if {[incr slew_repeaters] > 10} {
+        utl::error FLW 983 "closure: more than ten cell pins within 5% of the slew limit"
+    }
+    set from [$driver getBBox]
+    set to [$iterm getBBox]
+    set repeater [eco_delay_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] BUFx4_ASAP7_75t_R]
+    $repeater setLocation [expr {([$from xMin] + [$to xMin]) / 2}] [expr {([$from yMin] + [$to yMin]) / 2}]
+    utl::info FLW 984 [format "closure: %s halfway from %s to %s (slew %.0f ps)" \
+        [$repeater getName] [[$driver getInst] getName]/[[$driver getMTerm] getName] [get_full_name $pin] $slew]
+}
+utl::info FLW 985 "closure: $slew_repeaters repeaters for slew"
+
 # Setup: combinational cells on each path under the floor go to their SLVT
 # flavour, which keeps every pin and wire, so the result is what sign-off
 # will read. Registers, clock cells and cells with little hold slack at
