@@ -132,8 +132,17 @@ $claim_ao setLocation {*}[$claim getLocation]
 $claim_ao setPlacementStatus PLACED
 
 # Clock leaf of the claim register, given as the root so that it is the only
-# one to choose from. The stage splices the first new register after the
-# nearest register of that clock that can take it, and the others follow.
+# one to choose from. The new registers stand at the claim register, so
+# that the leaf's net stays short, and the stage places their gates between
+# them and the rest of their logic: left to the middle of their
+# connections, they stood 64 to 91 um from the leaf's buffer, and the clock
+# slew at their pins reached 70.5 ps at TT against the limit of 60 (run
+# rel13-w4). The stage splices the first new register after the nearest
+# register of that clock that can take it, and the others follow.
+foreach register [list $count0 $count1 $waiting] {
+    $register setLocation {*}[$claim getLocation]
+    $register setPlacementStatus PLACED
+}
 set leaf [[eco_pin_net $claim CLK] getName]
 foreach register [list $count0 $count1 $waiting] {
     eco_connect_clock [$register getName] $leaf

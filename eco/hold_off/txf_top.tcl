@@ -271,8 +271,10 @@ foreach pattern $new_registers {
 # edit with the database untouched, and eco_spare must then give the same
 # cells in the same order. The change fills two groups, so the reach
 # allows for the second nearest, beyond the 30 um that the spread keeps to
-# the nearest.
-set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+# the nearest: in run rel13-w4's layout the ring's segment and staged mode
+# registers have one spare flop on clk_ring within 20 um, and the next one
+# stands 45 um from the staged mode register.
+set reach [expr {50 * [$block getDbUnitsPerMicron]}]
 proc nearest_spare {pattern near clock} {
     set here [eco_center $near]
     set best ""
