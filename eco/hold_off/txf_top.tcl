@@ -309,7 +309,10 @@ set mode3 [plan_spare "mode\[3\]" SDF* $mode0 $reach clk]
 
 # Gates, with the instance that each serves and the variables of their
 # nets. The inverters come last and take a NAND2 with joined inputs where
-# that is nearer, once the NAND2 gates have theirs.
+# that is nearer, once the NAND2 gates have theirs. The staged bit reaches
+# the mode register's group through its own group's BUFx4f: driven by the
+# spare flop's QN alone, that net also carries the flop's chain link, and
+# its slew reached 357 ps at SS against 320 (run rel13-w4).
 set gates {
     s2 NAND2 hold_off {A ring_reset B take_n} clear_or_take
     s4 AO22 hold_off {A1 shift A2 segment2_n B1 shift_n B2 hold_off_n} hold_off_next_n
@@ -318,7 +321,8 @@ set gates {
     r3 NOR2 staged3 {A take B staged3_n} kept_hold_off
     r4 AO21 staged3 {A1 take A2 staged_hold_off B kept_hold_off} staged3_next
     r5 HB1 staged3 {A staged3_next} staged3_d
-    m2 AO22 mode3 {A1 apply A2 staged3_n B1 apply_n B2 mode3_n} mode3_next_n
+    r6 BUF staged3 {A staged3_n} staged3_far
+    m2 AO22 mode3 {A1 apply A2 staged3_far B1 apply_n B2 mode3_n} mode3_next_n
     m4 NOR2 mode3 {A core_reset_on B mode3_next_n} mode3_d
     h1 NAND2 hold_and {A gates_on_n B mode3_n} hold_allowed_n
     s1 INV hold_off {A take} take_n
@@ -330,12 +334,12 @@ set gates {
 }
 set choices {}
 foreach {name cell near inputs output} $gates {
-    set patterns [expr {$cell eq "INV" ? {INVx* NAND2x*} : [list ${cell}x*]}]
+    set patterns [expr {$cell eq "INV" ? {INVx* NAND2x*} : $cell eq "BUF" ? {BUFx4f*} : [list ${cell}x*]}]
     dict set choices $name [plan_spare $name $patterns [set $near] $reach]
 }
 
 # New nets
-foreach name {take_n clear_or_take shift_n hold_off_next_n hold_off_d staged_gates_on staged_hold_off kept_hold_off staged3_next staged3_d} {
+foreach name {take_n clear_or_take shift_n hold_off_next_n hold_off_d staged_gates_on staged_hold_off kept_hold_off staged3_next staged3_d staged3_far} {
     set $name [eco_new_net u_ring.u_segment.eco_$name]
 }
 foreach name {apply_n core_reset_on mode3_next_n mode3_d} {
