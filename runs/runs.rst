@@ -126,6 +126,13 @@ rel13-w3     b2e186c   slice-eco    sign-off        +149.3       0          +12.
 rel13-w3     b2e186c   txf_combine  sign-off        +11.7        0          +11.9  0        0     scan_en timed in capture; 866 hold cells; SIGNOFF PASS with --record
 rel13-w3     ff2c40a   txf_top      global route    -9.3         n/a        n/a    0        n/a   no routability rounds in placement (the first try stopped on DPL-0036); 108 hold cells added
 rel13-w3     ff2c40a   txf_top      closing stages  -50.3        -74.9      +10.7  n/a      0     routed -49.6 ps at the queue gate's enable behind take; repair to -41.3; hold stage stopped (FLW 875); not signed off
+rel13-w4     e5ca021   txf_slice    sign-off        +150.2       0          +12.0  0        0     rel13-w3's layout signed off again; SIGNOFF PASS with --record
+rel13-w4     e5ca021   slice-eco    sign-off        +149.3       0          +12.0  n/a      0     rel13-w3's layout signed off again; SIGNOFF PASS with --record
+rel13-w4     e5ca021   txf_combine  sign-off        +11.7        0          +11.9  0        0     rel13-w3's layout signed off again; SIGNOFF PASS with --record
+rel13-w4     4f61721   txf_top      global route    +25.9        n/a        n/a    0        n/a   -123.6 before repair; DPL-0036 once, legalized with the die's reach (FLW 987); 390,420 um
+rel13-w4     4f61721   txf_top      sign-off        n/a          n/a        n/a    0        0     closing stages without slew repeaters; FAIL on electrical (two pins over 320 ps); stopped, not recorded
+rel13-w4     f929f8f   txf_top      sign-off        +15.0        0          +9.0   0        0     three slew repeaters; 550 hold cells (internal 111), 116.95 mW, skew 82.5 ps; SIGNOFF OPEN (constrained, tool: row) with --record
+rel13-w4     f929f8f   every level  flat timing     +15.0        0          +9.0   n/a      n/a   SS, TT and FF in every mode; scan_en from its own clock at all 11,884 SE pins (115 on clk_ring); PASS; scan shift and four-state PASS
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make
@@ -201,6 +208,9 @@ the levels built again with the partitions' hold credits, the top's
 placement tries and its closing stages in three. Record rel13-w3 covers
 the forced-gates change, scan_en in capture, the partitions built and
 signed off again, and the top's placement, routing and closing stages,
-which missed setup behind ``take``.
+which missed setup behind ``take``. Record rel13-w4 covers the top
+built again with the queue gate's and decode load's change on rel13-w3's
+partitions, their sign-off again, the slew repeaters of the hold stage,
+the top's sign-off and flat timing, and the two ECO revisions built on it.
 ``signoff.csv``
 holds the main figures of the last whole runs written with ``--record``.

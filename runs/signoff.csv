@@ -42,38 +42,38 @@ txf_slice-eco,wire_length_um,86372.5
 txf_top,bench_cycles_per_1000_pixels,2000
 txf_top,bench_latency_cycles,20
 txf_top,bench_passes_per_level,1
-txf_top,cell_area_um2,3086.51
+txf_top,cell_area_um2,3159.4
 txf_top,core_area_um2,45594.8
 txf_top,cycles_per_pass,1
 txf_top,die_area_um2,47707.5
-txf_top,excepted_endpoints,1276
-txf_top,exceptions,14
-txf_top,hold_slack_ns,0.003403
+txf_top,excepted_endpoints,9285
+txf_top,exceptions,15
+txf_top,hold_slack_ns,0.009043
 txf_top,max_delays_ns,0.9
 txf_top,period_ns,0.943
-txf_top,power_mw,116.324
-txf_top,setup_slack_ns,0.00495
-txf_top,synth_cells,16769
-txf_top,timed_endpoints,19917
-txf_top,wire_length_um,298503
+txf_top,power_mw,116.95
+txf_top,setup_slack_ns,0.015039
+txf_top,synth_cells,17048
+txf_top,timed_endpoints,22586
+txf_top,wire_length_um,343975
 txf_top-eco,bench_cycles_per_1000_pixels,2000
 txf_top-eco,bench_latency_cycles,20
 txf_top-eco,bench_passes_per_level,1
-txf_top-eco,cell_area_um2,2959.42
-txf_top-eco,cells_added_or_moved,22
+txf_top-eco,cell_area_um2,3162.17
+txf_top-eco,cells_added_or_moved,23
 txf_top-eco,core_area_um2,45594.8
 txf_top-eco,cycles_per_pass,1
 txf_top-eco,die_area_um2,47707.5
-txf_top-eco,excepted_endpoints,1276
-txf_top-eco,exceptions,14
-txf_top-eco,hold_slack_ns,0.007795
+txf_top-eco,excepted_endpoints,9294
+txf_top-eco,exceptions,15
+txf_top-eco,hold_slack_ns,0.009232
 txf_top-eco,max_delays_ns,0.9
 txf_top-eco,period_ns,0.943
-txf_top-eco,power_mw,115.983
-txf_top-eco,setup_slack_ns,0.014102
-txf_top-eco,synth_cells,16616
-txf_top-eco,timed_endpoints,19935
-txf_top-eco,wire_length_um,283489
+txf_top-eco,power_mw,116.986
+txf_top-eco,setup_slack_ns,0.011327
+txf_top-eco,synth_cells,17007
+txf_top-eco,timed_endpoints,22607
+txf_top-eco,wire_length_um,344814
 txf_top-hold-off,bench_cycles_per_1000_pixels,2000
 txf_top-hold-off,bench_latency_cycles,20
 txf_top-hold-off,bench_passes_per_level,1

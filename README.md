@@ -17,17 +17,24 @@ whose sign-off runs applied the release bars, gave SIGNOFF PASS at every
 level of the three revisions. It was stopped once after the closed top,
 to take the fix of a fault met in the fill ECO, and resumed; the record
 says what each part ran.** Release 1.3 (area and power recovery, section
-below) is under way and not released. Its levels were built together
-again in the working build as run rel13-w2 (`runs/rel13-w2.rst`, flow at
-commit 85e1071): the slice, the combine, the rounding slice and the top
-give SIGNOFF PASS there (`--record`), and the hold delay cells over the
-die fall from 9,771 to 2,903. The top's internal class meets its target;
-its total (741 against 700) is still missed and listed. The fill ECO
-built again on rel13-w2's top fails sign-off on one request port path
-(setup -17.1 ps at SS, after its repair resized a port buffer), so the
-ECO revisions' last sign-offs, both SIGNOFF PASS, stay those on rel13-w1's
-top. The metal-only top built on it fails the same path, with its other
-29 checks passed. No clean run of release 1.3 has been made.
+below) is under way and not released. Its latest build is run rel13-w4
+(`runs/rel13-w4.rst`, the top at commit f929f8f on rel13-w3's partitions):
+the mode switch into the forced-gates mode keeps the latency limit, the
+level queue's gate no longer waits for the issue stage's `take`, and
+`scan_en` is timed at every SE pin, the ring's included, against its own
+clock in `capture`. The slice, the rounding slice and the combine give
+SIGNOFF PASS with `--record` (28, 29 and 27 checks); the top gives
+SIGNOFF OPEN: 28 checks pass (setup +15.0 ps at SS, hold +9.0 ps at
+FF, 116.95 mW), and the one open item is the constrained check's `tool:`
+row on `scan_en`'s two cut cross pairs (`signoff/pending`). Its hold delay cells fall to 550 (target 700, met).
+The fill ECO top built on it (commit 07ff87b) gives SIGNOFF OPEN with the same single
+open row (29 checks pass; setup +11.3 ps, hold +9.2 ps). The metal-only
+top's first build on that fill ECO failed sign-off on the slew of one
+spare flop's output net (357 ps at SS against 320; the 18 checks run
+before it was stopped passed); its edit now drives the far gate from a
+spare BUFx4f, and the rebuilt top's sign-off had not ended at this
+commit.
+No clean run of release 1.3 has been made.
 Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
 Every figure below names its run.
@@ -77,24 +84,45 @@ release 1.2 (run measure-1, `runs/measure-1.2.rst`). Run rel13-w2
   the endpoints before repair at SS, TT and FF, and the flat timing check
   runs at SS, TT and FF and reports the least arrival at every partition
   pin.
+- **Forced-gates mode and the mode switch** (rel13-w3, rel13-w4). With
+  ring mode bit 0 set the front end keeps one level in decode and map,
+  `req_ready` stays low while the switch waits, and latency stays within
+  22 cycles from rest, in a stream and across a switch (RTL freeze below).
+- **Queue gate and decode load** (rel13-w4). The level queue's gate opens
+  on `ready` or a level at the head, and `take` enters decode's load last,
+  since rel13-w3's routed top missed setup there by 49.6 ps.
+- **scan_en in capture** (rel13-w3, rel13-w4). Every level leaves
+  `scan_en` free in `capture`, and at the top it has 4 ns from each
+  clock's mean arrival, with its two cross pairs cut, so every SE pin is
+  timed against its own clock. Sign-off's constrained check asks for a
+  bound on those pairs instead: `tool:` rows in `signoff/pending`, with
+  the flat timing check's SE-pin test in their place.
+- **Closing stage swaps** (rel13-w3). Before its hold buffers, the top's
+  last closing stage swaps the cells of paths under 5 ps of setup to SLVT,
+  and every ECO stage routes the nets that a repair left without wires
+  (seven in rel13-w4's closing repair; rel13-w3's hold stage stopped on
+  them).
+- **Global route** (rel13-w4). When `repair_design`'s own legalization
+  stops on DPL-0036, the stage legalizes with the die's reach and repairs
+  again.
 
-| figure, final layouts | release 1.2 (clean-3) | rel13-w1 | rel13-w2 | target |
-|---|---|---|---|---|
-| hold cells, slice | 1,295 | 441 | 324 | at most 500: met |
-| hold cells, combine | 3,459 | 923 | 866 | at most 1,000: met |
-| hold cells, top, internal class | 703 | 425 | 100 | at most 150: met |
-| hold cells, top, boundary class | counted as internal | 0 | 2 (repeaters at slice pins) | reported |
-| hold cells, top, all classes | 1,132 | 969 | 741 | at most 700: missed |
-| hold cells over the die | 9,771 | 3,656 | 2,903 | at most 3,700: met |
-| utilization with spares, slice / combine | 49.0% / 55.8% | 48.3% / 53.9% | 48.1% / 53.8% | 48% / 54%, at most one point above: met, outlines kept |
-| top die area | 47,707.5 um2 | 47,707.5 um2 | 47,707.5 um2 | smaller as the partitions shrink: they keep their outlines |
-| power, workload, whole / slice / combine / top's own | 117.76 / 21.53 / 15.46 / 16.17 mW | 115.95 / 21.33 / 15.07 / 15.56 mW | 116.32 / 21.31 / 15.06 / 16.04 mW | lower: met |
-| partition input slew | not judged | judged by the top's sign-off | judged; three repeaters at pins over their limit | judged |
-| top register skew, SS | 63.3 ps | 105.0 ps | 87.9 ps | |
-| flat timing, setup at SS / hold at FF | +13.9 / +5.5 ps (SS and FF only) | +14.2 / +8.0 ps (SS, TT and FF) | +5.0 / +3.4 ps (SS, TT and FF) | slack >= 0 |
-| sign-off, slice / combine / rounding slice / top | PASS | PASS (29, 28, 29, 29 checks) | PASS (28, 27, 29, 29 checks); top setup +4.9 ps, hold +3.4 ps | PASS |
+| figure, final layouts | release 1.2 (clean-3) | rel13-w1 | rel13-w2 | rel13-w4 | target |
+|---|---|---|---|---|---|
+| hold cells, slice | 1,295 | 441 | 324 | 324 (rel13-w3's slice) | at most 500: met |
+| hold cells, combine | 3,459 | 923 | 866 | 866 (rel13-w3's combine) | at most 1,000: met |
+| hold cells, top, internal class | 703 | 425 | 100 | 111 | at most 150: met |
+| hold cells, top, boundary class | counted as internal | 0 | 2 (repeaters at slice pins) | 1 | reported |
+| hold cells, top, all classes | 1,132 | 969 | 741 | 550 | at most 700: met in rel13-w4 |
+| hold cells over the die | 9,771 | 3,656 | 2,903 | 2,712 | at most 3,700: met |
+| utilization with spares, slice / combine | 49.0% / 55.8% | 48.3% / 53.9% | 48.1% / 53.8% | 48.1% / 53.8% | 48% / 54%, at most one point above: met, outlines kept |
+| top die area | 47,707.5 um2 | 47,707.5 um2 | 47,707.5 um2 | 47,707.5 um2 | smaller as the partitions shrink: they keep their outlines |
+| power, workload, whole / slice / combine / top's own | 117.76 / 21.53 / 15.46 / 16.17 mW | 115.95 / 21.33 / 15.07 / 15.56 mW | 116.32 / 21.31 / 15.06 / 16.04 mW | 116.95 / 21.31 / 15.06 / 16.65 mW | lower: met |
+| partition input slew | not judged | judged by the top's sign-off | judged; three repeaters at pins over their limit | judged; repeaters at three `test_mode` pins | judged |
+| top register skew, SS | 63.3 ps | 105.0 ps | 87.9 ps | 82.5 ps | |
+| flat timing, setup at SS / hold at FF | +13.9 / +5.5 ps (SS and FF only) | +14.2 / +8.0 ps (SS, TT and FF) | +5.0 / +3.4 ps (SS, TT and FF) | +15.0 / +9.0 ps (SS, TT and FF) | slack >= 0 |
+| sign-off, slice / combine / rounding slice / top | PASS | PASS (29, 28, 29, 29 checks) | PASS (28, 27, 29, 29 checks); top setup +4.9 ps, hold +3.4 ps | slice, combine, rounding slice PASS (28, 27, 29 checks); top OPEN (28 passed; constrained, `tool:` row), setup +15.0 ps, hold +9.0 ps | PASS |
 
-![txf_top routed, run rel13-w2](runs/txf_top_routed_rel13w2.png)
+![txf_top routed, run rel13-w4](runs/txf_top_routed_rel13w4.png)
 
 The top's closing repair first timed its port budgets from the reference
 register that the tree stage had taken, which no longer stood at the mean
@@ -384,18 +412,17 @@ revisions, all in clean-1:
   read an unused bank, and show at the ports only where the interface
   leaves `rsum_data` open (a tap on an unread bank, the first cycles after
   the gates open, scan shift). The probing bench catches all of them.
-- The top's hold cells over all classes miss release 1.3's target: 741 on
-  rel13-w2's closed top against 700 (rel13-w1: 969, release 1.2: 1,132),
-  after three attempts (the clock trunk, rel13-w1; the delay cells at
-  global route with the early slot and command taps and the partitions'
-  hold credits, rel13-w2; the queue and beat gates clocked early, run
-  ports-4, withdrawn for a 31.5 ps setup miss). It stands as a row of the
-  project's own key in `signoff/pending`. The port-input class (566 cells)
-  limits it: the top's port budgets are the specification's, counted from
-  the mean clock arrival, the queue's and the fill beat's registers
-  capture near the mean with sign-off's OCV on about 500 ps of insertion,
-  and the routed queue gate sits early at SS and late at FF, where the
-  closing repair adds BUFx2 (102 of them).
+- The top's hold cells over all classes met release 1.3's target only in
+  rel13-w4 (550 against 700; rel13-w2 741, rel13-w1 969, release 1.2
+  1,132). No change aimed at the port-input class (380 cells) was taken,
+  and why the count fell from rel13-w2's was not analysed beyond the
+  classes. The count includes six BUFx4 repeaters of the closing stages.
+- Sign-off's constrained check asks for a `set_max_delay` bound on the
+  two cut cross pairs of `scan_en` in `capture` (each clock's 4 ns budget
+  at the other clock's SE pins), and its limit of 0.9 ns can't hold a
+  4 ns input. The item is open in `signoff/pending` (reason 'tool:'),
+  for the whole run and the early check; the flat timing check's SE-pin
+  test stands in for it.
 - The east slices' registers sit about 30 ps before the west slices' and
   the combine's at FF (flat timing of rel13-w1), which leaves the row sums
   at -9.0 ps of least arrival at the combine, so they take no hold credit
@@ -415,18 +442,19 @@ revisions, all in clean-1:
   views' arcs and the flat check are what cover it.
 - A routed repair can't see how the nets that it changes will be routed,
   so a buffer that it adds or resizes can lose setup or hold once routed
-  (-65.3 ps on a request port in one of rel13-w2's tries). The hold stage
-  mends hold misses at the endpoint pins; the setup side rests on the
-  repair's 10 ps margin, which the fill ECO of rel13-w2 did not keep
-  (-17.1 ps in sign-off, where a net that the repair's resize had it
-  route again grew from 0.83 to 3.36 fF). A last stage that also reads
-  setup on the repair's own extraction is the next step.
+  (-65.3 ps on a request port in one of rel13-w2's tries; -17.1 ps in
+  rel13-w2's fill ECO, where a resized buffer's net grew from 0.83 to
+  3.36 fF). The last stage now reads the repair's own extraction and swaps
+  the cells of paths under 5 ps of setup to SLVT before it mends hold and
+  slew (rel13-w3, rel13-w4); in rel13-w4's base it found no such path,
+  and on its fill ECO it swapped eight cells, and sign-off read +11.3 ps.
 - The tree stage still reads the routed top slower than sign-off does:
   release 1.2's `clk` registers' mean arrival at SS was 512.2 ps on the
   tree stage's estimate (with the extracted clock wire figures) and 488.8
   ps in sign-off. The tree is balanced on the estimate.
 - Top control mutants 92, 96, 100 and 108 survive (16 of 20 caught; the ECO
-  top's 94, 98 and 102 are the same faults). A scratch simulation ran each
+  top's 94, 98 and 102 are the same faults; in rel13-w4's base top the
+  same four faults are numbered 92, 96, 99 and 108). A scratch simulation ran each
   beside the unmutated top in lock step and compared every output at every
   edge, valid or not. No output differed under legal stimulus. 92 (the
   partitions' gates-on copy without its reset) shows only inside the
