@@ -273,7 +273,9 @@ Own checks of the ECO revision
 in func at SS, hold +9.2 ps at FF, ``scan_en`` from its own clock at all
 11,887 SE pins (115 on ``clk_ring``); scan shift and capture PASS on the
 rounding slice and through the ECO top's 25 chains (chain 21 now 636
-flops); four-state PASS on the patched sources. ``make handoff-eco``: the
+flops); four-state PASS on the patched sources; hold delay cells 325 in
+the rounding slice and 552 in the ECO top (port input 383, scan link 56,
+boundary 1, internal 108, unclassified 4). ``make handoff-eco``: the
 hand-off SDC check passes for the ECO slice and top and the combine.
 
 Metal-only top
@@ -295,3 +297,20 @@ The edit now drives the far gate from a spare BUFx4f of group 02
 (``spare_02_13``), so the flop's net stays in its own group (commit
 b543fe2): 3 spare flops and 17 spare gates wired, 2 pins moved, 41 nets
 rerouted with no violation in 2,211 s.
+
+``signoff run signoff/txf_top_hold_off.toml -j 10 --record``, 3,083 s:
+SIGNOFF OPEN, 29 checks passed, the one open item the constrained
+``tool:`` row. Electrical 19 of 19; setup +11.4 ps at SS, hold +9.3 ps
+at FF; register skew 82.5 ps; 116.84 mW; IR drop 0.71%. Frozen: ports,
+pins, outline, clock tree, placement and base layers unchanged
+(``cells_changed`` 6). Equivalence 2,628 of 2,628 registers against the
+patched synthesis; rtl 2,636 of 2,658 against the patched RTL (the same
+22 registers of the weights units on random cycles). Control mutants 17
+of 20 (survivors 94, 98 and 101).
+
+Own checks: flat timing PASS (setup +11.4 ps in func at SS, hold +9.3 ps
+at FF, ``scan_en`` from its own clock at all 11,887 SE pins, 115 on
+``clk_ring``); scan shift and capture PASS through all 25 chains;
+four-state PASS on its patched sources; hold delay cells 552 (port input
+384, scan link 56, boundary 1, internal 107, unclassified 4). The
+metal-only hand-off (``make handoff-hold-off``) was not run.

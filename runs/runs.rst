@@ -133,6 +133,10 @@ rel13-w4     4f61721   txf_top      global route    +25.9        n/a        n/a 
 rel13-w4     4f61721   txf_top      sign-off        n/a          n/a        n/a    0        0     closing stages without slew repeaters; FAIL on electrical (two pins over 320 ps); stopped, not recorded
 rel13-w4     f929f8f   txf_top      sign-off        +15.0        0          +9.0   0        0     three slew repeaters; 550 hold cells (internal 111), 116.95 mW, skew 82.5 ps; SIGNOFF OPEN (constrained, tool: row) with --record
 rel13-w4     f929f8f   every level  flat timing     +15.0        0          +9.0   n/a      n/a   SS, TT and FF in every mode; scan_en from its own clock at all 11,884 SE pins (115 on clk_ring); PASS; scan shift and four-state PASS
+rel13-w4     f929f8f   top-eco      sign-off        +11.6        0          +9.4   0        0     fill ECO's new registers 64 to 91 um from their leaf buffer; FAIL on clock slew at TT (70.5 ps)
+rel13-w4     07ff87b   top-eco      sign-off        +11.3        0          +9.2   0        0     new registers at the claim register; 552 hold cells; SIGNOFF OPEN (constrained, tool: row) with --record; own checks PASS
+rel13-w4     07ff87b   hold-off     sign-off        n/a          n/a        n/a    0        n/a   19 spares wired; FAIL on electrical (357 ps at one spare flop's net); stopped, not recorded
+rel13-w4     b543fe2   hold-off     sign-off        +11.4        0          +9.3   0        0     20 spares wired, a spare BUFx4f on that net; SIGNOFF OPEN (constrained, tool: row) with --record; own checks PASS
 ============ ========= ============ =============== ============ ========== ====== ======== ===== ===========================
 
 Setup figures are read after the flow's post-place repair (``make

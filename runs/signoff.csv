@@ -77,18 +77,18 @@ txf_top-eco,wire_length_um,344814
 txf_top-hold-off,bench_cycles_per_1000_pixels,2000
 txf_top-hold-off,bench_latency_cycles,20
 txf_top-hold-off,bench_passes_per_level,1
-txf_top-hold-off,cell_area_um2,2959.42
+txf_top-hold-off,cell_area_um2,3162.17
 txf_top-hold-off,cells_changed,6
 txf_top-hold-off,core_area_um2,45594.8
 txf_top-hold-off,cycles_per_pass,1
 txf_top-hold-off,die_area_um2,47707.5
-txf_top-hold-off,excepted_endpoints,1282
-txf_top-hold-off,exceptions,14
-txf_top-hold-off,hold_slack_ns,0.008081
+txf_top-hold-off,excepted_endpoints,9300
+txf_top-hold-off,exceptions,15
+txf_top-hold-off,hold_slack_ns,0.009279
 txf_top-hold-off,max_delays_ns,0.9
 txf_top-hold-off,period_ns,0.943
-txf_top-hold-off,power_mw,115.85
-txf_top-hold-off,setup_slack_ns,0.014624
-txf_top-hold-off,synth_cells,17077
-txf_top-hold-off,timed_endpoints,19944
-txf_top-hold-off,wire_length_um,283802
+txf_top-hold-off,power_mw,116.841
+txf_top-hold-off,setup_slack_ns,0.011395
+txf_top-hold-off,synth_cells,17140
+txf_top-hold-off,timed_endpoints,22616
+txf_top-hold-off,wire_length_um,345213

@@ -29,11 +29,13 @@ FF, 116.95 mW), and the one open item is the constrained check's `tool:`
 row on `scan_en`'s two cut cross pairs (`signoff/pending`). Its hold delay cells fall to 550 (target 700, met).
 The fill ECO top built on it (commit 07ff87b) gives SIGNOFF OPEN with the same single
 open row (29 checks pass; setup +11.3 ps, hold +9.2 ps). The metal-only
-top's first build on that fill ECO failed sign-off on the slew of one
-spare flop's output net (357 ps at SS against 320; the 18 checks run
-before it was stopped passed); its edit now drives the far gate from a
-spare BUFx4f, and the rebuilt top's sign-off had not ended at this
-commit.
+top built from spares on that fill ECO (commit b543fe2, whose edit drives
+one far spare gate through a spare BUFx4f after a first build missed the
+slew limit there) gives SIGNOFF OPEN with the same single row (29 checks
+pass; setup +11.4 ps, hold +9.3 ps; frozen placement and base layers
+unchanged). Flat timing, scan shift and the four-state simulation pass on
+all three revisions. Sign-off's figures are those of each level's last
+`--record` run in `runs/signoff.csv`.
 No clean run of release 1.3 has been made.
 Release 1.1 is commit c67fdcb (run clean-2), whose metal-only
 revision is not signed off; release 1.0 is commit 2201f28 (run clean-1).
